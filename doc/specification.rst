@@ -1,0 +1,533 @@
+Tanzanite-RTP specification
+===========================
+
+Tanzanite-RTP is the ring-parameter regressor of the RICH trigger ASIC. It
+receives the zero-suppressed hits of one 128 x 128 photodetector plane on a
+64-bit stream at its west edge, folds them into 8 x 8 pixel tiles, runs a small
+fixed-point network on a systolic array of 12 rows by ``COLUMNS`` INT8
+multiply-accumulate cells, and sends up to seven ring centers and radii per
+event on a 64-bit stream at its east edge. Every result frame leaves exactly
+4,608 cycles after the event's last input word.
+
+The block is one flat level, ``tanzanite``, on one clock, ``clk``, at 155 MHz
+(6.45 ns). It holds ten single-port 256 x 64 SRAMs. Ports, fields and
+registers are listed in the interface description (Tanzanite-RTP interface).
+The floorplan, clocking and power grid are described in Tanzanite-RTP physical
+design. The integration notes are in Tanzanite-RTP integration.
+
+Normal operation
+----------------
+
+Events arrive one after another on the input stream. An event is a start word,
+its hit words in row order and an end word. Configuration packets may be sent
+between events. Each event is computed only after its end word has been
+accepted. The block then schedules its frame header for the cycle exactly
+4,608 cycles after that acceptance, and holds the input back (``in_ready``
+low) whenever accepting more input could break that latency for some event.
+
+In a sustained stream the array is the only limit, so the block accepts one
+event every S cycles, where S is the fixed length of one event's schedule
+(see `Schedule`_). At the planned ten columns S is 1,808 cycles, against the
+required 2,048.
+
+Unit overview
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - ``tz_input``
+     - Beat register, protocol checks and classification at acceptance,
+       two-beat input buffer, admission control (drives ``in_ready``),
+       configuration packet handling.
+   * - ``tz_compressor``
+     - Applies the time-over-threshold cut and folds hits into two 1,024-bit
+       tile-row accumulators used in turn; writes the nonempty 8 x 8 tile
+       masks of a closed tile row to the event's tile store, one per cycle.
+   * - ``tz_tile_store``
+     - Control of the two tile stores (one 64-bit mask per tile, 256 tiles)
+       and their 256-bit nonempty vectors; the stores alternate between
+       events.
+   * - ``tz_gather``
+     - Expands each tile mask into the 16 INT8 bin counts of layer 1.
+   * - ``tz_array``
+     - 12 x ``COLUMNS`` output-stationary INT8 array with 24-bit
+       accumulators and a drain register in each cell.
+   * - ``tz_requant``
+     - Twelve lanes at the array's west edge: lane deskew, right shift with
+       round-half-to-even, saturation, ReLU, and the byte write to the
+       activation banks; 16-bit unsigned saturation for the head.
+   * - ``tz_sequencer``
+     - Event scheduling, the layer schedule, every SRAM address and one tap
+       per cycle.
+   * - ``tz_framer``
+     - Four frame slots, ring selection and frame release at the fixed time.
+   * - ``tz_config``
+     - Weight writes, the descriptor table and the control registers.
+
+Input stream
+------------
+
+A beat is 64 bits wide and carries two 32-bit words. Word 0 is in bits 31:0 and
+is processed before word 1 in bits 63:32. A beat is transferred at a rising edge
+of ``clk`` at which ``in_valid`` and ``in_ready`` are both high.
+
+The word types and their fields are given in Tanzanite-RTP interface, section
+Input words.
+
+Events
+~~~~~~
+
+An event opens with a start word and closes with an end word. Hit words of an
+event must come in non-decreasing row order. A hit outside an event, a start
+word inside an event, an end word outside an event, a configuration header
+inside an event, a hit whose row is lower than the row of the previous hit of
+the same event, a configuration header with target 3, and a reserved type are
+protocol errors. The offending word is dropped and counted, and has no other
+effect. A start word resets the row order check.
+
+A hit counts only if its ToT is greater than the control register
+``tot_cut``. A hit that fails the cut is not an error and still takes part in
+the row order check. Two hits on one pixel count as one.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration header is followed by exactly ``length`` payload beats. Payload
+beats are raw 64-bit data and are never decoded as words. A header in word 0
+makes word 1 of the same beat ignored. The payload always starts with the next
+beat.
+
+The declared number of payload beats is consumed as payload even when the
+header itself is dropped as an error (inside an event, or target 3). Payload
+beat ``i`` writes the 64-bit entry ``address + i`` of the target. Entries past
+the end of the target are not written.
+
+The targets and their entries are given in Tanzanite-RTP interface, section
+Configuration targets.
+
+A configuration header waits in the input buffer until every event accepted
+before it has sent its frame. The payload is then written, one beat per cycle,
+and applies to every later event. While the header waits, the input buffer
+fills and ``in_ready`` falls.
+
+Tile compression
+----------------
+
+The plane is divided into 16 x 16 tiles of 8 x 8 pixels. Tile ``(ty, tx)`` is
+``(row / 8, column / 8)``, its index is ``16 ty + tx``, and a hit sets bit
+``8 (row mod 8) + (column mod 8)`` of the tile's 64-bit mask.
+
+Hits of one tile row are collected in a tile-row accumulator. When a counted hit
+of a higher tile row arrives, the current accumulator is closed and the other
+accumulator is opened. A closed accumulator writes its nonempty tiles to the
+event's tile store, one per cycle, and is then free. If a hit needs an
+accumulator while both are busy, that word and every later word wait. This
+holds for word 1 of a beat whose word 0 has just closed a tile row; the beat
+has already been accepted, so the wait is taken in the input buffer, and
+``in_ready`` falls once the buffer is full. An end word closes the open
+accumulator and completes the event's tile store once both accumulators have
+flushed.
+
+The nonempty vector marks the tiles written for the current event. A tile
+whose bit is clear reads as an all-zero mask.
+
+Network
+-------
+
+The network has three convolutional layers, each with kernel equal to stride,
+and two fully connected layers. It has no bias. Activations are INT8, weights
+are INT8, and every product is summed into a 24-bit two's complement
+accumulator that wraps modulo 2^24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 16 20 8 8 8
+
+   * - layer
+     - input
+     - kernel, stride
+     - output
+     - positions P
+     - taps T
+     - groups G
+   * - 1
+     - 16 x 16 tiles x 16 bins
+     - 1 tile, 1
+     - 16 x 16 x 12
+     - 256
+     - 16
+     - 1
+   * - 2
+     - 16 x 16 x 12
+     - 2 x 2, 2
+     - 8 x 8 x 12
+     - 64
+     - 48
+     - 1
+   * - 3
+     - 8 x 8 x 12
+     - 2 x 2, 2
+     - 4 x 4 x 12
+     - 16
+     - 48
+     - 1
+   * - 4
+     - 4 x 4 x 12 (192)
+     - fully connected
+     - 24
+     - 1
+     - 192
+     - 2
+   * - 5 (head)
+     - 24
+     - fully connected
+     - 28
+     - 1
+     - 24
+     - 3
+
+A group is 12 output channels, one per array row. The head's third group has
+rows for outputs 28 to 35, whose results are discarded.
+
+Layer 1 inputs
+~~~~~~~~~~~~~~
+
+The 16 inputs of tile position ``p`` are the hit counts of its 2 x 2 pixel
+bins. Tap ``t = 4 by + bx`` (``by``, ``bx`` from 0 to 3) is the number of set
+mask bits at rows ``2 by`` and ``2 by + 1`` and columns ``2 bx`` and
+``2 bx + 1`` of the tile, from 0 to 4.
+
+Tap order
+~~~~~~~~~
+
+Layer ``l`` computes ``y[o][p] = sum over t of W_l[o][t] * x_l[p][t]`` for
+output channel ``o`` and output position ``p``. Positions are numbered in
+raster order, ``p = y * width + x``. The taps are ordered as follows.
+
+- Layers 2 and 3: ``t = 12 (2 dy + dx) + i`` reads channel ``i`` of the
+  previous layer's output at ``(2 y + dy, 2 x + dx)``.
+- Layer 4: ``t = 12 q + i`` reads channel ``i`` at layer-3 position ``q``
+  (``q`` from 0 to 15).
+- Layer 5: ``t = i`` reads layer-4 output ``i`` (0 to 23).
+
+Requantization
+~~~~~~~~~~~~~~
+
+Each accumulator ``a`` is shifted right by the layer's shift ``s`` (0 to 31,
+from the descriptor table) with round-half-to-even.
+
+- For ``s = 0`` the result is ``a``.
+- Otherwise let ``f = floor(a / 2^s)`` and ``r = a - f 2^s``. The result is
+  ``f + 1`` if ``r > 2^(s-1)``, ``f + (f mod 2)`` if ``r = 2^(s-1)``, and ``f``
+  otherwise.
+
+In layers 1 to 4 the result is saturated to the INT8 range and passed through
+ReLU, so the stored activation is the result clamped to 0 to 127. In the head
+the result is clamped to 0 to 65,535 (16-bit unsigned saturation).
+
+Head and ring selection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The head gives seven ring candidates. Candidate ``k`` (0 to 6) has confidence
+``h[4k]``, center x ``h[4k + 1]``, center y ``h[4k + 2]`` and radius
+``h[4k + 3]``. Centers and radii are unsigned Q8.8 pixels measured from pixel
+(0, 0), with x along the column and y along the row.
+
+A candidate is a ring if its confidence is at least ``conf_threshold``. The
+frame carries every ring, in falling confidence order; equal confidences go
+in rising candidate order. The ring count is 0 to 7.
+
+Result frames
+-------------
+
+A frame is one header word followed by one word per ring, in the formats of
+Tanzanite-RTP interface, section Result frames. ``out_last`` is high with the
+last word of the frame, which is the header when there is no ring.
+
+Frames leave in the order of their events' end words.
+
+Fixed latency and admission
+---------------------------
+
+Let the beat that holds an event's end word be transferred at rising edge
+``k``. With ``out_ready`` high, the frame header is transferred at rising edge
+``k + 4,608``, which is the first edge at which ``out_valid`` is high for that
+frame. This latency does not depend on the number of hits.
+
+Scheduling
+~~~~~~~~~~
+
+Events are computed one at a time, in order, each for exactly S cycles. When an
+end word is accepted at edge ``k``, the event is given the start cycle
+
+``start = k + max(D, B)``
+
+where ``D = 128`` is the start delay and ``B`` is the array backlog, the number
+of cycles until the array could start one more event (zero when it is idle).
+The backlog then becomes ``start + S - k``. All head results are in the framer
+by ``start + S``, and ring selection and framing take at most ``Tout = 48``
+cycles.
+
+The start delay covers the input buffer ahead of the end word (at most two
+beats, each of which can wait up to 16 cycles a word for a tile-row
+accumulator) and the final flush of two tile rows (up to 32 tile writes). An
+event's tile store is therefore complete at its start cycle. A start word that
+finds its tile store still in use by an earlier event waits in the input
+buffer; this happens only while the earlier event's predecessor is computing,
+and the backlog then sets the start.
+
+Admission
+~~~~~~~~~
+
+``in_ready`` is registered. It is low while any of the following holds:
+
+- the block is in reset, or the reset synchronizer has not yet released;
+- the input buffer cannot take another beat (this covers a configuration
+  header waiting for the pipeline to drain, a start word waiting for its tile
+  store, and a word waiting for a tile-row accumulator);
+- fewer than eight cycles have passed since the edge that accepted an end word
+  (so frames of up to eight words never overlap);
+- all four frame slots are reserved;
+- the backlog exceeds ``4,608 - S - Tout``.
+
+The last rule keeps every start early enough to meet the latency for any mix
+of event lengths. A frame slot is reserved when an end word is accepted and
+released after the frame's last word has been transferred, so it is held for
+at least 4,609 cycles. In a sustained stream end words are at least S cycles
+apart, so at most three earlier frames are held when an end word arrives and a
+slot is always free, also for long events of 1,800 beats that stream in while
+three frames wait. A burst of short events after an idle period can fill all
+four slots for a few cycles, which only delays the next end word.
+
+East back-pressure
+~~~~~~~~~~~~~~~~~~
+
+``out_ready`` enables the framer's output registers directly. While it is low
+the word on ``out_data`` is held. A frame that is held past its release cycle
+is sent as soon as the port allows, and later frames queue behind it in order,
+so their latency exceeds 4,608 cycles. Admission stops when all four slots are
+reserved, so no frame is ever lost or repeated. The fixed latency holds only
+while ``out_ready`` is high.
+
+Schedule
+--------
+
+The sequencer runs the five layers back to back. In each layer it runs the
+groups in turn, and for each group the passes in turn. A pass computes
+``COLUMNS`` consecutive positions, one per column, and lasts
+``L = max(T, 2 COLUMNS)`` cycles, because each row drains one finished sum
+every second cycle while the next pass runs. The last pass of a layer may leave
+columns idle. Each layer ends with one drain step (a first-tap marker with zero
+operands) and a fixed gap for the array fill, the drain, the lane deskew, the
+requantization and the bank write. The whole layer overhead is ``K = 80``
+cycles.
+
+``S = sum over layers of G * ceil(P / COLUMNS) * max(T, 2 COLUMNS) + 5 K``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 12 14 14
+
+   * - COLUMNS
+     - layer 1
+     - layer 2
+     - layer 3
+     - layer 4
+     - layer 5
+     - S
+     - 20,480 / COLUMNS
+   * - 5
+     - 832
+     - 624
+     - 192
+     - 384
+     - 72
+     - 2,504
+     - 4,096
+   * - 6
+     - 688
+     - 528
+     - 144
+     - 384
+     - 72
+     - 2,216
+     - 3,413
+   * - 7
+     - 592
+     - 480
+     - 144
+     - 384
+     - 72
+     - 2,072
+     - 2,925
+   * - 8
+     - 512
+     - 384
+     - 96
+     - 384
+     - 72
+     - 1,848
+     - 2,560
+   * - 9
+     - 522
+     - 384
+     - 96
+     - 384
+     - 72
+     - 1,858
+     - 2,275
+   * - 10
+     - 520
+     - 336
+     - 96
+     - 384
+     - 72
+     - 1,808
+     - 2,048
+   * - 11
+     - 528
+     - 288
+     - 96
+     - 384
+     - 72
+     - 1,768
+     - 1,861
+   * - 12
+     - 528
+     - 288
+     - 96
+     - 384
+     - 72
+     - 1,768
+     - 1,706
+
+``COLUMNS`` is therefore limited to 5 to 11. At 12 columns S exceeds the
+required interval. Every layer has at most 192 taps, so no accumulator can
+wrap: the largest sum of products is 192 x 127 x 128, far inside 2^23. The
+specification limits a layer to 512 taps.
+
+Memories
+--------
+
+Each SRAM sits in the wrapper ``tz_sram``, which registers every input and the
+read data at the macro. A read therefore returns three cycles after the address
+leaves its source, plus the transport registers on long paths
+(``TRANSPORT_STAGES``). The sequencer uses one fixed read latency for every
+bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - instance
+     - contents
+   * - ``u_tile_store0``, ``u_tile_store1``
+     - tile masks of one event each, at address ``16 ty + tx``
+   * - ``u_act_bank0`` to ``u_act_bank3``
+     - activations; pairs {0, 1} and {2, 3}
+   * - ``u_weight_bank0`` to ``u_weight_bank3``
+     - weights, written only by configuration
+
+Weight layout
+~~~~~~~~~~~~~
+
+Weights are stored as 12-byte rows, one row for each tap of each group, packed
+without gaps. Row ``n`` holds byte ``r`` = ``W_l[12 g + r][t]`` for
+``n = base_l + g T_l + t``, with ``base`` = 0, 16, 64, 112 and 496 for layers 1
+to 5. The 568 rows take 6,816 bytes. Row ``n`` starts at byte ``12 n`` of the
+weight space.
+
+Byte ``b`` of the weight space is byte lane ``b mod 8`` (bits
+``8 (b mod 8) + 7`` to ``8 (b mod 8)``) of weight word ``floor(b / 8)``. Weight
+word ``w`` is entry ``w`` of configuration target 0 and lies at address
+``floor(w / 4)`` of ``u_weight_bank(w mod 4)``. A row spans two consecutive
+words, which lie in different banks, so one tap reads two banks.
+
+Activation layout
+~~~~~~~~~~~~~~~~~
+
+Each layer's output is stored in the order that the next layer reads it. For
+each input position ``q`` of the next layer there is a window of ``W`` 64-bit
+words holding its taps in tap order, byte ``t`` of the window at lane
+``t mod 8`` of word ``floor(t / 8)``. ``W`` is 6 for the inputs of layers 2 and
+3, 24 for layer 4 and 4 for layer 5 (24 bytes used, padded to an even count).
+
+Word ``j`` of window ``q`` lies in bank ``(q + j) mod 2`` of the pair, at address
+``floor((q W + j) / 2)``. Layer 1 writes pair {0, 1}, layer 2 pair {2, 3},
+layer 3 pair {0, 1} and layer 4 pair {2, 3}; layer 5 writes to the framer.
+
+The 12 channel bytes of one output position go to 12 consecutive bytes of a
+window, which span two consecutive words. Those lie in different banks of the
+pair, so each output position is written as two masked words in one cycle.
+The columns of one pass that read in the same cycle are paired as ``2i`` and
+``2i + 1``; they read the same word index of adjacent windows, which also lie
+in different banks.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - resource
+     - outcome
+   * - configuration and events in flight
+     - The header waits until every earlier event has sent its frame; its
+       writes apply to all later events.
+   * - tile stores
+     - Event ``n`` uses store ``n mod 2``. The compressor writes one store
+       while the gather reads the other. A start word waits for its store.
+   * - tile-row accumulators
+     - Two are used in turn; a hit that needs a third waits.
+   * - weight banks
+     - Written only while no event is in flight; read two banks per tap.
+   * - activation bank pairs
+     - A layer reads one pair and writes the other; each bank gets at most one
+       access per cycle, checked by an assertion.
+   * - frame slots
+     - Four, reserved at the end word, released after the last word.
+   * - east back-pressure
+     - The current word is held; later frames queue in order and none is lost
+       or repeated.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. Reset clears every event, frame, buffer, error count and the
+tile-row accumulators, and returns the descriptor table and the control
+registers to their reset values. The contents of the SRAMs, including the
+weights, are kept.
+
+While the block is in reset, and until the synchronizer releases it,
+``in_ready``, ``out_valid`` and ``out_last`` are low, so no port accepts or
+offers a transfer. ``in_ready`` rises no earlier than the third rising edge
+after ``rst_n`` rises. The block has one clock domain, so a reset always
+resets the whole block.
+
+Test
+----
+
+Every flip-flop but the two of the reset synchronizer is a scan flip-flop, in
+16 chains from ``scan_in`` to ``scan_out``. Scan shift runs at 50 MHz with
+``scan_en`` high. While ``scan_en`` is high, the internal reset follows
+``rst_n`` directly and bypasses the synchronizer, so that shifting never resets
+a flip-flop. The synchronizer flops have their input tied high and are cleared
+only by ``rst_n``. In functional operation ``scan_en`` must be low.
+
+Clock gates stop the operand and accumulator registers of array columns that
+hold no valid position, the whole array between events once its drain is done,
+the compressor accumulators and the frame slots. Drain registers are never
+gated.
+
+Reference model
+---------------
+
+The Python model in ``model/`` computes every frame bit for bit from the input
+beats, and the event-level admission and release times. Its test cases are
+written into ``tests/cases/``.

@@ -1,0 +1,78 @@
+# Tanzanite-RTP, one flat block in IHP SG13G2
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size about 107,000 cells: this is a ceiling of twice that
+cells = 214000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# core clock, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 6.45
+uncertainty_ns = [0.05, 0.2]
+
+# scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.2]
+
+# west interface, from the hit concentrator
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# east interface, to the trigger decision block
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# other ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# sustained workload: one event every 2,048 cycles at 10 columns
+[[goal]]
+figure = "bench_event_interval_cycles"
+max = 2048
+
+# fixed latency on every event of every run
+[[goal]]
+figure = "bench_min_latency_min_cycles"
+min = 4608
+
+[[goal]]
+figure = "bench_max_latency_max_cycles"
+max = 4608
