@@ -1,0 +1,485 @@
+import argparse
+import os
+import sys
+
+import numpy as np
+
+import casefile
+import events
+import network
+import stream
+from casefile import Beat, Comment, Pause, Reset
+
+CASE_SEED = 7
+EDGE_IDS = [0xFFFFFF, 0x000000, 0xA5A5A5, 0x5A5A5A]
+HERE = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_DIRECTORY = os.path.join(HERE, "..", "tests", "cases")
+PARAMETERS = os.path.join(HERE, "parameters.json")
+
+
+class Builder:
+    def __init__(self, weights, shifts, conf_threshold):
+        self.weights = weights
+        self.shifts = shifts
+        self.conf_threshold = conf_threshold
+        self.commands = []
+        self.pending = None
+        self.idle = 0
+        self.mark = False
+
+    def word(self, value):
+        if self.pending is None:
+            self.pending = value
+        else:
+            self.emit(self.pending | (value << 32))
+
+    def emit(self, value):
+        self.commands.append(Beat(self.idle, value, self.mark))
+        self.pending = None
+        self.idle = 0
+        self.mark = False
+
+    def align(self):
+        if self.pending is not None:
+            self.word(stream.FILL)
+
+    def aligned(self):
+        return self.pending is None
+
+    def wait(self, idle):
+        self.align()
+        self.idle = idle
+
+    def comment(self, text):
+        self.commands.append(Comment(text))
+
+    def pause(self, cycles):
+        self.align()
+        self.commands.append(Pause(cycles))
+
+    def reset(self, idle, cycles):
+        self.align()
+        self.commands.append(Reset(idle, cycles))
+
+    def start(self, event_id):
+        self.word(stream.start_word(event_id))
+
+    def hits(self, hits):
+        for row, column, tot in hits:
+            self.word(stream.hit_word(int(row), int(column), int(tot)))
+
+    def end(self):
+        self.mark = True
+        self.word(stream.end_word())
+
+    def event(self, event_id, hits):
+        self.start(event_id)
+        self.hits(hits)
+        self.end()
+
+    def header(self, target, address, length, companion=stream.FILL):
+        # a header in word 0 takes companion as its ignored word 1
+        if self.pending is None:
+            self.pending = stream.header_word(target, address, length)
+            self.word(companion)
+        else:
+            self.word(stream.header_word(target, address, length))
+
+    def payload(self, values):
+        if not self.aligned():
+            raise ValueError("payload must follow a complete header beat")
+        for value in values:
+            self.emit(value)
+
+    def packet(self, target, address, values, companion=stream.FILL):
+        self.header(target, address, len(values), companion)
+        self.payload(values)
+
+    def configure(self, tot_cut=0, conf_threshold=None, weights=True):
+        self.comment("configuration")
+        if weights:
+            self.packet(stream.WEIGHT_TARGET, 0, network.pack_weights(self.weights))
+        self.packet(stream.DESCRIPTOR_TARGET, 0, list(self.shifts))
+        threshold = self.conf_threshold if conf_threshold is None else conf_threshold
+        self.packet(stream.CONTROL_TARGET, 0, [tot_cut, threshold])
+
+
+def ring_hits(rng, ring_count=None, density=1.0, noise=30.0, minimum=1):
+    while True:
+        event = events.ring_event(rng, ring_count, density, noise)
+        if len(event.rings) >= minimum:
+            return event.hits
+
+
+def exactly(rng, hits, count):
+    if len(hits) > count:
+        hits = hits[np.sort(rng.choice(len(hits), count, replace=False))]
+    missing = count - len(hits)
+    noise = np.stack([rng.integers(0, 128, missing), rng.integers(0, 128, missing),
+                      rng.integers(0, 256, missing)], axis=1)
+    hits = np.concatenate([hits, noise])
+    return hits[np.argsort(hits[:, 0], kind="stable")]
+
+
+def without_waits(hits, count, tot_cut, margin=4):
+    # hits with ToT 0 never count, so they add stream time without changing a
+    # tile. They go where a word would wait for the flush of the tile row
+    # before last, which writes one tile per cycle.
+    hits = [tuple(int(value) for value in hit) for hit in hits]
+    tiles = {}
+    for row, column, tot in hits:
+        if tot > tot_cut:
+            tiles.setdefault(row // 8, set()).add(column // 8)
+
+    padded = []
+    opened = []
+    for row, column, tot in hits:
+        tile_row = row // 8
+        if tot > tot_cut and (not opened or tile_row > opened[-1][0]):
+            if len(opened) >= 2:
+                required = 2 * (len(tiles[opened[-2][0]]) + margin)
+                missing = required - (len(padded) - opened[-1][1])
+                padded.extend([(row, column, 0)] * max(missing, 0))
+            opened.append((tile_row, len(padded)))
+        padded.append((row, column, tot))
+    if len(padded) > count:
+        raise ValueError(f"event needs {len(padded)} hits")
+    padded.extend([padded[-1][:2] + (0,)] * (count - len(padded)))
+    return padded
+
+
+def one_per_tile(rng, tile_rows=range(16)):
+    hits = []
+    for tile_row in tile_rows:
+        rows = rng.integers(0, 8, 16) + 8 * tile_row
+        columns = rng.integers(0, 8, 16) + 8 * np.arange(16)
+        tot = rng.integers(0, 256, 16)
+        order = np.argsort(rows, kind="stable")
+        hits.extend(zip(rows[order], columns[order], tot[order]))
+    return hits
+
+
+def tile_row_hits(rng, tile_row, count):
+    rows = np.sort(rng.integers(0, 8, count)) + 8 * tile_row
+    return [(row, 8 * tile + int(rng.integers(0, 8)), int(rng.integers(20, 256))) for tile, row in enumerate(rows)]
+
+
+def case_workload(builder, rng, base):
+    builder.configure(tot_cut=4)
+    for number in range(12):
+        hits = exactly(rng, ring_hits(rng, density=1.2, noise=40.0, minimum=2), 280)
+        builder.comment(f"ring event {number}: 360 hits, 181 beats")
+        event_id = EDGE_IDS[number] if number < len(EDGE_IDS) else base + number
+        builder.event(event_id, without_waits(hits, 360, 4))
+
+
+def case_short_empty(builder, rng, base):
+    builder.configure(conf_threshold=0)
+    builder.comment("every candidate is a ring, so each frame has eight words")
+    builder.comment("ring event, then empty and short events as close as admission allows")
+    builder.event(base, ring_hits(rng, ring_count=4))
+    builder.start(base + 1)
+    builder.end()
+    builder.start(base + 2)
+    builder.end()
+    builder.event(base + 3, [(64, 64, 200)])
+    builder.event(base + 4, ring_hits(rng, ring_count=2))
+    builder.start(base + 5)
+    builder.end()
+    builder.event(base + 6, [(3, 120, 90), (3, 121, 90)])
+    builder.start(base + 7)
+    builder.end()
+
+    builder.configure(weights=False)
+    builder.comment("ring events followed by empty and one-hit events, header-only frames")
+    number = 8
+    for _ in range(3):
+        builder.event(base + number, ring_hits(rng, ring_count=3))
+        builder.start(base + number + 1)
+        builder.end()
+        builder.event(base + number + 2, [(100, 5, 30)])
+        builder.start(base + number + 3)
+        builder.end()
+        number += 4
+
+
+def case_sparse(builder, rng, base):
+    builder.configure(tot_cut=10)
+    builder.event(base, ring_hits(rng, ring_count=3))
+
+    builder.comment("one hit in every tile, some under the cut; the next event starts in word 1 of the end beat")
+    builder.start(base + 1)
+    builder.hits(one_per_tile(rng))
+    builder.align()
+    builder.end()
+    builder.start(base + 2)
+
+    builder.comment("single-hit tile rows in word 0 with a hit two tile rows further in word 1")
+    builder.hits(tile_row_hits(rng, 0, 16))
+    for tile_row in (1, 4, 7, 10, 13):
+        builder.align()
+        single = tile_row_hits(rng, tile_row, 1)
+        jump = (8 * tile_row + 16, int(rng.integers(0, 8)), 150)
+        builder.hits(single + [jump])
+        builder.hits(tile_row_hits(rng, tile_row + 2, 16)[1:])
+    builder.end()
+
+    builder.comment("one hit per tile row, every word closes a tile row")
+    builder.start(base + 3)
+    for tile_row in range(16):
+        builder.hits([(8 * tile_row + int(rng.integers(0, 8)), 8 * tile_row + int(rng.integers(0, 8)), 200)])
+    builder.end()
+    builder.start(base + 4)
+    builder.hits(one_per_tile(rng, range(0, 16, 2)))
+    builder.end()
+    builder.event(base + 5, ring_hits(rng, ring_count=2))
+
+
+def case_config_in_event(builder, rng, base):
+    builder.configure()
+    builder.event(base, ring_hits(rng, ring_count=2))
+
+    every_type = [(kind << 29) | (0x155 << 16) | (0x2A << 8) | 0x81 for kind in range(8)]
+    every_type[stream.HEADER] = stream.header_word(stream.WEIGHT_TARGET, 0, 2)
+    payload = [every_type[index] | (every_type[7 - index] << 32) for index in range(8)]
+
+    builder.comment("weight header inside an event, an end word as its ignored word 1, payload of every type")
+    hits = ring_hits(rng, ring_count=3)
+    builder.start(base + 1)
+    builder.hits(hits[:len(hits) // 2])
+    builder.align()
+    builder.packet(stream.WEIGHT_TARGET, 0, payload, companion=stream.end_word())
+    builder.hits(hits[len(hits) // 2:])
+    builder.end()
+
+    builder.comment("control header in word 1 inside an event; threshold 0 in its payload must not apply")
+    hits = ring_hits(rng, ring_count=2)
+    builder.start(base + 2)
+    builder.hits(hits[:len(hits) // 2])
+    builder.align()
+    builder.word(stream.FILL)
+    builder.header(stream.CONTROL_TARGET, 0, 8)
+    builder.payload([0, 0] + payload[2:])
+    builder.hits(hits[len(hits) // 2:])
+    builder.end()
+
+    builder.comment("descriptor header with length 0 inside an event, then a header of target 3")
+    hits = ring_hits(rng, ring_count=1)
+    builder.start(base + 3)
+    builder.hits(hits[:len(hits) // 2])
+    builder.align()
+    builder.header(stream.DESCRIPTOR_TARGET, 0, 0, companion=stream.end_word())
+    builder.header(3, 0, 3, companion=stream.start_word(0x777777))
+    builder.payload(payload[:3])
+    builder.hits(hits[len(hits) // 2:])
+    builder.end()
+    builder.event(base + 4, ring_hits(rng, ring_count=3))
+
+
+def case_backpressure(builder, rng, base):
+    builder.configure(conf_threshold=1024)
+    for number in range(10):
+        builder.event(base + number, ring_hits(rng, minimum=2))
+        if number % 3 == 2:
+            builder.wait(int(rng.integers(1, 40)))
+            builder.start(base + 0x100 + number)
+            builder.end()
+
+
+def case_idle_gap(builder, rng, base):
+    builder.configure()
+    builder.event(base, ring_hits(rng, ring_count=3))
+    builder.pause(6000)
+    builder.comment("event after a long idle gap")
+    builder.event(base + 1, ring_hits(rng, ring_count=2))
+    builder.event(base + 2, ring_hits(rng, ring_count=4))
+    builder.comment("the last event is followed by a long idle gap")
+    builder.pause(6000)
+
+
+def case_config_between(builder, rng, base):
+    builder.configure()
+    for number in range(3):
+        builder.event(base + number, ring_hits(rng, minimum=2))
+
+    builder.comment("new threshold, cut, head shift and head weights while the frames above are in flight")
+    builder.packet(stream.CONTROL_TARGET, 0, [0xFFFFFFFF_FFFFFF28, 0x12345678_9ABC0300])
+    shifts = list(builder.shifts)
+    shifts[4] += 1
+    builder.packet(stream.DESCRIPTOR_TARGET, 4, [shifts[4] | 0xFFE0])
+    head = [matrix.copy() for matrix in builder.weights]
+    head[4] = head[4][np.r_[4:28, 0:4]]
+    words = network.pack_weights(head)
+    first = 12 * network.LAYERS[4]["base"] // 8
+    builder.packet(stream.WEIGHT_TARGET, first, words[first:], companion=stream.end_word())
+    for number in range(3, 6):
+        builder.event(base + number, ring_hits(rng, minimum=2))
+
+    builder.comment("writes past the end of the weight memory and the descriptor table are dropped")
+    builder.word(stream.FILL)
+    builder.packet(stream.WEIGHT_TARGET, 1020, [0x7F7F7F7F_7F7F7F7F] * 8)
+    builder.packet(stream.DESCRIPTOR_TARGET, 3, [builder.shifts[3], builder.shifts[4], 0, 0])
+    builder.packet(stream.CONTROL_TARGET, 1, [1536, 0, 0])
+    for number in range(6, 9):
+        builder.event(base + number, ring_hits(rng, minimum=2))
+
+
+def case_protocol_errors(builder, rng, base):
+    builder.configure(tot_cut=8)
+    reserved = [(kind << 29) | 0x1234 for kind in (5, 6, 7)]
+
+    builder.comment("between events: hit, end, three reserved words, target 3 header with payload, fills")
+    builder.hits([(10, 10, 50)])
+    builder.word(stream.end_word())
+    for word in reserved:
+        builder.word(word)
+    builder.align()
+    builder.header(3, 5, 2)
+    builder.payload([stream.end_word() | (stream.start_word(0x55) << 32), reserved[0] | (reserved[1] << 32)])
+    builder.word(stream.FILL)
+    builder.word(stream.FILL)
+    builder.event(base, ring_hits(rng, ring_count=2))
+
+    builder.comment("inside an event: start, lower rows, config header, reserved word, rows under the cut")
+    hits = ring_hits(rng, ring_count=3)
+    middle = len(hits) // 2
+    row = max(int(hits[middle - 1][0]), 1)
+    builder.start(base + 1)
+    builder.hits(hits[:middle])
+    builder.start(0xABCDEF)
+    builder.hits([(row - 1, 7, 99)])
+    builder.word(reserved[2])
+    builder.align()
+    builder.header(stream.CONTROL_TARGET, 0, 0, companion=reserved[0])
+    builder.hits([(row, 9, 3), (row - 1, 11, 2), (row + 1, 13, 1), (row, 15, 200)])
+    builder.hits([hit for hit in hits[middle:] if hit[0] > row])
+    builder.end()
+    builder.hits([(127, 127, 255)])
+
+    builder.comment("a valid header with a reserved word 1, which is ignored")
+    builder.align()
+    builder.header(stream.DESCRIPTOR_TARGET, 0, 1, companion=reserved[1])
+    builder.payload([builder.shifts[0]])
+    builder.event(base + 2, ring_hits(rng, ring_count=1))
+
+    builder.comment("three hundred reserved words saturate the count at 255")
+    for index in range(300):
+        builder.word(reserved[index % 3])
+    builder.event(base + 3, ring_hits(rng, ring_count=2))
+    builder.comment("a start word resets the row order check")
+    builder.event(base + 4, ring_hits(rng, ring_count=2))
+    builder.event(base + 5, [(0, 0, 100)])
+
+
+def case_reset(builder, rng, base):
+    builder.configure(tot_cut=6)
+    builder.event(base, ring_hits(rng, ring_count=3))
+    builder.event(base + 1, ring_hits(rng, ring_count=2))
+    builder.word(0xE0000000)
+    builder.word(0xE0000000)
+    builder.pause(5500)
+
+    builder.comment("reset in mid-event; both frames above are out")
+    hits = ring_hits(rng, ring_count=3)
+    builder.start(base + 2)
+    builder.hits(hits[:len(hits) // 2])
+    builder.reset(0, 4)
+    builder.comment("the rest of the interrupted event arrives first, as hits and an end word outside an event")
+    builder.hits(hits[len(hits) // 2:len(hits) // 2 + 3])
+    builder.word(stream.end_word())
+    builder.comment("descriptors again; weights are kept, control registers keep their reset values")
+    builder.packet(stream.DESCRIPTOR_TARGET, 0, list(builder.shifts))
+    builder.event(base + 3, ring_hits(rng, ring_count=3))
+    builder.pause(5200)
+
+    builder.packet(stream.CONTROL_TARGET, 0, [6, builder.conf_threshold])
+    builder.event(base + 4, ring_hits(rng, ring_count=2))
+    builder.event(base + 5, ring_hits(rng, ring_count=4))
+    builder.comment("reset with both frames above in flight; they are discarded")
+    builder.reset(100, 3)
+
+    builder.comment("first access after reset is an event, computed with reset descriptors (all shifts 0)")
+    builder.event(base + 6, ring_hits(rng, ring_count=2))
+    builder.configure(weights=False, tot_cut=6)
+    builder.event(base + 7, ring_hits(rng, ring_count=3))
+    builder.pause(5200)
+    builder.comment("reset after every frame is out, then traffic at once")
+    builder.reset(20, 10)
+    builder.configure(weights=False)
+    builder.event(base + 8, ring_hits(rng, ring_count=2))
+    builder.event(base + 9, ring_hits(rng, ring_count=1))
+
+
+def case_long_events(builder, rng, base):
+    builder.configure(tot_cut=12)
+    for number in range(5):
+        hits = ring_hits(rng, ring_count=int(rng.integers(4, 8)), density=3.0, noise=0.0)
+        builder.comment(f"event {number}: 3,598 hits, 1,800 beats")
+        builder.event(base + number, exactly(rng, hits, 3598))
+
+
+CASES = [
+    ("workload", case_workload,
+     ["Sustained stream at full input rate of twelve ring events with a few hundred hits each."]),
+    ("short_empty", case_short_empty,
+     ["Short and empty events right after ring events, end words as close as admission allows."]),
+    ("sparse", case_sparse,
+     ["One hit per tile at full rate, events that start right after another ends,",
+      "and tile rows with a single hit in word 0 followed by a hit two tile rows further in word 1."]),
+    ("config_in_event", case_config_in_event,
+     ["Configuration headers inside events, with payload words that carry every type code."]),
+    ("backpressure", case_backpressure,
+     ["Ring events at full rate for random east back-pressure; every word must arrive exactly once."]),
+    ("idle_gap", case_idle_gap,
+     ["An event after a long idle gap, and a long idle gap after the last event."]),
+    ("config_between", case_config_between,
+     ["Configuration between events while earlier frames are in flight."]),
+    ("protocol_errors", case_protocol_errors,
+     ["Every protocol error kind, with the counts checked in the frame headers."]),
+    ("reset", case_reset,
+     ["Resets in mid-event, with frames in flight, and after every frame is out."]),
+    ("long_events", case_long_events,
+     ["Events of 1,800 beats back to back at full rate."]),
+]
+
+
+def build(index, function, weights, shifts, conf_threshold):
+    builder = Builder(weights, shifts, conf_threshold)
+    rng = np.random.default_rng([CASE_SEED, index])
+    function(builder, rng, (index + 1) << 16)
+    builder.align()
+    return builder.commands
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases and check them against the model")
+    parser.add_argument("--directory", default=DEFAULT_DIRECTORY)
+    parser.add_argument("--parameters", default=PARAMETERS)
+    arguments = parser.parse_args()
+
+    weights, shifts, parameters = network.load_parameters(arguments.parameters)
+    os.makedirs(arguments.directory, exist_ok=True)
+    failed = False
+    for index, (name, function, description) in enumerate(CASES):
+        commands = build(index, function, weights, shifts, parameters["conf_threshold"])
+        expected = casefile.run(commands)
+        input_path = os.path.join(arguments.directory, name + ".in")
+        output_path = os.path.join(arguments.directory, name + ".out")
+        with open(input_path, "w") as handle:
+            handle.write(casefile.format_input(commands, description))
+        with open(output_path, "w") as handle:
+            handle.write(casefile.format_output(expected, description))
+
+        # read back what was written and run it again
+        reread = casefile.parse_input(input_path)
+        events = casefile.run(reread)
+        if casefile.expected_words(events) != casefile.parse_output(output_path):
+            print(f"{name}: frames of the written case differ from its .out", file=sys.stderr)
+            failed = True
+        print(casefile.summary(name, reread, events))
+    if failed:
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    main()
