@@ -1,0 +1,132 @@
+module tz_config (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // payload beats from the input
+    input  wire        config_write,
+    input  wire [1:0]  config_target,
+    input  wire [10:0] config_address,
+    input  wire [63:0] config_data,
+
+    // registers
+    output reg  [24:0] layer_shift,
+    output reg  [7:0]  tot_cut,
+    output reg  [15:0] conf_threshold,
+
+    // sequencer reads
+    input  wire [3:0]  weight_read_enable,
+    input  wire [31:0] weight_read_address,
+
+    // u_weight_bank0 to u_weight_bank3
+    output wire        weight_bank0_enable,
+    output wire        weight_bank0_write,
+    output wire [7:0]  weight_bank0_address,
+    output wire [63:0] weight_bank0_write_data,
+    output wire [63:0] weight_bank0_write_mask,
+    output wire        weight_bank1_enable,
+    output wire        weight_bank1_write,
+    output wire [7:0]  weight_bank1_address,
+    output wire [63:0] weight_bank1_write_data,
+    output wire [63:0] weight_bank1_write_mask,
+    output wire        weight_bank2_enable,
+    output wire        weight_bank2_write,
+    output wire [7:0]  weight_bank2_address,
+    output wire [63:0] weight_bank2_write_data,
+    output wire [63:0] weight_bank2_write_mask,
+    output wire        weight_bank3_enable,
+    output wire        weight_bank3_write,
+    output wire [7:0]  weight_bank3_address,
+    output wire [63:0] weight_bank3_write_data,
+    output wire [63:0] weight_bank3_write_mask
+);
+
+    localparam TARGET_WEIGHTS = 2'd0;
+    localparam TARGET_DESCRIPTORS = 2'd1;
+    localparam TARGET_CONTROL = 2'd2;
+
+    // entry decode
+    wire to_weights = config_write & (config_target == TARGET_WEIGHTS) & ~config_address[10];
+    wire to_descriptors = config_write & (config_target == TARGET_DESCRIPTORS) & (config_address < 11'd5);
+    wire to_control = config_write & (config_target == TARGET_CONTROL);
+
+    // descriptor table and control registers
+    integer layer;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            layer_shift <= 25'd0;
+            tot_cut <= 8'd0;
+            conf_threshold <= 16'd256;
+        end else begin
+            for (layer = 0; layer < 5; layer = layer + 1) begin
+                if (to_descriptors & (config_address[2:0] == layer)) begin
+                    layer_shift[5 * layer +: 5] <= config_data[4:0];
+                end
+            end
+
+            if (to_control & (config_address == 11'd0)) begin
+                tot_cut <= config_data[7:0];
+            end
+
+            if (to_control & (config_address == 11'd1)) begin
+                conf_threshold <= config_data[15:0];
+            end
+        end
+    end
+
+    // weight word w goes to bank w mod 4 at address w / 4
+    reg        weight_write;
+    reg [1:0]  weight_write_bank;
+    reg [7:0]  weight_write_address;
+    reg [63:0] weight_write_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weight_write <= 1'b0;
+        end else begin
+            weight_write <= to_weights;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (to_weights) begin
+            weight_write_bank <= config_address[1:0];
+            weight_write_address <= config_address[9:2];
+            weight_write_data <= config_data;
+        end
+    end
+
+    // writes come only while no event is in flight, so they never meet a read
+    wire [3:0] bank_write = {4{weight_write}} & (4'd1 << weight_write_bank);
+
+    assign weight_bank0_enable = bank_write[0] | weight_read_enable[0];
+    assign weight_bank0_write = bank_write[0];
+    assign weight_bank0_address = bank_write[0] ? weight_write_address : weight_read_address[7:0];
+    assign weight_bank0_write_data = weight_write_data;
+    assign weight_bank0_write_mask = {64{1'b1}};
+
+    assign weight_bank1_enable = bank_write[1] | weight_read_enable[1];
+    assign weight_bank1_write = bank_write[1];
+    assign weight_bank1_address = bank_write[1] ? weight_write_address : weight_read_address[15:8];
+    assign weight_bank1_write_data = weight_write_data;
+    assign weight_bank1_write_mask = {64{1'b1}};
+
+    assign weight_bank2_enable = bank_write[2] | weight_read_enable[2];
+    assign weight_bank2_write = bank_write[2];
+    assign weight_bank2_address = bank_write[2] ? weight_write_address : weight_read_address[23:16];
+    assign weight_bank2_write_data = weight_write_data;
+    assign weight_bank2_write_mask = {64{1'b1}};
+
+    assign weight_bank3_enable = bank_write[3] | weight_read_enable[3];
+    assign weight_bank3_write = bank_write[3];
+    assign weight_bank3_address = bank_write[3] ? weight_write_address : weight_read_address[31:24];
+    assign weight_bank3_write_data = weight_write_data;
+    assign weight_bank3_write_mask = {64{1'b1}};
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(|(bank_write & weight_read_enable)));
+        end
+    end
+
+endmodule

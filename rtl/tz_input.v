@@ -1,0 +1,362 @@
+module tz_input (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // west stream
+    input  wire [63:0] in_data,
+    input  wire        in_valid,
+    output reg         in_ready,
+
+    // admission
+    input  wire        admit_ok,
+    input  wire        slot_free,
+    input  wire        slots_empty,
+
+    // accepted events
+    output reg         event_accept,
+    output reg  [23:0] event_id,
+    output wire [7:0]  event_errors,
+
+    // words to the compressor, lane 0 ahead of lane 1
+    output wire [1:0]  word_valid,
+    input  wire [1:0]  word_ready,
+    output wire [3:0]  word_kind,
+    output wire [13:0] word_row,
+    output wire [13:0] word_column,
+    output wire [15:0] word_tot,
+
+    // configuration payload
+    output reg         config_write,
+    output reg  [1:0]  config_target,
+    output reg  [10:0] config_address,
+    output reg  [63:0] config_data
+);
+
+    localparam TYPE_FILL = 3'd0;
+    localparam TYPE_HIT = 3'd1;
+    localparam TYPE_START = 3'd2;
+    localparam TYPE_END = 3'd3;
+    localparam TYPE_CONFIG = 3'd4;
+
+    // protocol state, updated at the accepting edge
+    reg        in_event;
+    reg [10:0] payload_remaining;
+    reg        payload_active;
+    reg        payload_kept;
+    reg [6:0]  last_row;
+    reg [7:0]  error_count;
+    reg [2:0]  holdoff;
+    reg [23:0] current_id;
+
+    // input buffer
+    reg        entry0_full;
+    reg        entry0_header;
+    reg        entry0_payload;
+    reg [1:0]  entry0_lanes;
+    reg [63:0] entry0_data;
+    reg        entry1_full;
+    reg        entry1_header;
+    reg        entry1_payload;
+    reg [1:0]  entry1_lanes;
+    reg [63:0] entry1_data;
+
+    // configuration packet in progress
+    reg [1:0]  header_target;
+    reg [10:0] payload_address;
+
+    wire accept = in_valid & in_ready;
+
+    // word 0 of the beat
+    wire [2:0] type0 = in_data[31:29];
+    wire [6:0] row0 = in_data[22:16];
+    wire       decode0 = ~payload_active;
+    wire       is_hit0 = type0 == TYPE_HIT;
+    wire       is_start0 = type0 == TYPE_START;
+    wire       is_end0 = type0 == TYPE_END;
+    wire       is_config0 = type0 == TYPE_CONFIG;
+    wire       is_reserved0 = type0[2] & (type0[1] | type0[0]);
+    wire       late0 = row0 < last_row;
+    wire       bad_target0 = in_data[27:26] == 2'd3;
+    wire       error_hit0 = is_hit0 & (~in_event | late0);
+    wire       error_start0 = is_start0 & in_event;
+    wire       error_end0 = is_end0 & ~in_event;
+    wire       error_config0 = is_config0 & (in_event | bad_target0);
+    wire       error0 = decode0 & (error_hit0 | error_start0 | error_end0 | error_config0 | is_reserved0);
+    wire       good0 = decode0 & ~error0 & (type0 != TYPE_FILL);
+    wire       header0 = decode0 & is_config0;
+    wire       opens0 = decode0 & is_start0 & ~in_event;
+    wire       closes0 = decode0 & is_end0 & in_event;
+    wire       row_hit0 = decode0 & is_hit0 & in_event & ~late0;
+
+    // state between the two words
+    wire       in_event_middle = opens0 | in_event & ~closes0;
+
+    // word 1, ignored after a header in word 0
+    wire [2:0] type1 = in_data[63:61];
+    wire [6:0] row1 = in_data[54:48];
+    wire       decode1 = decode0 & ~is_config0;
+    wire       is_hit1 = type1 == TYPE_HIT;
+    wire       is_start1 = type1 == TYPE_START;
+    wire       is_end1 = type1 == TYPE_END;
+    wire       is_config1 = type1 == TYPE_CONFIG;
+    wire       is_reserved1 = type1[2] & (type1[1] | type1[0]);
+    wire       late1_after_hit = row1 < row0;
+    wire       late1_after_state = row1 < last_row;
+    wire       late1 = row_hit0 ? late1_after_hit : ~opens0 & late1_after_state;
+    wire       bad_target1 = in_data[59:58] == 2'd3;
+    wire       error_hit1 = is_hit1 & (~in_event_middle | late1);
+    wire       error_start1 = is_start1 & in_event_middle;
+    wire       error_end1 = is_end1 & ~in_event_middle;
+    wire       error_config1 = is_config1 & (in_event_middle | bad_target1);
+    wire       error1 = decode1 & (error_hit1 | error_start1 | error_end1 | error_config1 | is_reserved1);
+    wire       good1 = decode1 & ~error1 & (type1 != TYPE_FILL);
+    wire       header1 = decode1 & is_config1;
+    wire       opens1 = decode1 & is_start1 & ~in_event_middle;
+    wire       closes1 = decode1 & is_end1 & in_event_middle;
+    wire       row_hit1 = decode1 & is_hit1 & in_event_middle & ~late1;
+
+    wire       end_accept = accept & (closes0 | closes1);
+    wire       header_kept0 = header0 & ~in_event & ~bad_target0;
+    wire       header_kept1 = header1 & ~in_event_middle & ~bad_target1;
+    wire       beat_header = header_kept0 | header_kept1;
+
+    // a beat of dropped words still takes a buffer entry for one cycle, which keeps in_ready shallow
+    wire       enqueue = accept & (~payload_active | payload_kept);
+
+    // saturating error sums, prepared from the count alone
+    wire [7:0] count_plus1 = (error_count == 8'hff) ? 8'hff : error_count + 8'd1;
+    wire [7:0] count_plus2 = (error_count >= 8'hfe) ? 8'hff : error_count + 8'd2;
+
+    // beat classification into the protocol state
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_event <= 1'b0;
+            payload_remaining <= 11'd0;
+            payload_active <= 1'b0;
+            payload_kept <= 1'b0;
+            last_row <= 7'd0;
+        end else if (accept) begin
+            in_event <= decode1 ? opens1 | in_event_middle & ~closes1 : in_event_middle;
+
+            if (payload_active) begin
+                payload_remaining <= payload_remaining - 11'd1;
+                payload_active <= payload_remaining != 11'd1;
+            end else if (header0) begin
+                payload_remaining <= in_data[10:0];
+                payload_active <= in_data[10:0] != 11'd0;
+                payload_kept <= header_kept0;
+            end else if (header1) begin
+                payload_remaining <= in_data[42:32];
+                payload_active <= in_data[42:32] != 11'd0;
+                payload_kept <= header_kept1;
+            end
+
+            if (opens1) begin
+                last_row <= 7'd0;
+            end else if (row_hit1) begin
+                last_row <= row1;
+            end else if (opens0) begin
+                last_row <= 7'd0;
+            end else if (row_hit0) begin
+                last_row <= row0;
+            end
+        end
+    end
+
+    // event identifier of the open event
+    always @(posedge clk) begin
+        if (accept & opens1) begin
+            current_id <= in_data[55:32];
+        end else if (accept & opens0) begin
+            current_id <= in_data[23:0];
+        end
+    end
+
+    // errors of the accepted beat, counted one cycle later to keep the adder off the input path
+    reg beat_error0;
+    reg beat_error1;
+    reg beat_closes0;
+    reg beat_closes1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_error0 <= 1'b0;
+            beat_error1 <= 1'b0;
+            beat_closes0 <= 1'b0;
+            beat_closes1 <= 1'b0;
+            event_accept <= 1'b0;
+        end else begin
+            beat_error0 <= accept & error0;
+            beat_error1 <= accept & error1;
+            beat_closes0 <= accept & closes0;
+            beat_closes1 <= accept & closes1;
+            event_accept <= end_accept;
+        end
+    end
+
+    // errors up to an end word go with it, later ones start the next count
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_count <= 8'd0;
+        end else if (beat_closes0) begin
+            error_count <= {7'd0, beat_error1};
+        end else if (beat_closes1) begin
+            error_count <= 8'd0;
+        end else if (beat_error0 & beat_error1) begin
+            error_count <= count_plus2;
+        end else if (beat_error0 | beat_error1) begin
+            error_count <= count_plus1;
+        end
+    end
+
+    assign event_errors = (beat_closes1 & beat_error0) ? count_plus1 : error_count;
+
+    // loaded every cycle and read only with event_accept
+    always @(posedge clk) begin
+        event_id <= (opens0 & closes1) ? in_data[23:0] : current_id;
+    end
+
+    // head of the buffer
+    wire [2:0] head_type0 = entry0_data[31:29];
+    wire [2:0] head_type1 = entry0_data[63:61];
+    wire       head_words = entry0_full & ~entry0_payload;
+    wire       header_lane0 = head_words & entry0_lanes[0] & (head_type0 == TYPE_CONFIG);
+    wire       header_lane1 = head_words & entry0_lanes[1] & (head_type1 == TYPE_CONFIG);
+
+    // the word after a payload beat waits one cycle, so that a new tot_cut applies to it
+    wire       words_open = head_words & ~config_write;
+
+    assign word_valid[0] = words_open & entry0_lanes[0] & (head_type0 != TYPE_CONFIG);
+    assign word_valid[1] = words_open & entry0_lanes[1] & (head_type1 != TYPE_CONFIG);
+    assign word_kind[1:0] = head_type0[1:0] - 2'd1;
+    assign word_kind[3:2] = head_type1[1:0] - 2'd1;
+    assign word_row[6:0] = entry0_data[22:16];
+    assign word_row[13:7] = entry0_data[54:48];
+    assign word_column[6:0] = entry0_data[14:8];
+    assign word_column[13:7] = entry0_data[46:40];
+    assign word_tot[7:0] = entry0_data[7:0];
+    assign word_tot[15:8] = entry0_data[39:32];
+
+    // a header proceeds once every earlier event has sent its frame
+    wire       pipeline_empty = slots_empty & (holdoff == 3'd0);
+    wire       lane0_taken = word_valid[0] & word_ready[0];
+    wire       lane0_header_go = header_lane0 & pipeline_empty;
+    wire       lane0_done = ~entry0_lanes[0] | lane0_taken | lane0_header_go;
+    wire       lane1_taken = word_valid[1] & word_ready[1];
+    wire       lane1_header_go = header_lane1 & pipeline_empty & lane0_done;
+    wire       lane1_done = ~entry0_lanes[1] | lane1_taken | lane1_header_go;
+    wire       payload_pop = entry0_full & entry0_payload;
+    wire       pop = payload_pop | head_words & lane0_done & lane1_done;
+    wire       header_go = lane0_header_go | lane1_header_go;
+
+    // buffer moves
+    wire       load0_from_input = enqueue & (~entry0_full | pop & ~entry1_full);
+    wire       load0_from_entry1 = pop & entry1_full;
+    wire       load1_from_input = enqueue & entry0_full & (entry1_full | ~pop);
+    wire       entry0_full_next = load0_from_input | load0_from_entry1 | entry0_full & ~pop;
+    wire       entry1_full_next = load1_from_input | entry1_full & ~pop;
+    wire       entry0_header_next = load0_from_entry1 ? entry1_header : load0_from_input ? beat_header : entry0_header & ~header_go;
+    wire       entry1_header_next = load1_from_input ? beat_header : entry1_header & ~pop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry0_full <= 1'b0;
+            entry0_header <= 1'b0;
+            entry0_payload <= 1'b0;
+            entry0_lanes <= 2'b00;
+            entry1_full <= 1'b0;
+            entry1_header <= 1'b0;
+            entry1_payload <= 1'b0;
+            entry1_lanes <= 2'b00;
+        end else begin
+            entry0_full <= entry0_full_next;
+            entry1_full <= entry1_full_next;
+            entry0_header <= entry0_header_next;
+            entry1_header <= entry1_header_next;
+
+            if (load0_from_entry1) begin
+                entry0_payload <= entry1_payload;
+                entry0_lanes <= entry1_lanes;
+            end else if (load0_from_input) begin
+                entry0_payload <= payload_active;
+                entry0_lanes <= {good1, good0};
+            end else if (lane0_done) begin
+                entry0_lanes[0] <= 1'b0;
+            end
+
+            if (load1_from_input) begin
+                entry1_payload <= payload_active;
+                entry1_lanes <= {good1, good0};
+            end
+        end
+    end
+
+    // an empty entry takes in_data whether or not a beat is transferred, which keeps in_valid off these enables
+    always @(posedge clk) begin
+        if (load0_from_entry1) begin
+            entry0_data <= entry1_data;
+        end else if (~entry0_full | pop) begin
+            entry0_data <= in_data;
+        end
+
+        if (~entry1_full | pop) begin
+            entry1_data <= in_data;
+        end
+    end
+
+    // in_ready and the pause after an end word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            holdoff <= 3'd0;
+            in_ready <= 1'b0;
+        end else begin
+            // 6 more edges with in_ready low, so the next end word comes 8 edges later at the earliest
+            if (end_accept) begin
+                holdoff <= 3'd6;
+            end else if (holdoff != 3'd0) begin
+                holdoff <= holdoff - 3'd1;
+            end
+
+            // nothing is taken behind a waiting header, since an end word there would hold a frame slot
+            // that the header waits for, with its start word stuck behind the header
+            in_ready <= ~end_accept & (holdoff == 3'd0) & ~entry1_full_next & ~entry0_header_next & ~entry1_header_next & slot_free & admit_ok;
+        end
+    end
+
+    // configuration writes, one payload beat per cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_write <= 1'b0;
+        end else begin
+            config_write <= payload_pop;
+        end
+    end
+
+    // addresses past 1,023 stop there, so a long packet never wraps onto entry 0
+    always @(posedge clk) begin
+        if (lane0_header_go) begin
+            header_target <= entry0_data[27:26];
+            payload_address <= {1'b0, entry0_data[25:16]};
+        end else if (lane1_header_go) begin
+            header_target <= entry0_data[59:58];
+            payload_address <= {1'b0, entry0_data[57:48]};
+        end else if (payload_pop & ~payload_address[10]) begin
+            payload_address <= payload_address + 11'd1;
+        end
+
+        if (payload_pop) begin
+            config_target <= header_target;
+            config_address <= payload_address;
+            config_data <= entry0_data;
+        end
+    end
+
+    // buffer invariants
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(enqueue & entry1_full & ~pop));
+            assert (!(lane1_taken & ~lane0_done));
+        end
+    end
+
+endmodule

@@ -1,0 +1,228 @@
+module tz_requant (
+    input  wire           clk,
+    input  wire           rst_n,
+
+    input  wire [287:0]   drain_data,
+    input  wire           drain_phase,
+    input  wire [4:0]     shift,
+    input  wire           head_mode,
+
+    input  wire           write_valid,
+    input  wire           write_pair,
+    input  wire           write_parity,
+    input  wire           write_offset,
+    input  wire [7:0]     write_address_low,
+    input  wire [7:0]     write_address_high,
+    input  wire           head_valid,
+    input  wire [1:0]     head_select,
+
+    input  wire [3:0]     act_read_enable,
+    input  wire [31:0]    act_read_address,
+
+    output wire [3:0]     act_enable,
+    output wire [3:0]     act_write,
+    output wire [31:0]    act_address,
+    output wire [255:0]   act_write_data,
+    output wire [255:0]   act_write_mask,
+
+    output wire           head_write,
+    output wire [1:0]     head_group,
+    output wire [191:0]   head_values
+);
+
+    // remainder masks, bit s - 1 and the bits below it
+    reg [31:0] half_bit;
+    reg [31:0] below_half;
+    integer mask_bit;
+
+    always @(posedge clk) begin
+        for (mask_bit = 0; mask_bit < 32; mask_bit = mask_bit + 1) begin
+            half_bit[mask_bit] <= {27'd0, shift} == mask_bit + 1;
+            below_half[mask_bit] <= {27'd0, shift} > mask_bit + 1;
+        end
+    end
+
+    // lane results of one position, all lanes aligned
+    wire [15:0] aligned [0:11];
+
+    // rows 2u and 2u + 1 deliver on alternate cycles, so they share one rounding unit
+    genvar unit;
+    generate
+        for (unit = 0; unit < 6; unit = unit + 1) begin : units
+            // local copies of the layer settings and of the row phase keep the fanout inside the unit.
+            // The phase toggles every cycle, so its copy takes the inverse of the previous value.
+            reg [4:0] unit_shift;
+            reg       unit_head;
+            reg       unit_phase;
+
+            always @(posedge clk) begin
+                unit_shift <= shift;
+                unit_head <= head_mode;
+                unit_phase <= ~drain_phase;
+            end
+
+            // coarse shift by whole bytes, and the remainder against one half
+            wire [23:0] sum = unit_phase ? drain_data[48*unit + 24 +: 24] : drain_data[48*unit +: 24];
+            wire signed [31:0] extended = {{8{sum[23]}}, sum};
+            wire signed [31:0] coarse_value = extended >>> {unit_shift[4:3], 3'b000};
+
+            reg signed [23:0] coarse_reg;
+            reg               at_half;
+            reg               above_half;
+
+            always @(posedge clk) begin
+                coarse_reg <= coarse_value[23:0];
+                at_half <= |(extended & half_bit);
+                above_half <= |(extended & below_half);
+            end
+
+            // fine shift and the round-half-to-even decision
+            wire signed [23:0] floor_value = coarse_reg >>> unit_shift[2:0];
+
+            reg [23:0] floor_reg;
+            reg        round_reg;
+
+            always @(posedge clk) begin
+                floor_reg <= floor_value;
+                round_reg <= at_half & (above_half | floor_value[0]);
+            end
+
+            // round, then clamp to 0..127 or 0..65535. The limits are judged on the
+            // floor value, so only the low 16 bits need the increment.
+            wire [15:0] rounded = floor_reg[15:0] + {15'd0, round_reg};
+            wire negative = floor_reg[23] & ~(&floor_reg & round_reg);
+            wire over_byte = ~floor_reg[23] & ((|floor_reg[22:7]) | (&floor_reg[6:0] & round_reg));
+            wire over_half = ~floor_reg[23] & ((|floor_reg[22:16]) | (&floor_reg[15:0] & round_reg));
+            wire [15:0] clamped_byte = over_byte ? 16'd127 : rounded;
+            wire [15:0] clamped_half = over_half ? 16'hFFFF : rounded;
+
+            reg [15:0] result;
+
+            always @(posedge clk) begin
+                if (negative)
+                    result <= 16'd0;
+                else if (unit_head)
+                    result <= clamped_half;
+                else
+                    result <= clamped_byte;
+            end
+
+            // deskew, row r waits 11 - r cycles and row 2u + 1 taps the chain one stage before row 2u
+            reg [15:0] delay [1:11-2*unit];
+            integer stage;
+
+            always @(posedge clk) begin
+                delay[1] <= result;
+                for (stage = 2; stage <= 11 - 2*unit; stage = stage + 1)
+                    delay[stage] <= delay[stage - 1];
+            end
+
+            assign aligned[2*unit] = delay[11 - 2*unit];
+
+            if (unit == 5) begin : direct
+                assign aligned[2*unit + 1] = result;
+            end else begin : tapped
+                assign aligned[2*unit + 1] = delay[10 - 2*unit];
+            end
+        end
+    endgenerate
+
+    // position descriptor, registered next to the write logic
+    reg       position_write;
+    reg       position_pair;
+    reg       position_parity;
+    reg       position_offset;
+    reg [7:0] position_address_low;
+    reg [7:0] position_address_high;
+    reg       position_head;
+    reg [1:0] position_group;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position_write <= 1'b0;
+            position_head <= 1'b0;
+        end else begin
+            position_write <= write_valid;
+            position_head <= head_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        position_pair <= write_pair;
+        position_parity <= write_parity;
+        position_offset <= write_offset;
+        position_address_low <= write_address_low;
+        position_address_high <= write_address_high;
+        position_group <= head_select;
+    end
+
+    // twelve bytes into two masked words, word j and word j + 1
+    wire [63:0] low_word = position_offset ? {aligned[3][7:0], aligned[2][7:0], aligned[1][7:0], aligned[0][7:0], 32'd0}
+                                           : {aligned[7][7:0], aligned[6][7:0], aligned[5][7:0], aligned[4][7:0],
+                                              aligned[3][7:0], aligned[2][7:0], aligned[1][7:0], aligned[0][7:0]};
+    wire [63:0] high_word = position_offset ? {aligned[11][7:0], aligned[10][7:0], aligned[9][7:0], aligned[8][7:0],
+                                               aligned[7][7:0], aligned[6][7:0], aligned[5][7:0], aligned[4][7:0]}
+                                            : {32'd0, aligned[11][7:0], aligned[10][7:0], aligned[9][7:0], aligned[8][7:0]};
+
+    // words for the even and the odd bank of the write pair
+    reg [3:0]  bank_write;
+    reg [63:0] even_data;
+    reg [63:0] odd_data;
+    reg [1:0]  even_halves;
+    reg [1:0]  odd_halves;
+    reg [7:0]  even_address;
+    reg [7:0]  odd_address;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bank_write <= 4'd0;
+        else
+            bank_write <= {{2{position_write & position_pair}}, {2{position_write & ~position_pair}}};
+    end
+
+    always @(posedge clk) begin
+        if (position_write) begin
+            even_data <= position_parity ? high_word : low_word;
+            odd_data <= position_parity ? low_word : high_word;
+            even_halves <= position_parity ? {position_offset, 1'b1} : {1'b1, ~position_offset};
+            odd_halves <= position_parity ? {1'b1, ~position_offset} : {position_offset, 1'b1};
+            even_address <= position_parity ? position_address_high : position_address_low;
+            odd_address <= position_parity ? position_address_low : position_address_high;
+        end
+    end
+
+    // bank ports, a write takes the place of a read
+    wire [63:0] even_mask = {{32{even_halves[1]}}, {32{even_halves[0]}}};
+    wire [63:0] odd_mask = {{32{odd_halves[1]}}, {32{odd_halves[0]}}};
+
+    assign act_enable = act_read_enable | bank_write;
+    assign act_write = bank_write;
+    assign act_address[7:0] = bank_write[0] ? even_address : act_read_address[7:0];
+    assign act_address[15:8] = bank_write[1] ? odd_address : act_read_address[15:8];
+    assign act_address[23:16] = bank_write[2] ? even_address : act_read_address[23:16];
+    assign act_address[31:24] = bank_write[3] ? odd_address : act_read_address[31:24];
+    assign act_write_data = {odd_data, even_data, odd_data, even_data};
+    assign act_write_mask = {odd_mask, even_mask, odd_mask, even_mask};
+
+    // a layer reads one pair and writes the other, so a read never meets a write
+    integer check;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (check = 0; check < 4; check = check + 1)
+                assert (!(act_read_enable[check] && bank_write[check]));
+        end
+    end
+
+    // head results for the framer, straight from the aligned lane registers
+    assign head_write = position_head;
+    assign head_group = position_group;
+
+    genvar value;
+    generate
+        for (value = 0; value < 12; value = value + 1) begin : head_lanes
+            assign head_values[16*value +: 16] = aligned[value];
+        end
+    endgenerate
+
+endmodule
