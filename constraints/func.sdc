@@ -1,0 +1,59 @@
+# clock
+create_clock -name clk -period 6.45 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# scan enable
+# held low in function mode; the flow's constraints leave it free so that hold
+# repair also sees the shift paths
+if {![info exists scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# memory read data
+# the kit's memory view sets a load limit of 6.4e-14 on the read data, a value in
+# farads where the unit is the picofarad, which no load meets; the read data is
+# held to the largest load of the view's own tables instead
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# west stream, from the hit concentrator
+set west_inputs [get_ports {in_data[*] in_valid}]
+set_input_delay {*}$outside -max 2.9 $west_inputs
+set_input_delay {*}$outside -min 0.0 $west_inputs
+set_output_delay {*}$outside -max 2.9 [get_ports in_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports in_ready]
+
+# east stream, to the trigger decision block
+set east_outputs [get_ports {out_data[*] out_valid out_last}]
+set_input_delay {*}$outside -max 2.6 [get_ports out_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports out_ready]
+set_output_delay {*}$outside -max 2.6 $east_outputs
+set_output_delay {*}$outside -min 0.0 $east_outputs
+
+# test ports
+set test_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 2.9 $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max 2.9 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# reset
+# rst_n asserts asynchronously and is released through the two-flop synchronizer,
+# so it has no clocked budget; the bound keeps its wire to the synchronizer short,
+# and no hold check applies to an asynchronous input
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,65 @@
+export DESIGN_NAME = tanzanite
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# memories
+export SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
+
+# corners, memories included; the memories' timing views are run-time copies
+# with a corrected output load limit (see the Makefile)
+export SRAM_VIEWS = $(PROJECT_DIR)/build/views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
+
+# outline, fixed at RTL freeze
+export CORE_WIDTH = 2643
+export CORE_HEIGHT = 1888
+export OUTLINE_MARGIN = 10
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(OUTLINE_MARGIN), $(CORE_HEIGHT) + 2 * $(OUTLINE_MARGIN) }')
+export CORE_AREA = $(OUTLINE_MARGIN) $(OUTLINE_MARGIN) $(shell awk 'BEGIN { print $(CORE_WIDTH) + $(OUTLINE_MARGIN), $(CORE_HEIGHT) + $(OUTLINE_MARGIN) }')
+
+# floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+# one adjustment for the placer's routing estimate; global routing sets its own
+export ROUTING_LAYER_ADJUSTMENT = 0.15
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE = *u_reset_sync*
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

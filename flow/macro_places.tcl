@@ -1,0 +1,30 @@
+# lower-left corner and orientation of each memory, in microns, from the core
+# outline, the memory's size and its halo
+#
+# every strip lies flat: the router finds no access to the Metal2 pins of a
+# turned strip, which then run across the Metal2 tracks
+proc macro_places {left bottom right top width height halo} {
+    set core_width [expr {$right - $left}]
+    set north [expr {$top - $height}]
+    set gap [expr {($core_width - 3 * $width) / 2.0}]
+
+    # a stacked strip leaves a channel for the pins and wrapper registers of the one above
+    set step [expr {$height + 80.0}]
+
+    # north row, pins south onto the column feeder; south row, pins north onto the row feeder
+    foreach index {0 1 2} {
+        set x [expr {$left + $index * ($width + $gap)}]
+        dict set places u_act_bank$index [list $x $north R0]
+        dict set places u_weight_bank$index [list $x $bottom MX]
+    }
+
+    # tile stores under the north-west strip, pins south onto the compressor and the gather
+    dict set places u_tile_store0 [list $left [expr {$north - $step}] R0]
+    dict set places u_tile_store1 [list $left [expr {$north - 2 * $step}] R0]
+
+    # the fourth bank of each kind stacks on the corner strip of its row
+    dict set places u_act_bank3 [list [expr {$right - $width}] [expr {$north - $step}] R0]
+    dict set places u_weight_bank3 [list $left [expr {$bottom + $step}] MX]
+
+    return $places
+}

@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a rough placement to stitch by, since every pin is already placed
+global_placement -density [place_density_with_lb_addon] -overflow 0.3
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+
+# each chain ends on the flop nearest its scan output, so that the output path
+# is as short in function mode as any other register to port path
+set chains $::env(SCAN_CHAINS)
+set ends {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set nearest [lindex [lsort -integer -index 1 [lmap flop $flops {
+        list $flop [expr {abs([lindex $flop 1] - [$pin xMin]) + abs([lindex $flop 2] - [$pin yMin])}]
+    }]] 0 0]
+    lappend ends [lindex $nearest 0]
+    set flops [lsearch -all -inline -not -exact $flops $nearest]
+}
+
+# the rest in east-west bands, north first, each snaking north and south through
+# columns about as wide as the band is tall
+set flops [lsort -integer -decreasing -index 2 $flops]
+set count [llength $flops]
+set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set band [lrange $flops $first $last]
+    set width [expr {max([lindex $band 0 2] - [lindex $band end 2], 40 * $dbu)}]
+
+    set ordered {}
+    foreach flop $band {
+        set column [expr {[lindex $flop 1] / $width}]
+        set height [expr {$column % 2 ? -[lindex $flop 2] : [lindex $flop 2]}]
+        lappend ordered [list [lindex $flop 0] $column $height]
+    }
+    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
+    lappend ordered [list [lindex $ends $chain]]
+
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $ordered {
+        set inst [lindex $flop 0]
+        [$inst findITerm SCD] connect $source
+        set output [$inst findITerm Q]
+        set source [$output getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+            $output connect $source
+        }
+    }
+
+    # the last flop drives the scan output through a buffer, in place of the tie cell
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    set end [odb::dbInst_create $block $buffer "scan_out_buffer$chain"]
+    [$end findITerm A] connect $source
+    [$end findITerm X] connect $port_net
+    $end setLocation {*}[[lindex $ordered end 0] getLocation]
+    $end setPlacementStatus PLACED
+
+    utl::report "Scan: chain $chain has [llength $ordered] flops"
+}
