@@ -17,11 +17,16 @@ class RingEvent:
     hits: np.ndarray
 
 
-def ring_event(rng, ring_count=None, density=0.8, noise=12.0):
-    if ring_count is None:
-        ring_count = int(rng.choice(len(RING_COUNT_WEIGHTS), p=RING_COUNT_WEIGHTS))
-    centers = rng.uniform(0.0, PLANE, (ring_count, 2))
-    radii = rng.uniform(*RADIUS_RANGE, ring_count)
+def ring_event(rng, ring_count=None, density=0.8, noise=12.0, rings=None):
+    if rings is not None:
+        rings = np.asarray(rings, dtype=float)
+        centers = rings[:, :2]
+        radii = rings[:, 2]
+    else:
+        if ring_count is None:
+            ring_count = int(rng.choice(len(RING_COUNT_WEIGHTS), p=RING_COUNT_WEIGHTS))
+        centers = rng.uniform(0.0, PLANE, (ring_count, 2))
+        radii = rng.uniform(*RADIUS_RANGE, ring_count)
 
     parts = []
     for (x, y), radius in zip(centers, radii):

@@ -12,6 +12,7 @@ from casefile import Beat, Comment, Pause, Reset
 
 CASE_SEED = 7
 EDGE_IDS = [0xFFFFFF, 0x000000, 0xA5A5A5, 0x5A5A5A]
+CENTERED_RING = (16.0, 16.0, 25.0)
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_DIRECTORY = os.path.join(HERE, "..", "tests", "cases")
 PARAMETERS = os.path.join(HERE, "parameters.json")
@@ -166,11 +167,17 @@ def tile_row_hits(rng, tile_row, count):
 
 def case_workload(builder, rng, base):
     builder.configure(tot_cut=4)
-    for number in range(12):
+    for number in range(11):
         hits = exactly(rng, ring_hits(rng, density=1.2, noise=40.0, minimum=2), 280)
         builder.comment(f"ring event {number}: 360 hits, 181 beats")
         event_id = EDGE_IDS[number] if number < len(EDGE_IDS) else base + number
         builder.event(event_id, without_waits(hits, 360, 4))
+
+    # only the arc right of and below the center lies on the plane, and the
+    # 32 x 32 pixel cell that holds the center gets none of its hits
+    hits = events.ring_event(rng, density=1.2, noise=40.0, rings=[CENTERED_RING]).hits
+    builder.comment("ring event 11: one ring centered at row 16, column 16 with radius 25, 360 hits, 181 beats")
+    builder.event(base + 11, without_waits(hits, 360, 4))
 
 
 def case_short_empty(builder, rng, base):
@@ -287,6 +294,8 @@ def case_backpressure(builder, rng, base):
 
 
 def case_idle_gap(builder, rng, base):
+    builder.comment("nothing is presented for a while after reset")
+    builder.pause(200)
     builder.configure()
     builder.event(base, ring_hits(rng, ring_count=3))
     builder.pause(6000)
@@ -431,7 +440,7 @@ CASES = [
     ("backpressure", case_backpressure,
      ["Ring events at full rate for random east back-pressure; every word must arrive exactly once."]),
     ("idle_gap", case_idle_gap,
-     ["An event after a long idle gap, and a long idle gap after the last event."]),
+     ["An idle start after reset, an event after a long idle gap, and a long idle gap after the last event."]),
     ("config_between", case_config_between,
      ["Configuration between events while earlier frames are in flight."]),
     ("protocol_errors", case_protocol_errors,

@@ -8,6 +8,7 @@ module tanzanite_tb;
   localparam int RESET_CYCLES = 8;
   localparam int REQUIRED_INTERVAL = 2048;
   localparam int SETTLING_EVENTS = 4;
+  localparam int IDLE_EDGES = 8;
 
   typedef struct {
     byte kind;
@@ -17,6 +18,7 @@ module tanzanite_tb;
     logic [63:0] data;
     bit ends_event;
     logic [23:0] event_id;
+    bit leaves_open;
   } command_t;
 
   typedef struct {
@@ -93,6 +95,8 @@ module tanzanite_tb;
   logic held_last = 1'b0;
   longint last_transfer_edge = 0;
   longint idle_edges = 0;
+  longint quiet_edges = 0;
+  bit stream_open = 1'b0;
 
   bit stalled_since_quiet = 1'b0;
   longint ready_low_edges = 0;
@@ -182,7 +186,7 @@ module tanzanite_tb;
       line_number++;
       if (is_comment(words))
         continue;
-      command = '{kind: 0, line: line_number, idle: 0, cycles: 0, data: '0, ends_event: 1'b0, event_id: '0};
+      command = '{kind: 0, line: line_number, idle: 0, cycles: 0, data: '0, ends_event: 1'b0, event_id: '0, leaves_open: 1'b0};
       if (words[0] == "B" && (words.size() == 3 || words.size() == 4)) begin
         command.kind = "B";
         good = parse_decimal(words[1], command.idle) && parse_hex(words[2], command.data);
@@ -245,8 +249,9 @@ module tanzanite_tb;
   endtask
 
   // Follows the event and configuration rules of the input stream over the
-  // accepted beats, to find the identifier of each end beat and to check the
-  // case's E marks against the stream rules.
+  // accepted beats, to find the identifier of each end beat, to check the
+  // case's E marks against the stream rules and to know whether an event or a
+  // configuration packet is still open after each beat.
   task automatic decode_stimulus();
     bit in_event = 1'b0;
     int payload_left = 0;
@@ -280,6 +285,7 @@ module tanzanite_tb;
       end
       if (closes != commands[i].ends_event)
         fail($sformatf("stimulus line %0d: the E mark disagrees with the stream rules (beat %016h)", commands[i].line, commands[i].data));
+      commands[i].leaves_open = in_event || payload_left > 0;
     end
   endtask
 
@@ -299,6 +305,12 @@ module tanzanite_tb;
 
   // per-cycle work
 
+  // every frame sent, no event or packet open, ports and rst_n quiet
+  function automatic bit block_idle();
+    bit frame_open = word_index > 0 && !expected_last[word_index - 1];
+    return rst_n && quiet_edges >= IDLE_EDGES && !stream_open && pending.size() == 0 && !frame_open;
+  endfunction
+
   task automatic sample();
     sampled_in_ready = in_ready;
     sampled_out_valid = out_valid;
@@ -316,6 +328,8 @@ module tanzanite_tb;
       fail($sformatf("in_ready %b out_valid %b out_last %b while rst_n is low", in_ready, out_valid, out_last));
     if (rst_n && edges_since_release < 3 && in_ready !== 1'b0)
       fail($sformatf("in_ready high %0d rising edges after rst_n rose", edges_since_release));
+    if (block_idle() && in_ready !== 1'b1)
+      fail($sformatf("in_ready low while the block is idle, after %0d quiet edges", quiet_edges));
 
     if (word_held) begin
       if (out_valid !== 1'b1)
@@ -376,6 +390,7 @@ module tanzanite_tb;
       command_t command = commands[current_command];
       beat_taken = 1'b1;
       idle_edges = 0;
+      stream_open = command.leaves_open;
       if (command.ends_event) begin
         pending.push_back('{number: end_number, event_id: command.event_id, accept_edge: edge_count, exempt: 1'b0});
         end_edges.push_back(edge_count);
@@ -406,6 +421,10 @@ module tanzanite_tb;
       last_transfer_edge = edge_count;
       idle_edges = 0;
     end
+    if (!rst_n || in_valid || out_fire)
+      quiet_edges = 0;
+    else
+      quiet_edges++;
     word_held = sampled_out_valid === 1'b1 && !out_ready;
     if (!out_ready)
       ready_low_edges++;
@@ -498,6 +517,7 @@ module tanzanite_tb;
     in_valid = 1'b0;
     reset_seen = 1'b1;
     edges_since_release = 0;
+    stream_open = 1'b0;
     pending.delete();
     forced_release.delete();
     word_held = 1'b0;
