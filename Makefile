@@ -115,6 +115,7 @@ check-early: $(RESULTS)/3_place.odb.def
 # test cases are generated files: they must equal a fresh run of their generator
 check-cases:
 	python3 model/timing.py > /dev/null
+	python3 model/check_network.py
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 model/make_cases.py --directory $(BUILD)/cases > $(BUILD)/cases-summary.txt
 	diff -r tests/cases $(BUILD)/cases

@@ -65,11 +65,12 @@ foreach inst $macros {
     verdict "memory $wrapper orientation" [expr {[$inst getOrient] eq $orientation}] "[$inst getOrient] against $orientation"
 }
 
-# side that each memory's signal pins face, from their mean position in the outline
-set faces {
-    u_act_bank0 south u_act_bank1 south u_act_bank2 south u_act_bank3 west
-    u_weight_bank0 north u_weight_bank1 north u_weight_bank2 north u_weight_bank3 east
-    u_tile_store0 west u_tile_store1 east
+# side that each memory's signal pins face, from their mean position in the
+# outline, against the side that its planned orientation turns them to
+set turned {R0 south MX north R180 north MY south R90 east R270 west MXR90 west MYR90 east}
+set faces {}
+dict for {wrapper place} $places {
+    dict set faces $wrapper [dict get $turned [lindex $place 2]]
 }
 foreach inst $macros {
     if {![regexp {^(.+)[./]u_macro$} [$inst getName] -> wrapper] || ![dict exists $faces $wrapper]} {
