@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
 
 # outline, fixed at RTL freeze
-export CORE_WIDTH = 2643
-export CORE_HEIGHT = 1888
+export CORE_WIDTH = 2712
+export CORE_HEIGHT = 1937
 export OUTLINE_MARGIN = 10
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(OUTLINE_MARGIN), $(CORE_HEIGHT) + 2 * $(OUTLINE_MARGIN) }')
 export CORE_AREA = $(OUTLINE_MARGIN) $(OUTLINE_MARGIN) $(shell awk 'BEGIN { print $(CORE_WIDTH) + $(OUTLINE_MARGIN), $(CORE_HEIGHT) + $(OUTLINE_MARGIN) }')
@@ -55,10 +55,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/memory_clocks.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# sign-off's slow corner takes 12% more wire capacitance than the flow's estimate
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

@@ -1,3 +1,33 @@
+# each memory clock pin hangs on the input net of the leaf buffer nearest to it,
+# one buffer stage ahead of the registers, so that it arrives a little early,
+# which helps the read path and the hold of the memory's inputs
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+foreach entry $::memory_clock_pins {
+    lassign $entry name net_name
+    set pin [[$block findInst $name] findITerm A_CLK]
+    set box [$pin getBBox]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 921 "no leaf clock buffer for $name"
+    }
+    $pin connect [[$best findITerm A] getNet]
+}
+
 # port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)

@@ -12,15 +12,34 @@ foreach inst [$block getInsts] {
     }
 }
 
-# each chain ends on the flop nearest its scan output, so that the output path
-# is as short in function mode as any other register to port path
+# a flop whose reset pin a tie cell holds high has no reset
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# each chain ends on the flop with a reset nearest its scan output, so that the
+# output path is as short in function mode as any other register to port path,
+# and the scan output is known from reset on
 set chains $::env(SCAN_CHAINS)
 set ends {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-    set nearest [lindex [lsort -integer -index 1 [lmap flop $flops {
+    set candidates [lmap flop $flops {
+        if {![has_reset [lindex $flop 0]]} {
+            continue
+        }
         list $flop [expr {abs([lindex $flop 1] - [$pin xMin]) + abs([lindex $flop 2] - [$pin yMin])}]
-    }]] 0 0]
+    }]
+    if {![llength $candidates]} {
+        utl::error FLW 911 "no flop with a reset is left to end scan chain $chain"
+    }
+    set nearest [lindex [lsort -integer -index 1 $candidates] 0 0]
     lappend ends [lindex $nearest 0]
     set flops [lsearch -all -inline -not -exact $flops $nearest]
 }

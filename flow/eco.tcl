@@ -1,0 +1,87 @@
+# timing and electrical repair on the routed layout, with parasitics extracted
+# from its own wires, then routing again; the router's estimate before detailed
+# routing misses the detours of the nets that leave the memory channels
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_DIR)/route_layers.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+define_process_corner -ext_model_index 0 nominal
+
+proc extracted_slack {label} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(ECO_OUTPUT).$label.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    foreach corner {slow fast} {
+        utl::report [format "ECO %s: %s setup %.3f ns, hold %.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
+    report_checks -path_delay min_max -group_path_count 2 -format end
+}
+
+extracted_slack before
+
+# sign-off's slow corner takes 12% more wire capacitance than the extraction
+# rules, which the setup margin covers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# cells placed by the repair are legalized
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+detailed_placement
+check_placement
+
+# the repair drops the wires of the nets it changes; nets of cells that
+# legalization moved lose theirs here, and all of them are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::report "ECO: [dict size $touched] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extracted_slack after
+write_db $::env(ECO_OUTPUT)

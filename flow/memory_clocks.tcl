@@ -1,0 +1,13 @@
+# the memories' clock pins leave the clock net before the tree is built, so that
+# the tree builder balances the registers alone; they join the tree again after
+set block [ord::get_db_block]
+set ::memory_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm A_CLK]
+    lappend ::memory_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+}
+utl::report "Clock: [llength $::memory_clock_pins] memory clock pins held out of the tree"
