@@ -1,5 +1,4 @@
 include tools/tools.mk
-include tools/bench.mk
 include flow/config.mk
 
 SHELL := /bin/bash
@@ -18,10 +17,16 @@ STAMPS := $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: all synth floorplan place cts route flow check check-bench check-cases check-flow \
-        check-early check-floorplan check-moved-macro clean FORCE
+.PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
+        check-early check-floorplan check-moved-macro clean FORCE \
+        views latency check-routed check-routed-faults targets
 
 all: place check-floorplan
+
+include tools/bench.mk
+include tools/sim.mk
+include tools/equivalence.mk
+include scripts/test.mk
 
 # stage stamps change only when the content of their inputs changes, so that a
 # fresh checkout beside an older build redoes only the stages whose inputs differ
@@ -36,8 +41,9 @@ endef
 $(eval $(call content_stamp,rtl,$(VERILOG_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc,COLUMNS=$(COLUMNS) TRANSPORT_STAGES=$(TRANSPORT_STAGES)))
 $(eval $(call content_stamp,floorplan,flow/config.mk constraints/flow.sdc flow/tracks.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/macro_places.tcl flow/tapcell.tcl flow/pdn.tcl,))
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl,))
-$(eval $(call content_stamp,cts,flow/cts.tcl,))
+$(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl,))
 $(eval $(call content_stamp,route,flow/route_layers.tcl,))
+$(eval $(call content_stamp,eco,flow/eco.tcl,))
 
 # the memories' Liberty gives the output load limit as 6.4e-14, in farads where
 # its unit is the picofarad, so no load meets it; the flow reads copies with the
@@ -83,14 +89,28 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb.def $(STAMPS)/cts
 	$(ORFS) do-cts
 
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
+route: $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-route
+
+# repair on the routed layout with its extracted parasitics; the result takes
+# the place of the router's as the input of the last stage
+ECO_DONE := $(RESULTS)/5_4_eco.done
+eco: $(ECO_DONE)
+$(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
+	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
+	ECO_DRC_REPORT=$(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/5_route_drc.rpt \
+	ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 FLOW_DIR=$(FLOW_DIR) \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
+	grep -q '^ECO after: slow setup' $(RESULTS)/5_4_eco.log
+	touch $@
 
 # fill, final reports and the merged GDS
 GDS := $(RESULTS)/6_final.gds
 flow: $(GDS)
-$(GDS): $(RESULTS)/5_route.odb
+$(GDS): $(ECO_DONE)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -126,8 +146,156 @@ check-bench:
 
 check-flow: check-floorplan check-moved-macro check-early
 
+# the routed layout: its own checks, the scan and four-state simulations and
+# the proof against the RTL
+check-layout: flow check-routed check-routed-faults check-tests equivalence
+
 # the test command of the README, also run by continuous integration
-check: check-cases check-bench check-flow
+check: check-cases check-bench check-flow check-layout
+
+# every stage from the sources, the sign-off command and the project's own scripts
+signoff: flow views
+	signoff run signoff/tanzanite.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory check-floorplan check-routed check-tests targets
+
+# routed result of the flow
+ROUTED := $(RESULTS)/6_final.odb
+ROUTED_SPEF := $(RESULTS)/6_final.spef
+ROUTED_NETLIST := $(RESULTS)/6_final.v
+FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+CHECK_THREADS ?= 4
+OPENROAD_RUN = $(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit
+MODES := func shift
+SLOW_CORNER := $(patsubst sg13g2_stdcell_%,%,$(basename $(notdir $(firstword $(SLOW_LIB_FILES)))))
+FAST_CORNER := $(patsubst sg13g2_stdcell_%,%,$(basename $(notdir $(firstword $(FAST_LIB_FILES)))))
+
+# hand-off views
+VIEWS := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views-work
+VIEW := $(VIEWS)/$(DESIGN_NAME)
+VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW)_$(SLOW_CORNER).lib $(VIEW)_$(FAST_CORNER).lib $(VIEW).v \
+              $(VIEW).spef $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc) $(VIEW).pins
+views: $(VIEW_FILES)
+
+# the GDS is written beside the final database, which has no rule of its own here,
+# so that asking for views never starts the flow again
+$(VIEW).gds: $(ROUTED)
+	mkdir -p $(VIEWS)
+	test $(GDS) -nt $(ROUTED)
+	cp $(GDS) $@
+
+$(VIEW).lef: $(ROUTED) scripts/abstract.tcl
+	mkdir -p $(VIEWS)
+	VIEW_LAYOUT=$(ROUTED) VIEW_LEF=$@ $(OPENROAD_RUN) scripts/abstract.tcl
+	test -s $@
+
+$(VIEW).v: $(ROUTED_NETLIST)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEW).spef: $(ROUTED_SPEF)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEW)_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEW).pins: $(ROUTED) scripts/pin_order.tcl
+	mkdir -p $(VIEWS)
+	PINS_LAYOUT=$(ROUTED) PINS_FILE=$@ $(OPENROAD_RUN) scripts/pin_order.tcl
+
+# Timing models come from the function mode without its input drivers, since
+# the model would count the driver into every arc, and one corner a session.
+$(VIEW_WORK)/func_model.sdc: constraints/func.sdc
+	mkdir -p $(VIEW_WORK)
+	grep -q set_driving_cell $<
+	sed '/^\s*set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEW)_$(SLOW_CORNER).lib: VIEW_LIBRARIES = $(SLOW_LIB_FILES)
+$(VIEW)_$(FAST_CORNER).lib: VIEW_LIBRARIES = $(FAST_LIB_FILES)
+$(VIEW)_%.lib: $(ROUTED) $(ROUTED_SPEF) $(VIEW_WORK)/func_model.sdc scripts/timing_view.tcl | $(SRAM_LIBS)
+	mkdir -p $(VIEWS)
+	VIEW_LIBRARIES="$(VIEW_LIBRARIES)" VIEW_LAYOUT=$(ROUTED) VIEW_SPEF=$(ROUTED_SPEF) \
+	VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_NAME=$(DESIGN_NAME)_$* VIEW_LIBERTY=$@ \
+	$(OPENROAD_RUN) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
+	grep -q 'cell *( *"\?$(DESIGN_NAME)"\? *)' $@
+
+# each event's latency in every testbench run
+PDK_ROOT ?= /opt/pdk
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(SRAM).v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+REPORTS := $(BUILD)/reports
+LATENCY_CYCLES := 4608
+latency:
+	python3 scripts/latency.py --design design.json --models $(KIT_MODELS) --build $(BUILD)/latency \
+	  --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv --latency $(LATENCY_CYCLES)
+
+# the routed layout and its timing in every mode, against the pending list
+ROUTED_CHECK := $(BUILD)/routed-check
+ROUTED_LAYOUT_CHECK = ROUTED_LEFS="$(LEFS)" ROUTED_REPORTS=$(ROUTED_CHECK) ROUTED_SUPPLIES="VDD VSS" \
+	ROUTED_DRC=$(FLOW_REPORTS)/5_route_drc.rpt FLOW_LOGS=$(FLOW_LOGS) \
+	$(OPENROAD_RUN) scripts/routed_layout.tcl
+ROUTED_PENDING = signoff/pending
+ROUTED_TIMING_CHECK = ROUTED_LAYOUT=$(ROUTED) ROUTED_SPEF=$(ROUTED_SPEF) PENDING=$(ROUTED_PENDING) \
+	SIGNOFF_NAME=$(DESIGN_NAME) ROUTED_ASYNCHRONOUS_INPUTS=rst_n $(OPENROAD_RUN) scripts/routed_timing.tcl
+check-routed: $(GDS) | $(SRAM_LIBS)
+	mkdir -p $(ROUTED_CHECK)
+	status=0; \
+	ROUTED_LAYOUT=$(ROUTED) $(ROUTED_LAYOUT_CHECK) 2>&1 | tee $(ROUTED_CHECK)/layout.log || status=1; \
+	for mode in $(MODES); do \
+	  ROUTED_MODE=$$mode ROUTED_SDC=constraints/$$mode.sdc $(ROUTED_TIMING_CHECK) 2>&1 \
+	    | tee $(ROUTED_CHECK)/$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# the same checks must fail on a copy with a memory moved past the die and a net
+# without wires, on constraints with a misspelled port, and on a clock 0.55 ns
+# faster with no pending list
+check-routed-faults: ROUTED_CHECK = $(BUILD)/routed-check/faults
+check-routed-faults: ROUTED_PENDING = $(ROUTED_CHECK)/absent-pending
+check-routed-faults: $(GDS) | $(SRAM_LIBS)
+	mkdir -p $(ROUTED_CHECK)
+	SPOIL_LAYOUT=$(ROUTED) SPOIL_PORT=out_valid SPOIL_MACRO=u_act_bank0.u_macro \
+	SPOIL_DEF=$(ROUTED_CHECK)/spoiled.def $(OPENROAD_RUN) scripts/spoil_layout.tcl
+	! ROUTED_LAYOUT=$(ROUTED_CHECK)/spoiled.def $(ROUTED_LAYOUT_CHECK) 2>&1 | tee $(ROUTED_CHECK)/spoiled.log
+	grep -q '^FAIL  macro placement: .*u_act_bank0.u_macro outside the die' $(ROUTED_CHECK)/spoiled.log
+	grep -q '^FAIL  routed nets: .* 1 without wires' $(ROUTED_CHECK)/spoiled.log
+	sed 's/\bin_valid\b/in_vaild/' constraints/func.sdc > $(ROUTED_CHECK)/misspelled.sdc
+	! cmp -s constraints/func.sdc $(ROUTED_CHECK)/misspelled.sdc
+	! ROUTED_MODE=func ROUTED_SDC=$(ROUTED_CHECK)/misspelled.sdc $(ROUTED_TIMING_CHECK) 2>&1 \
+	  | tee $(ROUTED_CHECK)/misspelled.log
+	grep -q "^FAIL  constraints of func: .*in_vaild' not found" $(ROUTED_CHECK)/misspelled.log
+	grep -q '^FAIL  port delays in func: 1 ports without a delay in_valid' $(ROUTED_CHECK)/misspelled.log
+	sed 's/-period 6.45 /-period 5.9 /' constraints/func.sdc > $(ROUTED_CHECK)/faster.sdc
+	! cmp -s constraints/func.sdc $(ROUTED_CHECK)/faster.sdc
+	rm -f $(ROUTED_PENDING)
+	! ROUTED_MODE=func ROUTED_SDC=$(ROUTED_CHECK)/faster.sdc $(ROUTED_TIMING_CHECK) 2>&1 | tee $(ROUTED_CHECK)/faster.log
+	grep -q '^FAIL  slack setup/func/$(SLOW_CORNER): -[0-9.]* ns, not listed' $(ROUTED_CHECK)/faster.log
+	rm $(ROUTED_CHECK)/spoiled.def
+
+# targets that sign-off does not measure: outline, routing layers, latency and interval
+UTILIZATION_TARGET := 0.62
+UTILIZATION_TOLERANCE := 0.01
+ASPECT_TARGET := 1.4
+ASPECT_TOLERANCE := 0.01
+INTERVAL_AT_TEN_COLUMNS := 2048
+targets: latency
+	status=0; \
+	TARGET_FLOORPLAN=$(RESULTS)/2_floorplan.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE=$(ASPECT_TOLERANCE) \
+	  $(OPENROAD_RUN) scripts/outline_targets.tcl || status=1; \
+	TARGET_ROUTED=$(ROUTED) TARGET_LOWEST_LAYER=Metal1 TARGET_TOP_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(OPENROAD_RUN) scripts/layer_targets.tcl || status=1; \
+	python3 scripts/bench_targets.py --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv \
+	  --latency $(LATENCY_CYCLES) --columns $(COLUMNS) --interval-at-ten-columns $(INTERVAL_AT_TEN_COLUMNS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS)
+

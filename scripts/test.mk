@@ -1,0 +1,87 @@
+# scan and four-state checks, with the simulator's command from tools/sim.mk
+
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_FOLDER := $(BUILD)/scan
+XCHECK_FOLDER := $(BUILD)/xcheck
+TEST_RTL = $(sort $(wildcard rtl/*.v))
+XCHECK_CASE ?= tests/cases/sparse.in
+XCHECK_CYCLES ?= 7000
+XCHECK_FRAMES ?= 3
+
+PDK_ROOT ?= /opt/pdk
+test_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = $(test_kit)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(test_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(test_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(test_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SCAN_TRACE = python3 scripts/scan_chains.py --models $(filter-out %_udp.v %_behavioral_bm_bist.v,$(SIM_MODELS))
+
+# the last line of a run's log is its verdict
+verdict = test "$$(grep -v '^\s*$$' $(1) | tail -n 1)" = "$(2)"
+
+.PHONY: check-scan check-scan-broken check-xcheck check-xcheck-rtl check-xcheck-netlist \
+        check-xcheck-broken check-tests
+
+$(SCAN_NETLIST):
+	@echo "$@ is missing; make flow builds it"
+	@exit 1
+
+# chains traced from scan_in to scan_out
+$(SCAN_FOLDER)/chains.dat: $(SCAN_NETLIST) scripts/scan_chains.py
+	mkdir -p $(SCAN_FOLDER)
+	rm -f $@
+	$(SCAN_TRACE) --out $(SCAN_FOLDER) $(SCAN_NETLIST) | tee $(SCAN_FOLDER)/trace.log
+
+# every chain shifted at 20 ns, one capture with rst_n high, and shifted again
+check-scan: $(SCAN_FOLDER)/chains.dat
+	$(call simulate_netlist,$(SCAN_NETLIST) tests/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/chains.dat,$(SCAN_FOLDER)/scan.log) \
+	  || { tail -n 20 $(SCAN_FOLDER)/scan.log; exit 1; }
+	grep -E '^(capture|SCAN)' $(SCAN_FOLDER)/scan.log
+	$(call verdict,$(SCAN_FOLDER)/scan.log,SCAN PASS)
+
+# a copy with one scan input moved one flop up chain 7 must fail both the
+# trace and, against the chains of the real netlist, the shift; a copy with the
+# test enable of one column's clock gate tied low traces and must fail the shift
+SCAN_BROKEN_GATE ?= u_array.columns[10].u_gate.u_cell
+check-scan-broken: $(SCAN_FOLDER)/chains.dat
+	rm -rf $(SCAN_FOLDER)/broken $(SCAN_FOLDER)/gate
+	python3 scripts/scan_break.py --listing $(SCAN_FOLDER)/chain_flops.txt $(SCAN_NETLIST) $(SCAN_FOLDER)/broken/6_final.v
+	! $(SCAN_TRACE) --out $(SCAN_FOLDER)/broken $(SCAN_FOLDER)/broken/6_final.v > $(SCAN_FOLDER)/broken/trace.log
+	grep 'SCAN TRACE FAIL: chain 7 forks' $(SCAN_FOLDER)/broken/trace.log
+	! $(call simulate_netlist,$(SCAN_FOLDER)/broken/6_final.v tests/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/chains.dat,$(SCAN_FOLDER)/broken/scan.log)
+	grep 'SCAN ERROR: .*chain 7:' $(SCAN_FOLDER)/broken/scan.log
+	grep -q '^SCAN FAIL' $(SCAN_FOLDER)/broken/scan.log
+	python3 scripts/scan_break.py --gate '$(SCAN_BROKEN_GATE)' $(SCAN_NETLIST) $(SCAN_FOLDER)/gate/6_final.v
+	$(SCAN_TRACE) --out $(SCAN_FOLDER)/gate $(SCAN_FOLDER)/gate/6_final.v > $(SCAN_FOLDER)/gate/trace.log
+	! $(call simulate_netlist,$(SCAN_FOLDER)/gate/6_final.v tests/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/gate/chains.dat,$(SCAN_FOLDER)/gate/scan.log)
+	grep -c '^SCAN ERROR' $(SCAN_FOLDER)/gate/scan.log
+	grep -q '^SCAN FAIL' $(SCAN_FOLDER)/gate/scan.log
+
+# four-state runs from X through a reset into a replayed case
+check-xcheck-rtl:
+	mkdir -p $(XCHECK_FOLDER)
+	$(call simulate,$(TEST_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/rtl.log) \
+	  || { tail -n 5 $(XCHECK_FOLDER)/rtl.log; exit 1; }
+	grep -E '^[0-9]+ edges' $(XCHECK_FOLDER)/rtl.log
+	$(call verdict,$(XCHECK_FOLDER)/rtl.log,XCHECK PASS)
+
+check-xcheck-netlist: $(SCAN_NETLIST)
+	mkdir -p $(XCHECK_FOLDER)
+	$(call simulate_netlist,$(SCAN_NETLIST) tests/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/netlist.log) \
+	  || { tail -n 5 $(XCHECK_FOLDER)/netlist.log; exit 1; }
+	grep -E '^[0-9]+ edges' $(XCHECK_FOLDER)/netlist.log
+	$(call verdict,$(XCHECK_FOLDER)/netlist.log,XCHECK PASS)
+
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+# a copy of the RTL whose end-word pause counter loses its reset must fail
+check-xcheck-broken:
+	rm -rf $(XCHECK_FOLDER)/broken
+	mkdir -p $(XCHECK_FOLDER)/broken/rtl
+	cp $(TEST_RTL) $(XCHECK_FOLDER)/broken/rtl
+	sed -i "/^ *holdoff <= 3'd0;$$/d" $(XCHECK_FOLDER)/broken/rtl/tz_input.v
+	test "$$(diff rtl/tz_input.v $(XCHECK_FOLDER)/broken/rtl/tz_input.v | grep -c '^<')" = 1
+	! $(call simulate,$(XCHECK_FOLDER)/broken/rtl/*.v tests/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/broken/rtl.log)
+	grep '^UNKNOWN in_ready' $(XCHECK_FOLDER)/broken/rtl.log
+
+check-tests: check-scan check-scan-broken check-xcheck check-xcheck-broken
