@@ -44,3 +44,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift the internal reset bypasses the synchronizer so that shifting never resets a flip-flop; rst_n is held high while shifting"
+
+# the kit's extra rules run on one core and take hours at this size; a release
+# leaves them out above 10,000 cells, and every run prints that they are off
+[decks]
+extra_rules = false
