@@ -95,7 +95,9 @@ First review
        supply bars turned, so no via lands and four macros stay unconnected.
      - serious
      - One macro grid per orientation, with straps at right angles to that
-       orientation's supply bars.
+       orientation's supply bars. In the layout no strip is turned, since a
+       turned strip leaves its Metal2 pins without router access, so one
+       Metal5 grid crosses the supply bars of all ten.
      - the sign-off grid and IR checks; the flow's check for unconnected
        supplies
    * - R10

@@ -525,6 +525,17 @@ hold no valid position, the whole array between events once its drain is done,
 the compressor accumulators and the frame slots. Drain registers are never
 gated.
 
+Implementation
+--------------
+
+The RTL is frozen with ``COLUMNS`` = 11 and ``TRANSPORT_STAGES`` = 1, which
+trial synthesis put nearest the planned 107,000 cells. S is then 1,768
+cycles. The outline was fixed at the freeze from the measured starting
+utilization of 62% at 1.4:1, wider east-west: a core of 2,712 x 1,937 um in a
+die of 2,732 x 1,957 um (5.347 mm2). The floorplan, the power grid and the
+clock tree are described in Tanzanite-RTP physical design. Later RTL changes
+need a reason from a report, a review or a failing test.
+
 Reference model
 ---------------
 
