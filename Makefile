@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
-        views latency check-routed check-routed-faults targets
+        views latency loops check-routed check-routed-faults targets
 
 all: place check-floorplan
 
@@ -43,7 +43,8 @@ $(eval $(call content_stamp,floorplan,flow/config.mk constraints/flow.sdc flow/t
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl,))
 $(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl,))
 $(eval $(call content_stamp,route,flow/route_layers.tcl,))
-$(eval $(call content_stamp,eco,flow/eco.tcl,))
+ECO_MARGINS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20
+$(eval $(call content_stamp,eco,flow/eco.tcl,$(ECO_MARGINS)))
 
 # the memories' Liberty gives the output load limit as 6.4e-14, in farads where
 # its unit is the picofarad, so no load meets it; the flow reads copies with the
@@ -100,7 +101,7 @@ eco: $(ECO_DONE)
 $(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
 	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
 	ECO_DRC_REPORT=$(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/5_route_drc.rpt \
-	ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 FLOW_DIR=$(FLOW_DIR) \
+	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
@@ -223,6 +224,14 @@ $(VIEW)_%.lib: $(ROUTED) $(ROUTED_SPEF) $(VIEW_WORK)/func_model.sdc scripts/timi
 	VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_NAME=$(DESIGN_NAME)_$* VIEW_LIBERTY=$@ \
 	$(OPENROAD_RUN) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	grep -q 'cell *( *"\?$(DESIGN_NAME)"\? *)' $@
+
+# each array cell's accumulate loop with its slack at the slow corner, on the
+# routed layout with its extracted parasitics
+loops: $(GDS) | $(SRAM_LIBS)
+	mkdir -p $(REPORTS)
+	RESULTS=$(RESULTS) STAGE=6_final SPEF=$(ROUTED_SPEF) OUT=$(REPORTS)/loops.tsv COLUMNS=$(COLUMNS) \
+	$(OPENROAD_RUN) scripts/loop_paths.tcl 2>&1 | tee $(REPORTS)/loops.log
+	grep -q '^loops: ' $(REPORTS)/loops.log
 
 # each event's latency in every testbench run
 PDK_ROOT ?= /opt/pdk

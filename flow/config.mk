@@ -56,7 +56,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/memory_clocks.tcl
+# the tree builder would spend up to a tenth of the period on skew for timing;
+# the plan holds the registers within 150 ps, less a reserve for routing.
+# These arguments replace the flow's own, so the cluster size of 8, which the
+# library's fanout limit needs, is repeated here
 export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

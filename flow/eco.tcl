@@ -38,9 +38,9 @@ proc extracted_slack {label} {
 extracted_slack before
 
 # sign-off's slow corner takes 12% more wire capacitance than the extraction
-# rules, which the setup margin covers
+# rules, which the slew, capacitance and setup margins cover
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -8,6 +8,9 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+if {[info exists ::env(PICTURE_CELLS_ONLY)]} {
+    gui::set_display_controls "Nets/*" visible false
+}
 
 set die [ord::get_die_area]
 save_image -resolution $::env(PICTURE_RESOLUTION) -area $die $::env(PICTURE_PNG)
