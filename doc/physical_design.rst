@@ -135,7 +135,14 @@ memories' clock pins off the clock net before the tree is built, and
 ``flow/cts.tcl`` hangs each of them on the input net of the leaf buffer
 nearest to it, one buffer stage ahead of the registers. The memories are then
 clocked a little before the registers, as the plan asks, which helps the read
-path and the hold of the memory inputs. Clock gates (``tz_clock_gate``) are
+path and the hold of the memory inputs. In run r07 they arrive 0.04 to
+0.12 ns before the mean register arrival of 1.72 ns (flow extraction, slow
+corner). The tree builder may spend up to a tenth of the period on skew for
+timing unless it is bounded, so the tree is built with ``-max_skew 0.12``.
+Sign-off measured a clock latency of 1.92 ns and a skew of 0.209 ns at the
+slow corner (run s03), more than the plan's 150 ps because the clock-gated
+column branches are balanced coarsely. The trunk nets carry the tree
+builder's non-default rule. Clock gates (``tz_clock_gate``) are
 driven by the tree like registers. Each drives the operand and accumulator
 registers of one array column, a frame slot's storage or a compressor
 accumulator; drain registers stay on the ungated tree. After the tree the
