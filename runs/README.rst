@@ -121,3 +121,13 @@ last recorded sign-off run, which ``signoff run`` compares with each new run.
      - 0
      - 2.36 mm2 cells, die 5.35 mm2
      - b6c33c2
+   * - r08
+     - tree trial, skew bound 0.05 ns
+     - GDS
+     - +0.225 (flow, after ECO)
+     - 0
+     - +0.091
+     -
+     - 0
+     - not kept
+     - b6c33c2 with a changed CTS_ARGS
