@@ -302,7 +302,8 @@ targets: latency
 	TARGET_ROUTED=$(ROUTED) TARGET_LOWEST_LAYER=Metal1 TARGET_TOP_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD_RUN) scripts/layer_targets.tcl || status=1; \
 	python3 scripts/bench_targets.py --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv \
-	  --latency $(LATENCY_CYCLES) --columns $(COLUMNS) --interval-at-ten-columns $(INTERVAL_AT_TEN_COLUMNS) || status=1; \
+	  --latency $(LATENCY_CYCLES) --columns $(COLUMNS) --interval-at-ten-columns $(INTERVAL_AT_TEN_COLUMNS) \
+	  --limits signoff/$(DESIGN_NAME).limits.toml || status=1; \
 	exit $$status
 
 clean:

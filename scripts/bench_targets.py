@@ -1,6 +1,7 @@
 import argparse
 import csv
 import sys
+import tomllib
 
 parser = argparse.ArgumentParser(
     description="Hold the testbench's latency table and figures to the fixed latency and the event interval.")
@@ -10,6 +11,7 @@ parser.add_argument("--latency", type=int, required=True, help="the fixed latenc
 parser.add_argument("--columns", type=int, required=True, help="array columns of the build")
 parser.add_argument("--interval-at-ten-columns", type=int, required=True,
                     help="the longest event interval at 10 columns; it scales inversely with the columns")
+parser.add_argument("--limits", required=True, help="the specification's limits, whose interval goal also binds")
 arguments = parser.parse_args()
 
 failures = 0
@@ -38,8 +40,14 @@ verdict("latency figures", len(extremes) == 2 * len(runs) and all(int(row["value
                                                                  for row in extremes),
         f"{len(extremes)} minimum and maximum figures over {len(runs)} runs")
 
-# event interval of the sustained workload
-limit = arguments.interval_at_ten_columns * 10 // arguments.columns
+# event interval of the sustained workload, against the tighter of the scaled
+# requirement and the locked goal
+with open(arguments.limits, "rb") as file:
+    goals = [goal for goal in tomllib.load(file).get("goal", []) if goal["figure"] == "bench_event_interval_cycles"]
+if len(goals) != 1 or "max" not in goals[0]:
+    verdict("interval goal", False, f"{len(goals)} goals on bench_event_interval_cycles in {arguments.limits}, one expected")
+    sys.exit(1)
+limit = min(arguments.interval_at_ten_columns * 10 // arguments.columns, goals[0]["max"])
 intervals = [int(row["value"]) for row in figures if row["figure"] == "event_interval_cycles"]
 if len(intervals) != 1:
     verdict("event interval", False, f"{len(intervals)} event_interval_cycles figures, one expected")

@@ -63,10 +63,11 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# sustained workload: one event every 2,048 cycles at 10 columns
+# sustained workload: one event every 2,048 cycles at 10 columns, scaled
+# inversely to the frozen 11 columns (2,048 x 10 / 11 = 1,861.8)
 [[goal]]
 figure = "bench_event_interval_cycles"
-max = 2048
+max = 1861
 
 # fixed latency on every event of every run
 [[goal]]
@@ -76,3 +77,9 @@ min = 4608
 [[goal]]
 figure = "bench_max_latency_max_cycles"
 max = 4608
+
+# outline fixed at RTL freeze: core 2,712 x 1,937 um at 62% starting
+# utilization and 1.4:1, in a die of 2,732 x 1,957 um
+[[goal]]
+figure = "die_area_um2"
+max = 5346524
