@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
-        views latency loops check-routed check-routed-faults targets
+        views latency loops check-routed check-routed-faults targets \
+        clock-arrivals check-arrivals-faults
 
 all: place check-floorplan
 
@@ -288,13 +289,44 @@ check-routed-faults: $(GDS) | $(SRAM_LIBS)
 	grep -q '^FAIL  slack setup/func/$(SLOW_CORNER): -[0-9.]* ns, not listed' $(ROUTED_CHECK)/faster.log
 	rm $(ROUTED_CHECK)/spoiled.def
 
+# the registers' clock arrivals by branch and the memories' advance, at both
+# corners; the plan holds the registers within 150 ps
+ARRIVALS := $(BUILD)/arrivals
+ARRIVAL_SPREAD_LIMIT := 0.150
+ARRIVAL_ADVANCE_LIMIT := 0.4
+CLOCK_ARRIVALS = ARRIVAL_SPREAD_LIMIT=$(ARRIVAL_SPREAD_LIMIT) ARRIVAL_ADVANCE_LIMIT=$(ARRIVAL_ADVANCE_LIMIT) \
+	ARRIVAL_GATE_CELL=sg13g2_slgcp_1 RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules ARRIVAL_SDC=constraints/func.sdc \
+	$(OPENROAD_RUN) scripts/clock_arrivals.tcl
+clock-arrivals: | $(SRAM_LIBS)
+	test -f $(ROUTED)
+	mkdir -p $(ARRIVALS)
+	status=0; \
+	ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(ROUTED) ARRIVAL_WORK=$(ARRIVALS) \
+	  PENDING=signoff/pending $(CLOCK_ARRIVALS) 2>&1 | tee $(ARRIVALS)/$(SLOW_CORNER).log || status=1; \
+	ARRIVAL_CORNER=$(FAST_CORNER) ARRIVAL_LIBRARIES="$(FAST_LIB_FILES)" ARRIVAL_LAYOUT=$(ROUTED) ARRIVAL_WORK=$(ARRIVALS) \
+	  PENDING=signoff/pending $(CLOCK_ARRIVALS) 2>&1 | tee $(ARRIVALS)/$(FAST_CORNER).log || status=1; \
+	exit $$status
+
+# the same must fail on a copy with one register on the clock port's net and no
+# pending list
+check-arrivals-faults: | $(SRAM_LIBS)
+	test -f $(ROUTED)
+	mkdir -p $(ARRIVALS)/faults
+	SPOIL_LAYOUT=$(ROUTED) SPOIL_CLOCK=clk SPOIL_REGISTER='u_input.payload_kept$$_DFFE_PN0P_' \
+	SPOIL_OUTPUT=$(ARRIVALS)/faults/spoiled.odb $(OPENROAD_RUN) scripts/spoil_clock.tcl
+	! ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(ARRIVALS)/faults/spoiled.odb \
+	  ARRIVAL_WORK=$(ARRIVALS)/faults PENDING=$(ARRIVALS)/faults/absent-pending $(CLOCK_ARRIVALS) 2>&1 \
+	  | tee $(ARRIVALS)/faults/spoiled.log
+	grep -q '^FAIL  register clock spread: .* not listed' $(ARRIVALS)/faults/spoiled.log
+	rm $(ARRIVALS)/faults/spoiled.odb
+
 # targets that sign-off does not measure: outline, routing layers, latency and interval
 UTILIZATION_TARGET := 0.62
 UTILIZATION_TOLERANCE := 0.01
 ASPECT_TARGET := 1.4
 ASPECT_TOLERANCE := 0.01
 INTERVAL_AT_TEN_COLUMNS := 2048
-targets: latency
+targets: latency clock-arrivals
 	status=0; \
 	TARGET_FLOORPLAN=$(RESULTS)/2_floorplan.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
 	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE=$(ASPECT_TOLERANCE) \
