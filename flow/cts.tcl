@@ -1,13 +1,37 @@
 # each memory clock pin hangs on the input net of the leaf buffer nearest to it,
 # one buffer stage ahead of the registers, so that it arrives a little early,
-# which helps the read path and the hold of the memory's inputs
+# which helps the read path and the hold of the memory's inputs. Only leaves of
+# the free tree qualify: the tree builder also builds gated branches, some of
+# them from inverter pairs, whose nets stop with their gate or carry the
+# inverted clock.
 set block [ord::get_db_block]
+proc free_clock_net {net} {
+    set inverted 0
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[$driver getMTerm] getName] ni {X Y}} {
+            return 0
+        }
+        if {[[$driver getMTerm] getName] eq "Y"} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [expr {!$inverted}]
+}
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [$inst findITerm X] ne "NULL" &&
+        [free_clock_net [[$inst findITerm A] getNet]]} {
         lappend leaves $inst
     }
 }
+utl::report "Clock: [llength $leaves] leaf buffers of the free tree"
 foreach entry $::memory_clock_pins {
     lassign $entry name net_name
     set pin [[$block findInst $name] findITerm A_CLK]
