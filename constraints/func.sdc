@@ -9,6 +9,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# transitions
+# data within 1.0 ns and clock within 0.3 ns, well inside the cells' tables,
+# which are characterized up to 2.5 ns, for crosstalk margin and model accuracy
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.3 [all_clocks]
+
 # scan enable
 # held low in function mode; the flow's constraints leave it free so that hold
 # repair also sees the shift paths

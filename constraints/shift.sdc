@@ -9,6 +9,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# transitions
+# the limits of function mode, which the layout is built to
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.3 [all_clocks]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
