@@ -11,6 +11,10 @@ proc macro_places {left bottom right top width height halo} {
     # a stacked strip leaves a channel for the pins and wrapper registers of the one above
     set step [expr {$height + 80.0}]
 
+    # the nets of the outer strips pass the stacked ones at both ends, so these
+    # stand clear of the core edge by a routing corridor
+    set corridor 20.0
+
     # north row, pins south onto the column feeder; south row, pins north onto the row feeder
     foreach index {0 1 2} {
         set x [expr {$left + $index * ($width + $gap)}]
@@ -19,12 +23,12 @@ proc macro_places {left bottom right top width height halo} {
     }
 
     # tile stores under the north-west strip, pins south onto the compressor and the gather
-    dict set places u_tile_store0 [list $left [expr {$north - $step}] R0]
-    dict set places u_tile_store1 [list $left [expr {$north - 2 * $step}] R0]
+    dict set places u_tile_store0 [list [expr {$left + $corridor}] [expr {$north - $step}] R0]
+    dict set places u_tile_store1 [list [expr {$left + $corridor}] [expr {$north - 2 * $step}] R0]
 
     # the fourth bank of each kind stacks on the corner strip of its row
-    dict set places u_act_bank3 [list [expr {$right - $width}] [expr {$north - $step}] R0]
-    dict set places u_weight_bank3 [list $left [expr {$bottom + $step}] MX]
+    dict set places u_act_bank3 [list [expr {$right - $width - $corridor}] [expr {$north - $step}] R0]
+    dict set places u_weight_bank3 [list [expr {$left + $corridor}] [expr {$bottom + $step}] MX]
 
     return $places
 }

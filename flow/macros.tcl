@@ -28,3 +28,20 @@ foreach inst $macros {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
+
+# the corridors between memories and the core edge are kept free of cells for
+# the nets that pass the memories there
+set corridor_max [expr {4 * $halo * $dbu}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set bottom [expr {[$box yMin] - $halo * $dbu}]
+    set top [expr {[$box yMax] + $halo * $dbu}]
+    set west [expr {[$box xMin] - [$core xMin]}]
+    set east [expr {[$core xMax] - [$box xMax]}]
+    if {$west > $halo * $dbu && $west <= $corridor_max} {
+        odb::dbBlockage_create $block [$core xMin] $bottom [$box xMin] $top
+    }
+    if {$east > $halo * $dbu && $east <= $corridor_max} {
+        odb::dbBlockage_create $block [$box xMax] $bottom [$core xMax] $top
+    }
+}

@@ -11,3 +11,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 utl::report "Clock: [llength $::memory_clock_pins] memory clock pins held out of the tree"
+
+# the tree's trunks run on Metal4 and Metal5 only, where the tree builder
+# prices them; routed on any layer, they came out up to 155 ps faster than
+# priced, by an amount that changed across the die, and undid the balance
+set_routing_layers -clock Metal4-Metal5

@@ -33,17 +33,19 @@ set right [expr {[$core xMax] / double($dbu)}]
 set places [macro_places $left [expr {[$core yMin] / double($dbu)}] $right \
     [expr {[$core yMax] / double($dbu)}] $width $height $::env(MACRO_HALO)]
 
-# west pins from the middle up to the lowest strip on the west edge's upper half,
-# east pins from the middle down to the highest strip on the east edge's lower half
+# west pins from the middle up to the lowest strip in the west column's upper
+# half, east pins from the middle down to the highest strip in the east column's
+# lower half; a strip that stands off the edge by a corridor still counts, since
+# the pins' nets would fill its corridor
 set clearance 20.0
 set west_end [expr {2 * $middle}]
 set east_end 0.0
 dict for {name place} $places {
     lassign $place x y
-    if {$x - $left < 1.0 && $y > $middle} {
+    if {$x - $left < $width && $y > $middle} {
         set west_end [expr {min($west_end, $y - $clearance)}]
     }
-    if {$right - ($x + $width) < 1.0 && $y < $middle} {
+    if {$right - ($x + $width) < $width && $y < $middle} {
         set east_end [expr {max($east_end, $y + $height + $clearance)}]
     }
 }
