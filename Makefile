@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
-        views latency loops check-routed check-routed-faults targets
+        views latency loops check-loops-faults check-routed check-routed-faults targets
 
 all: place check-floorplan
 
@@ -225,13 +225,43 @@ $(VIEW)_%.lib: $(ROUTED) $(ROUTED_SPEF) $(VIEW_WORK)/func_model.sdc scripts/timi
 	$(OPENROAD_RUN) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	grep -q 'cell *( *"\?$(DESIGN_NAME)"\? *)' $@
 
-# each array cell's accumulate loop with its slack at the slow corner, on the
-# routed layout with its extracted parasitics
-loops: $(GDS) | $(SRAM_LIBS)
-	mkdir -p $(REPORTS)
-	RESULTS=$(RESULTS) STAGE=6_final SPEF=$(ROUTED_SPEF) OUT=$(REPORTS)/loops.tsv COLUMNS=$(COLUMNS) \
-	$(OPENROAD_RUN) scripts/loop_paths.tcl 2>&1 | tee $(REPORTS)/loops.log
-	grep -q '^loops: ' $(REPORTS)/loops.log
+# each array cell's accumulate loop at the slow corner in function mode, with
+# parasitics extracted from the routed layout, which is only read here; RUN and
+# RUN_COMMIT name the run and commit that made the layout, and the record is kept
+# as runs/loops.rst
+LOOP_WORK := $(BUILD)/loops
+LOOP_PATHS = LOOP_LAYOUT=$(ROUTED) RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	LOOP_VOLTAGE=1.08 LOOP_TEMPERATURE=125 ARRAY_ROWS=12 LOOP_LISTED=20 \
+	LOOP_RUN="$(RUN)" LOOP_COMMIT="$(RUN_COMMIT)" $(OPENROAD_RUN) scripts/loop_paths.tcl
+loops: $(ROUTED) | $(SRAM_LIBS)
+	test -n "$(RUN)" -a -n "$(RUN_COMMIT)" || { echo "name the layout's run and commit: make loops RUN=r07 RUN_COMMIT=b6c33c2"; exit 1; }
+	git rev-parse --quiet --verify "$(RUN_COMMIT)^{commit}" > /dev/null
+	mkdir -p $(LOOP_WORK)
+	LOOP_SDC=constraints/func.sdc LOOP_COLUMNS=$(COLUMNS) LOOP_WORK=$(LOOP_WORK) LOOP_REPORT=$(LOOP_WORK)/loops.rst \
+	$(LOOP_PATHS) 2>&1 | tee $(LOOP_WORK)/loops.log
+	grep -q '^loops: ' $(LOOP_WORK)/loops.log
+	cp $(LOOP_WORK)/loops.rst runs/loops.rst
+
+# the same report must fail on constraints with a false path to one accumulator
+# bit and a multicycle path from one cell's weights, and for a twelfth column
+LOOP_FAULT_COLUMNS = $(shell expr $(COLUMNS) + 1)
+check-loops-faults: RUN = faults
+check-loops-faults: RUN_COMMIT = HEAD
+check-loops-faults: $(ROUTED) | $(SRAM_LIBS)
+	mkdir -p $(LOOP_WORK)/faults
+	cp constraints/func.sdc $(LOOP_WORK)/faults/spoiled.sdc
+	echo 'set_false_path -to [get_pins -hierarchical {u_array.columns\[3\].cells\[4\].u_cell.acc\[5\]*/D}]' \
+	  >> $(LOOP_WORK)/faults/spoiled.sdc
+	echo 'set_multicycle_path 2 -setup -from [get_cells -hierarchical {u_array.columns\[7\].cells\[2\].u_cell.weight_reg*}]' \
+	  >> $(LOOP_WORK)/faults/spoiled.sdc
+	! LOOP_SDC=$(LOOP_WORK)/faults/spoiled.sdc LOOP_COLUMNS=$(LOOP_FAULT_COLUMNS) LOOP_WORK=$(LOOP_WORK)/faults \
+	  LOOP_REPORT=$(LOOP_WORK)/faults/loops.rst $(LOOP_PATHS) 2>&1 | tee $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  exception: set_false_path -to .*columns\[3\]\.cells\[4\]\.u_cell\.acc\[5\]' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  exception: set_multicycle_path .*columns\[7\]\.cells\[2\]\.u_cell\.weight_reg' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  column 3 row 4: act_reg reaches 23 of 24 accumulator bits' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  column 7 row 2: weight_reg to .* is checked after 12.900 ns, not one period' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  column $(COLUMNS) row 0: 0 accumulator bits, not 24' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  cells: [0-9]* in the layout and [0-9]* timed, expected 12 x $(LOOP_FAULT_COLUMNS)' $(LOOP_WORK)/faults/loops.log
 
 # each event's latency in every testbench run
 PDK_ROOT ?= /opt/pdk
