@@ -263,7 +263,7 @@ check-loops-faults: $(ROUTED) | $(SRAM_LIBS)
 	grep -m 1 '^FAIL  column $(COLUMNS) row 0: 0 accumulator bits, not 24' $(LOOP_WORK)/faults/loops.log
 	grep -m 1 '^FAIL  cells: [0-9]* in the layout and [0-9]* timed, expected 12 x $(LOOP_FAULT_COLUMNS)' $(LOOP_WORK)/faults/loops.log
 
-# each event's latency in every testbench run
+# each event's latency in every testbench run, kept as runs/latency.rst
 PDK_ROOT ?= /opt/pdk
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -273,7 +273,8 @@ REPORTS := $(BUILD)/reports
 LATENCY_CYCLES := 4608
 latency:
 	python3 scripts/latency.py --design design.json --models $(KIT_MODELS) --build $(BUILD)/latency \
-	  --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv --latency $(LATENCY_CYCLES)
+	  --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv --latency $(LATENCY_CYCLES) \
+	  --record runs/latency.rst
 
 # the routed layout and its timing in every mode, against the pending list
 ROUTED_CHECK := $(BUILD)/routed-check
