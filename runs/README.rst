@@ -6,6 +6,9 @@ are at the slow corner (1.08 V, 125 C) unless a column says otherwise; hold is
 the worst of both corners. Flow figures come from the flow's own extraction,
 sign-off figures from ``signoff run``. ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which ``signoff run`` compares with each new run.
+``loops.rst`` (the accumulate loops of a routed layout) and ``latency.rst``
+(each event's latency in every testbench run) are written by ``make loops``
+and ``make latency``, and name the run and commit they come from.
 
 .. list-table::
    :header-rows: 1
