@@ -177,7 +177,8 @@ VIEWS := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views-work
 VIEW := $(VIEWS)/$(DESIGN_NAME)
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW)_$(SLOW_CORNER).lib $(VIEW)_$(FAST_CORNER).lib $(VIEW).v \
-              $(VIEW).spef $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc) $(VIEW).pins
+              $(VIEW)_$(SLOW_CORNER).spef $(VIEW)_$(FAST_CORNER).spef $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc) \
+              $(VIEW).pins
 views: $(VIEW_FILES)
 
 # the GDS is written beside the final database, which has no rule of its own here,
@@ -196,7 +197,9 @@ $(VIEW).v: $(ROUTED_NETLIST)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW).spef: $(ROUTED_SPEF)
+# The kit's extraction rules hold one corner, so each corner's parasitics are the
+# flow's extraction of the final layout under that corner's name.
+$(VIEW)_%.spef: $(ROUTED_SPEF)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -218,9 +221,9 @@ $(VIEW_WORK)/func_model.sdc: constraints/func.sdc
 
 $(VIEW)_$(SLOW_CORNER).lib: VIEW_LIBRARIES = $(SLOW_LIB_FILES)
 $(VIEW)_$(FAST_CORNER).lib: VIEW_LIBRARIES = $(FAST_LIB_FILES)
-$(VIEW)_%.lib: $(ROUTED) $(ROUTED_SPEF) $(VIEW_WORK)/func_model.sdc scripts/timing_view.tcl | $(SRAM_LIBS)
+$(VIEW)_%.lib: $(ROUTED) $(VIEW)_%.spef $(VIEW_WORK)/func_model.sdc scripts/timing_view.tcl | $(SRAM_LIBS)
 	mkdir -p $(VIEWS)
-	VIEW_LIBRARIES="$(VIEW_LIBRARIES)" VIEW_LAYOUT=$(ROUTED) VIEW_SPEF=$(ROUTED_SPEF) \
+	VIEW_LIBRARIES="$(VIEW_LIBRARIES)" VIEW_LAYOUT=$(ROUTED) VIEW_SPEF=$(VIEW)_$*.spef \
 	VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_NAME=$(DESIGN_NAME)_$* VIEW_LIBERTY=$@ \
 	$(OPENROAD_RUN) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	grep -q 'cell *( *"\?$(DESIGN_NAME)"\? *)' $@
