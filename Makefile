@@ -149,7 +149,7 @@ check-flow: check-floorplan check-moved-macro check-early
 
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
-check-layout: flow check-routed check-routed-faults check-tests equivalence
+check-layout: flow check-routed check-routed-faults check-tests equivalence check-views check-views-faults
 
 # the test command of the README, also run by continuous integration
 check: check-cases check-bench check-flow check-layout
@@ -157,7 +157,7 @@ check: check-cases check-bench check-flow check-layout
 # every stage from the sources, the sign-off command and the project's own scripts
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory check-floorplan check-routed check-tests targets
+	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views targets
 
 # routed result of the flow
 ROUTED := $(RESULTS)/6_final.odb
@@ -227,6 +227,52 @@ $(VIEW)_%.lib: $(ROUTED) $(VIEW)_%.spef $(VIEW_WORK)/func_model.sdc scripts/timi
 	VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_NAME=$(DESIGN_NAME)_$* VIEW_LIBERTY=$@ \
 	$(OPENROAD_RUN) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	grep -q 'cell *( *"\?$(DESIGN_NAME)"\? *)' $@
+
+# the views against the routed layout, and each timing model against flat timing
+# at its corner under the same constraints; the tolerances are those of the
+# integration notes
+.PHONY: check-views check-views-faults
+VIEW_CHECK := $(VIEW_WORK)/check
+VIEW_FAULTS := $(VIEW_WORK)/faults
+VIEW_CHECK_RUN = VIEW_NETLIST=$(VIEW).v VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_REPORTS=$(VIEW_REPORTS) \
+	VIEW_OPTIMISM=0.002 VIEW_PESSIMISM=0.020 $(OPENROAD_RUN) scripts/check_views.tcl
+view_layout_check = VIEW_CHECK_PART=layout VIEW_LEF=$(1) VIEW_LAYOUT=$(ROUTED) VIEW_PINS=$(VIEW).pins \
+	VIEW_PLACE_TOLERANCE=0.005 VIEW_SUPPLIES="VDD VSS" VIEW_SUPPLY_LAYER=TopMetal1 $(VIEW_CHECK_RUN)
+view_flat_check = VIEW_CHECK_PART=flat VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_SPEF=$(3) VIEW_LAYOUT=$(ROUTED) \
+	VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
+view_model_check = VIEW_CHECK_PART=model VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_LIBERTY=$(3) VIEW_LEF=$(VIEW).lef \
+	VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
+check-views: VIEW_REPORTS = $(VIEW_CHECK)
+check-views: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
+	rm -rf $(VIEW_CHECK)
+	mkdir -p $(VIEW_CHECK)
+	status=0; \
+	$(call view_layout_check,$(VIEW).lef) 2>&1 | tee $(VIEW_CHECK)/layout.log || status=1; \
+	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef) 2>&1 | tee $(VIEW_CHECK)/flat_$(SLOW_CORNER).log || status=1; \
+	$(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/model_$(SLOW_CORNER).log || status=1; \
+	$(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW)_$(FAST_CORNER).spef) 2>&1 | tee $(VIEW_CHECK)/flat_$(FAST_CORNER).log || status=1; \
+	$(call view_model_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW)_$(FAST_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/model_$(FAST_CORNER).log || status=1; \
+	exit $$status
+
+# the same checks must fail on an abstract with in_valid moved to the east edge
+# and out_valid onto Metal4, on a slow model whose setup of in_valid is 0.2 ns
+# longer, and on a corner without its parasitics
+check-views-faults: VIEW_REPORTS = $(VIEW_FAULTS)
+check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
+	rm -rf $(VIEW_FAULTS)
+	mkdir -p $(VIEW_FAULTS)
+	python3 scripts/spoil_views.py --abstract $(VIEW).lef $(VIEW_FAULTS)/spoiled.lef --east in_valid --layer out_valid Metal4 \
+	  --model $(VIEW)_$(SLOW_CORNER).lib $(VIEW_FAULTS)/spoiled.lib --setup in_valid rise 0.2
+	! $(call view_layout_check,$(VIEW_FAULTS)/spoiled.lef) 2>&1 | tee $(VIEW_FAULTS)/layout.log
+	grep -q '^FAIL  abstract pin places: 2 of [0-9]* .*in_valid east Metal3 .*(layout west Metal3 .*out_valid east Metal4 .*(layout east Metal3' $(VIEW_FAULTS)/layout.log
+	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef) > $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log 2>&1 \
+	  || { tail -n 20 $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log; exit 1; }
+	! $(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW_FAULTS)/spoiled.lib) 2>&1 \
+	  | tee $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
+	grep -q '^FAIL  setup at $(SLOW_CORNER): .* 1 differ {in_valid rise model [0-9.]* flat [0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
+	! $(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW_FAULTS)/absent.spef) 2>&1 \
+	  | tee $(VIEW_FAULTS)/flat_$(FAST_CORNER).log
+	grep -q '^FAIL  files at $(FAST_CORNER): .*absent.spef is missing' $(VIEW_FAULTS)/flat_$(FAST_CORNER).log
 
 # each array cell's accumulate loop at the slow corner in function mode, with
 # parasitics extracted from the routed layout, which is only read here; RUN and
