@@ -28,7 +28,7 @@ Views
    * - netlist
      - the final Verilog netlist with the scan chains stitched
    * - SPEF
-     - the extracted parasitics of each corner
+     - the parasitics of the final layout, one file named for each corner
    * - SDC
      - the constraints of the functional and the scan shift mode
    * - pin order
@@ -50,7 +50,9 @@ Clock and reset
 
 ``clk`` runs at 155 MHz in functional operation and at 50 MHz during scan
 shift. The port budgets count from the mean clock arrival at the block's
-registers, which the Liberty views give as the clock pin's insertion delay.
+registers. The Liberty views give the clock pin's insertion delay as the
+range from the earliest clock pin to the latest, as described under Timing
+models below.
 
 ``rst_n`` may be asserted at any time. Its release is synchronized inside
 the block, and ``in_ready`` rises no earlier than the third clock edge after
@@ -75,3 +77,128 @@ east stream delivers its outputs within 6.45 - 2.6 ns of the clock and
 accepts ``out_ready`` up to 2.6 ns after it. Inputs are timed with a
 ``sg13g2_buf_4`` driver and outputs with a 10 fF load; a different driver or a
 longer wire at the chip level must be timed again with the Liberty views.
+
+Timing models
+-------------
+
+Each Liberty view is written from the routed layout, its parasitics and the
+functional constraints without their input drivers, in a session that holds
+that corner alone. Its arcs count from the clock edge at ``clk``, with no
+source latency:
+
+- The setup and hold values of an input are the data delay from the input
+  pin to each register, less the clock's arrival at that register, plus the
+  register's own setup or hold time, at the worst register. They carry the
+  block's 5% early and late derates and no clock uncertainty. A chip does not
+  derate a check, so these values stand as they are.
+- The clock-to-output delays and the clock pin's insertion delay carry no
+  derate, and the chip applies its own. The output tables count the pin's
+  own capacitance into the load. The insertion delay runs from ``clk`` to the
+  earliest and to the latest clock pin of the block, memories included.
+- Each input's tables are built with the other inputs switching at the
+  slowest slew of their tables, about 2.5 ns. Where the paths of two inputs
+  meet in one gate, the setup value therefore comes out a little longer than
+  flat timing gives it.
+- ``rst_n`` has a setup arc only, the recovery time of the two synchronizer
+  flip-flops, and ``scan_en`` has none, since the functional constraints hold
+  it low. The scan shift mode has no model.
+
+The kit's extraction rules hold one corner, so the slow and the fast SPEF
+view are the same extraction of the final layout, the one that the timing
+models are written from, under each corner's name. Sign-off extracts the
+layout again for each of its corners.
+
+Checking the views
+------------------
+
+``make check-views`` holds the views of ``make views`` to the routed
+database and to flat timing, and ``make check`` runs it. It starts no stage of
+the flow. A missing file, a line of the abstract, the pin order or a report
+that it cannot read, and an empty list of ports all fail the check.
+``make check-views-faults`` shows it failing on an abstract with ``in_valid``
+moved to the east edge and ``out_valid`` moved onto Metal4, on a slow model
+whose rising setup of ``in_valid`` is 0.2 ns longer, and on a corner whose
+SPEF is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - check
+     - against
+     - tolerance
+   * - every port of the final netlist is a pin of the abstract and a row of
+       the pin order, on the same edge and layer and at the same place
+     - the pins of the routed layout
+     - 0.005 um, the kit's manufacturing grid
+   * - the abstract's size
+     - the die
+     - 0.005 um
+   * - the abstract's ``VDD`` and ``VSS`` pins, all on TopMetal1
+     - the layout's TopMetal1 straps of each supply
+     - 0.005 um on every edge
+   * - setup and hold of each input, rising and falling
+     - flat timing at the model's corner
+     - 2 ps shorter to 20 ps longer
+   * - latest and earliest clock-to-output of each output, rising and falling
+     - flat timing at the model's corner, without derates
+     - 2 ps on the unsafe side, 20 ps on the safe side
+   * - insertion delay of ``clk``, earliest and latest
+     - flat timing at the model's corner, without derates
+     - 2 ps
+
+Flat timing reads the routed database with that corner's SPEF view and the
+same constraints as the model, one corner a session. For each input and edge
+it takes the setup and hold values of every register that the input reaches
+as the model defines them, so the input delay, its reference register, the
+clock uncertainty and the CRPR credit are left out of both. The model is
+timed as a chip would time it: a netlist that holds the block alone is read
+with the LEF and Liberty views and the same constraints, with zero slew at
+every input and the constraints' 10 fF load on every output.
+
+The model and flat timing share the extraction, the constraints and the
+corner, so a stale or changed view shows at once. The model may be faster
+than flat timing by 2 ps at most, which covers the rounding of its tables and
+the linear interpolation between the output tables' load points. On the safe
+side it may be slower by up to 20 ps, because of the other inputs' slew
+described under Timing models. That bound is a tenth of the setup
+uncertainty, so the model never costs the chip more than a small share of its
+margin. The insertion delay has no safe side, since the chip's tree is
+balanced to it, and it is held to 2 ps.
+
+The figures below come from ``make check-views`` on the views of the run r07
+layout, commit b6c33c2. Setup and hold count from the clock edge at ``clk``,
+as the models give them, and the delays are without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slow corner, 1.08 V, 125 C
+     - fast corner, 1.32 V, -40 C
+   * - insertion delay of ``clk``, rising edge
+     - 1.592 to 1.887 ns
+     - 0.707 to 0.823 ns
+   * - longest input setup
+     - 1.076 ns (``in_data[31]``, falling)
+     - 0.384 ns (``in_data[30]``, falling)
+   * - longest input hold
+     - 1.387 ns (``in_data[21]``, falling)
+     - 0.597 ns (``in_data[21]``, falling)
+   * - latest clock-to-output
+     - 3.446 ns (``scan_out[2]``, rising)
+     - 1.457 ns (``scan_out[2]``, rising)
+   * - earliest clock-to-output
+     - 2.556 ns (``in_ready``, falling)
+     - 1.092 ns (``in_ready``, falling)
+   * - ``rst_n`` setup (recovery)
+     - -0.921 ns
+     - -0.412 ns
+   * - largest gap of the model from flat timing
+     - setup 11.5 ps longer (``in_data[16]``, rising), every other figure within 3.2 ps
+     - setup 7.6 ps longer (``in_data[16]``, rising), every other figure within 1.3 ps
+
+Every gap lies on the safe side, apart from rounding of 0.1 ps or less. The
+check took 12 s and the fault check 7 s on four threads, and writing the views
+took 24 s.
