@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
-        views latency loops check-routed check-routed-faults targets \
+        views latency loops check-loops-faults check-routed check-routed-faults targets \
         clock-arrivals check-arrivals-faults
 
 all: place check-floorplan
@@ -150,7 +150,7 @@ check-flow: check-floorplan check-moved-macro check-early
 
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
-check-layout: flow check-routed check-routed-faults check-tests equivalence
+check-layout: flow check-routed check-routed-faults check-tests equivalence check-views check-views-faults
 
 # the test command of the README, also run by continuous integration
 check: check-cases check-bench check-flow check-layout
@@ -158,7 +158,7 @@ check: check-cases check-bench check-flow check-layout
 # every stage from the sources, the sign-off command and the project's own scripts
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory check-floorplan check-routed check-tests targets
+	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views targets
 
 # routed result of the flow
 ROUTED := $(RESULTS)/6_final.odb
@@ -178,7 +178,8 @@ VIEWS := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views-work
 VIEW := $(VIEWS)/$(DESIGN_NAME)
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW)_$(SLOW_CORNER).lib $(VIEW)_$(FAST_CORNER).lib $(VIEW).v \
-              $(VIEW).spef $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc) $(VIEW).pins
+              $(VIEW)_$(SLOW_CORNER).spef $(VIEW)_$(FAST_CORNER).spef $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc) \
+              $(VIEW).pins
 views: $(VIEW_FILES)
 
 # the GDS is written beside the final database, which has no rule of its own here,
@@ -197,7 +198,9 @@ $(VIEW).v: $(ROUTED_NETLIST)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW).spef: $(ROUTED_SPEF)
+# The kit's extraction rules hold one corner, so each corner's parasitics are the
+# flow's extraction of the final layout under that corner's name.
+$(VIEW)_%.spef: $(ROUTED_SPEF)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -219,22 +222,98 @@ $(VIEW_WORK)/func_model.sdc: constraints/func.sdc
 
 $(VIEW)_$(SLOW_CORNER).lib: VIEW_LIBRARIES = $(SLOW_LIB_FILES)
 $(VIEW)_$(FAST_CORNER).lib: VIEW_LIBRARIES = $(FAST_LIB_FILES)
-$(VIEW)_%.lib: $(ROUTED) $(ROUTED_SPEF) $(VIEW_WORK)/func_model.sdc scripts/timing_view.tcl | $(SRAM_LIBS)
+$(VIEW)_%.lib: $(ROUTED) $(VIEW)_%.spef $(VIEW_WORK)/func_model.sdc scripts/timing_view.tcl | $(SRAM_LIBS)
 	mkdir -p $(VIEWS)
-	VIEW_LIBRARIES="$(VIEW_LIBRARIES)" VIEW_LAYOUT=$(ROUTED) VIEW_SPEF=$(ROUTED_SPEF) \
+	VIEW_LIBRARIES="$(VIEW_LIBRARIES)" VIEW_LAYOUT=$(ROUTED) VIEW_SPEF=$(VIEW)_$*.spef \
 	VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_NAME=$(DESIGN_NAME)_$* VIEW_LIBERTY=$@ \
 	$(OPENROAD_RUN) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	grep -q 'cell *( *"\?$(DESIGN_NAME)"\? *)' $@
 
-# each array cell's accumulate loop with its slack at the slow corner, on the
-# routed layout with its extracted parasitics
-loops: $(GDS) | $(SRAM_LIBS)
-	mkdir -p $(REPORTS)
-	RESULTS=$(RESULTS) STAGE=6_final SPEF=$(ROUTED_SPEF) OUT=$(REPORTS)/loops.tsv COLUMNS=$(COLUMNS) \
-	$(OPENROAD_RUN) scripts/loop_paths.tcl 2>&1 | tee $(REPORTS)/loops.log
-	grep -q '^loops: ' $(REPORTS)/loops.log
+# the views against the routed layout, and each timing model against flat timing
+# at its corner under the same constraints; the tolerances are those of the
+# integration notes
+.PHONY: check-views check-views-faults
+VIEW_CHECK := $(VIEW_WORK)/check
+VIEW_FAULTS := $(VIEW_WORK)/faults
+VIEW_CHECK_RUN = VIEW_NETLIST=$(VIEW).v VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_REPORTS=$(VIEW_REPORTS) \
+	VIEW_OPTIMISM=0.002 VIEW_PESSIMISM=0.020 $(OPENROAD_RUN) scripts/check_views.tcl
+view_layout_check = VIEW_CHECK_PART=layout VIEW_LEF=$(1) VIEW_LAYOUT=$(ROUTED) VIEW_PINS=$(VIEW).pins \
+	VIEW_PLACE_TOLERANCE=0.005 VIEW_SUPPLIES="VDD VSS" VIEW_SUPPLY_LAYER=TopMetal1 $(VIEW_CHECK_RUN)
+view_flat_check = VIEW_CHECK_PART=flat VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_SPEF=$(3) VIEW_LAYOUT=$(ROUTED) \
+	VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
+view_model_check = VIEW_CHECK_PART=model VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_LIBERTY=$(3) VIEW_LEF=$(VIEW).lef \
+	VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
+check-views: VIEW_REPORTS = $(VIEW_CHECK)
+check-views: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
+	rm -rf $(VIEW_CHECK)
+	mkdir -p $(VIEW_CHECK)
+	status=0; \
+	$(call view_layout_check,$(VIEW).lef) 2>&1 | tee $(VIEW_CHECK)/layout.log || status=1; \
+	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef) 2>&1 | tee $(VIEW_CHECK)/flat_$(SLOW_CORNER).log || status=1; \
+	$(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/model_$(SLOW_CORNER).log || status=1; \
+	$(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW)_$(FAST_CORNER).spef) 2>&1 | tee $(VIEW_CHECK)/flat_$(FAST_CORNER).log || status=1; \
+	$(call view_model_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW)_$(FAST_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/model_$(FAST_CORNER).log || status=1; \
+	exit $$status
 
-# each event's latency in every testbench run
+# the same checks must fail on an abstract with in_valid moved to the east edge
+# and out_valid onto Metal4, on a slow model whose setup of in_valid is 0.2 ns
+# longer, and on a corner without its parasitics
+check-views-faults: VIEW_REPORTS = $(VIEW_FAULTS)
+check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
+	rm -rf $(VIEW_FAULTS)
+	mkdir -p $(VIEW_FAULTS)
+	python3 scripts/spoil_views.py --abstract $(VIEW).lef $(VIEW_FAULTS)/spoiled.lef --east in_valid --layer out_valid Metal4 \
+	  --model $(VIEW)_$(SLOW_CORNER).lib $(VIEW_FAULTS)/spoiled.lib --setup in_valid rise 0.2
+	! $(call view_layout_check,$(VIEW_FAULTS)/spoiled.lef) 2>&1 | tee $(VIEW_FAULTS)/layout.log
+	grep -q '^FAIL  abstract pin places: 2 of [0-9]* .*in_valid east Metal3 .*(layout west Metal3 .*out_valid east Metal4 .*(layout east Metal3' $(VIEW_FAULTS)/layout.log
+	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef) > $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log 2>&1 \
+	  || { tail -n 20 $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log; exit 1; }
+	! $(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW_FAULTS)/spoiled.lib) 2>&1 \
+	  | tee $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
+	grep -q '^FAIL  setup at $(SLOW_CORNER): .* 1 differ {in_valid rise model [0-9.]* flat [0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
+	! $(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW_FAULTS)/absent.spef) 2>&1 \
+	  | tee $(VIEW_FAULTS)/flat_$(FAST_CORNER).log
+	grep -q '^FAIL  files at $(FAST_CORNER): .*absent.spef is missing' $(VIEW_FAULTS)/flat_$(FAST_CORNER).log
+
+# each array cell's accumulate loop at the slow corner in function mode, with
+# parasitics extracted from the routed layout, which is only read here; RUN and
+# RUN_COMMIT name the run and commit that made the layout, and the record is kept
+# as runs/loops.rst
+LOOP_WORK := $(BUILD)/loops
+LOOP_PATHS = LOOP_LAYOUT=$(ROUTED) RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	LOOP_VOLTAGE=1.08 LOOP_TEMPERATURE=125 ARRAY_ROWS=12 LOOP_LISTED=20 \
+	LOOP_RUN="$(RUN)" LOOP_COMMIT="$(RUN_COMMIT)" $(OPENROAD_RUN) scripts/loop_paths.tcl
+loops: $(ROUTED) | $(SRAM_LIBS)
+	test -n "$(RUN)" -a -n "$(RUN_COMMIT)" || { echo "name the layout's run and commit: make loops RUN=r07 RUN_COMMIT=b6c33c2"; exit 1; }
+	git rev-parse --quiet --verify "$(RUN_COMMIT)^{commit}" > /dev/null
+	mkdir -p $(LOOP_WORK)
+	LOOP_SDC=constraints/func.sdc LOOP_COLUMNS=$(COLUMNS) LOOP_WORK=$(LOOP_WORK) LOOP_REPORT=$(LOOP_WORK)/loops.rst \
+	$(LOOP_PATHS) 2>&1 | tee $(LOOP_WORK)/loops.log
+	grep -q '^loops: ' $(LOOP_WORK)/loops.log
+	cp $(LOOP_WORK)/loops.rst runs/loops.rst
+
+# the same report must fail on constraints with a false path to one accumulator
+# bit and a multicycle path from one cell's weights, and for a twelfth column
+LOOP_FAULT_COLUMNS = $(shell expr $(COLUMNS) + 1)
+check-loops-faults: RUN = faults
+check-loops-faults: RUN_COMMIT = HEAD
+check-loops-faults: $(ROUTED) | $(SRAM_LIBS)
+	mkdir -p $(LOOP_WORK)/faults
+	cp constraints/func.sdc $(LOOP_WORK)/faults/spoiled.sdc
+	echo 'set_false_path -to [get_pins -hierarchical {u_array.columns\[3\].cells\[4\].u_cell.acc\[5\]*/D}]' \
+	  >> $(LOOP_WORK)/faults/spoiled.sdc
+	echo 'set_multicycle_path 2 -setup -from [get_cells -hierarchical {u_array.columns\[7\].cells\[2\].u_cell.weight_reg*}]' \
+	  >> $(LOOP_WORK)/faults/spoiled.sdc
+	! LOOP_SDC=$(LOOP_WORK)/faults/spoiled.sdc LOOP_COLUMNS=$(LOOP_FAULT_COLUMNS) LOOP_WORK=$(LOOP_WORK)/faults \
+	  LOOP_REPORT=$(LOOP_WORK)/faults/loops.rst $(LOOP_PATHS) 2>&1 | tee $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  exception: set_false_path -to .*columns\[3\]\.cells\[4\]\.u_cell\.acc\[5\]' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  exception: set_multicycle_path .*columns\[7\]\.cells\[2\]\.u_cell\.weight_reg' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  column 3 row 4: act_reg reaches 23 of 24 accumulator bits' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  column 7 row 2: weight_reg to .* is checked after 12.900 ns, not one period' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  column $(COLUMNS) row 0: 0 accumulator bits, not 24' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 '^FAIL  cells: [0-9]* in the layout and [0-9]* timed, expected 12 x $(LOOP_FAULT_COLUMNS)' $(LOOP_WORK)/faults/loops.log
+
+# each event's latency in every testbench run, kept as runs/latency.rst
 PDK_ROOT ?= /opt/pdk
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -244,7 +323,8 @@ REPORTS := $(BUILD)/reports
 LATENCY_CYCLES := 4608
 latency:
 	python3 scripts/latency.py --design design.json --models $(KIT_MODELS) --build $(BUILD)/latency \
-	  --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv --latency $(LATENCY_CYCLES)
+	  --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv --latency $(LATENCY_CYCLES) \
+	  --record runs/latency.rst
 
 # the routed layout and its timing in every mode, against the pending list
 ROUTED_CHECK := $(BUILD)/routed-check
