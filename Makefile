@@ -150,14 +150,16 @@ check-flow: check-floorplan check-moved-macro check-early
 
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
-check-layout: flow check-routed check-routed-faults check-tests equivalence check-views check-views-faults
+check-layout: flow check-routed check-routed-faults check-tests equivalence check-views check-views-faults \
+              check-arrivals-faults check-loops-faults
 
 # the test command of the README, also run by continuous integration
 check: check-cases check-bench check-flow check-layout
 
 # every stage from the sources, the sign-off command and the project's own scripts
+SIGNOFF_FLAGS ?=
 signoff: flow views
-	signoff run signoff/tanzanite.toml -j $(NUM_CORES)
+	signoff run signoff/tanzanite.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views targets
 
 # routed result of the flow
