@@ -191,9 +191,13 @@ $(VIEW).gds: $(ROUTED)
 	test $(GDS) -nt $(ROUTED)
 	cp $(GDS) $@
 
-$(VIEW).lef: $(ROUTED) scripts/abstract.tcl
-	mkdir -p $(VIEWS)
-	VIEW_LAYOUT=$(ROUTED) VIEW_LEF=$@ $(OPENROAD_RUN) scripts/abstract.tcl
+# The abstract blocks every layer of the block over the whole die. Each pin is
+# then cleared by its layer's spacing, since a chip's router could not reach it
+# otherwise.
+$(VIEW).lef: $(ROUTED) scripts/abstract.tcl scripts/pin_clearance.py
+	mkdir -p $(VIEWS) $(VIEW_WORK)
+	VIEW_LAYOUT=$(ROUTED) VIEW_LEF=$(VIEW_WORK)/abstract.lef $(OPENROAD_RUN) scripts/abstract.tcl
+	python3 scripts/pin_clearance.py --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEW_WORK)/abstract.lef $@
 	test -s $@
 
 $(VIEW).v: $(ROUTED_NETLIST)

@@ -1,4 +1,4 @@
 read_db $::env(VIEW_LAYOUT)
 
-# every layer that the block uses is blocked over it, but for the pins
+# every layer that the block uses, blocked over the whole die
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
