@@ -244,7 +244,8 @@ VIEW_FAULTS := $(VIEW_WORK)/faults
 VIEW_CHECK_RUN = VIEW_NETLIST=$(VIEW).v VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_REPORTS=$(VIEW_REPORTS) \
 	VIEW_OPTIMISM=0.002 VIEW_PESSIMISM=0.020 $(OPENROAD_RUN) scripts/check_views.tcl
 view_layout_check = VIEW_CHECK_PART=layout VIEW_LEF=$(1) VIEW_LAYOUT=$(ROUTED) VIEW_PINS=$(VIEW).pins \
-	VIEW_PLACE_TOLERANCE=0.005 VIEW_SUPPLIES="VDD VSS" VIEW_SUPPLY_LAYER=TopMetal1 $(VIEW_CHECK_RUN)
+	VIEW_PLACE_TOLERANCE=0.005 VIEW_SUPPLIES="VDD VSS" VIEW_SUPPLY_LAYER=TopMetal1 \
+	VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_TOP_LAYER=$(MAX_ROUTING_LAYER) $(VIEW_CHECK_RUN)
 view_flat_check = VIEW_CHECK_PART=flat VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_SPEF=$(3) VIEW_LAYOUT=$(ROUTED) \
 	VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
 view_model_check = VIEW_CHECK_PART=model VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_LIBERTY=$(3) VIEW_LEF=$(VIEW).lef \
@@ -262,8 +263,9 @@ check-views: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
 	exit $$status
 
 # the same checks must fail on an abstract with in_valid moved to the east edge
-# and out_valid onto Metal4, on a slow model whose setup of in_valid is 0.2 ns
-# longer, and on a corner without its parasitics
+# and out_valid onto Metal4, on one with Metal3 blocked over its pins and the
+# largest TopMetal1 obstruction left out, on a slow model whose setup of in_valid
+# is 0.2 ns longer, and on a corner without its parasitics
 check-views-faults: VIEW_REPORTS = $(VIEW_FAULTS)
 check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
 	rm -rf $(VIEW_FAULTS)
@@ -272,6 +274,11 @@ check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM
 	  --model $(VIEW)_$(SLOW_CORNER).lib $(VIEW_FAULTS)/spoiled.lib --setup in_valid rise 0.2
 	! $(call view_layout_check,$(VIEW_FAULTS)/spoiled.lef) 2>&1 | tee $(VIEW_FAULTS)/layout.log
 	grep -q '^FAIL  abstract pin places: 2 of [0-9]* .*in_valid east Metal3 .*(layout west Metal3 .*out_valid east Metal4 .*(layout east Metal3' $(VIEW_FAULTS)/layout.log
+	python3 scripts/spoil_views.py --obstructions $(VIEW).lef $(VIEW_FAULTS)/obstructions.lef --cover Metal3 --open TopMetal1
+	! $(call view_layout_check,$(VIEW_FAULTS)/obstructions.lef) 2>&1 | tee $(VIEW_FAULTS)/obstructions.log
+	grep -q '^FAIL  abstract pin clearance: Metal3 \([0-9]*\) pin shapes, 1 obstructions, \1 nearer than [0-9.]* um; TopMetal1 [0-9]* pin shapes, [0-9]* obstructions, 0 nearer ' $(VIEW_FAULTS)/obstructions.log
+	grep -q '^FAIL  abstract obstruction cover: .*; [0-9.]* um2 open beyond the pin clearances {TopMetal1 ' $(VIEW_FAULTS)/obstructions.log
+	test "$$(grep -c '^FAIL' $(VIEW_FAULTS)/obstructions.log)" = 2
 	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef) > $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log 2>&1 \
 	  || { tail -n 20 $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log; exit 1; }
 	! $(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW_FAULTS)/spoiled.lib) 2>&1 \

@@ -80,6 +80,82 @@ proc edge_place {x1 y1 x2 y2 width height tolerance} {
     return [list inside [expr {($x1 + $x2) / 2.0}]]
 }
 
+# routing layers of a technology LEF in order, each with its least spacing
+proc routing_layers {path} {
+    set number {-?[0-9]+(?:\.[0-9]+)?}
+    set layers {}
+    set layer ""
+    foreach line [split [read_text $path] \n] {
+        set line [string trim [lindex [split $line #] 0]]
+        if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+            set layer $name
+            set routing 0
+            set table 0
+            set spacings {}
+        } elseif {$layer eq ""} {
+            continue
+        } elseif {$line eq "END $layer"} {
+            if {$routing} {
+                dict set layers $layer [expr {[llength $spacings] ? [tcl::mathfunc::min {*}$spacings] : ""}]
+            }
+            set layer ""
+        } elseif {[regexp {^TYPE\s+ROUTING\s*;$} $line]} {
+            set routing 1
+        } elseif {[regexp "^SPACING\\s+($number)\\s*;$" $line -> value]} {
+            lappend spacings $value
+        } elseif {[regexp {^SPACINGTABLE\M} $line]} {
+            set table 1
+        } elseif {$table && [regexp "^WIDTH\\s+$number\\s+($number)" $line -> value]} {
+            # the first row's first value holds at any width and run length
+            lappend spacings $value
+            set table 0
+        }
+    }
+    return $layers
+}
+
+# parts of the box 0 0 width height that no box covers, as vertical slabs
+proc uncovered {boxes width height} {
+    set edges [list 0 $width]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend edges [expr {min(max($x1, 0), $width)}] [expr {min(max($x2, 0), $width)}]
+    }
+    set edges [lsort -integer -unique $edges]
+    set boxes [lsort -integer -index 0 $boxes]
+    set gaps {}
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set spans {}
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x1 > $left} {
+                break
+            }
+            if {$x2 >= $right} {
+                lappend spans [list $y1 $y2]
+            }
+        }
+        set reach 0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y1 y2
+            if {$y1 >= $height} {
+                break
+            }
+            if {$y1 > $reach} {
+                lappend gaps [list $left $reach $right [expr {min($y1, $height)}]]
+            }
+            set reach [expr {max($reach, $y2)}]
+            if {$reach >= $height} {
+                break
+            }
+        }
+        if {$reach < $height} {
+            lappend gaps [list $left $reach $right $height]
+        }
+    }
+    return $gaps
+}
+
 if {$part eq "layout"} {
     set tolerance $::env(VIEW_PLACE_TOLERANCE)
     set supplies $::env(VIEW_SUPPLIES)
@@ -147,6 +223,8 @@ if {$part eq "layout"} {
 
     # the abstract
     set lef_pins {}
+    set obstructions {}
+    set units 0
     set unparsed {}
     set macros {}
     set pin ""
@@ -162,6 +240,7 @@ if {$part eq "layout"} {
             lappend macros $name
         } elseif {[regexp "^SIZE\\s+($number)\\s+BY\\s+($number)\\s*;$" $line -> width height]} {
             set size [list $width $height]
+        } elseif {$section eq "" && [regexp {^DATABASE\s+MICRONS\s+([0-9]+)\s*;$} $line -> units]} {
         } elseif {[regexp {^PIN\s+(\S+)$} $line -> pin]} {
             dict set lef_pins $pin [dict create direction "" use "" rects {}]
             set section pin
@@ -176,13 +255,15 @@ if {$part eq "layout"} {
             dict with lef_pins $pin {
                 lappend rects [list $layer $x1 $y1 $x2 $y2]
             }
-        } elseif {$section eq "obstruction" && [regexp {^RECT\s} $line]} {
+        } elseif {$section eq "obstruction" && $layer ne "" && [regexp "^RECT\\s+($number)\\s+($number)\\s+($number)\\s+($number)\\s*;$" $line -> x1 y1 x2 y2]} {
+            dict lappend obstructions $layer [list $x1 $y1 $x2 $y2]
         } elseif {$section eq "port" && $line eq "END"} {
             set section pin
         } elseif {$section eq "pin" && $line eq "END $pin"} {
             set section ""
         } elseif {$section eq "" && $line eq "OBS"} {
             set section obstruction
+            set layer ""
         } elseif {$section eq "obstruction" && $line eq "END"} {
             set section ""
         } elseif {$section eq "pin" && [regexp {^(ANTENNA\w+|SHAPE)\s} $line]} {
@@ -191,8 +272,8 @@ if {$part eq "layout"} {
             lappend unparsed $line
         }
     }
-    verdict "abstract read" [expr {![llength $unparsed] && $macros eq $module && [info exists size]}] \
-        "macros '$macros', [dict size $lef_pins] pins, [llength $unparsed] lines not read [lrange $unparsed 0 2]"
+    verdict "abstract read" [expr {![llength $unparsed] && $macros eq $module && [info exists size] && $units > 0}] \
+        "macros '$macros', [dict size $lef_pins] pins, $units database units a micron, [llength $unparsed] lines not read [lrange $unparsed 0 2]"
     if {![info exists size]} {
         set size {0 0}
     }
@@ -291,6 +372,77 @@ if {$part eq "layout"} {
         verdict "abstract supply $supply" [expr {[llength $layout_straps] && !$unmatched && ![llength $others] && [dict get $lef_pins $supply use] eq $use}] \
             "USE [dict get $lef_pins $supply use], [llength $lef_straps] $supply_layer shapes against [llength $layout_straps] straps, $unmatched unmatched, [llength $others] on other layers"
     }
+
+    # the abstract's pins and obstructions in database units
+    set layers [routing_layers $::env(VIEW_TECH_LEF)]
+    set grid_width [expr {round($width * $units)}]
+    set grid_height [expr {round($height * $units)}]
+    set blocked {}
+    dict for {layer rects} $obstructions {
+        dict set blocked $layer [lmap rect $rects {lmap value $rect {expr {round($value * $units)}}}]
+    }
+    set shapes {}
+    dict for {name pin} $lef_pins {
+        foreach rect [dict get $pin rects] {
+            dict lappend shapes [lindex $rect 0] [list $name {*}[lmap value [lrange $rect 1 4] {expr {round($value * $units)}}]]
+        }
+    }
+
+    # no obstruction nearer to a pin than its layer's spacing
+    set figures {}
+    set near {}
+    set clearances {}
+    dict for {layer pins} $shapes {
+        if {![dict exists $layers $layer] || [dict get $layers $layer] eq ""} {
+            lappend near "$layer has no spacing in [file tail $::env(VIEW_TECH_LEF)]"
+            continue
+        }
+        set spacing [dict get $layers $layer]
+        set limit [expr {round($spacing * $units)}]
+        set boxes [expr {[dict exists $blocked $layer] ? [dict get $blocked $layer] : {}}]
+        set count 0
+        foreach shape $pins {
+            lassign $shape name x1 y1 x2 y2
+            set nearest ""
+            foreach box $boxes {
+                lassign $box left bottom right top
+                set dx [expr {max(0, $left - $x2, $x1 - $right)}]
+                set dy [expr {max(0, $bottom - $y2, $y1 - $top)}]
+                if {$dx * $dx + $dy * $dy < $limit * $limit && ($nearest eq "" || hypot($dx, $dy) < $nearest)} {
+                    set nearest [expr {hypot($dx, $dy)}]
+                }
+            }
+            if {$nearest ne ""} {
+                incr count
+                lappend near [format "%s %s %.3f um" $name $layer [expr {$nearest / $units}]]
+            }
+            dict lappend clearances $layer [list [expr {max($x1 - $limit, 0)}] [expr {max($y1 - $limit, 0)}] \
+                [expr {min($x2 + $limit, $grid_width)}] [expr {min($y2 + $limit, $grid_height)}]]
+        }
+        lappend figures "$layer [llength $pins] pin shapes, [llength $boxes] obstructions, $count nearer than $spacing um"
+    }
+    verdict "abstract pin clearance" [expr {[llength $figures] && ![llength $near]}] "[join $figures {; }] [lrange $near 0 4]"
+
+    # Obstructions and pin clearances must cover the die on every layer up to
+    # the top routing layer, so that nothing else of the block is left open.
+    set top $::env(VIEW_TOP_LAYER)
+    set used [lrange [dict keys $layers] 0 [lsearch -exact [dict keys $layers] $top]]
+    set counts {}
+    set openings {}
+    set open_area 0.0
+    foreach layer $used {
+        set boxes [expr {[dict exists $blocked $layer] ? [dict get $blocked $layer] : {}}]
+        lappend counts "$layer [llength $boxes]"
+        set cleared [expr {[dict exists $clearances $layer] ? [dict get $clearances $layer] : {}}]
+        foreach gap [uncovered [concat $boxes $cleared] $grid_width $grid_height] {
+            lassign $gap x1 y1 x2 y2
+            set open_area [expr {$open_area + ($x2 - $x1) * ($y2 - $y1) / double($units) / $units}]
+            lappend openings [list $layer {*}[lmap value $gap {format %.3f [expr {$value / double($units)}]}]]
+        }
+    }
+    verdict "abstract obstruction cover" [expr {[llength $used] && ![llength $openings]}] \
+        [format "%d layers up to %s, obstruction rectangles %s; %.3f um2 open beyond the pin clearances %s" \
+            [llength $used] $top [join $counts {, }] $open_area [lrange $openings 0 2]]
     finish
 }
 

@@ -36,6 +36,40 @@ def spoil_abstract(text, east_pin, layer_pin, layer):
     return text
 
 
+def spoil_obstructions(text, cover, opening):
+    size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.M)
+    obstruction = re.search(r"^[ \t]*OBS[ \t]*\n(.*?)^[ \t]*END[ \t]*\n", text, re.M | re.S)
+    if not (size and obstruction):
+        sys.exit("the abstract has no SIZE or OBS")
+    lines = obstruction.group(1).splitlines(keepends=True)
+    layers = {}
+    layer = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+            layers[layer] = []
+        elif words[:1] == ["RECT"]:
+            layers[layer].append(number)
+    if cover not in layers or opening not in layers:
+        sys.exit("the abstract has no obstructions on %s or %s" % (cover, opening))
+
+    # one layer blocked over the whole die again, over its pins too
+    first = layers[cover][0]
+    indent = re.match(r"\s*", lines[first]).group(0)
+    lines[first] = "%sRECT  0 0 %s %s ;\n" % (indent, size.group(1), size.group(2))
+    dropped = set(layers[cover][1:])
+
+    # the largest obstruction of another layer left out
+    def area(number):
+        x1, y1, x2, y2 = (float(value) for value in lines[number].split()[1:5])
+        return (x2 - x1) * (y2 - y1)
+    largest = max(layers[opening], key=area)
+    dropped.add(largest)
+    body = "".join(line for number, line in enumerate(lines) if number not in dropped)
+    return text[:obstruction.start(1)] + body + text[obstruction.end(1):], lines[largest].split()[1:5]
+
+
 def spoil_model(text, pin, edge, change):
     # the first value of the pin's setup table, at zero slew on clock and data
     pattern = re.compile(r'(pin\("%s"\)\s*\{.*?timing_type\s*:\s*setup_rising;.*?%s_constraint\([^)]*\)\s*\{\s*values\(")(-?[0-9.]+)'
@@ -52,6 +86,9 @@ def main():
     parser.add_argument("--abstract", nargs=2, metavar=("LEF", "SPOILED"))
     parser.add_argument("--east", default="in_valid")
     parser.add_argument("--layer", nargs=2, default=["out_valid", "Metal4"])
+    parser.add_argument("--obstructions", nargs=2, metavar=("LEF", "SPOILED"))
+    parser.add_argument("--cover", default="Metal3")
+    parser.add_argument("--open", default="TopMetal1")
     parser.add_argument("--model", nargs=2, metavar=("LIBERTY", "SPOILED"))
     parser.add_argument("--setup", nargs=3, default=["in_valid", "rise", "0.2"], metavar=("PIN", "EDGE", "NS"))
     arguments = parser.parse_args()
@@ -63,6 +100,13 @@ def main():
         with open(spoiled, "w") as file:
             file.write(text)
         print("spoiled abstract: %s on the east edge, %s on %s" % (arguments.east, *arguments.layer))
+    if arguments.obstructions:
+        source, spoiled = arguments.obstructions
+        with open(source) as file:
+            text, opened = spoil_obstructions(file.read(), arguments.cover, arguments.open)
+        with open(spoiled, "w") as file:
+            file.write(text)
+        print("spoiled obstructions: %s over the whole die, %s open at %s" % (arguments.cover, arguments.open, " ".join(opened)))
     if arguments.model:
         source, spoiled = arguments.model
         pin, edge, change = arguments.setup
