@@ -21,7 +21,11 @@ Views
      - the merged layout, memories included
    * - LEF
      - the abstract, with pins on Metal3 at the west and east edges and the
-       supply pins on TopMetal1
+       supply pins on TopMetal1. Its obstructions cover the die on every
+       layer from Metal1 to TopMetal1, except around each pin shape, which is
+       cleared by its layer's minimum spacing in the kit's technology LEF
+       (0.21 um on Metal3, 1.64 um on TopMetal1), so that the chip's router
+       and grid reach every pin
    * - Liberty
      - one timing model at the slow corner (1.08 V, 125 C) and one at the fast
        corner (1.32 V, -40 C), each written in a session of its own
@@ -116,9 +120,10 @@ database and to flat timing, and ``make check`` runs it. It starts no stage of
 the flow. A missing file, a line of the abstract, the pin order or a report
 that it cannot read, and an empty list of ports all fail the check.
 ``make check-views-faults`` shows it failing on an abstract with ``in_valid``
-moved to the east edge and ``out_valid`` moved onto Metal4, on a slow model
-whose rising setup of ``in_valid`` is 0.2 ns longer, and on a corner whose
-SPEF is missing.
+moved to the east edge and ``out_valid`` moved onto Metal4, on an abstract
+whose Metal3 obstruction covers the whole die again and whose largest TopMetal1
+obstruction is left out, on a slow model whose rising setup of ``in_valid`` is
+0.2 ns longer, and on a corner whose SPEF is missing.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +142,14 @@ SPEF is missing.
    * - the abstract's ``VDD`` and ``VSS`` pins, all on TopMetal1
      - the layout's TopMetal1 straps of each supply
      - 0.005 um on every edge
+   * - no obstruction of the abstract lies nearer to a pin shape on its layer
+       than the layer's minimum spacing
+     - the abstract's pins and the kit's technology LEF
+     - none, in database units
+   * - the obstructions and the pin clearances cover the die on every layer
+       from Metal1 to the flow's top routing layer
+     - the abstract's size
+     - none, in database units
    * - setup and hold of each input, rising and falling
      - flat timing at the model's corner
      - 2 ps shorter to 20 ps longer
@@ -202,3 +215,8 @@ as the models give them, and the delays are without derates.
 Every gap lies on the safe side, apart from rounding of 0.1 ps or less. The
 check took 12 s and the fault check 7 s on four threads, and writing the views
 took 24 s.
+
+On the layout of run r14 the abstract holds 171 obstruction rectangles on
+Metal3, 472 on TopMetal1 and one on each other layer. Clearing the pins takes
+0.3 s, and the two checks of the obstructions add about 0.1 s to the layout
+check.
