@@ -6,18 +6,19 @@
 proc macro_places {left bottom right top width height halo} {
     set core_width [expr {$right - $left}]
     set north [expr {$top - $height}]
-    set gap [expr {($core_width - 3 * $width) / 2.0}]
+
+    # the nets of a stack pass it at both ends, so the outer columns stand clear
+    # of the core edge by a routing corridor; both strips of a stack end level,
+    # so that neither narrows the mouth of the channel between them
+    set corridor 20.0
+    set gap [expr {($core_width - 3 * $width - 2 * $corridor) / 2.0}]
 
     # a stacked strip leaves a channel for the pins and wrapper registers of the one above
     set step [expr {$height + 80.0}]
 
-    # the nets of the outer strips pass the stacked ones at both ends, so these
-    # stand clear of the core edge by a routing corridor
-    set corridor 20.0
-
     # north row, pins south onto the column feeder; south row, pins north onto the row feeder
     foreach index {0 1 2} {
-        set x [expr {$left + $index * ($width + $gap)}]
+        set x [expr {$left + $corridor + $index * ($width + $gap)}]
         dict set places u_act_bank$index [list $x $north R0]
         dict set places u_weight_bank$index [list $x $bottom MX]
     }
