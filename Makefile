@@ -45,7 +45,8 @@ $(eval $(call content_stamp,place,flow/scan_stitch.tcl,))
 $(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl,))
 $(eval $(call content_stamp,route,flow/route_layers.tcl,))
 ECO_MARGINS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20
-$(eval $(call content_stamp,eco,flow/eco.tcl,$(ECO_MARGINS)))
+CLOCK_LEAF_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_LEAF_CELLS)))
 
 # the memories' Liberty gives the output load limit as 6.4e-14, in farads where
 # its unit is the picofarad, so no load meets it; the flow reads copies with the
@@ -102,7 +103,7 @@ eco: $(ECO_DONE)
 $(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
 	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
 	ECO_DRC_REPORT=$(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/5_route_drc.rpt \
-	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) \
+	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) CLOCK_LEAF_CELLS="$(CLOCK_LEAF_CELLS)" \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log

@@ -37,24 +37,31 @@ proc extracted_slack {label} {
 
 extracted_slack before
 
-# sign-off's slow corner takes 12% more wire capacitance than the extraction
-# rules, which the slew, capacitance and setup margins cover
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# cells placed by the repair are legalized
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+global_route -start_incremental
+
+# the clock leaves at both ends of the registers' arrival range are sized
+# towards the middle, on the extracted wires, before timing is repaired
+source [file join [file dirname [info script]] clock_leaves.tcl]
+trim_clock_leaves $::env(CLOCK_LEAF_CELLS) 3 0.01 0.28
+
+# sign-off's slow corner takes 12% more wire capacitance than the extraction
+# rules, which the slew, capacitance and setup margins cover
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# cells placed by the trim and the repair are legalized
 detailed_placement
 check_placement
 
-# the repair drops the wires of the nets it changes; nets of cells that
-# legalization moved lose theirs here, and all of them are routed again
+# the repair drops the wires of the nets it changes; nets of cells that the
+# trim resized or legalization moved lose theirs here, and all of them are
+# routed again
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
