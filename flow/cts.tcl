@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "Clock: [llength $leaves] leaf buffers of the free tree"
+# a leaf's input net takes a memory only below the fanout limit
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
 foreach entry $::memory_clock_pins {
     lassign $entry name net_name
     set pin [[$block findInst $name] findITerm A_CLK]
@@ -39,6 +41,10 @@ foreach entry $::memory_clock_pins {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
+        set loads [expr {[llength [[[$leaf findITerm A] getNet] getITerms]] - 1}]
+        if {$loads >= $fanout_limit} {
+            continue
+        }
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
         if {$best eq "" || $distance < $best_distance} {

@@ -16,3 +16,18 @@ utl::report "Clock: [llength $::memory_clock_pins] memory clock pins held out of
 # prices them; routed on any layer, they came out up to 155 ps faster than
 # priced, by an amount that changed across the die, and undid the balance
 set_routing_layers -clock Metal4-Metal5
+
+# each port meets its own buffer alone: timing repair once rebuilt the logic
+# behind in_data[50] onto the port's net
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+        $net setDoNotTouch 1
+    }
+}
