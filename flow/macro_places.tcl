@@ -14,7 +14,7 @@ proc macro_places {left bottom right top width height halo} {
     set gap [expr {($core_width - 3 * $width - 2 * $corridor) / 2.0}]
 
     # a stacked strip leaves a channel for the pins and wrapper registers of the one above
-    set step [expr {$height + 80.0}]
+    set step [expr {$height + 90.0}]
 
     # north row, pins south onto the column feeder; south row, pins north onto the row feeder
     foreach index {0 1 2} {
