@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
         views latency loops check-loops-faults check-routed check-routed-faults targets \
-        clock-arrivals check-arrivals-faults
+        clock-arrivals check-arrivals-faults route-overflow check-overflow-faults
 
 all: place check-floorplan
 
@@ -45,8 +45,8 @@ $(eval $(call content_stamp,place,flow/scan_stitch.tcl,))
 $(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl,))
 $(eval $(call content_stamp,route,flow/route_layers.tcl,))
 ECO_MARGINS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20
-CLOCK_LEAF_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_LEAF_CELLS)))
+CLOCK_TREE_CELLS := {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_TREE_CELLS)))
 
 # the memories' Liberty gives the output load limit as 6.4e-14, in farads where
 # its unit is the picofarad, so no load meets it; the flow reads copies with the
@@ -103,7 +103,7 @@ eco: $(ECO_DONE)
 $(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
 	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
 	ECO_DRC_REPORT=$(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/5_route_drc.rpt \
-	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) CLOCK_LEAF_CELLS="$(CLOCK_LEAF_CELLS)" \
+	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log
@@ -152,7 +152,7 @@ check-flow: check-floorplan check-moved-macro check-early
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
 check-layout: flow check-routed check-routed-faults check-tests equivalence check-views check-views-faults \
-              check-arrivals-faults check-loops-faults
+              check-arrivals-faults check-loops-faults check-overflow-faults
 
 # the test command of the README, also run by continuous integration
 check: check-cases check-bench check-flow check-layout
@@ -414,13 +414,28 @@ check-arrivals-faults: | $(SRAM_LIBS)
 	grep -q '^FAIL  register clock spread: .* not listed' $(ARRIVALS)/faults/spoiled.log
 	rm $(ARRIVALS)/faults/spoiled.odb
 
+# overflow of the last global-route pass before detailed routing, which must be
+# zero or listed; the same must fail on a report with one more edge over and no
+# open rows
+ROUTE_CONGESTION := $(FLOW_REPORTS)/congestion_post_recover_power.rpt
+route-overflow:
+	python3 scripts/route_overflow.py --report $(ROUTE_CONGESTION) --pending signoff/pending
+check-overflow-faults:
+	mkdir -p $(ARRIVALS)/faults
+	cp $(ROUTE_CONGESTION) $(ARRIVALS)/faults/congestion.rpt
+	printf 'violation type: Vertical congestion\n\tsrcs: net:spoiled\n\tcomment: capacity:16 usage:18 congestion:2\n\tbbox = (7.2000, 7.2000) - (14.4000, 14.4000) on Layer -\n' \
+	  >> $(ARRIVALS)/faults/congestion.rpt
+	! python3 scripts/route_overflow.py --report $(ARRIVALS)/faults/congestion.rpt --pending $(ARRIVALS)/faults/absent-pending \
+	  | tee $(ARRIVALS)/faults/overflow.log
+	grep -q '^FAIL  global-route overflow: [0-9]* tracks .*V (7, 7).* not listed$$' $(ARRIVALS)/faults/overflow.log
+
 # targets that sign-off does not measure: outline, routing layers, latency and interval
 UTILIZATION_TARGET := 0.62
 UTILIZATION_TOLERANCE := 0.01
 ASPECT_TARGET := 1.4
 ASPECT_TOLERANCE := 0.01
 INTERVAL_AT_TEN_COLUMNS := 2048
-targets: latency clock-arrivals
+targets: latency clock-arrivals route-overflow
 	status=0; \
 	TARGET_FLOORPLAN=$(RESULTS)/2_floorplan.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
 	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE=$(ASPECT_TOLERANCE) \

@@ -1,4 +1,17 @@
-# leaf buffers of the clock tree, each with the register clock pins it drives
+# the next size of a clock buffer or inverter within its own family, or
+# nothing at either end or for another cell; step 0 tests membership
+proc size_step {families master step} {
+    foreach family $families {
+        set index [lsearch -exact $family $master]
+        if {$index >= 0} {
+            return [lindex $family [expr {$index + $step}]]
+        }
+    }
+    return ""
+}
+
+# leaf buffers and inverters of the clock tree, each with the register clock
+# pins it drives
 proc clock_leaves {sizes} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
@@ -11,11 +24,17 @@ proc clock_leaves {sizes} {
                 lappend sinks "[[$iterm getInst] getName]/CLK"
             }
         }
-        if {$driver ne "" && [llength $sinks] && [lsearch -exact $sizes [[$driver getMaster] getName]] >= 0} {
+        if {$driver ne "" && [llength $sinks] && [size_step $sizes [[$driver getMaster] getName] 0] ne ""} {
             lappend leaves [list [$driver getName] $sinks]
         }
     }
     return $leaves
+}
+
+# earliest and latest arrival over all the registers below the leaves
+proc register_range {pins} {
+    set arrivals [leaf_arrivals $pins]
+    return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
 proc leaf_arrivals {pins} {
@@ -30,9 +49,13 @@ proc leaf_arrivals {pins} {
 # towards the middle, together with the other leaves of their parent net that
 # lie beyond the same end, since a change moves every leaf on that net through
 # the parent's load. A change stands only if it pulls that end of the group in
-# and keeps the group's other end within the registers' range.
+# and does not widen the registers' whole range.
 proc trim_clock_leaves {sizes passes share max_slew} {
     set leaves [clock_leaves $sizes]
+    set registers {}
+    foreach leaf $leaves {
+        lappend registers {*}[lindex $leaf 1]
+    }
     set groups {}
     foreach leaf $leaves {
         lassign $leaf name pins
@@ -41,11 +64,7 @@ proc trim_clock_leaves {sizes passes share max_slew} {
     }
 
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        set all {}
-        foreach leaf $leaves {
-            set all [concat $all [leaf_arrivals [lindex $leaf 1]]]
-        }
-        set all [lsort -real $all]
+        set all [leaf_arrivals $registers]
         set count [llength $all]
         set earliest [lindex $all 0]
         set latest [lindex $all end]
@@ -70,9 +89,9 @@ proc trim_clock_leaves {sizes passes share max_slew} {
                         ($end eq "early" && [lindex $arrivals 0] < $low)} {
                         set cell [get_cells $name]
                         set original [get_property [get_property $cell liberty_cell] name]
-                        set index [expr {[lsearch -exact $sizes $original] + $step}]
-                        if {$index >= 0 && $index < [llength $sizes]} {
-                            lappend chosen [list $cell $original [lindex $sizes $index] $name]
+                        set resized [size_step $sizes $original $step]
+                        if {$resized ne ""} {
+                            lappend chosen [list $cell $original $resized $name]
                         }
                     }
                 }
@@ -85,15 +104,21 @@ proc trim_clock_leaves {sizes passes share max_slew} {
                 set after [leaf_arrivals $pins]
                 set slew 0.0
                 foreach entry $chosen {
-                    set slew [expr {max($slew, [get_property [get_pins [lindex $entry 3]/X] slew_max])}]
+                    set slew [expr {max($slew, [get_property [get_pins -of_objects [lindex $entry 0] -filter direction==output] slew_max])}]
                 }
                 if {$end eq "late"} {
-                    set better [expr {[lindex $after end] < [lindex $before end] - 0.001 && [lindex $after 0] >= $earliest}]
+                    set better [expr {[lindex $after end] < [lindex $before end] - 0.001}]
                 } else {
-                    set better [expr {[lindex $after 0] > [lindex $before 0] + 0.001 && [lindex $after end] <= $latest}]
+                    set better [expr {[lindex $after 0] > [lindex $before 0] + 0.001}]
+                }
+                if {$better && $slew <= $max_slew} {
+                    lassign [register_range $registers] first last
+                    set better [expr {$last - $first <= $latest - $earliest}]
                 }
                 if {$better && $slew <= $max_slew} {
                     incr changed [llength $chosen]
+                    set earliest $first
+                    set latest $last
                 } else {
                     foreach entry $chosen {
                         replace_cell [lindex $entry 0] [lindex $entry 1]
@@ -102,6 +127,131 @@ proc trim_clock_leaves {sizes passes share max_slew} {
             }
         }
         utl::report "Clock trim: pass $pass, $changed leaf buffers resized"
+        if {!$changed} {
+            break
+        }
+    }
+}
+
+# buffers and inverters above the leaves, each with its input net and the register clock pins
+# of its whole subtree; the walk up stops at a clock gate, an inverter or the port
+proc clock_branches {sizes leaves} {
+    set block [ord::get_db_block]
+    set branches {}
+    foreach leaf $leaves {
+        lassign $leaf name pins
+        set inst [$block findInst $name]
+        while {true} {
+            set net [[$inst findITerm A] getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [size_step $sizes [[$driver getMaster] getName] 0] eq ""} {
+                break
+            }
+            set inst $driver
+            set name [$inst getName]
+            if {![dict exists $branches $name]} {
+                set input [[[$inst findITerm A] getNet] getName]
+                dict set branches $name [list $input {}]
+            }
+            dict set branches $name [list [lindex [dict get $branches $name] 0] \
+                [concat [lindex [dict get $branches $name] 1] $pins]]
+        }
+    }
+    return $branches
+}
+
+# The branches whose whole subtree lies on one side of the registers' median
+# and reaches beyond the trimmed share at that end are sized one step towards
+# the middle, together with the other such branches on their parent net.
+# Resizing leaves alone cannot move these subtrees, because each larger leaf
+# loads the branch buffer above it. A change stands only if it pulls in that
+# end of everything on the parent net and does not widen the registers' whole
+# range.
+proc trim_clock_branches {sizes passes share max_slew} {
+    set leaves [clock_leaves $sizes]
+    set branches [clock_branches $sizes $leaves]
+    set registers {}
+    foreach leaf $leaves {
+        lappend registers {*}[lindex $leaf 1]
+    }
+    set groups {}
+    set below {}
+    dict for {name entry} $branches {
+        lassign $entry input pins
+        dict lappend groups $input $name
+        dict lappend below $input $pins
+    }
+    foreach leaf $leaves {
+        set input [[[ord::get_db_block] findInst [lindex $leaf 0]] findITerm A]
+        dict lappend below [[$input getNet] getName] [lindex $leaf 1]
+    }
+
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set all [leaf_arrivals $registers]
+        set count [llength $all]
+        set earliest [lindex $all 0]
+        set latest [lindex $all end]
+        set median [lindex $all [expr {$count / 2}]]
+        set low [lindex $all [expr {int($count * $share)}]]
+        set high [lindex $all [expr {int($count * (1 - $share))}]]
+        utl::report [format "Clock branch trim: pass %d, registers %.3f to %.3f ns, median %.3f ns" \
+            $pass $earliest $latest $median]
+
+        set changed 0
+        dict for {parent members} $groups {
+            set pins [concat {*}[dict get $below $parent]]
+            foreach {end step} {late 1 early -1} {
+                set chosen {}
+                foreach name $members {
+                    set arrivals [leaf_arrivals [lindex [dict get $branches $name] 1]]
+                    if {($end eq "late" && [lindex $arrivals 0] > $median && [lindex $arrivals end] > $high) ||
+                        ($end eq "early" && [lindex $arrivals end] < $median && [lindex $arrivals 0] < $low)} {
+                        set cell [get_cells $name]
+                        set original [get_property [get_property $cell liberty_cell] name]
+                        set resized [size_step $sizes $original $step]
+                        if {$resized ne ""} {
+                            lappend chosen [list $cell $original $resized $name]
+                        }
+                    }
+                }
+                if {![llength $chosen]} {
+                    continue
+                }
+                set before [leaf_arrivals $pins]
+                foreach entry $chosen {
+                    replace_cell [lindex $entry 0] [lindex $entry 2]
+                }
+                set after [leaf_arrivals $pins]
+                set slew 0.0
+                foreach entry $chosen {
+                    set slew [expr {max($slew, [get_property [get_pins -of_objects [lindex $entry 0] -filter direction==output] slew_max])}]
+                }
+                if {$end eq "late"} {
+                    set better [expr {[lindex $after end] < [lindex $before end] - 0.001}]
+                } else {
+                    set better [expr {[lindex $after 0] > [lindex $before 0] + 0.001}]
+                }
+                if {$better && $slew <= $max_slew} {
+                    lassign [register_range $registers] first last
+                    set better [expr {$last - $first <= $latest - $earliest}]
+                }
+                if {$better && $slew <= $max_slew} {
+                    incr changed [llength $chosen]
+                    set earliest $first
+                    set latest $last
+                } else {
+                    foreach entry $chosen {
+                        replace_cell [lindex $entry 0] [lindex $entry 1]
+                    }
+                }
+            }
+        }
+        utl::report "Clock branch trim: pass $pass, $changed branch buffers resized"
         if {!$changed} {
             break
         }

@@ -37,55 +37,69 @@ proc extracted_slack {label} {
 
 extracted_slack before
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-global_route -start_incremental
-
-# the clock leaves at both ends of the registers' arrival range are sized
-# towards the middle, on the extracted wires, before timing is repaired
 source [file join [file dirname [info script]] clock_leaves.tcl]
-trim_clock_leaves $::env(CLOCK_LEAF_CELLS) 3 0.01 0.28
+set block [ord::get_db_block]
 
-# sign-off's slow corner takes 12% more wire capacitance than the extraction
-# rules, which the slew, capacitance and setup margins cover
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# cells placed by the trim and the repair are legalized
-detailed_placement
-check_placement
-
-# the repair drops the wires of the nets it changes; nets of cells that the
-# trim resized or legalization moved lose theirs here, and all of them are
-# routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
+# One round sizes the clock tree's branches and then its leaves towards the
+# middle of the registers' arrival range, on the extracted wires, repairs
+# timing, and routes every net it changed again. A resized clock cell's net can
+# take another path when it is routed again, so a second round measures and
+# trims once more on the new wires.
+proc eco_round {} {
+    global block
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    global_route -start_incremental
+
+    foreach pass {1 2} {
+        trim_clock_branches $::env(CLOCK_TREE_CELLS) 3 0.01 0.28
+        trim_clock_leaves $::env(CLOCK_TREE_CELLS) 3 0.01 0.28
+    }
+
+    # sign-off's slow corner takes 12% more wire capacitance than the extraction
+    # rules, which the slew, capacitance and setup margins cover
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+    # cells placed by the trim and the repair are legalized
+    detailed_placement
+    check_placement
+
+    # the repair drops the wires of the nets it changes; nets of cells that the
+    # trim resized or legalization moved lose theirs here, and all of them are
+    # routed again
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-utl::report "ECO: [dict size $touched] nets routed again"
+    utl::report "ECO: [dict size $touched] nets routed again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+}
+
+eco_round
+extracted_slack first
+eco_round
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
