@@ -248,7 +248,7 @@ view_layout_check = VIEW_CHECK_PART=layout VIEW_LEF=$(1) VIEW_LAYOUT=$(ROUTED) V
 	VIEW_PLACE_TOLERANCE=0.005 VIEW_SUPPLIES="VDD VSS" VIEW_SUPPLY_LAYER=TopMetal1 \
 	VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_TOP_LAYER=$(MAX_ROUTING_LAYER) $(VIEW_CHECK_RUN)
 view_flat_check = VIEW_CHECK_PART=flat VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_SPEF=$(3) VIEW_LAYOUT=$(ROUTED) \
-	VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
+	VIEW_LIBERTY=$(4) VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
 view_model_check = VIEW_CHECK_PART=model VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_LIBERTY=$(3) VIEW_LEF=$(VIEW).lef \
 	VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
 check-views: VIEW_REPORTS = $(VIEW_CHECK)
@@ -257,16 +257,17 @@ check-views: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
 	mkdir -p $(VIEW_CHECK)
 	status=0; \
 	$(call view_layout_check,$(VIEW).lef) 2>&1 | tee $(VIEW_CHECK)/layout.log || status=1; \
-	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef) 2>&1 | tee $(VIEW_CHECK)/flat_$(SLOW_CORNER).log || status=1; \
+	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef,$(VIEW)_$(SLOW_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/flat_$(SLOW_CORNER).log || status=1; \
 	$(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/model_$(SLOW_CORNER).log || status=1; \
-	$(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW)_$(FAST_CORNER).spef) 2>&1 | tee $(VIEW_CHECK)/flat_$(FAST_CORNER).log || status=1; \
+	$(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW)_$(FAST_CORNER).spef,$(VIEW)_$(FAST_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/flat_$(FAST_CORNER).log || status=1; \
 	$(call view_model_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW)_$(FAST_CORNER).lib) 2>&1 | tee $(VIEW_CHECK)/model_$(FAST_CORNER).log || status=1; \
 	exit $$status
 
 # the same checks must fail on an abstract with in_valid moved to the east edge
 # and out_valid onto Metal4, on one with Metal3 blocked over its pins and the
 # largest TopMetal1 obstruction left out, on a slow model whose setup of in_valid
-# is 0.2 ns longer, and on a corner without its parasitics
+# is 0.2 ns longer, on one without the transition limit of out_ready, and on a
+# corner without its parasitics
 check-views-faults: VIEW_REPORTS = $(VIEW_FAULTS)
 check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
 	rm -rf $(VIEW_FAULTS)
@@ -280,12 +281,18 @@ check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM
 	grep -q '^FAIL  abstract pin clearance: Metal3 \([0-9]*\) pin shapes, 1 obstructions, \1 nearer than [0-9.]* um; TopMetal1 [0-9]* pin shapes, [0-9]* obstructions, 0 nearer ' $(VIEW_FAULTS)/obstructions.log
 	grep -q '^FAIL  abstract obstruction cover: .*; [0-9.]* um2 open beyond the pin clearances {TopMetal1 ' $(VIEW_FAULTS)/obstructions.log
 	test "$$(grep -c '^FAIL' $(VIEW_FAULTS)/obstructions.log)" = 2
-	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef) > $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log 2>&1 \
+	$(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef,$(VIEW)_$(SLOW_CORNER).lib) > $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log 2>&1 \
 	  || { tail -n 20 $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log; exit 1; }
 	! $(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW_FAULTS)/spoiled.lib) 2>&1 \
 	  | tee $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
 	grep -q '^FAIL  setup at $(SLOW_CORNER): .* 1 differ {in_valid rise model [0-9.]* flat [0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
-	! $(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW_FAULTS)/absent.spef) 2>&1 \
+	grep -q '^FAIL  setup_as_modelled at $(SLOW_CORNER): .* 1 differ {in_valid rise model [0-9.]* flat [0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
+	test "$$(grep -c '^FAIL' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log)" = 2
+	python3 scripts/spoil_views.py --limits $(VIEW)_$(SLOW_CORNER).lib $(VIEW_FAULTS)/unlimited.lib --unlimited out_ready
+	! $(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef,$(VIEW_FAULTS)/unlimited.lib) 2>&1 \
+	  | tee $(VIEW_FAULTS)/unlimited.log
+	grep -q '^FAIL  model slews at $(SLOW_CORNER): .* 1 without out_ready$$' $(VIEW_FAULTS)/unlimited.log
+	! $(call view_flat_check,$(FAST_CORNER),$(FAST_LIB_FILES),$(VIEW_FAULTS)/absent.spef,$(VIEW)_$(FAST_CORNER).lib) 2>&1 \
 	  | tee $(VIEW_FAULTS)/flat_$(FAST_CORNER).log
 	grep -q '^FAIL  files at $(FAST_CORNER): .*absent.spef is missing' $(VIEW_FAULTS)/flat_$(FAST_CORNER).log
 

@@ -461,17 +461,25 @@ proc clock_insertion {options} {
     return $figures
 }
 
-# {kind port edge} -> ns: the setup and hold that each input asks for against the
-# clock port, and the arrival of each output after it. A check counts from the
-# port's own arrival and the clock's arrival at the register, without uncertainty
-# and CRPR, which is what a model's arc holds.
-proc port_figures {kinds} {
-    set figures {}
+proc clock_ports {} {
     set clocks {}
     foreach clock [all_clocks] {
         lappend clocks {*}[lmap source [get_property $clock sources] {get_full_name $source}]
     }
-    foreach port [get_ports *] {
+    return $clocks
+}
+
+# {kind port edge} -> ns: the setup and hold that each input asks for against the
+# clock port, and the arrival of each output after it. A check counts from the
+# port's own arrival and the clock's arrival at the register, without uncertainty
+# and CRPR, which is what a model's arc holds.
+proc port_figures {kinds {ports {}}} {
+    set figures {}
+    set clocks [clock_ports]
+    if {![llength $ports]} {
+        set ports [get_ports *]
+    }
+    foreach port $ports {
         set name [get_full_name $port]
         set direction [get_property $port direction]
         if {$name in $clocks} {
@@ -516,6 +524,22 @@ proc port_figures {kinds} {
     return $figures
 }
 
+# input pin -> the top of its tables in a timing model, its max_transition
+proc model_slews {path} {
+    set slews {}
+    set pin ""
+    foreach line [split [read_text $path] \n] {
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+            set direction ""
+        } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+        } elseif {$pin ne "" && $direction eq "input" && ![dict exists $slews $pin] &&
+                  [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> slew]} {
+            dict set slews $pin $slew
+        }
+    }
+    return $slews
+}
+
 proc write_figures {path figures} {
     set file [open $path w]
     dict for {key value} $figures {
@@ -527,7 +551,7 @@ proc write_figures {path figures} {
 set corner $::env(VIEW_CORNER)
 
 if {$part eq "flat"} {
-    foreach name {VIEW_LAYOUT VIEW_SPEF VIEW_SDC} {
+    foreach name {VIEW_LAYOUT VIEW_SPEF VIEW_SDC VIEW_LIBERTY} {
         if {![file isfile $::env($name)]} {
             verdict "files at $corner" 0 "$::env($name) is missing"
             finish
@@ -563,6 +587,39 @@ if {$part eq "flat"} {
     # taken without them, because the model's delay arcs carry none and a top
     # applies its own.
     set figures [port_figures {setup hold}]
+
+    # The model builds each input's tables with every other input at the top
+    # of its own table. Setup is timed that way once more, one input at zero
+    # slew at a time, so that the model can be held to it closely.
+    set slews [model_slews $::env(VIEW_LIBERTY)]
+    set inputs {}
+    set missing {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in [clock_ports]} {
+            continue
+        }
+        if {[dict exists $slews $name]} {
+            lappend inputs [list $port [dict get $slews $name]]
+        } else {
+            lappend missing $name
+        }
+    }
+    verdict "model slews at $corner" [expr {[llength $inputs] && ![llength $missing]}] \
+        "[llength $inputs] inputs with the top of their tables in [file tail $::env(VIEW_LIBERTY)], [llength $missing] without [lrange $missing 0 4]"
+    foreach input $inputs {
+        set_input_transition [lindex $input 1] [lindex $input 0]
+    }
+    foreach input $inputs {
+        lassign $input port slew
+        set_input_transition 0 $port
+        dict for {key value} [port_figures setup [list $port]] {
+            dict set figures [lreplace $key 0 0 setup_as_modelled] $value
+        }
+        set_input_transition $slew $port
+    }
+    set_input_transition 0 [all_inputs]
+
     unset_timing_derate
     set figures [dict merge $figures [port_figures {latest earliest}]]
     lassign [clock_insertion {}] rise_min rise_max fall_min fall_max
@@ -642,6 +699,11 @@ if {$part eq "model"} {
     unset_timing_derate
 
     set figures [port_figures {setup hold latest earliest}]
+    dict for {key value} $figures {
+        if {[lindex $key 0] eq "setup"} {
+            dict set figures [lreplace $key 0 0 setup_as_modelled] $value
+        }
+    }
     lassign [clock_insertion -include_internal_latency] rise_min rise_max fall_min fall_max
     dict set figures {insertion_min clk rise} $rise_min
     dict set figures {insertion_max clk rise} $rise_max
@@ -666,10 +728,11 @@ if {$part eq "model"} {
         dict lappend results $kind [list $key $have $want]
     }
     # A model may be slower than flat timing on the safe side of each check, and
-    # faster only by rounding; the insertion delay has no safe side.
+    # faster only by rounding. The insertion delay has no safe side, and setup
+    # timed as the model builds it has none either.
     set optimism $::env(VIEW_OPTIMISM)
     set pessimism $::env(VIEW_PESSIMISM)
-    foreach kind {setup hold latest earliest insertion_min insertion_max} sense {1 1 1 -1 0 0} {
+    foreach kind {setup setup_as_modelled hold latest earliest insertion_min insertion_max} sense {1 0 1 1 -1 0 0} {
         set compared 0
         set without {}
         set differ {}

@@ -81,6 +81,14 @@ def spoil_model(text, pin, edge, change):
     return text[:match.start(2)] + "%.5f" % value + text[match.end(2):]
 
 
+def spoil_limit(text, pin):
+    pattern = re.compile(r'pin\("%s"\)\s*\{[^{]*?(\n\s*max_transition\s*:\s*[0-9.]+\s*;)' % re.escape(pin))
+    match = pattern.search(text)
+    if not match:
+        sys.exit("no max_transition for %s in the model" % pin)
+    return text[:match.start(1)] + text[match.end(1):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--abstract", nargs=2, metavar=("LEF", "SPOILED"))
@@ -91,6 +99,8 @@ def main():
     parser.add_argument("--open", default="TopMetal1")
     parser.add_argument("--model", nargs=2, metavar=("LIBERTY", "SPOILED"))
     parser.add_argument("--setup", nargs=3, default=["in_valid", "rise", "0.2"], metavar=("PIN", "EDGE", "NS"))
+    parser.add_argument("--limits", nargs=2, metavar=("LIBERTY", "SPOILED"))
+    parser.add_argument("--unlimited", default="out_ready")
     arguments = parser.parse_args()
 
     if arguments.abstract:
@@ -115,6 +125,13 @@ def main():
         with open(spoiled, "w") as file:
             file.write(text)
         print("spoiled model: setup %s of %s %+g ns" % (edge, pin, float(change)))
+    if arguments.limits:
+        source, spoiled = arguments.limits
+        with open(source) as file:
+            text = spoil_limit(file.read(), arguments.unlimited)
+        with open(spoiled, "w") as file:
+            file.write(text)
+        print("spoiled model: no max_transition on %s" % arguments.unlimited)
 
 
 if __name__ == "__main__":
