@@ -99,13 +99,28 @@ source latency:
   derate, and the chip applies its own. The output tables count the pin's
   own capacitance into the load. The insertion delay runs from ``clk`` to the
   earliest and to the latest clock pin of the block, memories included.
-- Each input's tables are built with the other inputs switching at the
-  slowest slew of their tables, about 2.5 ns. Where the paths of two inputs
-  meet in one gate, the setup value therefore comes out a little longer than
-  flat timing gives it.
+- Each input's tables are built with every other input at the top of its
+  own table. That top is the largest slew at the pin that keeps the slew at
+  its loads within the constraints' 1.0 ns limit, 0.970 to 1.000 ns on the
+  layout of run r19. write_timing_model takes no input transition or driving
+  cell from the constraints into these tables. Another input's slope reaches
+  an input's path only at a gate where the two paths meet. There it lengthens
+  the setup value, and it leaves the hold value as it is, since hold takes
+  the fastest slope at such a gate.
 - ``rst_n`` has a setup arc only, the recovery time of the two synchronizer
   flip-flops, and ``scan_en`` has none, since the functional constraints hold
   it low. The scan shift mode has no model.
+
+Every input port drives one buffer alone, and that buffer restores most of
+the slope before any shared gate. On the layout of run r19 the paths of
+``in_data[29]`` and ``in_data[30]`` meet in a two-input NOR gate, and the
+buffer of ``in_data[29]`` turns its 0.986 ns slope into 0.131 ns, against
+0.106 ns from a sharp edge. The setup of ``in_data[30]`` (falling) therefore
+comes out 3.0 ps longer than with every input at zero slew, the largest such
+gap of the model. Where a port's net drives a shared gate directly, the
+whole slope arrives there. With the buffer of ``in_data[29]`` bypassed in a
+scratch session, the model's setup of ``in_data[30]`` came out 46.5 ps
+(rising) and 49.0 ps (falling) longer than flat timing.
 
 The kit's extraction rules hold one corner, so the slow and the fast SPEF
 view are the same extraction of the final layout, the one that the timing
@@ -123,7 +138,8 @@ that it cannot read, and an empty list of ports all fail the check.
 moved to the east edge and ``out_valid`` moved onto Metal4, on an abstract
 whose Metal3 obstruction covers the whole die again and whose largest TopMetal1
 obstruction is left out, on a slow model whose rising setup of ``in_valid`` is
-0.2 ns longer, and on a corner whose SPEF is missing.
+0.2 ns longer, on a slow model without the transition limit of ``out_ready``,
+and on a corner whose SPEF is missing.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +169,10 @@ obstruction is left out, on a slow model whose rising setup of ``in_valid`` is
    * - setup and hold of each input, rising and falling
      - flat timing at the model's corner
      - 2 ps shorter to 20 ps longer
+   * - setup of each input, rising and falling
+     - flat timing at the model's corner, with every other input at the top
+       of its table in the model
+     - 2 ps
    * - latest and earliest clock-to-output of each output, rising and falling
      - flat timing at the model's corner, without derates
      - 2 ps on the unsafe side, 20 ps on the safe side
@@ -164,23 +184,32 @@ Flat timing reads the routed database with that corner's SPEF view and the
 same constraints as the model, one corner a session. For each input and edge
 it takes the setup and hold values of every register that the input reaches
 as the model defines them, so the input delay, its reference register, the
-clock uncertainty and the CRPR credit are left out of both. The model is
-timed as a chip would time it: a netlist that holds the block alone is read
-with the LEF and Liberty views and the same constraints, with zero slew at
-every input and the constraints' 10 fF load on every output.
+clock uncertainty and the CRPR credit are left out of both. The setup values
+are then taken once more as the model builds them: every input but ``clk``
+gets the slew of its model pin's ``max_transition``, and each input in turn is
+timed at zero slew. An input that has no such limit in the model fails the
+check. The model is timed as a chip would time it: a netlist that holds the
+block alone is read with the LEF and Liberty views and the same constraints,
+with zero slew at every input and the constraints' 10 fF load on every output.
 
 The model and flat timing share the extraction, the constraints and the
 corner, so a stale or changed view shows at once. The model may be faster
 than flat timing by 2 ps at most, which covers the rounding of its tables and
-the linear interpolation between the output tables' load points. On the safe
-side it may be slower by up to 20 ps, because of the other inputs' slew
-described under Timing models. That bound is a tenth of the setup
-uncertainty, so the model never costs the chip more than a small share of its
-margin. The insertion delay has no safe side, since the chip's tree is
-balanced to it, and it is held to 2 ps.
+the linear interpolation between the output tables' load points. Timed as the
+model builds its tables, the setup values agree with the model within
+0.01 ps on run r19, so they are held to 2 ps on both sides. Against flat
+timing with every input at zero slew, a setup value may be up to 20 ps
+longer, because of the other inputs' slopes described under Timing models.
+That bound lies between the 3.0 ps of a layout whose ports each drive one
+buffer and the 49 ps of a port net that drives a shared gate. It is also a
+tenth of the setup uncertainty, so the model never costs the chip more than a
+small share of its margin. A setup value beyond it, while the comparison as
+modelled passes, points to the logic at the ports and not to the model. The
+insertion delay has no safe side, since the chip's tree is balanced to it,
+and it is held to 2 ps.
 
-The figures below come from ``make check-views`` on the views of the run r07
-layout, commit b6c33c2. Setup and hold count from the clock edge at ``clk``,
+The figures below come from ``make check-views`` on the views of the run r19
+layout, commit a29343f. Setup and hold count from the clock edge at ``clk``,
 as the models give them, and the delays are without derates.
 
 .. list-table::
@@ -191,30 +220,33 @@ as the models give them, and the delays are without derates.
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - insertion delay of ``clk``, rising edge
-     - 1.592 to 1.887 ns
-     - 0.707 to 0.823 ns
+     - 1.206 to 1.646 ns
+     - 0.529 to 0.727 ns
    * - longest input setup
-     - 1.076 ns (``in_data[31]``, falling)
-     - 0.384 ns (``in_data[30]``, falling)
+     - 1.097 ns (``in_data[49]``, rising)
+     - 0.411 ns (``in_data[49]``, rising)
    * - longest input hold
-     - 1.387 ns (``in_data[21]``, falling)
-     - 0.597 ns (``in_data[21]``, falling)
+     - 1.214 ns (``scan_in[0]``, falling)
+     - 0.524 ns (``scan_in[0]``, falling)
    * - latest clock-to-output
-     - 3.446 ns (``scan_out[2]``, rising)
-     - 1.457 ns (``scan_out[2]``, rising)
+     - 3.382 ns (``out_data[39]``, rising)
+     - 1.425 ns (``out_data[39]``, rising)
    * - earliest clock-to-output
-     - 2.556 ns (``in_ready``, falling)
-     - 1.092 ns (``in_ready``, falling)
+     - 2.308 ns (``out_data[35]``, falling)
+     - 1.001 ns (``out_data[35]``, falling)
    * - ``rst_n`` setup (recovery)
-     - -0.921 ns
-     - -0.412 ns
+     - -0.612 ns
+     - -0.284 ns
    * - largest gap of the model from flat timing
-     - setup 11.5 ps longer (``in_data[16]``, rising), every other figure within 3.2 ps
-     - setup 7.6 ps longer (``in_data[16]``, rising), every other figure within 1.3 ps
+     - setup 3.0 ps longer (``in_data[30]``, falling), every other figure within 2.9 ps
+     - setup 2.2 ps longer (``in_data[30]``, falling), every other figure within 1.4 ps
+   * - largest gap of the setup values as modelled
+     - 0.01 ps
+     - 0.01 ps
 
-Every gap lies on the safe side, apart from rounding of 0.1 ps or less. The
-check took 12 s and the fault check 7 s on four threads, and writing the views
-took 24 s.
+Every gap lies on the safe side, apart from rounding of 0.2 ps or less. The
+check took 7 s and the fault check 9 s on four threads, and writing the two
+timing models took 13 s.
 
 On the layout of run r14 the abstract holds 171 obstruction rectangles on
 Metal3, 472 on TopMetal1 and one on each other layer. Clearing the pins takes
