@@ -395,8 +395,9 @@ check-routed-faults: $(GDS) | $(SRAM_LIBS)
 ARRIVALS := $(BUILD)/arrivals
 ARRIVAL_SPREAD_LIMIT := 0.150
 ARRIVAL_ADVANCE_LIMIT := 0.4
+ARRIVAL_SDC := constraints/func.sdc
 CLOCK_ARRIVALS = ARRIVAL_SPREAD_LIMIT=$(ARRIVAL_SPREAD_LIMIT) ARRIVAL_ADVANCE_LIMIT=$(ARRIVAL_ADVANCE_LIMIT) \
-	ARRIVAL_GATE_CELL=sg13g2_slgcp_1 RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules ARRIVAL_SDC=constraints/func.sdc \
+	ARRIVAL_GATE_CELL=sg13g2_slgcp_1 RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules ARRIVAL_SDC=$(ARRIVAL_SDC) \
 	$(OPENROAD_RUN) scripts/clock_arrivals.tcl
 clock-arrivals: | $(SRAM_LIBS)
 	test -f $(ROUTED)
@@ -408,18 +409,22 @@ clock-arrivals: | $(SRAM_LIBS)
 	  PENDING=signoff/pending $(CLOCK_ARRIVALS) 2>&1 | tee $(ARRIVALS)/$(FAST_CORNER).log || status=1; \
 	exit $$status
 
-# the same must fail on a copy with one register on the clock port's net and no
-# pending list
+# the same must fail with 0.5 ns more on one register's clock wire and no open
+# rows; the delay is annotated in a copy of the constraints, since extraction
+# refuses a layout whose clock wires no longer match their nets
+ARRIVAL_SPOILED_REGISTER := u_input.payload_kept$$_DFFE_PN0P_
+check-arrivals-faults: ARRIVAL_SDC = $(ARRIVALS)/faults/spoiled.sdc
 check-arrivals-faults: | $(SRAM_LIBS)
 	test -f $(ROUTED)
 	mkdir -p $(ARRIVALS)/faults
-	SPOIL_LAYOUT=$(ROUTED) SPOIL_CLOCK=clk SPOIL_REGISTER='u_input.payload_kept$$_DFFE_PN0P_' \
-	SPOIL_OUTPUT=$(ARRIVALS)/faults/spoiled.odb $(OPENROAD_RUN) scripts/spoil_clock.tcl
-	! ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(ARRIVALS)/faults/spoiled.odb \
+	cp constraints/func.sdc $(ARRIVAL_SDC)
+	echo 'set spoiled [get_pins {$(ARRIVAL_SPOILED_REGISTER)/CLK}]' >> $(ARRIVAL_SDC)
+	echo 'set_assigned_delay -net -from [get_pins -of_objects [get_nets -of_objects $$spoiled] -filter direction==output] -to $$spoiled 0.5' \
+	  >> $(ARRIVAL_SDC)
+	! ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(ROUTED) \
 	  ARRIVAL_WORK=$(ARRIVALS)/faults PENDING=$(ARRIVALS)/faults/absent-pending $(CLOCK_ARRIVALS) 2>&1 \
 	  | tee $(ARRIVALS)/faults/spoiled.log
 	grep -q '^FAIL  register clock spread: .* not listed' $(ARRIVALS)/faults/spoiled.log
-	rm $(ARRIVALS)/faults/spoiled.odb
 
 # overflow of the last global-route pass before detailed routing, which must be
 # zero or listed; the same must fail on a report with one more edge over and no
