@@ -46,7 +46,13 @@ $(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl,))
 $(eval $(call content_stamp,route,flow/route_layers.tcl,))
 ECO_MARGINS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20
 CLOCK_TREE_CELLS := {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_TREE_CELLS)))
+# sign-off holds the registers' clock pins to 150 ps at the typical corner,
+# which the slow corner reaches at about 0.23 ns, so the ECO stage sizes the
+# leaves to 0.20 ns and the rest of the tree to the constraints' 0.3 ns less a
+# margin
+CLOCK_LEAF_SLEW := 0.20
+CLOCK_TREE_SLEW := 0.28
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_TREE_CELLS) $(CLOCK_LEAF_SLEW) $(CLOCK_TREE_SLEW)))
 
 # the memories' Liberty gives the output load limit as 6.4e-14, in farads where
 # its unit is the picofarad, so no load meets it; the flow reads copies with the
@@ -103,7 +109,7 @@ eco: $(ECO_DONE)
 $(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
 	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
 	ECO_DRC_REPORT=$(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/5_route_drc.rpt \
-	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" \
+	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log

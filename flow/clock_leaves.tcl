@@ -37,6 +37,16 @@ proc register_range {pins} {
     return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# the largest transition at the loads of a cell's output net
+proc load_slew {cell} {
+    set output [get_pins -of_objects $cell -filter direction==output]
+    set slew 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter direction==input] {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    return $slew
+}
+
 proc leaf_arrivals {pins} {
     set arrivals {}
     foreach pin $pins {
@@ -104,7 +114,7 @@ proc trim_clock_leaves {sizes passes share max_slew} {
                 set after [leaf_arrivals $pins]
                 set slew 0.0
                 foreach entry $chosen {
-                    set slew [expr {max($slew, [get_property [get_pins -of_objects [lindex $entry 0] -filter direction==output] slew_max])}]
+                    set slew [expr {max($slew, [load_slew [lindex $entry 0]])}]
                 }
                 if {$end eq "late"} {
                     set better [expr {[lindex $after end] < [lindex $before end] - 0.001}]
@@ -229,7 +239,7 @@ proc trim_clock_branches {sizes passes share max_slew} {
                 set after [leaf_arrivals $pins]
                 set slew 0.0
                 foreach entry $chosen {
-                    set slew [expr {max($slew, [get_property [get_pins -of_objects [lindex $entry 0] -filter direction==output] slew_max])}]
+                    set slew [expr {max($slew, [load_slew [lindex $entry 0]])}]
                 }
                 if {$end eq "late"} {
                     set better [expr {[lindex $after end] < [lindex $before end] - 0.001}]
@@ -256,4 +266,33 @@ proc trim_clock_branches {sizes passes share max_slew} {
             break
         }
     }
+}
+
+# Clock nets are left alone by the design repair, so a tree cell whose net
+# reaches a load above its limit is sized up, one step at a time: a leaf by the
+# registers' limit and a branch by the tree's. A memory's clock pin hangs on a
+# branch net, which the tree builder sized without it.
+proc repair_clock_slews {sizes leaf_slew branch_slew} {
+    set leaves [clock_leaves $sizes]
+    set limits {}
+    dict for {name entry} [clock_branches $sizes $leaves] {
+        dict set limits $name $branch_slew
+    }
+    foreach leaf $leaves {
+        dict set limits [lindex $leaf 0] $leaf_slew
+    }
+    set resized 0
+    dict for {name limit} $limits {
+        set cell [get_cells $name]
+        while {[set slew [load_slew $cell]] > $limit} {
+            set larger [size_step $sizes [get_property [get_property $cell liberty_cell] name] 1]
+            if {$larger eq ""} {
+                utl::report [format "Clock slews: %s reaches %.3f ns at its largest size" $name $slew]
+                break
+            }
+            replace_cell $cell $larger
+            incr resized
+        }
+    }
+    utl::report "Clock slews: $resized tree cells sized up"
 }

@@ -53,9 +53,10 @@ proc eco_round {} {
     }
     global_route -start_incremental
 
+    repair_clock_slews $::env(CLOCK_TREE_CELLS) $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_TREE_SLEW)
     foreach pass {1 2} {
-        trim_clock_branches $::env(CLOCK_TREE_CELLS) 3 0.01 0.28
-        trim_clock_leaves $::env(CLOCK_TREE_CELLS) 3 0.01 0.28
+        trim_clock_branches $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_TREE_SLEW)
+        trim_clock_leaves $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_LEAF_SLEW)
     }
 
     # sign-off's slow corner takes 12% more wire capacitance than the extraction
