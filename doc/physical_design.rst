@@ -43,15 +43,34 @@ they run across the Metal2 tracks and the router finds no access to them
 (run r04), so every strip lies flat, in R0 with its pins south or in MX with
 its pins north. The north row holds the activation banks that feed the column
 inputs of the array, and the south row the weight banks that feed its row
-inputs. The other four strips stack on the corner strips, each 80 um below or
+inputs. The other four strips stack on the corner strips, each 90 um below or
 above the strip it stacks on. The channel carries the pins and wrapper
 registers of the outer strip.
+
+The nets of a channel leave it at both ends, and the nets of a strip beyond a
+stack pass the stack at its ends too. At the core edge the stacks once stood
+flush, with only the die margin beside them, and global routing then left 160
+tracks over capacity on 92 gcell edges, two thirds of them beside
+``u_tile_store1`` (run r07). Every strip of the two outer columns now stands
+20 um clear of the core edge, and ``flow/macros.tcl`` keeps that corridor free
+of cells. At about 2.5 vertical tracks per micron on Metal2 and Metal4, after
+the routing adjustments, the corridor adds some 50 tracks at each end, five
+times the shortfall that run r07 showed there. Both strips of a stack end
+level, so that neither narrows the mouth of the channel between them.
+
+The channels are 90 um high. Global routing of run r21 leaves 3 tracks over
+the adjusted capacity on 3 gcell edges, all at the west mouth of the channel
+between ``u_act_bank2`` and ``u_act_bank3``, where the channel's own nets
+leave beside those of the array cells that the placer puts in the channel.
+Every such edge has free tracks, and detailed routing ends with no violation.
+``make targets`` reports the overflow, which stays open in
+``signoff/pending``.
 
 Positions are the lower-left corners, derived in ``flow/macro_places.tcl``
 from the core edges as the floorplan snaps them to the rows and sites
 (``left`` = 10.08, ``bottom`` = 11.34, ``right`` = 2,721.60, ``top`` =
-1,946.70 um), the strip size and the 80 um channel. The three strips of a row
-are 179.04 um apart. The placer puts each strip within 0.42 um of its place,
+1,946.70 um), the strip size, the 90 um channel and the 20 um corridor. The
+three strips of a row are 159.04 um apart. The placer puts each strip within 0.42 um of its place,
 on the site grid.
 
 .. list-table::
@@ -63,43 +82,43 @@ on the site grid.
      - orientation
      - pins face
    * - ``u_act_bank0``
-     - 10.08, 1,827.92
+     - 30.18, 1,827.92
      - R0
      - south, onto the column feeder
    * - ``u_act_bank1``
-     - 973.60, 1,827.92
+     - 973.86, 1,827.92
      - R0
      - south, onto the column feeder
    * - ``u_act_bank2``
-     - 1,937.12, 1,827.92
+     - 1,917.54, 1,827.92
      - R0
      - south, onto the column feeder
    * - ``u_act_bank3``
-     - 1,937.12, 1,629.14
+     - 1,917.54, 1,619.14
      - R0
      - south, below ``u_act_bank2``
    * - ``u_tile_store0``
-     - 10.08, 1,629.14
+     - 30.18, 1,619.14
      - R0
      - south, below ``u_act_bank0``, onto the compressor and the gather
    * - ``u_tile_store1``
-     - 10.08, 1,430.36
+     - 30.18, 1,410.36
      - R0
      - south, onto the compressor and the gather
    * - ``u_weight_bank0``
-     - 10.08, 11.34
+     - 30.18, 11.34
      - MX
      - north, onto the row feeder
    * - ``u_weight_bank1``
-     - 973.60, 11.34
+     - 973.86, 11.34
      - MX
      - north, onto the row feeder
    * - ``u_weight_bank2``
-     - 1,937.12, 11.34
+     - 1,917.54, 11.34
      - MX
      - north, onto the row feeder
    * - ``u_weight_bank3``
-     - 10.08, 210.12
+     - 30.18, 220.12
      - MX
      - north, above ``u_weight_bank0``
 
@@ -109,10 +128,11 @@ Pins
 ``flow/pins.tcl`` places the pins on Metal3 tracks in its own order, from the
 middle of each edge outwards. The west pins (``clk``, ``rst_n``, ``scan_en``,
 ``scan_in``, ``in_valid``, ``in_ready``, ``in_data``) lie between the middle of
-the west edge and 20 um below the lowest strip of the west stack, y from
-978.5 to 1,410.4 um. The east pins (``out_ready``, ``out_valid``,
-``out_last``, ``out_data``, ``scan_out``) lie between 20 um above the
-south-east strip and the middle of the east edge, y from 150.1 to 978.5 um. No
+the west edge and 20 um below the lowest strip of the west column, with their
+middles at y = 981.1 to 1,388.1 um, so that their nets do not fill the corridor
+beside the column. The east pins (``out_ready``, ``out_valid``, ``out_last``,
+``out_data``, ``scan_out``) lie between 20 um above the south-east strip and
+the middle of the east edge, at y = 155.0 to 973.6 um. No
 pin stands behind a memory. ``make views`` writes the pin order file.
 
 Power grid
@@ -132,22 +152,109 @@ Clocking
 ``clk`` is the only clock. The tree is built by the flow's tree builder for
 the registers and clock gates alone: ``flow/memory_clocks.tcl`` takes the
 memories' clock pins off the clock net before the tree is built, and
-``flow/cts.tcl`` hangs each of them on the input net of the leaf buffer
-nearest to it, one buffer stage ahead of the registers. The memories are then
-clocked a little before the registers, as the plan asks, which helps the read
-path and the hold of the memory inputs. In run r07 they arrive 0.04 to
-0.12 ns before the mean register arrival of 1.72 ns (flow extraction, slow
-corner). The tree builder may spend up to a tenth of the period on skew for
-timing unless it is bounded, so the tree is built with ``-max_skew 0.12``.
-Sign-off measured a clock latency of 1.92 ns and a skew of 0.209 ns at the
-slow corner (run s03), more than the plan's 150 ps because the clock-gated
-column branches are balanced coarsely. The trunk nets carry the tree
-builder's non-default rule. Clock gates (``tz_clock_gate``) are
-driven by the tree like registers. Each drives the operand and accumulator
-registers of one array column, a frame slot's storage or a compressor
-accumulator; drain registers stay on the ungated tree. After the tree the
-constraints are read again with the tree built, so that the port budgets
-count from the mean clock arrival, and timing is repaired at both corners.
+``flow/cts.tcl`` hangs each of them on the input net of the nearest leaf
+buffer of the ungated tree, one buffer stage ahead of the registers. Leaves
+behind a clock gate, or built from inverter pairs, do not qualify, because
+their nets stop with the gate or carry the inverted clock (run r09 clocked one
+memory on the falling edge that way). The memories are then clocked a little
+before the registers, as the plan asks, which helps the read path and the hold
+of the memory inputs.
+
+The tree builder may spend up to a tenth of the period on skew for timing
+unless it is bounded, so the tree is built with ``-max_skew 0.12``. Its trunk
+nets, which reach no register, are routed on Metal4 and Metal5 only, the
+layers on which the tree builder prices them. Routed on any layer, the trunks
+came out 40 to 155 ps faster than priced, by an amount that changed across the
+die, and the routed tree lost the balance that the tree builder had computed
+(runs r07 and r10). Clock gates (``tz_clock_gate``) are driven by the tree like
+registers. Each drives the operand and accumulator registers of one array
+column, a frame slot's storage or a compressor accumulator; drain registers
+stay on the ungated tree. After the tree the constraints are read again with
+the tree built, so that the port budgets count from the mean clock arrival, and
+timing is repaired at both corners.
+
+Even so, the routed tree of run r19 spread the registers' arrivals over
+0.220 ns at the slow corner, nearly all of it in the ungated tree. Whole
+subtrees were late where the tree builder had left a branch buffer of the
+smallest sizes to drive seven or eight leaves spread over 150 um or more, and
+sizing the leaves alone could not move them, because each larger leaf loaded
+the branch above it. The ECO stage (``flow/eco.tcl`` with
+``flow/clock_leaves.tcl``) therefore sizes the tree on the extracted wires of
+the routed layout, one size step at a time and each buffer or inverter within
+its own family. It first sizes up every tree cell whose loads see more than
+the transition limits of the next section, then sizes the branches whose whole
+subtree lies on one side of the registers' median, then the leaves beyond the
+1st and 99th percentiles. A change stands only if it pulls that end of the
+parent net's registers in, does not widen the range of all registers and keeps
+the cell's loads within those limits. The nets of a resized cell are routed again,
+and one of them came out twice as long as before, around a memory, so the
+stage measures and sizes a second time on the new wires before the final
+route.
+
+``make targets`` reports the registers' clock arrivals for the ungated tree and
+each gate's branch, and each memory's advance, from the routed layout with the
+kit's extraction rules (``scripts/clock_arrivals.tcl``). The plan holds the
+registers within 150 ps. Run r21 meets that at the fast corner and misses it
+by 6 ps at the slow corner. The earliest registers lie in two subtrees whose
+leaves are already the weakest that keep the registers' clock pins within
+sign-off's 150 ps at the typical corner, one of them behind the branch buffer
+that was sized up for the clock pin of ``u_tile_store0``. With weaker leaves
+run r20 spread over 0.134 ns but broke that bar at three pins. The gated
+branches lie inside the ungated tree's range. The item stays open in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run r21, no derates)
+     - slow corner
+     - fast corner
+   * - mean register arrival (insertion delay)
+     - 1.564 ns
+     - 0.688 ns
+   * - latest register arrival
+     - 1.623 ns
+     - 0.747 ns
+   * - register arrival spread
+     - 0.156 ns
+     - 0.114 ns
+   * - ungated tree spread
+     - 0.145 ns
+     - 0.092 ns
+   * - memory clock advance on the mean
+     - 0.195 to 0.296 ns
+     - 0.077 to 0.136 ns
+
+Signal transitions
+------------------
+
+The cells' delay tables are characterized for input transitions up to 2.5 ns,
+but sampled at 0.64 and 1.26 ns at the top, and the memories allow 1.0 ns at
+their inputs. A data transition of one sixth of the period (1.07 ns) is the
+usual ceiling for crosstalk and power at this node, so data is held to 1.0 ns,
+which also keeps every timing arc inside its tables. The clock is held to
+0.3 ns, a twentieth of the period, below the 0.33 ns point of the register
+tables, so that clock-to-output and setup stay where the tables are dense.
+Both limits stand in the constraints of both modes, and the flow and the ECO
+stage repair to them with a margin of 20%. Sign-off holds the registers' clock
+pins to 150 ps at the typical corner, and on run r20 that matched 0.23 ns at
+the slow corner, so the ECO stage holds the clock leaves to 0.20 ns and the
+rest of the tree to 0.28 ns there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - worst transition (slow corner)
+     - run r07, no limit
+     - run r21
+   * - data
+     - 1.96 ns
+     - 0.887 ns
+   * - clock
+     - 0.27 ns
+     - 0.260 ns
 
 Scan
 ----
