@@ -43,34 +43,119 @@ Supplies
 
 The block uses ``VDD`` and ``VSS`` only. The memories' periphery and array
 supplies are joined to ``VDD`` inside the block. The supply pins are the
-TopMetal1 straps, which run north-south at a 35 um pitch, and the chip grid
-lands on them from TopMetal2. The block places nothing on TopMetal2. The
-static IR drop inside the block is held to the specification's 3% of the
-supply on each rail, so the chip grid must keep its own drop to the straps
-within the rest of the chip's budget.
+TopMetal1 straps, 3 um wide, which run north-south over the core from
+y = 11.1 to 1,946.9 um. ``VDD`` straps start at x = 36.08 um and ``VSS``
+straps at x = 18.58 um, each at a 35 um pitch, 77 and 78 straps in all, and
+two shorter ``VDD`` pieces lie at the west and east core edges. The abstract
+gives every strap as a pin shape.
+
+TopMetal2 belongs to the chip. The block places nothing on it, and the
+abstract has no obstruction on it, so the chip may route its grid and its
+signals across the block there. The chip grid lands on the straps from
+TopMetal2 with TopVia2 cuts, and its TopMetal2 straps must cross every
+TopMetal1 strap, since the block's static IR drop was computed with every
+strap fed. The static IR drop inside the block is held to the
+specification's 3% of the supply on each rail, so the chip grid must keep its
+own drop to the straps within the rest of the chip's budget. A chip signal on
+TopMetal2 must keep clear of the TopVia2 landings that its own grid puts on
+the straps.
 
 Clock and reset
 ---------------
 
-``clk`` runs at 155 MHz in functional operation and at 50 MHz during scan
-shift. The port budgets count from the mean clock arrival at the block's
-registers. The Liberty views give the clock pin's insertion delay as the
-range from the earliest clock pin to the latest, as described under Timing
-models below.
+``clk`` runs at 155 MHz (6.45 ns) in functional operation and at 50 MHz
+during scan shift. The block's tree is built inside it, so the chip drives
+``clk`` as a single sink and balances its own tree to the block's insertion
+delay. The port budgets count from the mean clock arrival at the block's
+registers, and the block was closed to them. The Liberty views give the
+clock pin's insertion delay as the range from the earliest clock pin to the
+latest, as described under Timing models below.
 
-``rst_n`` may be asserted at any time. Its release is synchronized inside
-the block, and ``in_ready`` rises no earlier than the third clock edge after
-the release. After a reset the weights are still in the memories, but the
-descriptor table and the control registers hold their reset values, so the
-layer shifts and thresholds must be written again before the first event.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run r21, no derates)
+     - slow corner, 1.08 V, 125 C
+     - fast corner, 1.32 V, -40 C
+   * - mean register clock arrival, the reference of the port budgets
+     - 1.564 ns
+     - 0.688 ns
+   * - register clock arrivals
+     - 1.467 to 1.623 ns
+     - 0.633 to 0.747 ns
+   * - memory clock pins
+     - 1.268 to 1.369 ns
+     - 0.552 to 0.611 ns
+
+``rst_n`` may be asserted at any time, with or without the clock running.
+Its release is synchronized inside the block. The chip's reset sequence is:
+
+1. Assert ``rst_n`` low with ``scan_en`` low, and keep it low for at least
+   two rising edges of ``clk``.
+2. Release ``rst_n``. Its setup (recovery) arc in the Liberty views bounds the
+   release against ``clk``, although the synchronizer tolerates a release at
+   any time.
+3. Wait for ``in_ready``, which rises no earlier than the third clock edge
+   after the release. ``out_valid`` stays low throughout.
+4. Write the configuration headers before the first event. After a reset the
+   weights are still in the memories, but the descriptor table and the
+   control registers hold their reset values, so the layer shifts and
+   thresholds must be written again.
 
 Test
 ----
 
-Scan shift runs with ``scan_en`` high and ``rst_n`` high, at 50 MHz, through
-16 chains from ``scan_in[i]`` to ``scan_out[i]``. The two flip-flops of the
-reset synchronizer are not scanned. In functional operation ``scan_en`` must
-be held low; the clock gates' test enables follow it.
+Scan runs through 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The two
+flip-flops of the reset synchronizer are not scanned. The test sequence is:
+
+1. Reset the block as above, so that the synchronizer holds the internal
+   reset released.
+2. Set ``scan_en`` high with ``rst_n`` high. The clock gates open, and the
+   internal reset follows ``rst_n`` directly, past the synchronizer, so it
+   stays inactive while ``rst_n`` is high.
+3. Shift at up to 50 MHz, one bit a chain each rising edge, for as many
+   edges as the longest chain holds flip-flops.
+4. Set ``scan_en`` low for the capture edge at up to 155 MHz, then high again
+   to shift the result out while the next pattern shifts in.
+
+In functional operation ``scan_en`` must be held low. The scan ports are
+timed in the scan shift constraints only, which come with the views.
+
+Pins
+----
+
+Every signal pin is on Metal3 at the west or east edge, given in the pin order
+view with its exact position. No pin stands behind a memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - edge
+     - pins
+     - places (pin middles, from the die's south-west corner)
+   * - west
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``in_valid``,
+       ``in_ready``, ``in_data``, 85 pins
+     - y = 981.1 to 1,388.1 um, from the middle of the edge upwards
+   * - east
+     - ``out_ready``, ``out_valid``, ``out_last``, ``out_data``,
+       ``scan_out``, 83 pins
+     - y = 155.0 to 973.6 um, from the middle of the edge downwards
+
+Latency
+-------
+
+With ``out_ready`` high, each event's frame header leaves exactly 4,608
+cycles after the edge that accepted the event's end word, whatever the number
+of hits, and the rest of the frame follows on the next edges. Back-pressure
+suspends that rule: while ``out_ready`` is low the word on ``out_data`` is
+held, a frame held past its release cycle leaves as soon as the port allows,
+and later frames queue behind it in order with a longer latency. No frame is
+lost or repeated, because admission stops while all four frame slots are
+held. A chip that needs the fixed latency must keep ``out_ready`` high from
+the end word of an event until its last frame word has left.
 
 Ports seen from the chip
 ------------------------
@@ -197,7 +282,8 @@ corner, so a stale or changed view shows at once. The model may be faster
 than flat timing by 2 ps at most, which covers the rounding of its tables and
 the linear interpolation between the output tables' load points. Timed as the
 model builds its tables, the setup values agree with the model within
-0.01 ps on run r19, so they are held to 2 ps on both sides. Against flat
+0.01 ps on run r19 and within the report's 0.05 ps on run r21, so they are
+held to 2 ps on both sides. Against flat
 timing with every input at zero slew, a setup value may be up to 20 ps
 longer, because of the other inputs' slopes described under Timing models.
 That bound lies between the 3.0 ps of a layout whose ports each drive one
@@ -208,8 +294,8 @@ modelled passes, points to the logic at the ports and not to the model. The
 insertion delay has no safe side, since the chip's tree is balanced to it,
 and it is held to 2 ps.
 
-The figures below come from ``make check-views`` on the views of the run r19
-layout, commit a29343f. Setup and hold count from the clock edge at ``clk``,
+The figures below come from ``make check-views`` on the views of the run r21
+layout, commit a459946. Setup and hold count from the clock edge at ``clk``,
 as the models give them, and the delays are without derates.
 
 .. list-table::
@@ -220,35 +306,35 @@ as the models give them, and the delays are without derates.
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - insertion delay of ``clk``, rising edge
-     - 1.206 to 1.646 ns
-     - 0.529 to 0.727 ns
+     - 1.208 to 1.563 ns
+     - 0.530 to 0.724 ns
    * - longest input setup
-     - 1.097 ns (``in_data[49]``, rising)
+     - 1.096 ns (``in_data[49]``, rising)
      - 0.411 ns (``in_data[49]``, rising)
    * - longest input hold
-     - 1.214 ns (``scan_in[0]``, falling)
-     - 0.524 ns (``scan_in[0]``, falling)
+     - 1.217 ns (``scan_in[0]``, falling)
+     - 0.525 ns (``scan_in[0]``, falling)
    * - latest clock-to-output
-     - 3.382 ns (``out_data[39]``, rising)
-     - 1.425 ns (``out_data[39]``, rising)
+     - 3.425 ns (``out_data[39]``, rising)
+     - 1.439 ns (``out_data[39]``, rising)
    * - earliest clock-to-output
-     - 2.308 ns (``out_data[35]``, falling)
+     - 2.316 ns (``out_data[35]``, falling)
      - 1.001 ns (``out_data[35]``, falling)
    * - ``rst_n`` setup (recovery)
-     - -0.612 ns
-     - -0.284 ns
+     - -0.614 ns
+     - -0.285 ns
    * - largest gap of the model from flat timing
-     - setup 3.0 ps longer (``in_data[30]``, falling), every other figure within 2.9 ps
-     - setup 2.2 ps longer (``in_data[30]``, falling), every other figure within 1.4 ps
+     - setup 3.0 ps longer, every other figure within 2.9 ps
+     - setup 2.2 ps longer, every other figure within 1.3 ps
    * - largest gap of the setup values as modelled
-     - 0.01 ps
-     - 0.01 ps
+     - below 0.05 ps
+     - below 0.05 ps
 
 Every gap lies on the safe side, apart from rounding of 0.2 ps or less. The
 check took 7 s and the fault check 9 s on four threads, and writing the two
 timing models took 13 s.
 
-On the layout of run r14 the abstract holds 171 obstruction rectangles on
-Metal3, 472 on TopMetal1 and one on each other layer. Clearing the pins takes
+On the layout of run r21 the abstract holds 171 obstruction rectangles on
+Metal3, 476 on TopMetal1 and one on each other layer. Clearing the pins takes
 0.3 s, and the two checks of the obstructions add about 0.1 s to the layout
 check.
