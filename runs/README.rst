@@ -134,3 +134,173 @@ and ``make latency``, and name the run and commit they come from.
      - 0
      - not kept
      - b6c33c2 with a changed CTS_ARGS
+   * - r09
+     - 20 um corridors, transition limits
+     - GDS
+     - -2.749 (flow, after ECO; memory clocked on the falling edge)
+     -
+     -
+     - 38 tracks, 33 edges
+     - 0
+     - corridors and limits kept
+     - abdff78
+   * - r10
+     - memory clock on buffer leaves, trunks on Metal4 and Metal5
+     - GDS
+     - +0.429 (flow, after ECO)
+     - 0
+     -
+     - 33 tracks, 31 edges
+     - 0
+     - kept
+     - abdff78
+   * - r11
+     - west pins below the west column, skew bound 0.08 ns
+     - GDS
+     - +0.391 (flow, after ECO)
+     - 0
+     -
+     - 4 tracks, 4 edges
+     - 0
+     - pins kept
+     - abdff78
+   * - r12
+     - half density at the channel mouths
+     - GDS
+     - +0.272 (flow, after ECO)
+     - 0
+     -
+     - 5 tracks, 5 edges
+     - 0
+     - not kept
+     - abdff78 with a density change
+   * - r13
+     - 100 um channels
+     - global route
+     -
+     -
+     -
+     - 264 tracks, 173 edges
+     -
+     - not kept
+     - abdff78 with a channel change
+   * - r14
+     - r10 with the pins of r11
+     - GDS
+     - +0.328 (flow, after ECO)
+     - 0
+     - +0.094
+     - 6 tracks, 6 edges
+     - 0
+     - layout of s04
+     - abdff78
+   * - s04
+     - layout of r14
+     - sign-off, stopped
+     -
+     -
+     -
+     -
+     -
+     - electrical failed twice
+     - abdff78
+   * - r15
+     - TopMetal1 at its real capacity, four threads
+     - global route
+     -
+     -
+     -
+     - 1 track, 1 edge
+     -
+     - kept
+     - cbb363c
+   * - r16
+     - outer columns off the core edge, four threads
+     - GDS
+     - +0.435 (flow, after ECO)
+     - 0
+     -
+     - 1 track, 1 edge
+     - 0
+     - kept
+     - dbc5c3a
+   * - r17
+     - ECO sizing of the clock leaves, four threads
+     - GDS
+     - +0.443 (flow, after ECO)
+     - 0
+     - +0.092
+     - 1 track, 1 edge
+     - 0
+     - kept
+     - 43d9a94
+   * - r18
+     - fanout and port-net fixes, four threads
+     - GDS
+     - +0.440 (flow, after ECO)
+     - 0
+     - +0.095
+     - 3 tracks, 3 edges
+     - 0
+     - kept
+     - 96e30aa
+   * - r19
+     - 90 um channels
+     - GDS
+     - +0.442 (flow, after ECO)
+     - 0
+     - +0.094
+     - 3 tracks, 3 edges
+     - 0
+     - kept
+     - b02b1c8
+   * - r20
+     - ECO sizing of branches and leaves, two rounds
+     - GDS
+     - +0.351 (flow, after ECO)
+     - 0
+     - +0.087
+     - 3 tracks, 3 edges
+     - 0
+     - layout of s05
+     - 8936502
+   * - s05
+     - layout of r20
+     - sign-off, SIGNOFF FAIL (clocks)
+     - +0.329
+     - 0
+     - +0.076
+     -
+     - 0
+     - clock pins 164 ps at typical
+     - 8936502
+   * - r21
+     - clock leaves 0.20 ns, tree 0.28 ns
+     - GDS
+     - +0.366 (flow, after ECO)
+     - 0
+     - +0.094
+     - 3 tracks, 3 edges
+     - 0
+     - release 1.0
+     - a459946
+   * - s06
+     - layout of r21
+     - sign-off, SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.076
+     -
+     - 0
+     - 2.34 mm2 cells, die 5.35 mm2
+     - 9437120
+   * - s07
+     - clean clone, make signoff with the release bars
+     - release sign-off, SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.076
+     - 3 tracks, 3 edges
+     - 0
+     - same layout as r21, 33.5 min
+     - 9ba328b

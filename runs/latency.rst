@@ -1,7 +1,7 @@
 Event latency
 =============
 
-Written by ``make latency`` (``scripts/latency.py``) at commit fa665a1, from
+Written by ``make latency`` (``scripts/latency.py``) at commit 9ba328b, from
 the 11 testbench runs of ``design.json`` in Verilator.
 
 An event's latency counts the rising edges from the one that accepts its end
