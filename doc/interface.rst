@@ -251,6 +251,11 @@ Result frames
      - protocol errors counted since the previous accepted end word (or
        reset), up to and including this event's end word, saturating at 255
    * -
+     - 55:40
+     - hit words accepted by the event, saturating at 65,535 (release 1.1;
+       zero in release 1.0); see Tanzanite-RTP specification, section Hit
+       count
+   * -
      - other
      - zero
    * - ring

@@ -250,6 +250,31 @@ last word of the frame, which is the header when there is no ring.
 
 Frames leave in the order of their events' end words.
 
+Hit count
+~~~~~~~~~
+
+From release 1.1 the frame header carries the event's hit count, the number of
+hit words that the event accepted. A hit word is accepted when it is
+transferred inside the event, passes every protocol check of `Events`_ and is
+passed on to the tile compressor. A beat adds 0, 1 or 2. The count starts at
+zero with the event's start word and is taken with its end word.
+
+- A hit whose ToT fails ``tot_cut`` is counted, since the cut is applied in
+  the compressor.
+- A hit on a pixel that the event has already hit is counted again.
+- A late hit (row lower than the previous hit's), a hit outside an event, a
+  fill word, and every payload beat of a configuration packet, including one
+  whose header is dropped inside an event, are not counted.
+- Other protocol errors inside an event (a second start word, a configuration
+  header, a reserved type) do not change the count.
+- While ``in_ready`` is low nothing is transferred, so back-pressure on either
+  stream does not change the count.
+
+The field is 16 bits wide and saturates at 65,535. A plane has 16,384 pixels,
+so only an event that hits some pixels more than once can reach the limit;
+the count never wraps. An event that a reset cuts short sends no frame, and
+its count is lost with it. Release 1.0 sends zero in the field.
+
 Fixed latency and admission
 ---------------------------
 
@@ -499,9 +524,9 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer. Reset clears every event, frame, buffer, error count and the
-tile-row accumulators, and returns the descriptor table and the control
-registers to their reset values. The contents of the SRAMs, including the
+synchronizer. Reset clears every event, frame, buffer, error count, hit
+count and the tile-row accumulators, and returns the descriptor table and the
+control registers to their reset values. The contents of the SRAMs, including the
 weights, are kept.
 
 While the block is in reset, and until the synchronizer releases it,
