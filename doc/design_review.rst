@@ -218,3 +218,215 @@ Closure findings
        on the ungated tree; the sign-off run's timing, clock and fanout
        checks; the equivalence proof of the final netlist
      - closed, runs s06 and s07
+
+Hit count, release 1.1
+----------------------
+
+The hit count that release 1.1 adds to bits 55:40 of the frame header was
+reviewed against the specification. The new section Hit count and the header
+table of the interface description were read against the sections Events,
+Configuration packets, Tile compression, Fixed latency and admission, East
+back-pressure and Reset. The planned change was checked against the logic of
+``tz_input`` and ``tz_framer``, that is, two registered flags per accepted
+beat summed by a 16-bit saturating counter that the end word clears, the
+bypass of the error count for a hit in word 0 of the closing beat, and the
+count taken into each frame slot on its reservation clock. The cases were
+worked by hand, cycle by cycle where the timing mattered, and nothing was
+simulated. A row marked "no fault" names the test that must cover a case which
+the text and the plan already handle. The other rows stay open until the text
+or the plan is changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R17
+     - With ``tot_cut`` at 0, an event holds a hit on pixel (3, 4) with ToT 0
+       and two hits on pixel (5, 6) with ToT 9. Events says that a hit counts
+       only if its ToT is greater than ``tot_cut`` and that two hits on one
+       pixel count as one, and Tile compression calls such hits counted, so
+       by those sections the event has one counted hit. Hit count says that
+       all three are counted, and the planned counter gives 3. The interface
+       field reads "hit words accepted by the event", while accepted means
+       transferred everywhere else, so a late hit transferred inside the
+       event reads as accepted too.
+     - minor
+     - Wording of the specification and the interface. Events and Tile
+       compression say that a hit above the cut sets its mask bit, in place
+       of "counts" and "counted hit", and the interface field names the hit
+       words of the event that pass its protocol checks. The plan needs no
+       change.
+     - case ``hits_tot_cut``: hits with ToT below, equal to and above
+       ``tot_cut``, before and after a ``tot_cut`` write between events, and
+       repeated pixels; every such hit is in the header's count and the rings
+       are the model's
+     - open
+   * - R18
+     - Inside an event whose last hit is in row 5, a beat holds a
+       configuration header (target 0, length 0) in word 0 and a hit in row 6
+       in word 1. The header is dropped as a protocol error and word 1 is
+       ignored (Configuration packets), so the planned counter adds nothing
+       (``good1`` is low with ``decode1``). Hit count says that a
+       configuration header inside an event does not change the count, names
+       no ignored word 1 among the words not counted, and rests on whether a
+       word is passed on to the tile compressor, which no section states at
+       the ports. A testbench written from Hit count expects one hit more.
+     - minor
+     - Wording of Hit count. A counted hit is defined at the ports, as a hit
+       word transferred inside the event that is decoded and is no protocol
+       error, and the words not counted include word 1 of a beat whose word 0
+       is a configuration header.
+     - case ``hits_config``: that beat with lengths 0 and 2, a dropped header
+       in word 1 behind a hit in word 0, which is counted, and kept packets
+       between events; the hit and error counts of each header
+     - open
+   * - R19
+     - The plan changes ``tz_input`` and ``tz_framer`` only. ``event_hits``
+       passes between ``u_input`` and ``u_framer`` in the top level
+       ``tanzanite``, which connects ports by name, so the framer's new input
+       is left unconnected and the first header of any run carries unknown
+       bits 55:40. The model's frame words take no hit count either, so every
+       case with hits expects zero there, as in release 1.0, and every run
+       fails on a correct RTL.
+     - minor
+     - The plan adds the 16-bit net ``event_hits`` to ``tanzanite`` between
+       ``u_input`` and ``u_framer``, and the model counts hits as Hit count
+       defines them and writes the field. Every case in ``tests/cases/`` is
+       then written again by the model.
+     - every run of the testbench, which compares all 64 bits of each header
+       with the cases written again
+     - open
+   * - R20
+     - Event A has taken three beats of two hits when ``rst_n`` falls, one
+       cycle after a beat with two hits whose flags are registered but not
+       yet summed. After the release the first beat holds the start of event
+       B and a hit, and the next beat a hit and the end word. The planned
+       counter is cleared only by an end word, so only its reset keeps A's
+       hits out of B's count. The same reset also comes between an end word
+       and its frame's release.
+     - none
+     - No fault; the text handles it. Reset clears the hit count, and an
+       event cut short sends no frame. The planned counter and flags reset
+       asynchronously with the error count.
+     - run ``reset``, case ``hits_reset``: A sends no frame, B's header
+       counts 2, and the beat in the first cycle after the release is counted
+     - no fault
+   * - R21
+     - Inside an event a configuration header for 4 beats is dropped, and its
+       payload beats carry hit words in both lanes with rows above the last
+       hit, a start word, an end word and a reserved type. Hits then go on.
+       The event also holds a second start word, a reserved type and a
+       dropped header of length 0 in word 1, each followed by hits, and after
+       the second start word a hit in a row below the last.
+     - none
+     - No fault; the text handles it. Payload beats are not decoded
+       (``decode0`` is low while ``payload_active``), so no payload word is
+       counted. A second start word opens nothing and leaves the row check as
+       it was, so the low hit after it is late and not counted.
+     - runs ``config_in_event`` and ``protocol_errors`` with the counts in
+       their headers, and case ``hits_errors`` with the beats above
+     - no fault
+   * - R22
+     - An event's hits come in rows 10, 5, 7 and 10. Row 5 is late. The
+       dropped word has no other effect (Events), so row 7 is checked
+       against row 10 and is late too, and the count is 2. A hit in row 10
+       whose ToT fails the cut, followed by a hit in row 8, makes the second
+       one late, since a hit below the cut still takes part in the row check.
+     - none
+     - No fault; the text handles it. The planned flags are ``row_hit0`` and
+       ``row_hit1`` in effect, which use the same row check as the error
+       count.
+     - case ``hits_late``: the counts and error counts of both events
+     - no fault
+   * - R23
+     - Hits between event A's end word and event B's start word, in both
+       lanes, in word 1 of A's closing beat and in word 0 of B's opening
+       beat. They are protocol errors and go into B's error count. The
+       planned counter is cleared at A's end word rather than at B's start
+       word, which gives the count that Hit count defines only because no hit
+       outside an event is counted.
+     - none
+     - No fault; the text handles it.
+     - case ``hits_outside``: B's header counts B's own hits, and its error
+       count includes every hit outside an event
+     - no fault
+   * - R24
+     - Beats {start, hit}, {hit, end}, {end, hit}, {hit, start} between
+       events, and {end, start} followed by hits. A hit in word 1 after a
+       start word is counted with no row check against the previous event. A
+       hit in word 0 of the closing beat has its flag summed one edge after
+       ``event_accept`` reserves the slot, so it reaches the slot through the
+       bypass. A hit after the end word or before the start word is outside
+       the event.
+     - none
+     - No fault; the text handles it, since word 0 is processed before word
+       1. The bypass covers the only word of the closing beat that can be
+       counted, because word 1 after an end word in word 0 is never a counted
+       hit.
+     - case ``hits_lanes``: each beat above, with the count of each event
+     - no fault
+   * - R25
+     - After a hit in row 5, beats of two hits: rows {9, 9} add 2, {9, 8}
+       add 1 (word 1 is checked against word 0), and {3, 9} add 1 (word 1 is
+       checked against row 5, since the late word 0 has no effect).
+       Two-hit beats run back to back up to the closing beat, so that the
+       last of them is summed at the edge that raises ``event_accept``.
+     - none
+     - No fault; the text handles it ("a beat adds 0, 1 or 2").
+     - case ``hits_pairs``: those beats, ending in a beat right after a
+       two-hit beat
+     - no fault
+   * - R26
+     - ``in_valid`` stays high with a two-hit beat while ``in_ready`` is low
+       because the input buffer is full behind a word that waits for a
+       tile-row accumulator, because of admission, or because all four slots
+       are held. ``out_ready`` is low at a header's release edge and for
+       thousands of cycles after it.
+     - none
+     - No fault; the text handles it. A held beat is transferred and counted
+       once, and the header held on ``out_data`` keeps its count.
+     - runs ``sparse`` and ``backpressure`` (both seeds) with the counts in
+       every header
+     - no fault
+   * - R27
+     - Events A to D with 5, 6, 7 and 8 hits end as close as admission
+       allows, and ``out_ready`` goes low at A's release edge. All four slots
+       are reserved, and event E with 9 hits is held at the port until A's
+       last word has been transferred, when E's end word reserves A's slot.
+     - none
+     - No fault; the text handles it. Each slot takes the count with the
+       identifier on its reservation clock, and a slot is reserved again only
+       after its frame's last word has been transferred, so the headers carry
+       5 to 9 in order.
+     - case ``hits_four_slots``: the five headers and their counts
+     - no fault
+   * - R28
+     - A start and an end word in one beat, in two beats with fills and
+       reserved words between them, right after an event with a saturated
+       count, and as the first event after a reset. Each count is 0, since
+       the bypass sees no hit in word 0 and the counter holds the zero left
+       by the last end word or the reset.
+     - none
+     - No fault; the text handles it.
+     - run ``short_empty`` with the counts in its headers, and case
+       ``hits_empty`` with the events above
+     - no fault
+   * - R29
+     - One event hits each of the 16,384 pixels once (8,192 beats) and counts
+       16,384. Event S1 has 32,767 beats of two hits on pixel (0, 0) and ends
+       with {hit, end}, which reaches 65,535 through the bypass from 65,534.
+       Event S2 has 32,768 such beats, so a two-hit beat meets 65,534, and
+       ends with {hit, end}; its header reads 65,535, never 0 or 1. An event
+       of 3 hits follows and counts 3. Rows never fall and admission sets no
+       limit on an event's length, so only repeated pixels reach the limit,
+       as Hit count says.
+     - none
+     - No fault; the text handles it.
+     - case ``hits_saturation``: the four events above, about 74,000 beats
+     - no fault

@@ -252,9 +252,9 @@ Result frames
        reset), up to and including this event's end word, saturating at 255
    * -
      - 55:40
-     - hit words accepted by the event, saturating at 65,535 (release 1.1;
-       zero in release 1.0); see Tanzanite-RTP specification, section Hit
-       count
+     - hit words of the event that passed its protocol checks, saturating at
+       65,535 (release 1.1; zero in release 1.0); see Tanzanite-RTP
+       specification, section Hit count
    * -
      - other
      - zero

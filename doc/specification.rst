@@ -89,9 +89,9 @@ the same event, a configuration header with target 3, and a reserved type are
 protocol errors. The offending word is dropped and counted, and has no other
 effect. A start word resets the row order check.
 
-A hit counts only if its ToT is greater than the control register
-``tot_cut``. A hit that fails the cut is not an error and still takes part in
-the row order check. Two hits on one pixel count as one.
+A hit sets its pixel's mask bit only if its ToT is greater than the control
+register ``tot_cut``. A hit that fails the cut is not an error and still takes
+part in the row order check. Two hits on one pixel set the same bit.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -121,8 +121,8 @@ The plane is divided into 16 x 16 tiles of 8 x 8 pixels. Tile ``(ty, tx)`` is
 ``(row / 8, column / 8)``, its index is ``16 ty + tx``, and a hit sets bit
 ``8 (row mod 8) + (column mod 8)`` of the tile's 64-bit mask.
 
-Hits of one tile row are collected in a tile-row accumulator. When a counted hit
-of a higher tile row arrives, the current accumulator is closed and the other
+Hits of one tile row are collected in a tile-row accumulator. When a hit that
+passes the cut arrives in a higher tile row, the current accumulator is closed and the other
 accumulator is opened. A closed accumulator writes its nonempty tiles to the
 event's tile store, one per cycle, and is then free. If a hit needs an
 accumulator while both are busy, that word and every later word wait. This
@@ -253,18 +253,19 @@ Frames leave in the order of their events' end words.
 Hit count
 ~~~~~~~~~
 
-From release 1.1 the frame header carries the event's hit count, the number of
-hit words that the event accepted. A hit word is accepted when it is
-transferred inside the event, passes every protocol check of `Events`_ and is
-passed on to the tile compressor. A beat adds 0, 1 or 2. The count starts at
-zero with the event's start word and is taken with its end word.
+From release 1.1 the frame header carries the event's hit count. A hit word is
+counted when its beat is transferred while the event is open, the word is
+decoded as a word, and it is not a protocol error (see `Events`_). Every such
+word goes on to the tile compressor. A beat adds 0, 1 or 2. The count starts
+at zero with the event's start word and is taken with its end word.
 
 - A hit whose ToT fails ``tot_cut`` is counted, since the cut is applied in
   the compressor.
 - A hit on a pixel that the event has already hit is counted again.
 - A late hit (row lower than the previous hit's), a hit outside an event, a
-  fill word, and every payload beat of a configuration packet, including one
-  whose header is dropped inside an event, are not counted.
+  fill word, word 1 of a beat whose word 0 is a configuration header, and
+  every payload beat of a configuration packet, including one whose header is
+  dropped inside an event, are not counted.
 - Other protocol errors inside an event (a second start word, a configuration
   header, a reserved type) do not change the count.
 - While ``in_ready`` is low nothing is transferred, so back-pressure on either
