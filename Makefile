@@ -433,19 +433,40 @@ check-arrivals-faults: | $(SRAM_LIBS)
 	grep -q '^FAIL  register clock spread: .* not listed' $(ARRIVALS)/faults/spoiled.log
 
 # overflow of the last global-route pass before detailed routing, which must be
-# zero or listed; the same must fail on a report with one more edge over and no
-# open rows
+# zero or listed. The router writes no congestion report when no edge is over,
+# so a missing report is judged by the stage's log.
 ROUTE_CONGESTION := $(FLOW_REPORTS)/congestion_post_recover_power.rpt
+ROUTE_LOG := $(FLOW_LOGS)/5_1_grt.log
+ROUTER_MESSAGES := tools/router_messages.tsv
+ROUTE_OVERFLOW = python3 scripts/route_overflow.py --messages $(ROUTER_MESSAGES)
+NO_REPORT := $(ARRIVALS)/faults/no-report
 route-overflow:
-	python3 scripts/route_overflow.py --report $(ROUTE_CONGESTION) --pending signoff/pending
+	$(ROUTE_OVERFLOW) --report $(ROUTE_CONGESTION) --log $(ROUTE_LOG) --pending signoff/pending
+
+# the same must fail on a report with one more edge over and no open rows, and
+# on a missing report beside the real log or with no log. It must pass with no
+# open rows where the log is cut after that pass, as a pass with no edge over
+# leaves it
 check-overflow-faults:
-	mkdir -p $(ARRIVALS)/faults
+	mkdir -p $(ARRIVALS)/faults $(NO_REPORT)
 	cp $(ROUTE_CONGESTION) $(ARRIVALS)/faults/congestion.rpt
 	printf 'violation type: Vertical congestion\n\tsrcs: net:spoiled\n\tcomment: capacity:16 usage:18 congestion:2\n\tbbox = (7.2000, 7.2000) - (14.4000, 14.4000) on Layer -\n' \
 	  >> $(ARRIVALS)/faults/congestion.rpt
-	! python3 scripts/route_overflow.py --report $(ARRIVALS)/faults/congestion.rpt --pending $(ARRIVALS)/faults/absent-pending \
+	! $(ROUTE_OVERFLOW) --report $(ARRIVALS)/faults/congestion.rpt --log $(ROUTE_LOG) --pending $(ARRIVALS)/faults/absent-pending \
 	  | tee $(ARRIVALS)/faults/overflow.log
 	grep -q '^FAIL  global-route overflow: [0-9]* tracks .*V (7, 7).* not listed$$' $(ARRIVALS)/faults/overflow.log
+	rm -f $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) $(NO_REPORT)/absent.log
+	! $(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(ROUTE_LOG) --pending signoff/pending \
+	  | tee $(NO_REPORT)/overflow-in-log.out
+	grep -q '^FAIL  global-route overflow: no congestion report, while .* gives [1-9][0-9]* tracks' $(NO_REPORT)/overflow-in-log.out
+	! $(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(NO_REPORT)/absent.log \
+	  --pending signoff/pending | tee $(NO_REPORT)/no-log.out
+	grep -q '^FAIL  global-route overflow: no congestion report .*, and no log' $(NO_REPORT)/no-log.out
+	head -n $$(grep -n -m 1 -F '$(notdir $(ROUTE_CONGESTION))' $(ROUTE_LOG) | cut -d: -f1) $(ROUTE_LOG) > $(NO_REPORT)/clean.log
+	grep '^Elapsed time: ' $(ROUTE_LOG) >> $(NO_REPORT)/clean.log
+	$(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(NO_REPORT)/clean.log \
+	  --pending $(ARRIVALS)/faults/absent-pending | tee $(NO_REPORT)/clean.out
+	grep -q '^pass  global-route overflow: none' $(NO_REPORT)/clean.out
 
 # targets that sign-off does not measure: outline, routing layers, latency and interval
 UTILIZATION_TARGET := 0.62

@@ -554,13 +554,46 @@ gated.
 Implementation
 --------------
 
-The RTL is frozen with ``COLUMNS`` = 11 and ``TRANSPORT_STAGES`` = 1, which
-trial synthesis put nearest the planned 107,000 cells. S is then 1,768
-cycles. The outline was fixed at the freeze from the measured starting
-utilization of 62% at 1.4:1, wider east-west: a core of 2,712 x 1,937 um in a
-die of 2,732 x 1,957 um (5.347 mm2). The floorplan, the power grid and the
-clock tree are described in Tanzanite-RTP physical design. Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL is frozen with ``COLUMNS`` = 11 and ``TRANSPORT_STAGES`` = 1. S is
+then 1,768 cycles. The column count was set from the trial synthesis count,
+108,152 cells at 11 columns and 101,098 at 10 with the memories included,
+because 11 came nearest the planned 107,000 cells. The plan counts placed
+cells, however, and the flow swaps in scan flip-flops and adds tie cells,
+buffers and the clock tree after synthesis. The planned size of about 107,000
+placed cells and about 1.9 mm2 is therefore corrected to what the layout
+holds. ``COLUMNS`` stays at 11, on which the outline and the signed-off layout
+rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - standard cells
+     - planned
+     - layout
+     - run
+   * - cells after synthesis
+     -
+     - 108,122
+     - s06
+   * - cells placed
+     - about 107,000
+     - 129,564
+     - s06
+   * - area after synthesis
+     -
+     - 1.855 mm2
+     - r21
+   * - area at the start of placement
+     - about 1.9 mm2
+     - 2.324 mm2
+     - r21
+
+The outline was fixed at the freeze from the measured starting utilization of
+62% at 1.4:1, wider east-west: a core of 2,712 x 1,937 um in a die of 2,732 x
+1,957 um (5.347 mm2). The floorplan, the power grid and the clock tree are
+described in Tanzanite-RTP physical design. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 Reference model
 ---------------
