@@ -489,3 +489,6 @@ targets: latency clock-arrivals route-overflow
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS)
 
+
+# release 1.1, a functional change on the release layout
+include eco/hits.mk

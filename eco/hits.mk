@@ -1,0 +1,82 @@
+# Release 1.1: the hit count as a functional change on the routed release
+# layout. The patch applies to a copy of the sources under build/, whose
+# synthesis gives the logic to add; the release's own sources, scripts and
+# layout stay as they are.
+
+HITS := $(BUILD)/hits
+HITS_PATCH := eco/hits.patch
+HITS_SOURCES := rtl model tb tests design.json
+HITS_SYNTH := $(HITS)/synth
+HITS_NETLIST := $(HITS_SYNTH)/$(DESIGN_NAME).v
+HITS_VARIANT := hits
+HITS_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(HITS_VARIANT)
+HITS_LOGS := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(HITS_VARIANT)
+HITS_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(HITS_VARIANT)
+HITS_GDS := $(HITS_RESULTS)/6_final.gds
+HITS_VERILOG = $(addprefix $(HITS)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+.PHONY: hits-sources hits-synth hits-flow hits-design
+
+$(eval $(call content_stamp,hits_sources,$(HITS_PATCH) $(shell find $(HITS_SOURCES) -type f | sort),))
+
+# the patched copy
+hits-sources: $(HITS)/applied
+$(HITS)/applied: $(STAMPS)/hits_sources
+	rm -rf $(HITS)
+	mkdir -p $(HITS)
+	cp -r $(HITS_SOURCES) $(HITS)/
+	patch -p1 --no-backup-if-mismatch --quiet -d $(HITS) < $(HITS_PATCH)
+	! find $(HITS) -name '*.rej' | grep -q .
+	touch $@
+
+# the patched RTL, synthesized as the release was
+hits-synth: $(HITS_NETLIST)
+$(HITS_NETLIST): $(HITS)/applied $(STAMPS)/rtl | $(SRAM_LIBS)
+	mkdir -p $(HITS_SYNTH)
+	DESIGN_NAME=$(DESIGN_NAME) VERILOG_FILES="$(HITS_VERILOG)" SDC_FILE=constraints/func.sdc \
+	SYNTH_PARAMETERS="COLUMNS=$(COLUMNS) TRANSPORT_STAGES=$(TRANSPORT_STAGES)" \
+	SYNTH_RESET=rst_n SYNTH_RESULTS=$(HITS_SYNTH) SYNTH_EFFORT=high \
+	SYNTH_LIBS="$(SLOW_LIB_FILES)" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*" \
+	$(SYNTH_CMD) 2>&1 | tee $(HITS_SYNTH)/synth.log
+	test -s $@
+
+# the logic to add, cut at release nets of the same function
+HITS_WORK := $(HITS)/eco
+$(HITS_WORK)/patch.tcl: $(HITS_NETLIST) $(GDS) scripts/eco_difference.py scripts/layout_nets.tcl | $(SRAM_LIBS)
+	mkdir -p $(HITS_WORK)
+	LAYOUT=$(ROUTED) NET_LIST=$(HITS_WORK)/layout_nets.txt $(OPENROAD_RUN) scripts/layout_nets.tcl
+	python3 scripts/eco_difference.py --release $(NETLIST) --patched $(HITS_NETLIST) \
+	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) --layout-nets $(HITS_WORK)/layout_nets.txt \
+	  --out $@.new --summary $(HITS_WORK)/difference.txt
+	mv $@.new $@
+
+# The stage on the routed release database. The fanout limit is the library's,
+# and a new register more than ECO_CLOCK_REACH um from a leaf with room gets a
+# leaf driver of its own.
+HITS_ECO := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=100
+$(eval $(call content_stamp,hits_eco,flow/eco_hits.tcl,$(HITS_ECO)))
+hits-flow: $(HITS_GDS)
+$(HITS_RESULTS)/5_route.odb: $(HITS_WORK)/patch.tcl $(STAMPS)/hits_eco
+	mkdir -p $(HITS_RESULTS) $(HITS_LOGS) $(HITS_REPORTS)
+	ECO_INPUT=$(ROUTED) ECO_OUTPUT=$(HITS_RESULTS)/5_route.odb ECO_PATCH=$(HITS_WORK)/patch.tcl \
+	ECO_DRC_REPORT=$(HITS_REPORTS)/5_route_drc.rpt ECO_CELLS=$(HITS_REPORTS)/eco_cells.txt \
+	$(HITS_ECO) FLOW_DIR=$(FLOW_DIR) \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco_hits.tcl 2>&1 | tee $(HITS_LOGS)/5_4_eco.log
+	grep -q '^ECO summary: ' $(HITS_LOGS)/5_4_eco.log
+	cp $(RESULTS)/5_route.sdc $(HITS_RESULTS)/5_route.sdc
+
+# fill, final reports and the merged GDS, as for the release
+$(HITS_GDS): $(HITS_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(HITS_VARIANT) do-finish
+	$(ORFS) FLOW_VARIANT=$(HITS_VARIANT) do-gds
+
+# the patched copy's design description, with its paths from the project's root,
+# for the sign-off configuration of the change
+HITS_DESIGN := $(HITS)/signoff.json
+hits-design: $(HITS_DESIGN)
+$(HITS_DESIGN): $(HITS)/applied scripts/relocate_design.py
+	python3 scripts/relocate_design.py $(HITS)/design.json --folder $(HITS) --plusarg +cases=$(HITS)/tests/cases/ --out $@
