@@ -15,7 +15,7 @@ HITS_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(HITS_VARIANT)
 HITS_GDS := $(HITS_RESULTS)/6_final.gds
 HITS_VERILOG = $(addprefix $(HITS)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-.PHONY: hits-sources hits-synth hits-flow hits-design
+.PHONY: hits-sources hits-synth hits-flow hits-design hits-picture
 
 $(eval $(call content_stamp,hits_sources,$(HITS_PATCH) $(shell find $(HITS_SOURCES) -type f | sort),))
 
@@ -55,7 +55,7 @@ $(HITS_WORK)/patch.tcl: $(HITS_NETLIST) $(GDS) scripts/eco_difference.py scripts
 # The stage on the routed release database. The fanout limit is the library's,
 # and a new register more than ECO_CLOCK_REACH um from a leaf with room gets a
 # leaf driver of its own.
-HITS_ECO := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=100
+HITS_ECO := ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=100
 $(eval $(call content_stamp,hits_eco,flow/eco_hits.tcl,$(HITS_ECO)))
 hits-flow: $(HITS_GDS)
 $(HITS_RESULTS)/5_route.odb: $(HITS_WORK)/patch.tcl $(STAMPS)/hits_eco
@@ -80,3 +80,12 @@ HITS_DESIGN := $(HITS)/signoff.json
 hits-design: $(HITS_DESIGN)
 $(HITS_DESIGN): $(HITS)/applied scripts/relocate_design.py
 	python3 scripts/relocate_design.py $(HITS)/design.json --folder $(HITS) --plusarg +cases=$(HITS)/tests/cases/ --out $@
+
+# the layout picture with the change's cells marked
+HITS_PICTURE := $(HITS)/layout.png
+hits-picture: $(HITS_PICTURE)
+$(HITS_PICTURE): $(HITS_GDS) scripts/layout_picture.tcl
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(HITS_RESULTS)/6_final.def PICTURE_CELLS_ONLY=1 \
+	PICTURE_MARK=$(HITS_REPORTS)/eco_cells.txt PICTURE_RESOLUTION=1.0 PICTURE_PNG=$(HITS)/layout_full.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
+	convert $(HITS)/layout_full.png -resize 640x -colors 64 $@

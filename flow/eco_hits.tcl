@@ -243,20 +243,19 @@ dict for {name item} $added {
     $inst setPlacementStatus PLACED
 }
 
-# release cells are locked, so that legalization moves only the new ones
-proc legalize {} {
+# Release cells are locked while cells are added, sized or legalized, so that
+# only the new ones move; the resizer otherwise shifts neighbours to make room.
+proc lock_release {status} {
     global block release
-    set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $release [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {[dict exists $release [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+            $inst setPlacementStatus $status
         }
     }
+}
+proc legalize {} {
+    lock_release LOCKED
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
 }
 legalize
 
@@ -480,53 +479,63 @@ proc extracted_slack {label} {
 }
 extracted_slack routed
 
-# repair adds buffers and sizes new cells only, since release cells are held
+# Repair adds buffers and sizes new cells only, since release cells are held.
+# A second round repairs on the wires of the first.
 foreach inst [$block getInsts] {
     if {[dict exists $release [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-legalize
 
-set rerouted {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
+proc repair_round {label} {
+    global block added touched
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-    if {![dict exists $before $name]} {
-        dict set added $name [list $inst repair {}]
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
-            dict set touched [$net getName] $net
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    legalize
+
+    set rerouted {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![dict exists $before $name]} {
+            dict set added $name [list $inst repair {}]
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set rerouted [$net getName] $net
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    utl::report "ECO $label: [dict size $rerouted] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    extracted_slack $label
 }
-utl::report "ECO repair: [dict size $rerouted] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+
+repair_round repaired
+repair_round second
 
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
+lock_release PLACED
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

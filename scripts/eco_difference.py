@@ -413,40 +413,55 @@ def popcount(value):
 # A changed pin whose new function differs from the old one only where some
 # net selects it is patched with a multiplexer in front of the pin, which keeps
 # the release cone in use: pin = select ? new : old.
-def multiplexer_patch(name, pin, net):
+def select_options(name, pin, net):
     old_net = release.instances[name][1][pin]
     difference = release.sign(old_net) ^ patched.sign(net)
-    new_function = patched.sign(net)
-    candidates = []
     depth = patched.level.get(net, 0)
+    options = {}
     for signature, nets in by_signature.items():
         nets = [candidate for candidate in nets if release.level.get(candidate, 0) < depth]
         if not nets:
             continue
         for polarity, select in ((1, signature), (0, MASK ^ signature)):
             if difference & ~select & MASK == 0:
-                candidates.append((popcount(select), 0, ("old", nets[:8]), polarity, select))
-    nets_of_cone = sorted(cone(net))
-    for current in nets_of_cone:
-        signature = patched.sign(current)
-        for polarity, select in ((1, signature), (0, MASK ^ signature)):
-            if difference & ~select & MASK == 0 and select != MASK:
-                candidates.append((popcount(select), copy_cost(current), current, polarity, select))
-    candidates.sort(key=lambda item: (item[1], item[0]))
-    best = None
-    for size, select_cost, select_net, polarity, select in candidates[:64]:
-        for data in nets_of_cone:
-            for inverted_data in (False, True):
-                data_function = MASK ^ patched.sign(data) if inverted_data else patched.sign(data)
-                if (data_function ^ new_function) & select:
-                    continue
-                cost = select_cost + copy_cost(data) + 1 + inverted_data
-                if best is None or cost < best[0]:
-                    best = (cost, select_net, polarity, data, inverted_data)
-    if best is None:
+                options[(signature, polarity)] = (nets[:8], select)
+    return options
+
+
+# The pins of one field share their selection, so the select that covers the
+# change on the most pins is taken, the narrowest of those first. A select that
+# covered one pin's change only on the patterns would break the function, which
+# the equivalence proof of the layout would show.
+select_counts = defaultdict(int)
+pin_options = {}
+for name, pin in changed:
+    options = select_options(name, pin, patched.instances[name][1][pin])
+    pin_options[(name, pin)] = options
+    for key in options:
+        select_counts[key] += 1
+
+
+def multiplexer_patch(name, pin, net):
+    options = pin_options[(name, pin)]
+    if not options:
         return None
-    cost, select_net, polarity, data, inverted_data = best
-    select_reference = select_net if isinstance(select_net, tuple) else reference(select_net)
+    key = max(options, key=lambda item: (select_counts[item], -popcount(options[item][1])))
+    nets, select = options[key]
+    polarity = key[1]
+    select_net = ("old", nets)
+    old_net = release.instances[name][1][pin]
+    new_function = patched.sign(net)
+    best = None
+    for data in sorted(cone(net)):
+        for inverted_data in (False, True):
+            data_function = MASK ^ patched.sign(data) if inverted_data else patched.sign(data)
+            if (data_function ^ new_function) & select:
+                continue
+            cost = copy_cost(data) + inverted_data
+            if best is None or cost < best[0]:
+                best = (cost, data, inverted_data)
+    cost, data, inverted_data = best
+    select_reference = select_net
     data_reference = reference(data)
     if inverted_data:
         data_reference = ("new", inverter(data, data_reference))

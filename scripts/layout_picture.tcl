@@ -12,5 +12,24 @@ if {[info exists ::env(PICTURE_CELLS_ONLY)]} {
     gui::set_display_controls "Nets/*" visible false
 }
 
+# cells named in a list, one a line, stand out in the first highlight colour
+if {[info exists ::env(PICTURE_MARK)]} {
+    set marked 0
+    set names [open $::env(PICTURE_MARK)]
+    while {[gets $names line] >= 0} {
+        set name [lindex [split $line] 0]
+        if {$name eq ""} {
+            continue
+        }
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            error "no cell $name in the layout"
+        }
+        gui::highlight_inst $name 0
+        incr marked
+    }
+    close $names
+    puts "marked $marked cells"
+}
+
 set die [ord::get_die_area]
 save_image -resolution $::env(PICTURE_RESOLUTION) -area $die $::env(PICTURE_PNG)
