@@ -12,6 +12,3 @@ export PNR_TOOL := laypnr
 # simulation and equivalence
 POPPY := poppy
 EQCHECK := eqcheck
-
-# settings of the router's repair that only this tool has, for the ECO stage
-ECO_REPAIR_SETTINGS := $(TOOLS_DIR)/eco_repair.tcl
