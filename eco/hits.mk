@@ -3,6 +3,8 @@
 # synthesis gives the logic to add; the release's own sources, scripts and
 # layout stay as they are.
 
+include tools/eco.mk
+
 HITS := $(BUILD)/hits
 HITS_PATCH := eco/hits.patch
 HITS_SOURCES := rtl model tb tests design.json
@@ -56,13 +58,13 @@ $(HITS_WORK)/patch.tcl: $(HITS_NETLIST) $(GDS) scripts/eco_difference.py scripts
 # and a new register more than ECO_CLOCK_REACH um from a leaf with room gets a
 # leaf driver of its own.
 HITS_ECO := ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=100
-$(eval $(call content_stamp,hits_eco,flow/eco_hits.tcl,$(HITS_ECO)))
+$(eval $(call content_stamp,hits_eco,flow/eco_hits.tcl $(ECO_REPAIR_SETTINGS),$(HITS_ECO)))
 hits-flow: $(HITS_GDS)
 $(HITS_RESULTS)/5_route.odb: $(HITS_WORK)/patch.tcl $(STAMPS)/hits_eco
 	mkdir -p $(HITS_RESULTS) $(HITS_LOGS) $(HITS_REPORTS)
 	ECO_INPUT=$(ROUTED) ECO_OUTPUT=$(HITS_RESULTS)/5_route.odb ECO_PATCH=$(HITS_WORK)/patch.tcl \
 	ECO_DRC_REPORT=$(HITS_REPORTS)/5_route_drc.rpt ECO_CELLS=$(HITS_REPORTS)/eco_cells.txt \
-	$(HITS_ECO) FLOW_DIR=$(FLOW_DIR) \
+	$(HITS_ECO) FLOW_DIR=$(FLOW_DIR) ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco_hits.tcl 2>&1 | tee $(HITS_LOGS)/5_4_eco.log
@@ -89,3 +91,20 @@ $(HITS_PICTURE): $(HITS_GDS) scripts/layout_picture.tcl
 	PICTURE_MARK=$(HITS_REPORTS)/eco_cells.txt PICTURE_RESOLUTION=1.0 PICTURE_PNG=$(HITS)/layout_full.png \
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
 	convert $(HITS)/layout_full.png -resize 640x -colors 64 $@
+
+# the patched cases must equal a fresh run of the patched model
+.PHONY: hits-check-cases hits-check-bench hits-early
+hits-check-cases: $(HITS)/applied
+	cd $(HITS) && python3 model/timing.py > /dev/null
+	cd $(HITS) && python3 model/check_network.py
+	rm -rf $(HITS)/cases-check && mkdir -p $(HITS)/cases-check
+	cd $(HITS) && python3 model/make_cases.py --directory cases-check > cases-summary.txt
+	diff -r $(HITS)/tests/cases $(HITS)/cases-check
+
+# the bench, its coverage and its mutants on the patched RTL
+hits-check-bench: $(HITS_DESIGN)
+	signoff run signoff/tanzanite_hits.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-hits-bench
+
+# constraints and taps of the changed layout
+hits-early: $(HITS_GDS) $(HITS_DESIGN)
+	signoff run signoff/tanzanite_hits.toml --early $(HITS_RESULTS)/6_final.def --out $(BUILD)/signoff-hits-early

@@ -329,6 +329,64 @@ proc driver {net} {
     return NULL
 }
 
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND" && ![$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# A new leaf copies the drivers from the nearest leaf up to the first net with
+# room under the fanout limit, so that it has the depth and the cells of its
+# siblings.
+proc copy_leaf_path {leaf point} {
+    global block fanout_limit new_leaves added touched
+    set path {}
+    set net $leaf
+    while 1 {
+        set cell [driver $net]
+        if {$cell eq "NULL"} {
+            utl::error FLW 927 "no net above clock leaf [$leaf getName] has room for another branch"
+        }
+        set master [[$cell getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            utl::error FLW 928 "no net above clock leaf [$leaf getName] has room for another branch"
+        }
+        lappend path $cell
+        set net [input_net $cell]
+        if {[loads $net] < $fanout_limit} {
+            break
+        }
+    }
+    lassign $point x y
+    foreach cell [lreverse $path] {
+        incr new_leaves
+        set copy [odb::dbInst_create $block [$cell getMaster] "eco_hits_clock_buffer$new_leaves"]
+        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "eco_hits_clock_net$new_leaves"]
+        foreach iterm [$copy getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type eq "POWER" || $type eq "GROUND"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $output
+            } else {
+                $iterm connect $net
+            }
+        }
+        dict set added [$copy getName] [list $copy clock {}]
+        dict set touched [$net getName] $net
+        dict set touched [$output getName] $output
+        set net $output
+    }
+    return $net
+}
+
 dict for {name item} $added {
     lassign $item inst role connections
     dict for {pin reference} $connections {
@@ -357,40 +415,13 @@ dict for {name item} $added {
             utl::error FLW 926 "the clock of $name has no leaf in the release layout"
         }
         if {![llength $best] || [lindex $best 0] > $clock_reach} {
-            set sibling [driver [lindex $nearest 1]]
-            foreach iterm [$sibling getITerms] {
-                set type [[$iterm getMTerm] getSigType]
-                if {$type ne "POWER" && $type ne "GROUND" && ![$iterm isOutputSignal]} {
-                    set branch [$iterm getNet]
-                }
-            }
-            incr new_leaves
-            set leaf [odb::dbInst_create $block [$sibling getMaster] "eco_hits_clock_leaf$new_leaves"]
-            lassign $point x y
-            $leaf setLocation [expr {int($x)}] [expr {int($y)}]
-            $leaf setPlacementStatus PLACED
-            set output [odb::dbNet_create $block "eco_hits_clock_net$new_leaves"]
-            foreach iterm [$leaf getITerms] {
-                set type [[$iterm getMTerm] getSigType]
-                if {$type eq "POWER" || $type eq "GROUND"} {
-                    continue
-                }
-                if {[$iterm isOutputSignal]} {
-                    $iterm connect $output
-                } else {
-                    $iterm connect $branch
-                }
-            }
-            dict set added [$leaf getName] [list $leaf leaf {}]
-            dict set touched [$branch getName] $branch
-            dict set touched [$output getName] $output
-            set best [list 0 $output]
+            set best [list 0 [copy_leaf_path [lindex $nearest 1] $point]]
         }
         [$inst findITerm $pin] connect [lindex $best 1]
         dict set touched [[lindex $best 1] getName] [lindex $best 1]
     }
 }
-utl::report "ECO clock: $new_leaves leaf drivers added"
+utl::report "ECO clock: $new_leaves clock drivers added"
 
 # Scan: each new register joins the chain of the nearest release scan flop,
 # just after it, and takes the scan enable from the nearest carrier with room.
@@ -485,6 +516,10 @@ foreach inst [$block getInsts] {
     if {[dict exists $release [$inst getName]]} {
         $inst setDoNotTouch 1
     }
+}
+
+if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
+    source $::env(ECO_REPAIR_SETTINGS)
 }
 
 proc repair_round {label} {
