@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after the network was changed. Each row
-below is a fault shown with a concrete failing case. The plan was fixed for
-every row, and the last two columns name the test or run that covers it and
-the row's state at release 1.0. Runs are those of the top-level testbench (see
-the testbench notes in ``tb/``), which the sign-off run of the release repeats
-on the RTL and the netlists; run records are in ``runs/``.
+below gives a concrete failing case. The plan was fixed for every fault of
+the first review and the closure findings, and the last two columns name the
+test or run that covers each row and its state at release 1.0, or at release
+1.1 for the rows of the hit count. Runs are those of the top-level
+testbench (see the testbench notes in ``tb/``), which the sign-off run of the
+release repeats on the RTL and the netlists; run records are in ``runs/``.
 
 First review
 ------------
@@ -232,9 +233,17 @@ beat summed by a 16-bit saturating counter that the end word clears, the
 bypass of the error count for a hit in word 0 of the closing beat, and the
 count taken into each frame slot on its reservation clock. The cases were
 worked by hand, cycle by cycle where the timing mattered, and nothing was
-simulated. A row marked "no fault" names the test that must cover a case which
-the text and the plan already handle. The other rows stay open until the text
-or the plan is changed.
+simulated.
+
+R17 and R18 were fixed in the wording of the specification and the interface
+description, and R19 in the change itself (Release 1.1 engineering change).
+The other rows found no fault. The last two columns name the runs whose cases
+hold each failing case and the row's state at release 1.1. The runs are those
+of the testbench as the change patches it, which adds the run ``hit_count``
+with ``+seed=3``. Every run compares all 64 bits of each header, so each run
+also checks the hit count of every event it sends. A row whose failing case
+the cases hold only in part names the part that no case holds, and stays
+open.
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +271,13 @@ or the plan is changed.
        of "counts" and "counted hit", and the interface field names the hit
        words of the event that pass its protocol checks. The plan needs no
        change.
-     - case ``hits_tot_cut``: hits with ToT below, equal to and above
-       ``tot_cut``, before and after a ``tot_cut`` write between events, and
-       repeated pixels; every such hit is in the header's count and the rings
-       are the model's
-     - open
+     - run ``hit_count``: ToT equal to a cut of 0 in events 0 to 2, then ToT 0,
+       99, 100 and 101 in one row after a packet between events sets
+       ``tot_cut`` to 100 (event 3), and one pixel hit 41 times above and under
+       the cut (event 4). Hits under the cut are also in ``workload``,
+       ``sparse`` and ``long_events``, and ``config_between`` changes the cut
+       between events.
+     - fixed, run ``hit_count``
    * - R18
      - Inside an event whose last hit is in row 5, a beat holds a
        configuration header (target 0, length 0) in word 0 and a hit in row 6
@@ -282,10 +293,14 @@ or the plan is changed.
        word transferred inside the event that is decoded and is no protocol
        error, and the words not counted include word 1 of a beat whose word 0
        is a configuration header.
-     - case ``hits_config``: that beat with lengths 0 and 2, a dropped header
-       in word 1 behind a hit in word 0, which is counted, and kept packets
-       between events; the hit and error counts of each header
-     - open
+     - run ``hit_count``, event 2: a weight header of length 8 and a header of
+       target 3 of length 5 in word 0 with a hit as word 1, and a control
+       header of length 3 and a descriptor header of length 0 in word 1 behind
+       a counted hit. In ``config_in_event`` a header of length 0 in word 0 has
+       an end word as its ignored word 1. Every run has kept packets between
+       events, among them the ``tot_cut`` packet between events 2 and 3 of
+       ``hit_count``.
+     - fixed, runs ``hit_count`` and ``config_in_event``
    * - R19
      - The plan changes ``tz_input`` and ``tz_framer`` only. ``event_hits``
        passes between ``u_input`` and ``u_framer`` in the top level
@@ -295,13 +310,14 @@ or the plan is changed.
        case with hits expects zero there, as in release 1.0, and every run
        fails on a correct RTL.
      - minor
-     - The plan adds the 16-bit net ``event_hits`` to ``tanzanite`` between
+     - The change adds the 16-bit net ``event_hits`` to ``tanzanite`` between
        ``u_input`` and ``u_framer``, and the model counts hits as Hit count
-       defines them and writes the field. Every case in ``tests/cases/`` is
+       defines them and writes the field. Every case in ``tests/cases/`` was
        then written again by the model.
-     - every run of the testbench, which compares all 64 bits of each header
-       with the cases written again
-     - open
+     - every run of the testbench, with every case written again by the model.
+       Each run compares all 64 bits of every header and fails on the release
+       1.0 RTL, whose headers carry zero in the field.
+     - fixed, every run
    * - R20
      - Event A has taken three beats of two hits when ``rst_n`` falls, one
        cycle after a beat with two hits whose flags are registered but not
@@ -314,9 +330,13 @@ or the plan is changed.
      - No fault; the text handles it. Reset clears the hit count, and an
        event cut short sends no frame. The planned counter and flags reset
        asynchronously with the error count.
-     - run ``reset``, case ``hits_reset``: A sends no frame, B's header
-       counts 2, and the beat in the first cycle after the release is counted
-     - no fault
+     - run ``reset``: the mid-event reset comes right after a beat of two hits,
+       and the rest of the cut event follows from the first cycle after the
+       release as hits and an end word outside an event. The next event's
+       header counts its own hits only. The reset with two frames in flight
+       comes between their end words and their release, and is followed at once
+       by a start beat with a hit in word 1, which is counted.
+     - no fault, run ``reset``
    * - R21
      - Inside an event a configuration header for 4 beats is dropped, and its
        payload beats carry hit words in both lanes with rows above the last
@@ -329,9 +349,14 @@ or the plan is changed.
        (``decode0`` is low while ``payload_active``), so no payload word is
        counted. A second start word opens nothing and leaves the row check as
        it was, so the low hit after it is late and not counted.
-     - runs ``config_in_event`` and ``protocol_errors`` with the counts in
-       their headers, and case ``hits_errors`` with the beats above
-     - no fault
+     - run ``hit_count``: in event 1 a second start word is followed by a late
+       hit, and reserved words by hits. In event 2 dropped headers in both
+       words have payload beats with hit words in both lanes above the last
+       row, start, end and reserved words, and a dropped header of length 0 in
+       word 1 is followed by hits. ``protocol_errors`` and ``config_in_event``
+       hold the same errors, with the counts in their headers.
+     - no fault, runs ``hit_count``, ``protocol_errors`` and
+       ``config_in_event``
    * - R22
      - An event's hits come in rows 10, 5, 7 and 10. Row 5 is late. The
        dropped word has no other effect (Events), so row 7 is checked
@@ -342,8 +367,13 @@ or the plan is changed.
      - No fault; the text handles it. The planned flags are ``row_hit0`` and
        ``row_hit1`` in effect, which use the same row check as the error
        count.
-     - case ``hits_late``: the counts and error counts of both events
-     - no fault
+     - run ``hit_count``: late hits in word 0, in word 1 and beside a counted
+       hit in one beat (events 0, 6 and 8), and a hit that is late only against
+       hits under the cut (event 3, and once in ``protocol_errors``). No case
+       has a late hit followed by a hit between its row and the last row, as
+       rows 10, 5 and 7, so the rule that a dropped hit leaves the row check as
+       it was is not tested.
+     - open
    * - R23
      - Hits between event A's end word and event B's start word, in both
        lanes, in word 1 of A's closing beat and in word 0 of B's opening
@@ -353,9 +383,11 @@ or the plan is changed.
        outside an event is counted.
      - none
      - No fault; the text handles it.
-     - case ``hits_outside``: B's header counts B's own hits, and its error
-       count includes every hit outside an event
-     - no fault
+     - runs ``hit_count`` (a hit in word 0 of the start beat of event 0 and one
+       in word 1 of its end beat), ``protocol_errors`` (hits between events in
+       word 0 and in word 1 of an end beat) and ``reset`` (a beat of two hits
+       outside an event). Each header's hit and error counts are compared.
+     - no fault, runs ``hit_count``, ``protocol_errors`` and ``reset``
    * - R24
      - Beats {start, hit}, {hit, end}, {end, hit}, {hit, start} between
        events, and {end, start} followed by hits. A hit in word 1 after a
@@ -369,8 +401,12 @@ or the plan is changed.
        1. The bypass covers the only word of the closing beat that can be
        counted, because word 1 after an end word in word 0 is never a counted
        hit.
-     - case ``hits_lanes``: each beat above, with the count of each event
-     - no fault
+     - run ``hit_count``: {hit, start} and {end, hit} in event 0, {start, hit}
+       with a row below the previous event's last in events 1, 2, 3, 7, 8 and
+       10, {hit, end} in event 1, and {end, start} followed by hits in events 3
+       and 4. {start, hit} and {hit, end} are in every run, and {end, start}
+       followed by hits also in ``sparse`` and ``short_empty``.
+     - no fault, run ``hit_count`` and every other run
    * - R25
      - After a hit in row 5, beats of two hits: rows {9, 9} add 2, {9, 8}
        add 1 (word 1 is checked against word 0), and {3, 9} add 1 (word 1 is
@@ -379,9 +415,13 @@ or the plan is changed.
        last of them is summed at the edge that raises ``event_accept``.
      - none
      - No fault; the text handles it ("a beat adds 0, 1 or 2").
-     - case ``hits_pairs``: those beats, ending in a beat right after a
-       two-hit beat
-     - no fault
+     - run ``hit_count``: beats that add 2 in every event of more than two
+       hits, a beat whose word 1 is late only against word 0 (event 8, and once
+       in ``protocol_errors``), and beats with a late word 0 and a counted word
+       1 (events 0 and 6). Every run has events that end in {hit, end} right
+       after a beat of two hits, and events 8 and 10 of ``hit_count`` end in
+       {end, fill} after one.
+     - no fault, run ``hit_count`` and every other run
    * - R26
      - ``in_valid`` stays high with a two-hit beat while ``in_ready`` is low
        because the input buffer is full behind a word that waits for a
@@ -391,9 +431,14 @@ or the plan is changed.
      - none
      - No fault; the text handles it. A held beat is transferred and counted
        once, and the header held on ``out_data`` keeps its count.
-     - runs ``sparse`` and ``backpressure`` (both seeds) with the counts in
-       every header
-     - no fault
+     - runs ``sparse``, where beats of two hits wait behind a word that needs a
+       tile-row accumulator, ``short_empty``, where on the model's timeline a
+       beat of two hits waits while all four slots are reserved and others wait
+       for admission, and ``backpressure`` with both seeds and ``hit_count``,
+       which hold frames past their release, some by thousands of cycles. The
+       counts are in every header.
+     - no fault, runs ``sparse``, ``short_empty``, ``backpressure`` and
+       ``hit_count``
    * - R27
      - Events A to D with 5, 6, 7 and 8 hits end as close as admission
        allows, and ``out_ready`` goes low at A's release edge. All four slots
@@ -404,8 +449,15 @@ or the plan is changed.
        identifier on its reservation clock, and a slot is reserved again only
        after its frame's last word has been transferred, so the headers carry
        5 to 9 in order.
-     - case ``hits_four_slots``: the five headers and their counts
-     - no fault
+     - runs ``sparse`` and ``config_in_event``, in which four events with four
+       different counts hold all four slots on the model's timeline, and the
+       start beat of the next event waits until the oldest frame has left.
+       ``short_empty``, ``workload`` and ``hit_count`` do the same with equal
+       counts or empty events among the four. ``backpressure`` with both seeds
+       and ``hit_count`` hold frames past their release while later events
+       reserve slots.
+     - no fault, runs ``sparse``, ``config_in_event``, ``backpressure`` and
+       ``hit_count``
    * - R28
      - A start and an end word in one beat, in two beats with fills and
        reserved words between them, right after an event with a saturated
@@ -414,9 +466,14 @@ or the plan is changed.
        by the last end word or the reset.
      - none
      - No fault; the text handles it.
-     - run ``short_empty`` with the counts in its headers, and case
-       ``hits_empty`` with the events above
-     - no fault
+     - runs ``short_empty``, with empty events in one beat and across two beats
+       right after ring events, and ``hit_count``, with one in one beat (event
+       5). Event 10 of ``hit_count`` shows the count starting from zero after a
+       saturated one, but with three hits. No case holds an empty event with
+       fills or reserved words between its start and end words, an empty event
+       right after a saturated count, or an empty event as the first after a
+       reset.
+     - open
    * - R29
      - One event hits each of the 16,384 pixels once (8,192 beats) and counts
        16,384. Event S1 has 32,767 beats of two hits on pixel (0, 0) and ends
@@ -428,5 +485,10 @@ or the plan is changed.
        as Hit count says.
      - none
      - No fault; the text handles it.
-     - case ``hits_saturation``: the four events above, about 74,000 beats
-     - no fault
+     - run ``hit_count``, events 7 to 10: 65,534 hits ending in {hit, end},
+       65,535 hits with 1,000 late ones among them and the last two in one beat
+       from 65,533, 69,537 hits in which a beat of two hits meets 65,534 and
+       the closing {hit, end} comes at 65,535, and then an event of 3 hits. The
+       bypass of the closing beat is met at 65,533 and at 65,535, not at 65,534
+       as in S1. No case hits each of the 16,384 pixels once.
+     - open

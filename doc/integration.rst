@@ -338,3 +338,33 @@ On the layout of run r21 the abstract holds 171 obstruction rectangles on
 Metal3, 476 on TopMetal1 and one on each other layer. Clearing the pins takes
 0.3 s, and the two checks of the obstructions add about 0.1 s to the layout
 check.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the event's hit count to the frame header. The trigger
+decision block finds it in bits 55:40 of each header, as the number of hit
+words of the event that passed their protocol checks, saturating at 65,535
+(Tanzanite-RTP specification, section Hit count). Release 1.0 sends zero in
+these bits, so a decision block that must work with either release reads a
+zero count as an event without counted hits or as a block of release 1.0. The
+other fields, the order of the frames and the latency are those of release
+1.0.
+
+The change was made on the routed layout of release 1.0, with every cell of
+that layout but the fill left in place (Release 1.1 engineering change). The
+ports, the pin order, the outline, the pins of the abstract and the supply
+straps are those of release 1.0, so the chip keeps its floorplan, its
+connections to the block and its grid. The abstract of release 1.1 has the
+same pin shapes, obstructions and size, and its antenna figures are written
+from the new wiring.
+
+The netlist, the Liberty models, the SPEF and the GDS of release 1.1 are new
+views. ``make hits-flow`` builds the changed layout, and
+``make VARIANT=hits views`` writes its views into ``build/hits-views/`` in the
+same way as those of release 1.0. ``make VARIANT=hits check-views`` holds them
+to that layout and to flat timing with the tolerances above. The change adds
+registers on the block's clock tree, so the chip takes the clock insertion
+delay and the port arcs from the Liberty views of release 1.1. The figures in
+the sections above are those of release 1.0. Those of release 1.1 are in its
+run record.

@@ -220,7 +220,7 @@ Registers
      - 2
      - 0
      - 7:0, 0
-     - a hit counts if its time over threshold is greater
+     - a hit sets its mask bit if its time over threshold is greater
    * - ``conf_threshold``
      - 2
      - 1

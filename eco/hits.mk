@@ -44,12 +44,12 @@ $(HITS_NETLIST): $(HITS)/applied $(STAMPS)/rtl | $(SRAM_LIBS)
 	$(SYNTH_CMD) 2>&1 | tee $(HITS_SYNTH)/synth.log
 	test -s $@
 
-# the logic to add, cut at release nets of the same function
+# the logic to add, cut at nets of the release layout of the same function
 HITS_WORK := $(HITS)/eco
 $(HITS_WORK)/patch.tcl: $(HITS_NETLIST) $(GDS) scripts/eco_difference.py scripts/layout_nets.tcl | $(SRAM_LIBS)
 	mkdir -p $(HITS_WORK)
 	LAYOUT=$(ROUTED) NET_LIST=$(HITS_WORK)/layout_nets.txt $(OPENROAD_RUN) scripts/layout_nets.tcl
-	python3 scripts/eco_difference.py --release $(NETLIST) --patched $(HITS_NETLIST) \
+	python3 scripts/eco_difference.py --release $(RESULTS)/6_final.v --patched $(HITS_NETLIST) \
 	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) --layout-nets $(HITS_WORK)/layout_nets.txt \
 	  --out $@.new --summary $(HITS_WORK)/difference.txt
 	mv $@.new $@

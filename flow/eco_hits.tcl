@@ -295,10 +295,11 @@ foreach rewire $eco_rewired {
     }
 }
 
-# Each new register takes the nearest leaf of its clock's tree that has room
-# under the fanout limit. Where no leaf within reach has room, a copy of the
-# nearest leaf's driver is added on the same branch, so the new leaf's delay
-# matches its siblings'.
+# New registers hang on leaves of their own, so that no release leaf gets a
+# load and its registers keep their clock arrival and transition. A register
+# takes the nearest new leaf of its clock's tree within reach that has room
+# under the fanout limit, or else a new leaf copied from the nearest release
+# leaf (see copy_leaf_path).
 set clock_reach [expr {$::env(ECO_CLOCK_REACH) * $dbu}]
 set new_leaves 0
 proc clock_leaves {source} {
@@ -407,7 +408,8 @@ dict for {name item} $added {
             if {![llength $nearest] || $reach < [lindex $nearest 0]} {
                 set nearest [list $reach $leaf]
             }
-            if {[loads $leaf] < $fanout_limit && (![llength $best] || $reach < [lindex $best 0])} {
+            if {[dict exists $added [[driver $leaf] getName]] && [loads $leaf] < $fanout_limit &&
+                (![llength $best] || $reach < [lindex $best 0])} {
                 set best [list $reach $leaf]
             }
         }

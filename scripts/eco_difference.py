@@ -7,7 +7,9 @@ from collections import defaultdict
 parser = argparse.ArgumentParser(
     description="Find the logic that a patched synthesis adds to a released netlist, as a list of cells to add "
                 "and register pins to connect again, with every cut point an existing net of the same function.")
-parser.add_argument("--release", required=True, help="the released synthesized netlist")
+parser.add_argument("--release", required=True,
+                    help="the release layout's netlist, whose nets the patch joins; the repair of the layout can give a "
+                         "synthesis net's name to another function, so the synthesized netlist does not serve")
 parser.add_argument("--patched", required=True, help="the patched RTL's synthesized netlist")
 parser.add_argument("--liberty", required=True, action="append", help="the cell libraries, for the cells' functions and pins")
 parser.add_argument("--layout-nets", required=True, help="names of the nets of the routed release layout, one a line")
@@ -251,7 +253,7 @@ for name, (master, pins) in sorted(patched.instances.items()):
         added.append(name)
         continue
     old_master, old_pins = release.instances[name]
-    if set(old_pins) != set(pins):
+    if set(pins) - set(old_pins):
         sys.exit(f"ECO DIFFERENCE FAIL: {name} is {old_master} in the release and {master} when patched")
     for pin, net in sorted(pins.items()):
         if is_output(master, pin) or is_clock_pin(master, pin):
@@ -261,6 +263,8 @@ for name, (master, pins) in sorted(patched.instances.items()):
 
 for name in release.instances:
     master = release.instances[name][0]
+    if not library.get(master, {}).get("outputs"):
+        continue
     if not is_combinational(master) and name not in patched.instances:
         sys.exit(f"ECO DIFFERENCE FAIL: {name} of the release is gone from the patched netlist")
 

@@ -60,10 +60,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.0 is handed off; release 1.1 adds the hit count on its routed database"
 
 # size of the change: the patch's registers and gates, tie cells, clock leaf
-# drivers and the repair's buffers, about 1,050 cells; no release cell moves
+# drivers and the repair's buffers, about 1,200 cells; no release cell moves
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 1400
 
 [[goal]]
 figure = "cells_moved"
