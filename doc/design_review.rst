@@ -369,11 +369,11 @@ open.
        count.
      - run ``hit_count``: late hits in word 0, in word 1 and beside a counted
        hit in one beat (events 0, 6 and 8), and a hit that is late only against
-       hits under the cut (event 3, and once in ``protocol_errors``). No case
-       has a late hit followed by a hit between its row and the last row, as
-       rows 10, 5 and 7, so the rule that a dropped hit leaves the row check as
-       it was is not tested.
-     - open
+       hits under the cut (event 3, and once in ``protocol_errors``). Event 11
+       has rows 10, 5, 7 and 10 and counts 2. In event 12 rows 10 and 10 are
+       followed by a late row 6 in word 1, rows 8 and 9 in the next beat and
+       row 12, and the count is 3.
+     - no fault, run ``hit_count``
    * - R23
      - Hits between event A's end word and event B's start word, in both
        lanes, in word 1 of A's closing beat and in word 0 of B's opening
@@ -467,13 +467,13 @@ open.
      - none
      - No fault; the text handles it.
      - runs ``short_empty``, with empty events in one beat and across two beats
-       right after ring events, and ``hit_count``, with one in one beat (event
-       5). Event 10 of ``hit_count`` shows the count starting from zero after a
-       saturated one, but with three hits. No case holds an empty event with
-       fills or reserved words between its start and end words, an empty event
-       right after a saturated count, or an empty event as the first after a
-       reset.
-     - open
+       right after ring events, and ``hit_count``. In ``hit_count`` event 5
+       has its start and end in one beat, and event 15 has fills and three
+       reserved words in four beats between them, right after event 14,
+       whose count reaches 65,535. An event of 40,000 hits is then cut short
+       by a reset, and event 16, the first after it, has its start and end in
+       the first beat after the release. Each of the three counts 0.
+     - no fault, runs ``short_empty`` and ``hit_count``
    * - R29
      - One event hits each of the 16,384 pixels once (8,192 beats) and counts
        16,384. Event S1 has 32,767 beats of two hits on pixel (0, 0) and ends
@@ -488,7 +488,8 @@ open.
      - run ``hit_count``, events 7 to 10: 65,534 hits ending in {hit, end},
        65,535 hits with 1,000 late ones among them and the last two in one beat
        from 65,533, 69,537 hits in which a beat of two hits meets 65,534 and
-       the closing {hit, end} comes at 65,535, and then an event of 3 hits. The
-       bypass of the closing beat is met at 65,533 and at 65,535, not at 65,534
-       as in S1. No case hits each of the 16,384 pixels once.
-     - open
+       the closing {hit, end} comes at 65,535, and then an event of 3 hits.
+       Event 13 hits each of the 16,384 pixels once in row order and counts
+       16,384. Event 14 is S1, with 32,767 beats of two hits on pixel (0, 0)
+       and a closing {hit, end} that reaches 65,535 through the bypass.
+     - no fault, run ``hit_count``
