@@ -57,7 +57,7 @@ $(HITS_WORK)/patch.tcl: $(HITS_NETLIST) $(GDS) scripts/eco_difference.py scripts
 # The stage on the routed release database. The fanout limit is the library's,
 # and a new register more than ECO_CLOCK_REACH um from a leaf with room gets a
 # leaf driver of its own.
-HITS_ECO := ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=100
+HITS_ECO := ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=100 ECO_CLOCK_LEAF_SLEW=0.20
 $(eval $(call content_stamp,hits_eco,flow/eco_hits.tcl $(ECO_REPAIR_SETTINGS),$(HITS_ECO)))
 hits-flow: $(HITS_GDS)
 $(HITS_RESULTS)/5_route.odb: $(HITS_WORK)/patch.tcl $(STAMPS)/hits_eco

@@ -524,6 +524,41 @@ if {[info exists ::env(ECO_REPAIR_SETTINGS)]} {
     source $::env(ECO_REPAIR_SETTINGS)
 }
 
+# Sign-off holds clock pins to 150 ps at the typical corner, which the slow
+# corner reaches at about ECO_CLOCK_LEAF_SLEW; a new clock driver whose loads see
+# more is made stronger within its family.
+proc size_new_clock_drivers {} {
+    global block added
+    dict for {name item} $added {
+        lassign $item inst role
+        if {$role ne "clock"} {
+            continue
+        }
+        while 1 {
+            set output [lindex [lmap iterm [$inst getITerms] {
+                expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}
+            }] 0]
+            set worst 0
+            foreach iterm [$output getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            set master [[$inst getMaster] getName]
+            if {$worst <= $::env(ECO_CLOCK_LEAF_SLEW) || ![regexp {^(.*_)(\d+)$} $master -> family size]} {
+                break
+            }
+            set stronger [[ord::get_db] findMaster "$family[expr {$size * 2}]"]
+            if {$stronger eq "NULL"} {
+                break
+            }
+            utl::report [format "ECO clock: %s from %s to %s, %.3f ns at its loads" $name $master [$stronger getName] $worst]
+            $inst swapMaster $stronger
+        }
+    }
+}
+
 proc repair_round {label} {
     global block added touched
     set before {}
@@ -531,6 +566,7 @@ proc repair_round {label} {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
+    size_new_clock_drivers
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
