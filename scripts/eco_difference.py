@@ -203,7 +203,10 @@ class Design:
                 continue
             values = {p: self.signature[pins[p]] for p in library[master]["inputs"]}
             self.signature[current] = functions[(master, pin)](values, MASK)
-            self.level[current] = 1 + max([self.level.get(pins[p], 0) for p in library[master]["inputs"]] + [0])
+            # buffers of the layout's repair and trees add no logic depth
+            depth = max([self.level.get(pins[p], 0) for p in library[master]["inputs"]] + [0])
+            buffer = master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")
+            self.level[current] = depth if buffer else depth + 1
             stack.pop()
         return self.signature[net]
 
