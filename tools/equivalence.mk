@@ -1,7 +1,8 @@
 # the flow's last netlist against the RTL
-EQ_WORK := $(BUILD)/eq
-EQ_NETLIST ?= $(RESULTS)/6_final.v
+EQ_WORK := $(CHECK_FOLDER)/eq
+EQ_NETLIST ?= $(LAYOUT_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_REFERENCE ?= $(VERILOG_FILES)
 EQ_CLOCK ?= clk
 EQ_SCAN_ENABLE ?= scan_en
 EQ_SCAN_OUTPUT ?= scan_out
@@ -27,7 +28,7 @@ equivalence: $(EQ_NETLIST) $(TOOLS_DIR)/eqcheck.yaml | $(SRAM_LIBS)
 	$(GATESYN) ref --top $(DESIGN_NAME) -G COLUMNS=$(COLUMNS) -G TRANSPORT_STAGES=$(TRANSPORT_STAGES) \
 	  --ignore-assertions --threads $(EQ_THREADS) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
 	  --remove-port $(EQ_SCAN_OUTPUT) --findings $(EQ_WORK)/in/reference.findings \
-	  -o $(EQ_WORK)/in/reference.v $(VERILOG_FILES)
+	  -o $(EQ_WORK)/in/reference.v $(EQ_REFERENCE)
 	python3 scripts/drop_output.py $(EQ_NETLIST) $(EQ_SCAN_OUTPUT) $(EQ_WORK)/in/netlist.v
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_WORK)/in/reference.findings; then golden_x=dont_care; fi; \
