@@ -17,10 +17,42 @@ STAMPS := $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK)
 
+# The checks read the layout of one flow variant. VARIANT=hits gives them the
+# ECO layout of eco/hits.mk with its patched sources, and folders of their own
+# to write in. RESULTS, NETLIST, ROUTED and GDS name the release's files in
+# either variant, since the ECO stage starts from them.
+VARIANT ?= base
+LAYOUT_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
+LAYOUT_DATABASE := $(LAYOUT_RESULTS)/6_final.odb
+LAYOUT_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+LAYOUT_NETLIST := $(LAYOUT_RESULTS)/6_final.v
+LAYOUT_GDS := $(LAYOUT_RESULTS)/6_final.gds
+ifeq ($(VARIANT),base)
+LAYOUT_FLOW := flow
+CHECK_FOLDER := $(BUILD)
+VIEWS := $(BUILD)/views
+LOOP_RECORD := runs/loops.rst
+LATENCY_RECORD := runs/latency.rst
+else ifeq ($(VARIANT),hits)
+LAYOUT_FLOW := hits-flow
+CHECK_FOLDER := $(BUILD)/hits-checks
+VIEWS := $(BUILD)/hits-views
+LOOP_RECORD := runs/loops_hits.rst
+LATENCY_RECORD := runs/latency_hits.rst
+TEST_RTL_FOLDER = $(HITS)/rtl
+TEST_FOLDER = $(HITS)/tests
+# The ECO netlist keeps the release synthesis but for the added cells, so the
+# release's stages guide its proof against the patched RTL. The patched
+# synthesis' stages left the proof without an answer after an hour.
+EQ_REFERENCE = $(HITS_VERILOG)
+else
+$(error VARIANT is base or hits, not $(VARIANT))
+endif
+
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
         views latency loops check-loops-faults check-routed check-routed-faults targets \
-        clock-arrivals check-arrivals-faults route-overflow check-overflow-faults
+        clock-arrivals check-arrivals-faults route-overflow check-overflow-faults hits-checks hits-targets
 
 all: place check-floorplan
 
@@ -161,20 +193,31 @@ check-layout: flow check-routed check-routed-faults check-tests equivalence chec
               check-arrivals-faults check-loops-faults check-overflow-faults
 
 # the test command of the README, also run by continuous integration
-check: check-cases check-bench check-flow check-layout
+# The release's own bench, coverage and mutants run in the whole sign-off of
+# make signoff, since its RTL is frozen; continuous integration runs those of
+# the patched RTL of release 1.1 (check-hits) in their place.
+check: check-cases check-flow check-layout check-hits
 
 # every stage from the sources, the sign-off command and the project's own scripts
 SIGNOFF_FLAGS ?=
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views targets
+	$(MAKE) --no-print-directory hits-flow hits-design
+	signoff run signoff/tanzanite_hits.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory hits-checks hits-targets
 
-# routed result of the flow
+# release 1.1: the same scripts on the ECO layout and its patched sources
+hits-checks: hits-flow
+	$(MAKE) --no-print-directory VARIANT=hits views check-routed check-tests equivalence check-views
+
+hits-targets: hits-flow
+	$(MAKE) --no-print-directory VARIANT=hits targets
+
+# routed result of the flow, and the reports and logs of the layout under check
 ROUTED := $(RESULTS)/6_final.odb
-ROUTED_SPEF := $(RESULTS)/6_final.spef
-ROUTED_NETLIST := $(RESULTS)/6_final.v
-FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
-FLOW_LOGS := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
+FLOW_LOGS := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 CHECK_THREADS ?= 4
 OPENROAD_RUN = $(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit
@@ -183,8 +226,7 @@ SLOW_CORNER := $(patsubst sg13g2_stdcell_%,%,$(basename $(notdir $(firstword $(S
 FAST_CORNER := $(patsubst sg13g2_stdcell_%,%,$(basename $(notdir $(firstword $(FAST_LIB_FILES)))))
 
 # hand-off views
-VIEWS := $(BUILD)/views
-VIEW_WORK := $(BUILD)/views-work
+VIEW_WORK := $(CHECK_FOLDER)/views-work
 VIEW := $(VIEWS)/$(DESIGN_NAME)
 VIEW_FILES := $(VIEW).gds $(VIEW).lef $(VIEW)_$(SLOW_CORNER).lib $(VIEW)_$(FAST_CORNER).lib $(VIEW).v \
               $(VIEW)_$(SLOW_CORNER).spef $(VIEW)_$(FAST_CORNER).spef $(foreach mode,$(MODES),$(VIEW)_$(mode).sdc) \
@@ -193,27 +235,27 @@ views: $(VIEW_FILES)
 
 # the GDS is written beside the final database, which has no rule of its own here,
 # so that asking for views never starts the flow again
-$(VIEW).gds: $(ROUTED)
+$(VIEW).gds: $(LAYOUT_DATABASE)
 	mkdir -p $(VIEWS)
-	test $(GDS) -nt $(ROUTED)
-	cp $(GDS) $@
+	test $(LAYOUT_GDS) -nt $(LAYOUT_DATABASE)
+	cp $(LAYOUT_GDS) $@
 
 # The abstract blocks every layer of the block over the whole die. Each pin is
 # then cleared by its layer's spacing, since a chip's router could not reach it
 # otherwise.
-$(VIEW).lef: $(ROUTED) scripts/abstract.tcl scripts/pin_clearance.py
+$(VIEW).lef: $(LAYOUT_DATABASE) scripts/abstract.tcl scripts/pin_clearance.py
 	mkdir -p $(VIEWS) $(VIEW_WORK)
-	VIEW_LAYOUT=$(ROUTED) VIEW_LEF=$(VIEW_WORK)/abstract.lef $(OPENROAD_RUN) scripts/abstract.tcl
+	VIEW_LAYOUT=$(LAYOUT_DATABASE) VIEW_LEF=$(VIEW_WORK)/abstract.lef $(OPENROAD_RUN) scripts/abstract.tcl
 	python3 scripts/pin_clearance.py --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEW_WORK)/abstract.lef $@
 	test -s $@
 
-$(VIEW).v: $(ROUTED_NETLIST)
+$(VIEW).v: $(LAYOUT_NETLIST)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # The kit's extraction rules hold one corner, so each corner's parasitics are the
 # flow's extraction of the final layout under that corner's name.
-$(VIEW)_%.spef: $(ROUTED_SPEF)
+$(VIEW)_%.spef: $(LAYOUT_SPEF)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -221,9 +263,9 @@ $(VIEW)_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEW).pins: $(ROUTED) scripts/pin_order.tcl
+$(VIEW).pins: $(LAYOUT_DATABASE) scripts/pin_order.tcl
 	mkdir -p $(VIEWS)
-	PINS_LAYOUT=$(ROUTED) PINS_FILE=$@ $(OPENROAD_RUN) scripts/pin_order.tcl
+	PINS_LAYOUT=$(LAYOUT_DATABASE) PINS_FILE=$@ $(OPENROAD_RUN) scripts/pin_order.tcl
 
 # Timing models come from the function mode without its input drivers, since
 # the model would count the driver into every arc, and one corner a session.
@@ -235,9 +277,9 @@ $(VIEW_WORK)/func_model.sdc: constraints/func.sdc
 
 $(VIEW)_$(SLOW_CORNER).lib: VIEW_LIBRARIES = $(SLOW_LIB_FILES)
 $(VIEW)_$(FAST_CORNER).lib: VIEW_LIBRARIES = $(FAST_LIB_FILES)
-$(VIEW)_%.lib: $(ROUTED) $(VIEW)_%.spef $(VIEW_WORK)/func_model.sdc scripts/timing_view.tcl | $(SRAM_LIBS)
+$(VIEW)_%.lib: $(LAYOUT_DATABASE) $(VIEW)_%.spef $(VIEW_WORK)/func_model.sdc scripts/timing_view.tcl | $(SRAM_LIBS)
 	mkdir -p $(VIEWS)
-	VIEW_LIBRARIES="$(VIEW_LIBRARIES)" VIEW_LAYOUT=$(ROUTED) VIEW_SPEF=$(VIEW)_$*.spef \
+	VIEW_LIBRARIES="$(VIEW_LIBRARIES)" VIEW_LAYOUT=$(LAYOUT_DATABASE) VIEW_SPEF=$(VIEW)_$*.spef \
 	VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_NAME=$(DESIGN_NAME)_$* VIEW_LIBERTY=$@ \
 	$(OPENROAD_RUN) scripts/timing_view.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	grep -q 'cell *( *"\?$(DESIGN_NAME)"\? *)' $@
@@ -250,15 +292,15 @@ VIEW_CHECK := $(VIEW_WORK)/check
 VIEW_FAULTS := $(VIEW_WORK)/faults
 VIEW_CHECK_RUN = VIEW_NETLIST=$(VIEW).v VIEW_SDC=$(VIEW_WORK)/func_model.sdc VIEW_REPORTS=$(VIEW_REPORTS) \
 	VIEW_OPTIMISM=0.002 VIEW_PESSIMISM=0.020 $(OPENROAD_RUN) scripts/check_views.tcl
-view_layout_check = VIEW_CHECK_PART=layout VIEW_LEF=$(1) VIEW_LAYOUT=$(ROUTED) VIEW_PINS=$(VIEW).pins \
+view_layout_check = VIEW_CHECK_PART=layout VIEW_LEF=$(1) VIEW_LAYOUT=$(LAYOUT_DATABASE) VIEW_PINS=$(VIEW).pins \
 	VIEW_PLACE_TOLERANCE=0.005 VIEW_SUPPLIES="VDD VSS" VIEW_SUPPLY_LAYER=TopMetal1 \
 	VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_TOP_LAYER=$(MAX_ROUTING_LAYER) $(VIEW_CHECK_RUN)
-view_flat_check = VIEW_CHECK_PART=flat VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_SPEF=$(3) VIEW_LAYOUT=$(ROUTED) \
+view_flat_check = VIEW_CHECK_PART=flat VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_SPEF=$(3) VIEW_LAYOUT=$(LAYOUT_DATABASE) \
 	VIEW_LIBERTY=$(4) VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
 view_model_check = VIEW_CHECK_PART=model VIEW_CORNER=$(1) VIEW_LIBRARIES="$(2)" VIEW_LIBERTY=$(3) VIEW_LEF=$(VIEW).lef \
 	VIEW_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_FIGURES=$(VIEW_REPORTS)/flat_$(1).tsv $(VIEW_CHECK_RUN)
 check-views: VIEW_REPORTS = $(VIEW_CHECK)
-check-views: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
+check-views: $(VIEW_FILES) $(LAYOUT_DATABASE) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
 	rm -rf $(VIEW_CHECK)
 	mkdir -p $(VIEW_CHECK)
 	status=0; \
@@ -275,7 +317,7 @@ check-views: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
 # is 0.2 ns longer, on one without the transition limit of out_ready, and on a
 # corner without its parasitics
 check-views-faults: VIEW_REPORTS = $(VIEW_FAULTS)
-check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
+check-views-faults: $(VIEW_FILES) $(LAYOUT_DATABASE) $(VIEW_WORK)/func_model.sdc | $(SRAM_LIBS)
 	rm -rf $(VIEW_FAULTS)
 	mkdir -p $(VIEW_FAULTS)
 	python3 scripts/spoil_views.py --abstract $(VIEW).lef $(VIEW_FAULTS)/spoiled.lef --east in_valid --layer out_valid Metal4 \
@@ -305,26 +347,26 @@ check-views-faults: $(VIEW_FILES) $(ROUTED) $(VIEW_WORK)/func_model.sdc | $(SRAM
 # each array cell's accumulate loop at the slow corner in function mode, with
 # parasitics extracted from the routed layout, which is only read here; RUN and
 # RUN_COMMIT name the run and commit that made the layout, and the record is kept
-# as runs/loops.rst
-LOOP_WORK := $(BUILD)/loops
-LOOP_PATHS = LOOP_LAYOUT=$(ROUTED) RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+# as runs/loops.rst, or runs/loops_hits.rst for the ECO layout
+LOOP_WORK := $(CHECK_FOLDER)/loops
+LOOP_PATHS = LOOP_LAYOUT=$(LAYOUT_DATABASE) RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	LOOP_VOLTAGE=1.08 LOOP_TEMPERATURE=125 ARRAY_ROWS=12 LOOP_LISTED=20 \
 	LOOP_RUN="$(RUN)" LOOP_COMMIT="$(RUN_COMMIT)" $(OPENROAD_RUN) scripts/loop_paths.tcl
-loops: $(ROUTED) | $(SRAM_LIBS)
+loops: $(LAYOUT_DATABASE) | $(SRAM_LIBS)
 	test -n "$(RUN)" -a -n "$(RUN_COMMIT)" || { echo "name the layout's run and commit: make loops RUN=r07 RUN_COMMIT=b6c33c2"; exit 1; }
 	git rev-parse --quiet --verify "$(RUN_COMMIT)^{commit}" > /dev/null
 	mkdir -p $(LOOP_WORK)
 	LOOP_SDC=constraints/func.sdc LOOP_COLUMNS=$(COLUMNS) LOOP_WORK=$(LOOP_WORK) LOOP_REPORT=$(LOOP_WORK)/loops.rst \
 	$(LOOP_PATHS) 2>&1 | tee $(LOOP_WORK)/loops.log
 	grep -q '^loops: ' $(LOOP_WORK)/loops.log
-	cp $(LOOP_WORK)/loops.rst runs/loops.rst
+	cp $(LOOP_WORK)/loops.rst $(LOOP_RECORD)
 
 # the same report must fail on constraints with a false path to one accumulator
 # bit and a multicycle path from one cell's weights, and for a twelfth column
 LOOP_FAULT_COLUMNS = $(shell expr $(COLUMNS) + 1)
 check-loops-faults: RUN = faults
 check-loops-faults: RUN_COMMIT = HEAD
-check-loops-faults: $(ROUTED) | $(SRAM_LIBS)
+check-loops-faults: $(LAYOUT_DATABASE) | $(SRAM_LIBS)
 	mkdir -p $(LOOP_WORK)/faults
 	cp constraints/func.sdc $(LOOP_WORK)/faults/spoiled.sdc
 	echo 'set_false_path -to [get_pins -hierarchical {u_array.columns\[3\].cells\[4\].u_cell.acc\[5\]*/D}]' \
@@ -340,31 +382,43 @@ check-loops-faults: $(ROUTED) | $(SRAM_LIBS)
 	grep -m 1 '^FAIL  column $(COLUMNS) row 0: 0 accumulator bits, not 24' $(LOOP_WORK)/faults/loops.log
 	grep -m 1 '^FAIL  cells: [0-9]* in the layout and [0-9]* timed, expected 12 x $(LOOP_FAULT_COLUMNS)' $(LOOP_WORK)/faults/loops.log
 
-# each event's latency in every testbench run, kept as runs/latency.rst
+# each event's latency in every testbench run, kept as runs/latency.rst, or
+# runs/latency_hits.rst for the patched bench and cases
 PDK_ROOT ?= /opt/pdk
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(SRAM).v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-REPORTS := $(BUILD)/reports
+REPORTS := $(CHECK_FOLDER)/reports
 LATENCY_CYCLES := 4608
+ifeq ($(VARIANT),base)
 latency:
-	python3 scripts/latency.py --design design.json --models $(KIT_MODELS) --build $(BUILD)/latency \
+	python3 scripts/latency.py --design design.json --models $(KIT_MODELS) --build $(CHECK_FOLDER)/latency \
 	  --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv --latency $(LATENCY_CYCLES) \
-	  --record runs/latency.rst
+	  --record $(LATENCY_RECORD)
+else
+# The bench reads its cases from the folder that it runs in, so the patched one
+# runs in the patched copy, outside the checkout; git is pointed back at the
+# checkout for the record's commit.
+latency: hits-sources
+	cd $(HITS) && GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) \
+	python3 $(CURDIR)/scripts/latency.py --design design.json --models $(KIT_MODELS) \
+	  --build $(abspath $(CHECK_FOLDER))/latency --table $(abspath $(REPORTS))/latency.tsv \
+	  --figures $(abspath $(REPORTS))/bench_figures.tsv --latency $(LATENCY_CYCLES) --record $(CURDIR)/$(LATENCY_RECORD)
+endif
 
 # the routed layout and its timing in every mode, against the pending list
-ROUTED_CHECK := $(BUILD)/routed-check
+ROUTED_CHECK := $(CHECK_FOLDER)/routed-check
 ROUTED_LAYOUT_CHECK = ROUTED_LEFS="$(LEFS)" ROUTED_REPORTS=$(ROUTED_CHECK) ROUTED_SUPPLIES="VDD VSS" \
 	ROUTED_DRC=$(FLOW_REPORTS)/5_route_drc.rpt FLOW_LOGS=$(FLOW_LOGS) \
 	$(OPENROAD_RUN) scripts/routed_layout.tcl
 ROUTED_PENDING = signoff/pending
-ROUTED_TIMING_CHECK = ROUTED_LAYOUT=$(ROUTED) ROUTED_SPEF=$(ROUTED_SPEF) PENDING=$(ROUTED_PENDING) \
+ROUTED_TIMING_CHECK = ROUTED_LAYOUT=$(LAYOUT_DATABASE) ROUTED_SPEF=$(LAYOUT_SPEF) PENDING=$(ROUTED_PENDING) \
 	SIGNOFF_NAME=$(DESIGN_NAME) ROUTED_ASYNCHRONOUS_INPUTS=rst_n $(OPENROAD_RUN) scripts/routed_timing.tcl
-check-routed: $(GDS) | $(SRAM_LIBS)
+check-routed: $(LAYOUT_GDS) | $(SRAM_LIBS)
 	mkdir -p $(ROUTED_CHECK)
 	status=0; \
-	ROUTED_LAYOUT=$(ROUTED) $(ROUTED_LAYOUT_CHECK) 2>&1 | tee $(ROUTED_CHECK)/layout.log || status=1; \
+	ROUTED_LAYOUT=$(LAYOUT_DATABASE) $(ROUTED_LAYOUT_CHECK) 2>&1 | tee $(ROUTED_CHECK)/layout.log || status=1; \
 	for mode in $(MODES); do \
 	  ROUTED_MODE=$$mode ROUTED_SDC=constraints/$$mode.sdc $(ROUTED_TIMING_CHECK) 2>&1 \
 	    | tee $(ROUTED_CHECK)/$$mode.log || status=1; \
@@ -374,11 +428,11 @@ check-routed: $(GDS) | $(SRAM_LIBS)
 # the same checks must fail on a copy with a memory moved past the die and a net
 # without wires, on constraints with a misspelled port, and on a clock 0.55 ns
 # faster with no pending list
-check-routed-faults: ROUTED_CHECK = $(BUILD)/routed-check/faults
+check-routed-faults: ROUTED_CHECK = $(CHECK_FOLDER)/routed-check/faults
 check-routed-faults: ROUTED_PENDING = $(ROUTED_CHECK)/absent-pending
-check-routed-faults: $(GDS) | $(SRAM_LIBS)
+check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
 	mkdir -p $(ROUTED_CHECK)
-	SPOIL_LAYOUT=$(ROUTED) SPOIL_PORT=out_valid SPOIL_MACRO=u_act_bank0.u_macro \
+	SPOIL_LAYOUT=$(LAYOUT_DATABASE) SPOIL_PORT=out_valid SPOIL_MACRO=u_act_bank0.u_macro \
 	SPOIL_DEF=$(ROUTED_CHECK)/spoiled.def $(OPENROAD_RUN) scripts/spoil_layout.tcl
 	! ROUTED_LAYOUT=$(ROUTED_CHECK)/spoiled.def $(ROUTED_LAYOUT_CHECK) 2>&1 | tee $(ROUTED_CHECK)/spoiled.log
 	grep -q '^FAIL  macro placement: .*u_act_bank0.u_macro outside the die' $(ROUTED_CHECK)/spoiled.log
@@ -398,7 +452,7 @@ check-routed-faults: $(GDS) | $(SRAM_LIBS)
 
 # the registers' clock arrivals by branch and the memories' advance, at both
 # corners; the plan holds the registers within 150 ps
-ARRIVALS := $(BUILD)/arrivals
+ARRIVALS := $(CHECK_FOLDER)/arrivals
 ARRIVAL_SPREAD_LIMIT := 0.150
 ARRIVAL_ADVANCE_LIMIT := 0.4
 ARRIVAL_SDC := constraints/func.sdc
@@ -406,12 +460,12 @@ CLOCK_ARRIVALS = ARRIVAL_SPREAD_LIMIT=$(ARRIVAL_SPREAD_LIMIT) ARRIVAL_ADVANCE_LI
 	ARRIVAL_GATE_CELL=sg13g2_slgcp_1 RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules ARRIVAL_SDC=$(ARRIVAL_SDC) \
 	$(OPENROAD_RUN) scripts/clock_arrivals.tcl
 clock-arrivals: | $(SRAM_LIBS)
-	test -f $(ROUTED)
+	test -f $(LAYOUT_DATABASE)
 	mkdir -p $(ARRIVALS)
 	status=0; \
-	ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(ROUTED) ARRIVAL_WORK=$(ARRIVALS) \
+	ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(LAYOUT_DATABASE) ARRIVAL_WORK=$(ARRIVALS) \
 	  PENDING=signoff/pending $(CLOCK_ARRIVALS) 2>&1 | tee $(ARRIVALS)/$(SLOW_CORNER).log || status=1; \
-	ARRIVAL_CORNER=$(FAST_CORNER) ARRIVAL_LIBRARIES="$(FAST_LIB_FILES)" ARRIVAL_LAYOUT=$(ROUTED) ARRIVAL_WORK=$(ARRIVALS) \
+	ARRIVAL_CORNER=$(FAST_CORNER) ARRIVAL_LIBRARIES="$(FAST_LIB_FILES)" ARRIVAL_LAYOUT=$(LAYOUT_DATABASE) ARRIVAL_WORK=$(ARRIVALS) \
 	  PENDING=signoff/pending $(CLOCK_ARRIVALS) 2>&1 | tee $(ARRIVALS)/$(FAST_CORNER).log || status=1; \
 	exit $$status
 
@@ -421,13 +475,13 @@ clock-arrivals: | $(SRAM_LIBS)
 ARRIVAL_SPOILED_REGISTER := u_input.payload_kept$$_DFFE_PN0P_
 check-arrivals-faults: ARRIVAL_SDC = $(ARRIVALS)/faults/spoiled.sdc
 check-arrivals-faults: | $(SRAM_LIBS)
-	test -f $(ROUTED)
+	test -f $(LAYOUT_DATABASE)
 	mkdir -p $(ARRIVALS)/faults
 	cp constraints/func.sdc $(ARRIVAL_SDC)
 	echo 'set spoiled [get_pins {$(ARRIVAL_SPOILED_REGISTER)/CLK}]' >> $(ARRIVAL_SDC)
 	echo 'set_assigned_delay -net -from [get_pins -of_objects [get_nets -of_objects $$spoiled] -filter direction==output] -to $$spoiled 0.5' \
 	  >> $(ARRIVAL_SDC)
-	! ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(ROUTED) \
+	! ARRIVAL_CORNER=$(SLOW_CORNER) ARRIVAL_LIBRARIES="$(SLOW_LIB_FILES)" ARRIVAL_LAYOUT=$(LAYOUT_DATABASE) \
 	  ARRIVAL_WORK=$(ARRIVALS)/faults PENDING=$(ARRIVALS)/faults/absent-pending $(CLOCK_ARRIVALS) 2>&1 \
 	  | tee $(ARRIVALS)/faults/spoiled.log
 	grep -q '^FAIL  register clock spread: .* not listed' $(ARRIVALS)/faults/spoiled.log
@@ -435,11 +489,12 @@ check-arrivals-faults: | $(SRAM_LIBS)
 # overflow of the last global-route pass before detailed routing, which must be
 # zero or listed. The router writes no congestion report when no edge is over,
 # so a missing report is judged by the stage's log.
-ROUTE_CONGESTION := $(FLOW_REPORTS)/congestion_post_recover_power.rpt
-ROUTE_LOG := $(FLOW_LOGS)/5_1_grt.log
+ROUTE_CONGESTION := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/congestion_post_recover_power.rpt
+ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_1_grt.log
 ROUTER_MESSAGES := tools/router_messages.tsv
 ROUTE_OVERFLOW = python3 scripts/route_overflow.py --messages $(ROUTER_MESSAGES)
 NO_REPORT := $(ARRIVALS)/faults/no-report
+ifeq ($(VARIANT),base)
 route-overflow:
 	$(ROUTE_OVERFLOW) --report $(ROUTE_CONGESTION) --log $(ROUTE_LOG) --pending signoff/pending
 
@@ -467,6 +522,38 @@ check-overflow-faults:
 	$(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(NO_REPORT)/clean.log \
 	  --pending $(ARRIVALS)/faults/absent-pending | tee $(NO_REPORT)/clean.out
 	grep -q '^pass  global-route overflow: none' $(NO_REPORT)/clean.out
+else
+# The ECO layout keeps the routes of that pass, but for the nets that its stage
+# routes again in rounds of incremental global routing. These rounds write no
+# congestion report, so they are judged by the stage's log, and a round whose
+# overflow the log does not give fails.
+ECO_LOG := $(FLOW_LOGS)/5_4_eco.log
+ECO_OVERFLOW = python3 scripts/eco_overflow.py --messages $(ROUTER_MESSAGES)
+route-overflow:
+	status=0; \
+	$(ROUTE_OVERFLOW) --report $(ROUTE_CONGESTION) --log $(ROUTE_LOG) --pending signoff/pending || status=1; \
+	$(ECO_OVERFLOW) --log $(ECO_LOG) --pending signoff/pending || status=1; \
+	exit $$status
+
+# the rounds' report must fail on a log cut before the stage's summary, on one
+# without rounds and on one whose rounds print nothing, and pass where every
+# round routes no net
+check-overflow-faults:
+	mkdir -p $(ARRIVALS)/faults
+	sed '/^ECO summary: /,$$d' $(ECO_LOG) > $(ARRIVALS)/faults/cut.log
+	! $(ECO_OVERFLOW) --log $(ARRIVALS)/faults/cut.log --pending signoff/pending | tee $(ARRIVALS)/faults/cut.out
+	grep -q '^FAIL  ECO global-route overflow: .* ends before the stage.s summary' $(ARRIVALS)/faults/cut.out
+	grep -v ' nets routed again$$' $(ECO_LOG) > $(ARRIVALS)/faults/no-rounds.log
+	! $(ECO_OVERFLOW) --log $(ARRIVALS)/faults/no-rounds.log --pending signoff/pending | tee $(ARRIVALS)/faults/no-rounds.out
+	grep -q '^FAIL  ECO global-route overflow: .* has no round of incremental routing' $(ARRIVALS)/faults/no-rounds.out
+	awk '/ nets routed again$$/ { print; quiet = 1; next } /^ECO/ { quiet = 0 } !quiet' $(ECO_LOG) > $(ARRIVALS)/faults/quiet.log
+	! $(ECO_OVERFLOW) --log $(ARRIVALS)/faults/quiet.log --pending signoff/pending | tee $(ARRIVALS)/faults/quiet.out
+	test "$$(grep -c '^FAIL  ECO global-route overflow: round [0-9]* .* cannot be told' $(ARRIVALS)/faults/quiet.out)" \
+	  = "$$(grep -c ' [1-9][0-9]* nets routed again$$' $(ECO_LOG))"
+	sed -E 's/[0-9]+ nets routed again$$/0 nets routed again/' $(ECO_LOG) > $(ARRIVALS)/faults/idle.log
+	$(ECO_OVERFLOW) --log $(ARRIVALS)/faults/idle.log --pending $(ARRIVALS)/faults/absent-pending | tee $(ARRIVALS)/faults/idle.out
+	grep -q '^pass  ECO global-route overflow: round 1 .* no net to route' $(ARRIVALS)/faults/idle.out
+endif
 
 # targets that sign-off does not measure: outline, routing layers, latency and interval
 UTILIZATION_TARGET := 0.62
@@ -474,12 +561,13 @@ UTILIZATION_TOLERANCE := 0.01
 ASPECT_TARGET := 1.4
 ASPECT_TOLERANCE := 0.01
 INTERVAL_AT_TEN_COLUMNS := 2048
+# The ECO keeps the release floorplan, so the outline is read from it for both layouts.
 targets: latency clock-arrivals route-overflow
 	status=0; \
 	TARGET_FLOORPLAN=$(RESULTS)/2_floorplan.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
 	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE=$(ASPECT_TOLERANCE) \
 	  $(OPENROAD_RUN) scripts/outline_targets.tcl || status=1; \
-	TARGET_ROUTED=$(ROUTED) TARGET_LOWEST_LAYER=Metal1 TARGET_TOP_LAYER=$(MAX_ROUTING_LAYER) \
+	TARGET_ROUTED=$(LAYOUT_DATABASE) TARGET_LOWEST_LAYER=Metal1 TARGET_TOP_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD_RUN) scripts/layer_targets.tcl || status=1; \
 	python3 scripts/bench_targets.py --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv \
 	  --latency $(LATENCY_CYCLES) --columns $(COLUMNS) --interval-at-ten-columns $(INTERVAL_AT_TEN_COLUMNS) \

@@ -108,3 +108,10 @@ hits-check-bench: $(HITS_DESIGN)
 # constraints and taps of the changed layout
 hits-early: $(HITS_GDS) $(HITS_DESIGN)
 	signoff run signoff/tanzanite_hits.toml --early $(HITS_RESULTS)/6_final.def --out $(BUILD)/signoff-hits-early
+
+# continuous integration of the change: the patched cases, bench, coverage and
+# mutants, the ECO stage to GDS, its early sign-off, its routed checks and the
+# proof of its netlist against the patched RTL
+.PHONY: check-hits
+check-hits: hits-check-cases hits-check-bench hits-early
+	$(MAKE) --no-print-directory VARIANT=hits check-routed equivalence

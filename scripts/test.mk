@@ -1,10 +1,12 @@
 # scan and four-state checks, with the simulator's command from tools/sim.mk
 
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
-SCAN_FOLDER := $(BUILD)/scan
-XCHECK_FOLDER := $(BUILD)/xcheck
-TEST_RTL = $(sort $(wildcard rtl/*.v))
-XCHECK_CASE ?= tests/cases/sparse.in
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
+SCAN_FOLDER := $(CHECK_FOLDER)/scan
+XCHECK_FOLDER := $(CHECK_FOLDER)/xcheck
+TEST_RTL_FOLDER ?= rtl
+TEST_FOLDER ?= tests
+TEST_RTL = $(sort $(wildcard $(TEST_RTL_FOLDER)/*.v))
+XCHECK_CASE ?= $(TEST_FOLDER)/cases/sparse.in
 XCHECK_CYCLES ?= 7000
 XCHECK_FRAMES ?= 3
 
@@ -23,7 +25,7 @@ verdict = test "$$(grep -v '^\s*$$' $(1) | tail -n 1)" = "$(2)"
         check-xcheck-broken check-tests
 
 $(SCAN_NETLIST):
-	@echo "$@ is missing; make flow builds it"
+	@echo "$@ is missing; make $(LAYOUT_FLOW) builds it"
 	@exit 1
 
 # chains traced from scan_in to scan_out
@@ -34,7 +36,7 @@ $(SCAN_FOLDER)/chains.dat: $(SCAN_NETLIST) scripts/scan_chains.py
 
 # every chain shifted at 20 ns, one capture with rst_n high, and shifted again
 check-scan: $(SCAN_FOLDER)/chains.dat
-	$(call simulate_netlist,$(SCAN_NETLIST) tests/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/chains.dat,$(SCAN_FOLDER)/scan.log) \
+	$(call simulate_netlist,$(SCAN_NETLIST) $(TEST_FOLDER)/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/chains.dat,$(SCAN_FOLDER)/scan.log) \
 	  || { tail -n 20 $(SCAN_FOLDER)/scan.log; exit 1; }
 	grep -E '^(capture|SCAN)' $(SCAN_FOLDER)/scan.log
 	$(call verdict,$(SCAN_FOLDER)/scan.log,SCAN PASS)
@@ -48,26 +50,26 @@ check-scan-broken: $(SCAN_FOLDER)/chains.dat
 	python3 scripts/scan_break.py --listing $(SCAN_FOLDER)/chain_flops.txt $(SCAN_NETLIST) $(SCAN_FOLDER)/broken/6_final.v
 	! $(SCAN_TRACE) --out $(SCAN_FOLDER)/broken $(SCAN_FOLDER)/broken/6_final.v > $(SCAN_FOLDER)/broken/trace.log
 	grep 'SCAN TRACE FAIL: chain 7 forks' $(SCAN_FOLDER)/broken/trace.log
-	! $(call simulate_netlist,$(SCAN_FOLDER)/broken/6_final.v tests/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/chains.dat,$(SCAN_FOLDER)/broken/scan.log)
+	! $(call simulate_netlist,$(SCAN_FOLDER)/broken/6_final.v $(TEST_FOLDER)/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/chains.dat,$(SCAN_FOLDER)/broken/scan.log)
 	grep 'SCAN ERROR: .*chain 7:' $(SCAN_FOLDER)/broken/scan.log
 	grep -q '^SCAN FAIL' $(SCAN_FOLDER)/broken/scan.log
 	python3 scripts/scan_break.py --gate '$(SCAN_BROKEN_GATE)' $(SCAN_NETLIST) $(SCAN_FOLDER)/gate/6_final.v
 	$(SCAN_TRACE) --out $(SCAN_FOLDER)/gate $(SCAN_FOLDER)/gate/6_final.v > $(SCAN_FOLDER)/gate/trace.log
-	! $(call simulate_netlist,$(SCAN_FOLDER)/gate/6_final.v tests/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/gate/chains.dat,$(SCAN_FOLDER)/gate/scan.log)
+	! $(call simulate_netlist,$(SCAN_FOLDER)/gate/6_final.v $(TEST_FOLDER)/scan/scan_tb.sv,scan_tb,+chains=$(SCAN_FOLDER)/gate/chains.dat,$(SCAN_FOLDER)/gate/scan.log)
 	grep -c '^SCAN ERROR' $(SCAN_FOLDER)/gate/scan.log
 	grep -q '^SCAN FAIL' $(SCAN_FOLDER)/gate/scan.log
 
 # four-state runs from X through a reset into a replayed case
 check-xcheck-rtl:
 	mkdir -p $(XCHECK_FOLDER)
-	$(call simulate,$(TEST_RTL) tests/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/rtl.log) \
+	$(call simulate,$(TEST_RTL) $(TEST_FOLDER)/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/rtl.log) \
 	  || { tail -n 5 $(XCHECK_FOLDER)/rtl.log; exit 1; }
 	grep -E '^[0-9]+ edges' $(XCHECK_FOLDER)/rtl.log
 	$(call verdict,$(XCHECK_FOLDER)/rtl.log,XCHECK PASS)
 
 check-xcheck-netlist: $(SCAN_NETLIST)
 	mkdir -p $(XCHECK_FOLDER)
-	$(call simulate_netlist,$(SCAN_NETLIST) tests/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/netlist.log) \
+	$(call simulate_netlist,$(SCAN_NETLIST) $(TEST_FOLDER)/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/netlist.log) \
 	  || { tail -n 5 $(XCHECK_FOLDER)/netlist.log; exit 1; }
 	grep -E '^[0-9]+ edges' $(XCHECK_FOLDER)/netlist.log
 	$(call verdict,$(XCHECK_FOLDER)/netlist.log,XCHECK PASS)
@@ -80,8 +82,8 @@ check-xcheck-broken:
 	mkdir -p $(XCHECK_FOLDER)/broken/rtl
 	cp $(TEST_RTL) $(XCHECK_FOLDER)/broken/rtl
 	sed -i "/^ *holdoff <= 3'd0;$$/d" $(XCHECK_FOLDER)/broken/rtl/tz_input.v
-	test "$$(diff rtl/tz_input.v $(XCHECK_FOLDER)/broken/rtl/tz_input.v | grep -c '^<')" = 1
-	! $(call simulate,$(XCHECK_FOLDER)/broken/rtl/*.v tests/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/broken/rtl.log)
+	test "$$(diff $(TEST_RTL_FOLDER)/tz_input.v $(XCHECK_FOLDER)/broken/rtl/tz_input.v | grep -c '^<')" = 1
+	! $(call simulate,$(XCHECK_FOLDER)/broken/rtl/*.v $(TEST_FOLDER)/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/broken/rtl.log)
 	grep '^UNKNOWN in_ready' $(XCHECK_FOLDER)/broken/rtl.log
 
 check-tests: check-scan check-scan-broken check-xcheck check-xcheck-broken
