@@ -494,7 +494,7 @@ dict for {name net} $touched {
     }
 }
 utl::report "ECO: [dict size $added] cells added, [dict size $touched] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -verbose
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
 
 proc extracted_slack {label} {
@@ -597,7 +597,7 @@ proc repair_round {label} {
         }
     }
     utl::report "ECO $label: [dict size $rerouted] nets routed again"
-    global_route -end_incremental
+    global_route -end_incremental -verbose
     detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
     extracted_slack $label
 }

@@ -18,22 +18,27 @@ def fail(message):
     sys.exit(1)
 
 
-# the router's overflow message, with the groups it must give
-overflow = None
+# the router's overflow message, with the groups it must give, and the total
+# line of the congestion table that a verbose round prints
+patterns = {}
 try:
     lines = Path(arguments.messages).read_text().splitlines()
 except OSError as error:
     fail(f"router messages: {error}")
 for number, line in enumerate(lines, 1):
     name, _, pattern = line.partition("\t")
-    if name != "overflow":
+    if name not in ("overflow", "table"):
         continue
     try:
-        overflow = re.compile(pattern)
+        patterns[name] = re.compile(pattern)
     except re.error as error:
         fail(f"{arguments.messages}:{number}: {error}")
+overflow = patterns.get("overflow")
+table = patterns.get("table")
 if overflow is None or not {"edges", "tracks"} <= set(overflow.groupindex):
     fail(f"{arguments.messages}: no overflow pattern with the groups edges and tracks")
+if table is None or "tracks" not in table.groupindex:
+    fail(f"{arguments.messages}: no congestion table pattern with the group tracks")
 
 # the stage's own lines: each round names the nets it routes again, and the
 # summary closes the stage
@@ -61,17 +66,20 @@ try:
 except FileNotFoundError:
     pass
 
-# The router prints the overflow of an incremental round only where some edge
-# is over, and these rounds name no congestion report, so a round without the
-# line cannot be told from one whose overflow went unmeasured.
+# The router prints the overflow message of an incremental round only where
+# some edge is over; a verbose round also ends with its congestion table. A
+# round with neither cannot be told from one whose overflow went unmeasured.
 failures = 0
 for index, start in enumerate(starts, 1):
     heading = round_line.match(lines[start])
     name = f"round {index} ({heading.group('label') or 'patch'}, {int(heading.group('nets')):,} nets)"
     end = next((number for number in range(start + 1, len(lines)) if stage_line.match(lines[number])), len(lines))
     figures = [match for line in lines[start + 1:end] if (match := overflow.search(line))]
+    totals = [match for line in lines[start + 1:end] if (match := table.search(line))]
     if int(heading.group("nets")) == 0:
         print(f"pass  ECO global-route overflow: {name}, no net to route")
+    elif not figures and totals and int(totals[-1].group("tracks")) == 0:
+        print(f"pass  ECO global-route overflow: {name}, its congestion table gives no edge over")
     elif not figures:
         print(f"FAIL  ECO global-route overflow: {name}, {log.name} gives no overflow for it and the stage "
               f"writes no congestion report, so it cannot be told")
