@@ -8,7 +8,9 @@ sign-off figures from ``signoff run``. ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which ``signoff run`` compares with each new run.
 ``loops.rst`` (the accumulate loops of a routed layout) and ``latency.rst``
 (each event's latency in every testbench run) are written by ``make loops``
-and ``make latency``, and name the run and commit they come from.
+and ``make latency``, and name the run and commit they come from;
+``loops_hits.rst`` and ``latency_hits.rst`` are the same for the ECO layout of
+release 1.1 (``VARIANT=hits``).
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +306,103 @@ and ``make latency``, and name the run and commit they come from.
      - 0
      - same layout as r21, 33.5 min
      - 9ba328b
+   * - r22
+     - ECO on r21, difference against the release synthesis
+     - GDS
+     - +0.129 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 605 cells added
+     - 5c8e571
+   * - s08
+     - layout of r22, partial sign-off
+     - FAIL: setup -0.124, bit 43 differs
+     - -0.124
+     -
+     -
+     -
+     -
+     -
+     - 5c8e571
+   * - r23
+     - ECO, one select, release locked, two repair rounds
+     - GDS
+     - +0.325 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 937 cells added
+     - 0edfc9e
+   * - s09
+     - layout of r23, partial sign-off
+     - FAIL: clock branch fanout 9
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0edfc9e
+   * - r24
+     - ECO, copied clock leaves
+     - GDS
+     - +0.366 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 1,047 cells added
+     - 158935a
+   * - s10
+     - layout of r24
+     - FAIL: bit 43 in gate simulation, clock pin 159 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - 158935a
+   * - r25
+     - ECO, difference against the release layout, own leaves
+     - GDS
+     - +0.366 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 1,207 cells added
+     - d462323
+   * - s11
+     - layout of r25
+     - FAIL: clock pin 164 ps, 300 registers undecided
+     - +0.127
+     - 0
+     - +0.076
+     -
+     - 0
+     -
+     - d462323
+   * - r26
+     - ECO, sized leaves, release reset tree; release 1.1
+     - GDS
+     - +0.366 (stage)
+     - 0
+     - +0.094
+     - 36 tracks, 27 edges; then 1, 1 edge
+     - 0
+     - 993 cells added, 0 moved
+     - 902f687
+   * - s12
+     - layout of r26
+     - sign-off, 29 pass, equivalence undecided (tool:)
+     - +0.331
+     - 0
+     - +0.076
+     -
+     - 0
+     - 2.36 mm2 cells, die 5.35 mm2
+     - 902f687
