@@ -300,3 +300,23 @@ stage is enough (review finding R10). The farthest path of the plan, from
 with +3.37 and +3.04 ns. The figures come from ``scripts/sram_paths.tcl`` with
 the flow's own extraction; they are estimates, since the memory's timing view
 is the kit's and only its slow view was read.
+
+Release 1.1 change
+------------------
+
+Release 1.1 is built on the routed database of release 1.0, whose floorplan,
+power grid, pins, clock tree and cell places it keeps (Release 1.1
+engineering change). The change's cells take free sites of the fill beside
+the logic they join, west of the array's middle near ``u_input`` and the frame
+slots, and the fill is placed again around them. No release leaf of the clock
+tree takes a new load: each new register hangs on a new leaf whose drivers copy
+those of the nearest release leaf up to the first net with room under the
+fanout limit of 8, so the leaf has its siblings' depth and cells. A new driver
+whose loads see more than 0.20 ns at the slow corner is made stronger within
+its family, which is the bound of the release's leaves. The copies stand next
+to the new registers, with short wires, so the counter's leaves are earlier
+and the frame slots' later than the release's registers, and the spread of the
+registers' arrivals grows from 0.156 ns to 0.410 ns at the slow corner (run
+r26). New registers join the scan chains after their nearest release scan
+flop. The incremental routing of the change routes again only the nets whose
+pins changed.
