@@ -406,3 +406,13 @@ release 1.1 (``VARIANT=hits``).
      - 0
      - 2.36 mm2 cells, die 5.35 mm2
      - 902f687
+   * - s13
+     - clean clone, make signoff of both layouts
+     - release SIGNOFF PASS; ECO SIGNOFF OPEN (equivalence, tool:)
+     - +0.331
+     - 0
+     - +0.076
+     - 3 tracks, 3 edges; ECO rounds 36, then 1
+     - 0
+     - same layouts as r21 and r26, 66.6 min
+     - 023faeb

@@ -181,7 +181,8 @@ every other register against the patched synthesis, the 82 added and the 16
 changed ones included, and its rtl check proves the layout against the
 patched RTL, with 2,772 of 66,796 points (the array's products, as in the
 release) on random cycles. A run with ten times the patience (``patience =
-10``, conflict limits of 50,000) had not ended after 50 minutes. The project's
+10``, conflict limits of 50,000) left the same 300 undecided after 102
+minutes. The project's
 own proof, ``make VARIANT=hits equivalence``, finds the ECO netlist EQUIVALENT
 to the patched RTL in under three minutes with the release's synthesis
 stages as hints. The item is listed in ``signoff/pending`` as a ``tool:``
