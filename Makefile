@@ -42,9 +42,19 @@ LATENCY_RECORD := runs/latency_hits.rst
 TEST_RTL_FOLDER = $(HITS)/rtl
 TEST_FOLDER = $(HITS)/tests
 # The ECO netlist keeps the release synthesis but for the added cells, so the
-# release's stages guide its proof against the patched RTL. The patched
-# synthesis' stages left the proof without an answer after an hour.
+# release's stages guide its proofs against the patched RTL: the layout's and
+# that of the patch on the release synthesis, which sign-off takes as the
+# synthesis. The patched synthesis' stages left the proof without an answer
+# after an hour.
 EQ_REFERENCE = $(HITS_VERILOG)
+EQ_SYNTH_NETLIST = $(HITS_REFERENCE)
+
+# The fault inverts the D pin of the output register of header bit 40, whose
+# hold loop then toggles, so the proof finds the difference at out_data[40]
+# within two cycles. Inverted at a frame slot's hit count, the bit shows only
+# at the end of an event, and the proof ended without an answer.
+EQ_FAULT_NETLIST = $(HITS_REFERENCE)
+EQ_FAULT_CELL = u_framer.out_data[40]$$_DFFE_PN0P_
 else
 $(error VARIANT is base or hits, not $(VARIANT))
 endif
@@ -203,7 +213,7 @@ SIGNOFF_FLAGS ?=
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views targets
-	$(MAKE) --no-print-directory hits-flow hits-design
+	$(MAKE) --no-print-directory hits-flow hits-design hits-reference
 	signoff run signoff/tanzanite_hits.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory hits-checks hits-targets
 

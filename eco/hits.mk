@@ -54,6 +54,20 @@ $(HITS_WORK)/patch.tcl: $(HITS_NETLIST) $(GDS) scripts/eco_difference.py scripts
 	  --out $@.new --summary $(HITS_WORK)/difference.txt
 	mv $@.new $@
 
+# The patch on the release synthesis, the ECO's netlist before placement and
+# repair, for the proofs and sign-off. The patch is found again beside it and
+# must equal the one that the layout was built from.
+HITS_REFERENCE := $(HITS_WORK)/reference.v
+.PHONY: hits-reference
+hits-reference: $(HITS_REFERENCE)
+$(HITS_REFERENCE): $(HITS_WORK)/patch.tcl $(NETLIST) scripts/eco_difference.py | $(SRAM_LIBS)
+	python3 scripts/eco_difference.py --release $(RESULTS)/6_final.v --patched $(HITS_NETLIST) \
+	  $(addprefix --liberty ,$(SLOW_LIB_FILES)) --layout-nets $(HITS_WORK)/layout_nets.txt \
+	  --out $(HITS_WORK)/reference_patch.tcl --summary $(HITS_WORK)/reference_difference.txt \
+	  --synthesis $(NETLIST) --reference $@.new
+	cmp $(HITS_WORK)/reference_patch.tcl $(HITS_WORK)/patch.tcl
+	mv $@.new $@
+
 # The stage on the routed release database. The fanout limit is the library's,
 # and a new register more than ECO_CLOCK_REACH um from a leaf with room gets a
 # leaf driver of its own.
@@ -110,8 +124,9 @@ hits-early: $(HITS_GDS) $(HITS_DESIGN)
 	signoff run signoff/tanzanite_hits.toml --early $(HITS_RESULTS)/6_final.def --out $(BUILD)/signoff-hits-early
 
 # continuous integration of the change: the patched cases, bench, coverage and
-# mutants, the ECO stage to GDS, its early sign-off, its routed checks and the
-# proof of its netlist against the patched RTL
+# mutants, the ECO stage to GDS, its early sign-off, its routed checks, the
+# proofs of its netlist before and after layout against the patched RTL, and
+# the proof that must find an inverted header bit 40
 .PHONY: check-hits
 check-hits: hits-check-cases hits-check-bench hits-early
-	$(MAKE) --no-print-directory VARIANT=hits check-routed equivalence
+	$(MAKE) --no-print-directory VARIANT=hits check-routed equivalence equivalence-faults

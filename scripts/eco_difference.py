@@ -1,5 +1,6 @@
 import argparse
 import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
@@ -17,7 +18,13 @@ parser.add_argument("--prefix", default="eco_hits", help="name prefix of added g
 parser.add_argument("--patterns", type=int, default=8192, help="random patterns of the functional signatures")
 parser.add_argument("--out", required=True, help="the patch as Tcl lists")
 parser.add_argument("--summary", required=True)
+parser.add_argument("--synthesis",
+                    help="the release's synthesized netlist, on which the patch is written out as a netlist for the "
+                         "equivalence proofs")
+parser.add_argument("--reference", help="the release synthesis with the patch applied, as Verilog")
 arguments = parser.parse_args()
+if bool(arguments.synthesis) != bool(arguments.reference):
+    parser.error("--synthesis and --reference go together")
 
 MASK = (1 << arguments.patterns) - 1
 
@@ -532,3 +539,157 @@ with open(arguments.summary, "w") as summary:
     for name, pin in changed:
         summary.write(f"changed {name}/{pin}\n")
 print(open(arguments.summary).read().split("\n")[0:3])
+
+
+# The patch on the release synthesis: the netlist before placement and repair.
+# Each old reference goes to the synthesis net of the same name where that net
+# has the same function, else to the shallowest net with it, and each clock
+# reference to the synthesis net of the same cell pin.
+def reference_fail(message):
+    sys.exit(f"ECO REFERENCE FAIL: {message}")
+
+
+def verilog_name(name, ports):
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
+        return name
+    bit = re.fullmatch(r"([A-Za-z_]\w*)\[\d+\]", name)
+    if bit:
+        if bit.group(1) not in ports:
+            reference_fail(f"{name} is a bit of a bus that is not a port")
+        return name
+    text = "\\" + name.replace("\\[", "[").replace("\\]", "]") + " "
+    if re.search(r"\s", text[:-1]) or layout_name(text.strip()) != name:
+        reference_fail(f"name {name!r} cannot be written as a Verilog identifier")
+    return text
+
+
+def write_reference():
+    synthesis = Design(arguments.synthesis)
+    text = open(arguments.synthesis).read()
+    if len(re.findall(r"^\s*module\b", text, re.M)) != 1 or len(re.findall(r"^\s*endmodule\b", text, re.M)) != 1:
+        reference_fail(f"{arguments.synthesis} does not hold exactly one module")
+    port_names = {re.sub(r"\[\d+\]$", "", port) for kind in synthesis.ports.values() for port in kind}
+    known_nets = set(synthesis.driver) | set(synthesis.loads) | synthesis.ports["input"] | synthesis.ports["output"]
+
+    functions_by_signature = defaultdict(list)
+    for net in list(synthesis.driver) + sorted(synthesis.ports["input"]):
+        functions_by_signature[synthesis.sign(net)].append(net)
+    for nets in functions_by_signature.values():
+        nets.sort(key=lambda net: synthesis.level.get(net, 0))
+
+    joined = {"name": 0, "function": 0}
+
+    def old_net(nets, use):
+        signature = release.sign(nets[0])
+        if any(release.sign(net) != signature for net in nets):
+            reference_fail(f"{use}: the release nets {nets} differ in function")
+        for net in nets:
+            if (net in synthesis.driver or net in synthesis.ports["input"]) and synthesis.sign(net) == signature:
+                joined["name"] += 1
+                return net
+        candidates = functions_by_signature.get(signature, [])
+        if candidates and distinct(signature):
+            joined["function"] += 1
+            return candidates[0]
+
+        # The layout's repair made some complements that the synthesis lacks, and
+        # the patch may join one. Its inverter, and any buffer before it, is taken
+        # over from the layout with its name and master.
+        for net in nets:
+            name, pin = release.driver.get(net, (None, None))
+            if name is None or not re.fullmatch(r"sg13g2_(inv|buf)_\d+", release.instances[name][0]):
+                continue
+            if name not in repair_cells:
+                master, pins = release.instances[name]
+                if name in synthesis.instances or net in known_nets:
+                    reference_fail(f"{use}: the layout's {name} or its net {net} clashes with the release synthesis")
+                repair_cells[name] = (master, pin, old_net([pins["A"]], f"{use} through {name}"), net)
+                new_nets.add(net)
+            return repair_cells[name][3]
+        reference_fail(f"{use}: no net of the release synthesis has the function of {nets[0]}")
+
+    new_nets = set()
+    repair_cells = {}
+
+    def net_of(ref, use):
+        kind, value = ref
+        if kind == "new":
+            if value in known_nets:
+                reference_fail(f"{use}: the new net {value} is already a net of the release synthesis")
+            new_nets.add(value)
+            return value
+        if kind == "old":
+            return old_net(value, use)
+        if kind == "port":
+            if value[0] not in synthesis.ports["input"]:
+                reference_fail(f"{use}: {value[0]} is not an input of the release synthesis")
+            return value[0]
+        if kind == "clock":
+            cell, pin = value
+            if cell not in synthesis.instances or synthesis.instances[cell][1].get(pin) is None:
+                reference_fail(f"{use}: the clock pin {cell}/{pin} is not in the release synthesis")
+            return synthesis.instances[cell][1][pin]
+        reference_fail(f"{use}: unknown reference {kind}")
+
+    cells = []
+    for name, master, role, connections in new_cells:
+        if name in synthesis.instances:
+            reference_fail(f"the added cell {name} is already a cell of the release synthesis")
+        if master not in library:
+            reference_fail(f"the added cell {name} is a {master}, which no library has")
+        pins = [(pin, net_of(ref, f"{name}/{pin}")) for pin, ref in sorted(connections.items())]
+        cells.append((name, master, pins))
+
+    rewiring = defaultdict(list)
+    for name, pin, ref in rewired:
+        if name not in synthesis.instances or synthesis.instances[name][1].get(pin) is None:
+            reference_fail(f"the register pin {name}/{pin} is not connected in the release synthesis")
+        rewiring[name].append((pin, net_of(ref, f"{name}/{pin}")))
+
+    # register pins connected again
+    pieces = []
+    position = 0
+    found = set()
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for match in instance.finditer(text):
+        name = layout_name(match.group(2))
+        if name not in rewiring:
+            continue
+        body = match.group(3)
+        for pin, net in rewiring[name]:
+            connection = re.compile(r"(\." + pin + r"\s*\(\s*)(\\\S+\s|[^(){}]*?)(\s*\))")
+            body, count = connection.subn(lambda item: item.group(1) + verilog_name(net, port_names) + item.group(3), body)
+            if count != 1:
+                reference_fail(f"{name}/{pin} is connected {count} times in the release synthesis")
+        pieces.append(text[position:match.start(3)])
+        pieces.append(body)
+        position = match.end(3)
+        found.add(name)
+    pieces.append(text[position:])
+    text = "".join(pieces)
+    if found != set(rewiring):
+        reference_fail(f"register instances not found in the text: {sorted(set(rewiring) - found)}")
+
+    # new nets before the first instance, new cells at the end
+    first = next(match for match in instance.finditer(text) if match.group(1) not in ("module", "input", "output", "wire"))
+    declarations = "".join(f"  wire {verilog_name(net, port_names)};\n" for net in sorted(new_nets))
+    instances = []
+    for name, (master, pin, source, net) in sorted(repair_cells.items()):
+        cells.insert(0, (name, master, [("A", source), (pin, net)]))
+    for name, master, pins in cells:
+        lines = ",\n".join(f"    .{pin}({verilog_name(net, port_names)})" for pin, net in pins)
+        instances.append(f"  {master} {verilog_name(name, port_names)} (\n{lines}\n  );\n")
+    end = text.rindex("endmodule")
+    sources = [os.path.relpath(path) for path in (arguments.synthesis, arguments.release, arguments.patched)]
+    header = (f"// generated by scripts/eco_difference.py from the release synthesis {sources[0]}, the release "
+              f"layout's netlist {sources[1]} and the patched synthesis {sources[2]}\n")
+    text = header + text[:first.start()] + declarations + text[first.start():end] + "".join(instances) + text[end:]
+    with open(arguments.reference, "w") as out:
+        out.write(text)
+    print(f"reference: {len(cells)} cells added, {sum(len(pins) for pins in rewiring.values())} register pins "
+          f"connected again, {joined['name']} old references joined by name and {joined['function']} by function, "
+          f"{len(repair_cells)} cells of the layout's repair taken over ({' '.join(sorted(repair_cells))})")
+
+
+if arguments.reference:
+    write_reference()

@@ -2,10 +2,11 @@ include = "signoff/tanzanite.limits.toml"
 design = "build/hits/signoff.json"
 patience = 3
 
-# release 1.1: the patched RTL's synthesis, and the release layout with the
-# change added by the ECO stage
+# release 1.1: the release synthesis with the patch's cells and connections,
+# the ECO's netlist before placement and repair (make hits-reference), and the
+# release layout with the change added by the ECO stage
 [files]
-synth = "build/hits/synth/tanzanite.v"
+synth = "build/hits/eco/reference.v"
 def = "build/flow/results/ihp-sg13g2/tanzanite/hits/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/tanzanite/hits/6_final.gds"
 
