@@ -68,16 +68,21 @@ $(HITS_REFERENCE): $(HITS_WORK)/patch.tcl $(NETLIST) scripts/eco_difference.py |
 	cmp $(HITS_WORK)/reference_patch.tcl $(HITS_WORK)/patch.tcl
 	mv $@.new $@
 
-# The stage on the routed release database. The fanout limit is the library's,
-# and a new register more than ECO_CLOCK_REACH um from a leaf with room gets a
-# leaf driver of its own.
-HITS_ECO := ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 ECO_CLOCK_REACH=100 ECO_CLOCK_LEAF_SLEW=0.20
+# The stage on the routed release database. The setup margin covers the gap
+# between the stage's extraction and sign-off's, up to 0.27 ns on the change's
+# own paths of run r26. The fanout limit is the library's. A clock net takes a
+# new branch only while its transition, grown with its load, stays under
+# 0.20 ns; new leaves that stay early at their weakest size get one delay cell.
+HITS_ECO := ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_FANOUT_LIMIT=8 \
+            ECO_SPREAD_LOADS=32 ECO_CLOCK_LEAF_SLEW=0.20 ECO_CLOCK_TAP_SLEW=0.20 \
+            ECO_CLOCK_DELAY_CELLS="sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1"
 $(eval $(call content_stamp,hits_eco,flow/eco_hits.tcl $(ECO_REPAIR_SETTINGS),$(HITS_ECO)))
 hits-flow: $(HITS_GDS)
 $(HITS_RESULTS)/5_route.odb: $(HITS_WORK)/patch.tcl $(STAMPS)/hits_eco
 	mkdir -p $(HITS_RESULTS) $(HITS_LOGS) $(HITS_REPORTS)
-	ECO_INPUT=$(ROUTED) ECO_OUTPUT=$(HITS_RESULTS)/5_route.odb ECO_PATCH=$(HITS_WORK)/patch.tcl \
-	ECO_DRC_REPORT=$(HITS_REPORTS)/5_route_drc.rpt ECO_CELLS=$(HITS_REPORTS)/eco_cells.txt \
+	ECO_INPUT=$(ROUTED) ECO_INPUT_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(HITS_RESULTS)/5_route.odb \
+	ECO_PATCH=$(HITS_WORK)/patch.tcl ECO_DRC_REPORT=$(HITS_REPORTS)/5_route_drc.rpt \
+	ECO_CELLS=$(HITS_REPORTS)/eco_cells.txt ECO_REPAIR_REPORT=$(HITS_REPORTS)/eco_repair.tsv \
 	$(HITS_ECO) FLOW_DIR=$(FLOW_DIR) ECO_REPAIR_SETTINGS=$(ECO_REPAIR_SETTINGS) \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
