@@ -9,9 +9,15 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 read_db $::env(ECO_INPUT)
+
+# The release's parasitics give the transitions by which clock taps are chosen.
+# Every new pin on one of those nets then draws a warning that the net's wires
+# are estimated until the next extraction, which the stage runs after each
+# routing, so the warning is held back.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_INPUT_SPEF)
 }
+suppress_message STA 3192
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
