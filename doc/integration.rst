@@ -368,3 +368,15 @@ registers on the block's clock tree, so the chip takes the clock insertion
 delay and the port arcs from the Liberty views of release 1.1. The figures in
 the sections above are those of release 1.0. Those of release 1.1 are in its
 run record.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 has the function, ports, pins, outline and straps of release
+1.1 and is signed off. Its cells differ from those of release 1.1 only in the
+ECO's added cells, so its netlist, Liberty models, SPEF and GDS are new views
+again, written by ``make VARIANT=hits views`` from the layout of run r32. The
+registers' clock arrivals at the slow corner reach 1.650 ns at the latest
+(1.623 ns in release 1.0), at the frame slots' registers, and the mean
+insertion delay the views give is that of the new layout. The chip takes
+the clock insertion delay and the port arcs from those views.

@@ -9,8 +9,9 @@ last recorded sign-off run, which ``signoff run`` compares with each new run.
 ``loops.rst`` (the accumulate loops of a routed layout) and ``latency.rst``
 (each event's latency in every testbench run) are written by ``make loops``
 and ``make latency``, and name the run and commit they come from;
-``loops_hits.rst`` and ``latency_hits.rst`` are the same for the ECO layout of
-release 1.1 (``VARIANT=hits``).
+``loops_hits.rst`` and ``latency_hits.rst`` are the same for the ECO layout
+(``VARIANT=hits``). Spreads are those of the registers' clock arrivals at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +417,83 @@ release 1.1 (``VARIANT=hits``).
      - 0
      - same layouts as r21 and r26, 66.6 min
      - 023faeb
+   * - r27
+     - ECO, new registers on release leaves with room
+     - stage database
+     - +0.326 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 912 cells added; spread 0.242 ns
+     - scratch stage
+   * - r28
+     - ECO, new leaves beside siblings, counter branch on the slot gates' net
+     - stage database
+     - +0.088 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 963 cells added; spread 0.230 ns
+     - scratch stage
+   * - r29
+     - ECO, first places from loads only, free sites
+     - stage database
+     - +0.096 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 1,033 cells added
+     - scratch stage
+   * - r30
+     - ECO, sized new leaves, free sites
+     - GDS
+     - +0.308 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 947 cells added; spread 0.188 ns
+     - working tree after 92ccc45
+   * - s14
+     - layout of r30
+     - sign-off, SIGNOFF PASS, 30 pass
+     - +0.067
+     - 0
+     - +0.076
+     -
+     - 0
+     - 2.36 mm2 cells
+     - working tree after 92ccc45
+   * - r31
+     - ECO, slot branches from the gates' outputs
+     - stage database
+     - +0.365 (stage)
+     - 0
+     - +0.094
+     -
+     - 0
+     - 953 cells added; spread 0.203 ns
+     - scratch stage
+   * - r32
+     - ECO, no branch on a gate's clock net; release 1.1.1
+     - GDS
+     - +0.333 (stage)
+     - 0
+     - +0.094
+     - 46 tracks, 31 edges; then none
+     - 0
+     - 958 cells added, 0 moved; spread 0.177 ns
+     - b00922e
+   * - s15
+     - layout of r32, ECO reference as synthesis
+     - sign-off, SIGNOFF PASS, 30 pass
+     - +0.171
+     - 0
+     - +0.076
+     -
+     - 0
+     - 2.36 mm2 cells, die 5.35 mm2
+     - b00922e

@@ -1,8 +1,8 @@
-Accumulate loops of run r26
+Accumulate loops of run r32
 ===========================
 
 Written by ``make loops`` (``scripts/loop_paths.tcl``) from the routed layout
-of run r26, commit 902f687.
+of run r32, commit b00922e.
 
 Timing is at the slow corner of ``sg13g2_stdcell_slow_1p08V_125C``
 (1.08 V, 125 C), with parasitics extracted from the routed wires
@@ -45,11 +45,11 @@ rank  column  row  slack (ns)  start point                                      
 13    8       0    +0.801      ``u_array.columns[8].cells[0].u_cell.first_reg$_DFF_P_/Q``       ``u_array.columns[8].cells[0].u_cell.acc[19]$_DFF_P_/D``
 14    9       2    +0.802      ``u_array.columns[9].cells[2].u_cell.first_reg$_DFF_P_/Q``       ``u_array.columns[9].cells[2].u_cell.acc[21]$_DFF_P_/D``
 15    0       5    +0.808      ``u_array.columns[0].cells[5].u_cell.weight_reg[1]$_DFF_P_/Q``   ``u_array.columns[0].cells[5].u_cell.acc[23]$_DFF_P_/D``
-16    0       1    +0.825      ``u_array.columns[0].cells[1].u_cell.weight_reg[1]$_DFF_P_/Q``   ``u_array.columns[0].cells[1].u_cell.acc[23]$_DFF_P_/D``
+16    0       1    +0.829      ``u_array.columns[0].cells[1].u_cell.weight_reg[1]$_DFF_P_/Q``   ``u_array.columns[0].cells[1].u_cell.acc[23]$_DFF_P_/D``
 17    1       9    +0.859      ``u_array.columns[1].cells[9].u_cell.weight_reg[1]$_DFF_P_/Q``   ``u_array.columns[1].cells[9].u_cell.acc[23]$_DFF_P_/D``
 18    8       6    +0.875      ``u_array.columns[8].cells[6].u_cell.first_reg$_DFF_P_/Q``       ``u_array.columns[8].cells[6].u_cell.acc[23]$_DFF_P_/D``
 19    0       7    +0.892      ``u_array.columns[0].cells[7].u_cell.weight_reg[1]$_DFF_P_/Q``   ``u_array.columns[0].cells[7].u_cell.acc[23]$_DFF_P_/D``
-20    7       11   +0.921      ``u_array.columns[7].cells[11].u_cell.first_reg$_DFF_P_/Q``      ``u_array.columns[7].cells[11].u_cell.acc[22]$_DFF_P_/D``
+20    7       11   +0.920      ``u_array.columns[7].cells[11].u_cell.first_reg$_DFF_P_/Q``      ``u_array.columns[7].cells[11].u_cell.acc[22]$_DFF_P_/D``
 132   10      5    +1.432      ``u_array.columns[10].cells[5].u_cell.weight_reg[1]$_DFF_P_/Q``  ``u_array.columns[10].cells[5].u_cell.acc[23]$_DFF_P_/D``
 ====  ======  ===  ==========  ===============================================================  =========================================================
 

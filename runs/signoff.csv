@@ -18,16 +18,16 @@ tanzanite,wire_length_um,6.67473e+06
 tanzanite_hits,bench_event_interval_cycles,1768
 tanzanite_hits,bench_latency_max_cycles,4608
 tanzanite_hits,bench_latency_min_cycles,4608
-tanzanite_hits,cell_area_um2,2.35822e+06
+tanzanite_hits,cell_area_um2,2.35797e+06
 tanzanite_hits,core_area_um2,5.24777e+06
 tanzanite_hits,die_area_um2,5.34652e+06
 tanzanite_hits,excepted_endpoints,1346
 tanzanite_hits,exceptions,5
-tanzanite_hits,hold_slack_ns,0.076275
+tanzanite_hits,hold_slack_ns,0.076274
 tanzanite_hits,max_delays_ns,13
 tanzanite_hits,period_ns,6.45
-tanzanite_hits,power_mw,149.898
-tanzanite_hits,setup_slack_ns,0.330578
-tanzanite_hits,synth_cells,108352
+tanzanite_hits,power_mw,149.9
+tanzanite_hits,setup_slack_ns,0.171289
+tanzanite_hits,synth_cells,108629
 tanzanite_hits,timed_endpoints,110107
-tanzanite_hits,wire_length_um,6.78421e+06
+tanzanite_hits,wire_length_um,6.78339e+06

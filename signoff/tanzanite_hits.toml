@@ -60,11 +60,13 @@ start = "build/flow/results/ihp-sg13g2/tanzanite/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.0 is handed off; release 1.1 adds the hit count on its routed database"
 
-# size of the change: the patch's registers and gates, tie cells, clock leaf
-# drivers and the repair's buffers, about 1,200 cells; no release cell moves
+# size of the change: the patch's 82 registers and 424 gates, 13 clock leaf
+# drivers and delay cells, and the repair's buffers, 958 cells in run r32; the
+# bar leaves about 15% for the repair's spread between runs; no release cell
+# moves
 [[goal]]
 figure = "cells_added"
-max = 1400
+max = 1100
 
 [[goal]]
 figure = "cells_moved"
