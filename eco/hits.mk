@@ -133,5 +133,5 @@ hits-early: $(HITS_GDS) $(HITS_DESIGN)
 # proofs of its netlist before and after layout against the patched RTL, and
 # the proof that must find an inverted header bit 40
 .PHONY: check-hits
-check-hits: hits-check-cases hits-check-bench hits-early
+check-hits: hits-check-cases hits-check-bench hits-early hits-reference
 	$(MAKE) --no-print-directory VARIANT=hits check-routed equivalence equivalence-faults
