@@ -19,7 +19,9 @@ HITS_VERILOG = $(addprefix $(HITS)/,$(shell python3 -c "import json; print(' '.j
 
 .PHONY: hits-sources hits-synth hits-flow hits-design hits-picture
 
-$(eval $(call content_stamp,hits_sources,$(HITS_PATCH) $(shell find $(HITS_SOURCES) -type f | sort),))
+# a run of the model writes byte-code caches into the sources, which the stamp
+# leaves out so that they do not start the change again
+$(eval $(call content_stamp,hits_sources,$(HITS_PATCH) $(shell find $(HITS_SOURCES) -type f -not -path '*/__pycache__/*' | sort),))
 
 # the patched copy
 hits-sources: $(HITS)/applied
