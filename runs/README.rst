@@ -497,3 +497,13 @@ slow corner.
      - 0
      - 2.36 mm2 cells, die 5.35 mm2
      - b00922e
+   * - s16
+     - clean clone, make signoff of both layouts with the release bars
+     - release SIGNOFF PASS; ECO SIGNOFF PASS
+     - +0.171
+     - 0
+     - +0.076
+     - 3 tracks, 3 edges; ECO round 1 46, then none
+     - 0
+     - same layouts as r21 and r32, 52.2 min
+     - 3168605

@@ -360,6 +360,28 @@ r21), s12 (release 1.1, r26) and s15 (release 1.1.1, r32), the worst 2,000
 paths of each kind. In the scan shift mode the worst setup or recovery path
 is +4.504 ns in s15 (+4.221 ns in s12).
 
+Clean build
+-----------
+
+s16: a fresh clone of commit 3168605, with an empty build folder, ran
+``make signoff SIGNOFF_FLAGS=--release`` on eight threads in 3,131 s
+(52.2 minutes), exit 0. Both layouts came out equal to the work build's (ECO
+DEF md5 ``eeb8737f``, release DEF that of r21), and both configurations
+passed with the release bars::
+
+    SIGNOFF PASS tanzanite: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tanzanite_hits: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone stood outside the folder that holds the locked limits, so the lock
+check had nothing to compare there; ``signoff run --only lock`` in the work
+checkout, at the same commit, passed for both configurations. Every project
+script of ``make signoff`` passed on both layouts. Continuous integration's
+``make check`` on a clean clone of the same commit, under an empty home
+folder, passed in 18.0 minutes on eight threads, after two fixes that its
+first runs showed: the ECO's checks did not build the reference, and the
+model's byte-code caches made the second pass copy and lay out the change
+again.
+
 Open and not checked
 --------------------
 
