@@ -37,7 +37,8 @@
       "+test=config_between",
       "+test=protocol_errors",
       "+test=reset",
-      "+test=long_events"
+      "+test=long_events",
+      "+test=hit_count +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,18 @@ class Beat:
 
 
 @dataclass
+class Repeat:
+    count: int
+    idle: int
+    value: int
+
+
+@dataclass
+class Backpressure:
+    pass
+
+
+@dataclass
 class Reset:
     idle: int
     cycles: int
@@ -65,6 +77,13 @@ def parse_input(path):
                     if len(fields) == 4 and fields[3] != "E":
                         raise ValueError(fields[3])
                     commands.append(Beat(parse_number(fields[1]), parse_number(fields[2], 16), len(fields) == 4))
+                elif fields[0] == "N" and len(fields) == 4 and len(fields[3]) == 16:
+                    count = parse_number(fields[1])
+                    if count == 0:
+                        raise ValueError(fields[1])
+                    commands.append(Repeat(count, parse_number(fields[2]), parse_number(fields[3], 16)))
+                elif fields[0] == "O" and len(fields) == 1:
+                    commands.append(Backpressure())
                 elif fields[0] == "R" and len(fields) == 3:
                     commands.append(Reset(parse_number(fields[1]), parse_number(fields[2])))
                 elif fields[0] == "P" and len(fields) == 2:
@@ -95,6 +114,10 @@ def format_input(commands, description):
     for command in commands:
         if isinstance(command, Beat):
             lines.append(f"B {command.idle} {command.value:016x}" + (" E" if command.end else ""))
+        elif isinstance(command, Repeat):
+            lines.append(f"N {command.count} {command.idle} {command.value:016x}")
+        elif isinstance(command, Backpressure):
+            lines.append("O")
         elif isinstance(command, Reset):
             lines.append(f"R {command.idle} {command.cycles}")
         elif isinstance(command, Pause):
@@ -111,7 +134,7 @@ def frame_lines(events):
             continue
         result = event.result
         lines.append(f"# event {event.number} id {result.event_id:06x} rings {len(result.rings)} "
-                     f"errors {result.errors}")
+                     f"errors {result.errors} hits {result.hits}")
         for index, word in enumerate(result.words):
             lines.append(f"{word:016x} {int(index == len(result.words) - 1)}")
     return lines
@@ -146,6 +169,13 @@ def simulate(commands, columns):
                 raise CaseError(f"beat {beats} ({command.value:016x}): E mark differs from the model's end word")
             if results:
                 events.append(Event(len(events), results[0], admission))
+        elif isinstance(command, Repeat):
+            for _ in range(command.count):
+                beats += 1
+                actions = block.beat(command.value)
+                timeline.beat(command.idle, actions)
+                if any(action[0] == "end" for action in actions):
+                    raise CaseError(f"beat {beats} ({command.value:016x}): a repeated beat holds an end word")
         elif isinstance(command, Reset):
             asserted = timeline.reset(command.idle, command.cycles)
             block.reset()
@@ -189,7 +219,8 @@ def run(commands):
 
 
 def summary(name, commands, events):
-    beats = sum(isinstance(command, Beat) for command in commands)
+    beats = sum(command.count if isinstance(command, Repeat) else 1
+                for command in commands if isinstance(command, (Beat, Repeat)))
     sent = [event for event in events if event.sent]
     rings = sum(len(event.result.rings) for event in sent)
     figures = []
@@ -199,6 +230,6 @@ def summary(name, commands, events):
         spacing = max((later - earlier for earlier, later in zip(accepts, accepts[1:])), default=None)
         figures.append(f"{'-' if interval is None else interval}/{'-' if spacing is None else spacing}")
     finish = max((event.admission.last for event in events), default=0)
-    return (f"{name:16s} beats {beats:5d}  events {len(events):2d}  frames {len(sent):2d}  rings {rings:3d}  "
+    return (f"{name:16s} beats {beats:6d}  events {len(events):2d}  frames {len(sent):2d}  rings {rings:3d}  "
             f"interval/spacing at 10 columns {figures[0]:>11s}, at 11 {figures[1]:>11s}  "
             f"last word at edge {finish}")

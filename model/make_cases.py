@@ -8,7 +8,7 @@ import casefile
 import events
 import network
 import stream
-from casefile import Beat, Comment, Pause, Reset
+from casefile import Backpressure, Beat, Comment, Pause, Repeat, Reset
 
 CASE_SEED = 7
 EDGE_IDS = [0xFFFFFF, 0x000000, 0xA5A5A5, 0x5A5A5A]
@@ -50,6 +50,14 @@ class Builder:
     def wait(self, idle):
         self.align()
         self.idle = idle
+
+    def repeat(self, count, first, second, idle=0):
+        if not self.aligned():
+            raise ValueError("a repeated beat must start with word 0")
+        self.commands.append(Repeat(count, idle, first | (second << 32)))
+
+    def backpressure(self):
+        self.commands.append(Backpressure())
 
     def comment(self, text):
         self.commands.append(Comment(text))
@@ -284,6 +292,7 @@ def case_config_in_event(builder, rng, base):
 
 
 def case_backpressure(builder, rng, base):
+    builder.backpressure()
     builder.configure(conf_threshold=1024)
     for number in range(10):
         builder.event(base + number, ring_hits(rng, minimum=2))
@@ -388,13 +397,14 @@ def case_reset(builder, rng, base):
     builder.word(0xE0000000)
     builder.pause(5500)
 
-    builder.comment("reset in mid-event; both frames above are out")
+    builder.comment("reset in mid-event, right after a beat of two hits; both frames above are out")
     hits = ring_hits(rng, ring_count=3)
+    middle = 2 * (len(hits) // 4) + 1
     builder.start(base + 2)
-    builder.hits(hits[:len(hits) // 2])
+    builder.hits(hits[:middle])
     builder.reset(0, 4)
     builder.comment("the rest of the interrupted event arrives first, as hits and an end word outside an event")
-    builder.hits(hits[len(hits) // 2:len(hits) // 2 + 3])
+    builder.hits(hits[middle:middle + 3])
     builder.word(stream.end_word())
     builder.comment("descriptors again; weights are kept, control registers keep their reset values")
     builder.packet(stream.DESCRIPTOR_TARGET, 0, list(builder.shifts))
@@ -427,6 +437,201 @@ def case_long_events(builder, rng, base):
         builder.event(base + number, exactly(rng, hits, 3598))
 
 
+def hit_at(row, column):
+    return stream.hit_word(row, column, 200)
+
+
+def case_hit_count(builder, rng, base):
+    builder.backpressure()
+    builder.configure()
+    reserved = [(kind << 29) | (0x40 << 16) | (0x40 << 8) | 0xC8 for kind in (5, 6, 7)]
+
+    builder.comment("event 0: hits outside the event before its start and after its end, late hits in both words")
+    hits = ring_hits(rng, ring_count=2)
+    middle = len(hits) // 2
+    row = max(int(hits[middle - 1][0]), 1)
+    builder.align()
+    builder.hits([(0, 3, 80)])
+    builder.start(base)
+    builder.hits(hits[:middle])
+    builder.hits([(row - 1, 20, 90), (0, 21, 90), (row, 22, 90), (row - 1, 23, 90), (row, 24, 90)])
+    builder.hits([hit for hit in hits[middle:] if hit[0] >= row])
+    builder.align()
+    builder.end()
+    builder.hits([(127, 127, 200)])
+
+    builder.comment("event 1: a hit in word 1 of the start beat, a second start word, reserved words and fills")
+    hits = ring_hits(rng, ring_count=3)
+    middle = len(hits) // 2
+    row = max(int(hits[middle - 1][0]), 1)
+    builder.align()
+    builder.start(base + 1)
+    builder.hits(hits[:middle])
+    builder.comment("the second start word leaves the row order check alone, so the next hit is late")
+    builder.start(0x5A5A01)
+    builder.hits([(row - 1, 30, 120)])
+    builder.word(reserved[0])
+    builder.word(reserved[1])
+    builder.hits([(row, 31, 120)])
+    builder.word(reserved[2])
+    builder.word(stream.FILL)
+    builder.word(stream.FILL)
+    builder.hits([hit for hit in hits[middle:] if hit[0] >= row])
+    builder.align()
+    builder.comment("the end word in word 1 after a hit in word 0")
+    builder.hits([(127, 0, 60)])
+    builder.end()
+
+    # payload beats that would add hits, close the event or open another one
+    # if they were decoded as words
+    payload = [
+        hit_at(127, 1) | (hit_at(127, 2) << 32),
+        stream.start_word(0x5A5A02) | (hit_at(127, 3) << 32),
+        hit_at(127, 4) | (stream.end_word() << 32),
+        stream.header_word(stream.CONTROL_TARGET, 0, 1) | (hit_at(127, 5) << 32),
+        reserved[0] | (hit_at(127, 6) << 32),
+        stream.FILL | (hit_at(127, 7) << 32),
+        stream.end_word() | (stream.start_word(0x5A5A03) << 32),
+        hit_at(127, 8) | (reserved[2] << 32),
+    ]
+
+    builder.comment("event 2: configuration headers inside the event, with payload beats of hit words and every type")
+    hits = ring_hits(rng, ring_count=2)
+    third = len(hits) // 3
+    row = max(int(hits[2 * third - 1][0]), 1)
+    builder.start(base + 2)
+    builder.hits(hits[:third])
+    builder.align()
+    builder.comment("weight header in word 0; the hit in its word 1 is ignored")
+    builder.packet(stream.WEIGHT_TARGET, 0, payload, companion=hit_at(int(hits[third][0]), 40))
+    builder.hits(hits[third:2 * third])
+    builder.align()
+    builder.comment("control header in word 1 after a hit, then a header of target 3 with a hit as word 1")
+    builder.hits([(row, 41, 200)])
+    builder.header(stream.CONTROL_TARGET, 0, 3)
+    builder.payload(payload[:3])
+    builder.header(3, 0, 5, companion=hit_at(row, 42))
+    builder.payload(payload[3:])
+    builder.comment("descriptor header of length 0 in word 1 after a hit")
+    builder.hits([(row, 43, 200)])
+    builder.header(stream.DESCRIPTOR_TARGET, 0, 0)
+    builder.hits([hit for hit in hits[2 * third:] if hit[0] >= row])
+    builder.end()
+
+    builder.comment("tot_cut 100 from here on, written between events")
+    builder.align()
+    builder.packet(stream.CONTROL_TARGET, 0, [100, builder.conf_threshold])
+
+    builder.comment("event 3: hits under the cut are counted and still take part in the row order check")
+    hits = ring_hits(rng, ring_count=3)
+    middle = len(hits) // 2
+    row = int(hits[middle - 1][0])
+    builder.start(base + 3)
+    builder.hits(hits[:middle])
+    builder.hits([(row + 1, 50, 0), (row + 1, 51, 100), (row, 52, 255), (row + 1, 53, 101), (row + 1, 53, 99)])
+    builder.hits([hit for hit in hits[middle:] if hit[0] > row])
+    builder.end()
+
+    builder.comment("event 4: one pixel hit 41 times, twice in most beats, above and under the cut")
+    builder.start(base + 4)
+    builder.hits([(77, 33, 150 if index % 3 else 40) for index in range(41)])
+    builder.end()
+
+    builder.comment("event 5: start and end in one beat, no hit")
+    builder.align()
+    builder.start(base + 5)
+    builder.end()
+
+    builder.comment("event 6: two hits among late hits, one under the cut, and a late hit in the end beat")
+    builder.start(base + 6)
+    builder.hits([(90, 64, 200), (80, 64, 200), (90, 65, 5), (10, 64, 200)])
+    builder.end()
+
+    builder.comment("event 7: 65,534 hits, repeated pixels in non-decreasing rows")
+    builder.align()
+    builder.start(base + 7)
+    builder.hits([(16, 16, 200)])
+    builder.repeat(32766, hit_at(16, 16), hit_at(16, 17))
+    builder.hits([(40, 50, 200)])
+    builder.end()
+
+    builder.comment("event 8: 65,535 hits and 1,000 late ones, the last two in one beat from 65,533")
+    builder.align()
+    builder.start(base + 8)
+    builder.hits([(20, 20, 200)])
+    builder.repeat(32266, hit_at(20, 20), hit_at(20, 21))
+    builder.repeat(1000, hit_at(70, 70), hit_at(69, 0))
+    builder.hits([(70, 71, 200), (100, 100, 200)])
+    builder.end()
+
+    builder.comment("event 9: 69,537 hits saturate at 65,535; the beat from 65,534 adds two")
+    builder.align()
+    builder.start(base + 9)
+    builder.word(stream.FILL)
+    builder.repeat(32767, hit_at(8, 8), hit_at(8, 9))
+    builder.hits([(30, 30, 200), (30, 31, 200)])
+    builder.repeat(2000, hit_at(60, 60), hit_at(60, 61))
+    builder.hits([(120, 5, 200)])
+    builder.end()
+
+    builder.comment("event 10: the count starts again from zero")
+    builder.event(base + 10, [(5, 5, 200), (5, 6, 200), (6, 6, 200)])
+
+    builder.comment("event 11: rows 10, 5, 7 and 10; a late hit leaves the row check at 10, so row 7 is late too")
+    builder.align()
+    builder.start(base + 11)
+    builder.hits([(10, 1, 200), (5, 2, 200), (7, 3, 200), (10, 4, 200)])
+    builder.end()
+
+    builder.comment("event 12: a late row 6 in word 1, then rows 8 and 9 between it and row 10 in the next beat")
+    builder.align()
+    builder.start(base + 12)
+    builder.hits([(10, 1, 200), (10, 2, 200), (6, 3, 200), (8, 4, 200), (9, 5, 200), (12, 6, 200)])
+    builder.end()
+
+    builder.comment("event 13: each of the 16,384 pixels once, in row order")
+    builder.align()
+    builder.start(base + 13)
+    builder.word(stream.FILL)
+    builder.hits([(row, column, 200) for row in range(128) for column in range(128)])
+    builder.end()
+
+    builder.comment("event 14: 65,534 hits on one pixel, then {hit, end} reaches 65,535 through the bypass")
+    builder.align()
+    builder.start(base + 14)
+    builder.word(stream.FILL)
+    builder.repeat(32767, hit_at(0, 0), hit_at(0, 0))
+    builder.hits([(0, 1, 200)])
+    builder.end()
+
+    builder.comment("event 15: empty, with fills and reserved words between its start and end words")
+    builder.align()
+    builder.start(base + 15)
+    builder.word(stream.FILL)
+    builder.word(reserved[0])
+    builder.word(stream.FILL)
+    builder.word(reserved[1])
+    builder.word(reserved[2])
+    builder.word(stream.FILL)
+    builder.end()
+
+    # the event cut short keeps the input busy until every earlier frame has
+    # left, even after thousands of cycles of east back-pressure
+    builder.comment("an event of 40,000 hits is cut short by a reset and sends no frame")
+    builder.align()
+    builder.start(base + 0x100)
+    builder.word(stream.FILL)
+    builder.repeat(20000, hit_at(64, 64), hit_at(64, 65))
+    builder.reset(0, 8)
+
+    builder.comment("event 16: the first event after the reset is empty")
+    builder.start(base + 16)
+    builder.end()
+
+    builder.comment("event 17: a start and a hit, then a hit and the end")
+    builder.event(base + 17, [(3, 3, 200), (4, 4, 200)])
+
+
 CASES = [
     ("workload", case_workload,
      ["Sustained stream at full input rate of twelve ring events with a few hundred hits each."]),
@@ -449,6 +654,9 @@ CASES = [
      ["Resets in mid-event, with frames in flight, and after every frame is out."]),
     ("long_events", case_long_events,
      ["Events of 1,800 beats back to back at full rate."]),
+    ("hit_count", case_hit_count,
+     ["Hit counts of events with protocol errors among their hits, of an event that hits every pixel once,",
+      "of events of up to 69,537 hits and of empty events, with a reset and random east back-pressure."]),
 ]
 
 

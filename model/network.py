@@ -82,8 +82,8 @@ def select_rings(head, conf_threshold):
     return rings
 
 
-def frame_words(event_id, errors, rings):
-    header = (event_id & 0xFFFFFF) | (len(rings) << 24) | (min(errors, 255) << 32)
+def frame_words(event_id, errors, hits, rings):
+    header = (event_id & 0xFFFFFF) | (len(rings) << 24) | (min(errors, 255) << 32) | (min(hits, 0xFFFF) << 40)
     words = [header]
     for confidence, x, y, radius in rings:
         words.append(x | (y << 16) | (radius << 32) | (confidence << 48))

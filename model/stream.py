@@ -5,6 +5,7 @@ import network
 FILL, HIT, START, END, HEADER = 0, 1, 2, 3, 4
 WEIGHT_TARGET, DESCRIPTOR_TARGET, CONTROL_TARGET = 0, 1, 2
 TARGET_ENTRIES = {WEIGHT_TARGET: network.WEIGHT_WORDS, DESCRIPTOR_TARGET: 5, CONTROL_TARGET: 2}
+HIT_COUNT_LIMIT = 0xFFFF
 
 
 def hit_word(row, column, tot):
@@ -27,6 +28,7 @@ def header_word(target, address, length):
 class Result:
     event_id: int
     errors: int
+    hits: int
     rings: list
     words: list
     head: list = field(repr=False)
@@ -45,6 +47,7 @@ class Block:
         self.in_event = False
         self.event_id = 0
         self.last_row = 0
+        self.hits = 0
         self.masks = [0] * network.TILES
         self.errors = 0
         self.payload_left = 0
@@ -81,6 +84,7 @@ class Block:
             if not self.in_event or row < self.last_row:
                 return self.error()
             self.last_row = row
+            self.hits = min(self.hits + 1, HIT_COUNT_LIMIT)
             if tot <= self.tot_cut:
                 return []
             tile = 16 * (row // 8) + column // 8
@@ -93,6 +97,7 @@ class Block:
             self.in_event = True
             self.event_id = word & 0xFFFFFF
             self.last_row = 0
+            self.hits = 0
             self.masks = [0] * network.TILES
             return [("start",)]
 
@@ -139,5 +144,5 @@ class Block:
         inputs = network.layer1_inputs(self.masks)
         head = network.forward(self.weights, self.shifts, inputs[None])[0]
         rings = network.select_rings(head, self.conf_threshold)
-        words = network.frame_words(self.event_id, self.errors, rings)
-        return Result(self.event_id, self.errors, rings, words, [int(value) for value in head])
+        words = network.frame_words(self.event_id, self.errors, self.hits, rings)
+        return Result(self.event_id, self.errors, self.hits, rings, words, [int(value) for value in head])

@@ -38,6 +38,7 @@ module tanzanite #(
     wire        event_accept;
     wire [23:0] event_id;
     wire [7:0]  event_errors;
+    wire [15:0] event_hits;
     wire [1:0]  word_valid;
     wire [1:0]  word_ready;
     wire [3:0]  word_kind;
@@ -61,6 +62,7 @@ module tanzanite #(
         .event_accept(event_accept),
         .event_id(event_id),
         .event_errors(event_errors),
+        .event_hits(event_hits),
         .word_valid(word_valid),
         .word_ready(word_ready),
         .word_kind(word_kind),
@@ -354,6 +356,7 @@ module tanzanite #(
         .event_accept(event_accept),
         .event_id(event_id),
         .event_errors(event_errors),
+        .event_hits(event_hits),
         .head_write(head_write),
         .head_group(head_group),
         .head_values(head_values),

@@ -7,6 +7,7 @@ module tz_framer (
     input  wire         event_accept,
     input  wire [23:0]  event_id,
     input  wire [7:0]   event_errors,
+    input  wire [15:0]  event_hits,
 
     // head results, in event order
     input  wire         head_write,
@@ -73,6 +74,7 @@ module tz_framer (
     wire [4 * 3 - 1:0]   slot_count;
     wire [4 * 24 - 1:0]  slot_id;
     wire [4 * 8 - 1:0]   slot_errors;
+    wire [4 * 16 - 1:0]  slot_hits;
     wire [3:0]           slot_due;
     wire [3:0]           slot_selected;
 
@@ -85,6 +87,7 @@ module tz_framer (
             wire        meta_clk;
             reg  [23:0] id;
             reg  [7:0]  errors;
+            reg  [15:0] hits;
             reg  [12:0] countdown;
             reg         due;
             reg         selected;
@@ -126,6 +129,7 @@ module tz_framer (
             always @(posedge meta_clk) begin
                 id <= event_id;
                 errors <= event_errors;
+                hits <= event_hits;
             end
 
             // ring order and count from the selection engine
@@ -166,6 +170,7 @@ module tz_framer (
             assign slot_count[3 * slot +: 3] = count;
             assign slot_id[24 * slot +: 24] = id;
             assign slot_errors[8 * slot +: 8] = errors;
+            assign slot_hits[16 * slot +: 16] = hits;
             assign slot_due[slot] = due;
             assign slot_selected[slot] = selected;
         end
@@ -233,7 +238,7 @@ module tz_framer (
     wire [2:0]  following_candidate = send_order[3 * word_index +: 3];
     wire [511:0] send_words = {64'd0, slot_words[448 * send_slot +: 448]};
     wire [63:0] ring_word = send_words[64 * ring_candidate +: 64];
-    wire [63:0] header_word = {24'd0, slot_errors[8 * send_slot +: 8], 5'd0, send_count, slot_id[24 * send_slot +: 24]};
+    wire [63:0] header_word = {8'd0, slot_hits[16 * send_slot +: 16], slot_errors[8 * send_slot +: 8], 5'd0, send_count, slot_id[24 * send_slot +: 24]};
     wire [63:0] next_data = (word_index == 3'd0) ? header_word : ring_word;
 
     // out_ready only enables the prefetch and output registers, and an empty register loads regardless

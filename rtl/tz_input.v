@@ -16,6 +16,7 @@ module tz_input (
     output reg         event_accept,
     output reg  [23:0] event_id,
     output wire [7:0]  event_errors,
+    output wire [15:0] event_hits,
 
     // words to the compressor, lane 0 ahead of lane 1
     output wire [1:0]  word_valid,
@@ -45,6 +46,7 @@ module tz_input (
     reg        payload_kept;
     reg [6:0]  last_row;
     reg [7:0]  error_count;
+    reg [15:0] hit_count;
     reg [2:0]  holdoff;
     reg [23:0] current_id;
 
@@ -127,6 +129,10 @@ module tz_input (
     wire [7:0] count_plus1 = (error_count == 8'hff) ? 8'hff : error_count + 8'd1;
     wire [7:0] count_plus2 = (error_count >= 8'hfe) ? 8'hff : error_count + 8'd2;
 
+    // saturating hit sums
+    wire [15:0] hits_plus1 = (hit_count == 16'hffff) ? 16'hffff : hit_count + 16'd1;
+    wire [15:0] hits_plus2 = (hit_count >= 16'hfffe) ? 16'hffff : hit_count + 16'd2;
+
     // beat classification into the protocol state
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -177,6 +183,8 @@ module tz_input (
     reg beat_error1;
     reg beat_closes0;
     reg beat_closes1;
+    reg beat_hit0;
+    reg beat_hit1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -184,12 +192,16 @@ module tz_input (
             beat_error1 <= 1'b0;
             beat_closes0 <= 1'b0;
             beat_closes1 <= 1'b0;
+            beat_hit0 <= 1'b0;
+            beat_hit1 <= 1'b0;
             event_accept <= 1'b0;
         end else begin
             beat_error0 <= accept & error0;
             beat_error1 <= accept & error1;
             beat_closes0 <= accept & closes0;
             beat_closes1 <= accept & closes1;
+            beat_hit0 <= accept & row_hit0;
+            beat_hit1 <= accept & row_hit1;
             event_accept <= end_accept;
         end
     end
@@ -210,6 +222,21 @@ module tz_input (
     end
 
     assign event_errors = (beat_closes1 & beat_error0) ? count_plus1 : error_count;
+
+    // accepted hits of the open event; a hit after an end word is an error, so the count restarts at zero
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hit_count <= 16'd0;
+        end else if (beat_closes0 | beat_closes1) begin
+            hit_count <= 16'd0;
+        end else if (beat_hit0 & beat_hit1) begin
+            hit_count <= hits_plus2;
+        end else if (beat_hit0 | beat_hit1) begin
+            hit_count <= hits_plus1;
+        end
+    end
+
+    assign event_hits = (beat_closes1 & beat_hit0) ? hits_plus1 : hit_count;
 
     // loaded every cycle and read only with event_accept
     always @(posedge clk) begin

@@ -83,3 +83,8 @@ max = 4608
 [[goal]]
 figure = "die_area_um2"
 max = 5346524
+
+# workload power at the typical corner, 15% below the 149.9 mW of release 1.1.1
+[[goal]]
+figure = "power_mw"
+max = 127

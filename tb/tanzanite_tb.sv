@@ -60,6 +60,7 @@ module tanzanite_tb;
 
   real period_ns = 6.45;
   string test_name = "";
+  string case_folder = "tests/cases/";
   int seed = 1;
   bit backpressure = 1'b0;
 
@@ -187,6 +188,20 @@ module tanzanite_tb;
       if (is_comment(words))
         continue;
       command = '{kind: 0, line: line_number, idle: 0, cycles: 0, data: '0, ends_event: 1'b0, event_id: '0, leaves_open: 1'b0};
+      if (words[0] == "O" && words.size() == 1) begin
+        backpressure = 1'b1;
+        continue;
+      end
+      if (words[0] == "N" && words.size() == 4) begin
+        int count;
+        command.kind = "B";
+        good = parse_decimal(words[1], count) && count > 0 && parse_decimal(words[2], command.idle) && parse_hex(words[3], command.data);
+        if (!good)
+          fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+        repeat (count)
+          commands.push_back(command);
+        continue;
+      end
       if (words[0] == "B" && (words.size() == 3 || words.size() == 4)) begin
         command.kind = "B";
         good = parse_decimal(words[1], command.idle) && parse_hex(words[2], command.data);
@@ -303,6 +318,21 @@ module tanzanite_tb;
     return backpressure ? 3 * total + PROGRESS_LIMIT : total + PROGRESS_LIMIT;
   endfunction
 
+  function automatic string header_differences(logic [63:0] actual, logic [63:0] expected);
+    string text = "";
+    if (actual[55:40] !== expected[55:40])
+      text = {text, $sformatf("; hit count (bits 55:40) is %0d, expected %0d", actual[55:40], expected[55:40])};
+    if (actual[39:32] !== expected[39:32])
+      text = {text, $sformatf("; error count (bits 39:32) is %0d, expected %0d", actual[39:32], expected[39:32])};
+    if (actual[26:24] !== expected[26:24])
+      text = {text, $sformatf("; ring count (bits 26:24) is %0d, expected %0d", actual[26:24], expected[26:24])};
+    if (actual[23:0] !== expected[23:0])
+      text = {text, $sformatf("; event identifier (bits 23:0) is %06h, expected %06h", actual[23:0], expected[23:0])};
+    if ({actual[63:56], actual[31:27]} !== {expected[63:56], expected[31:27]})
+      text = {text, "; bits 63:56 or 31:27, which must be zero, differ"};
+    return text;
+  endfunction
+
   // per-cycle work
 
   // every frame sent, no event or packet open, ports and rst_n quiet
@@ -409,8 +439,9 @@ module tanzanite_tb;
     if (out_fire) begin
       bit header = word_index == 0 || expected_last[word_index - 1];
       if (sampled_out_data !== expected_word[word_index] || sampled_out_last !== expected_last[word_index])
-        fail($sformatf("word %0d (frame %0d) is %h last %b, expected %h last %b", word_index, frame_index, sampled_out_data,
-                       sampled_out_last, expected_word[word_index], expected_last[word_index]));
+        fail($sformatf("word %0d (frame %0d%s) is %h last %b, expected %h last %b%s", word_index, frame_index,
+                       header ? ", header" : "", sampled_out_data, sampled_out_last, expected_word[word_index],
+                       expected_last[word_index], header ? header_differences(sampled_out_data, expected_word[word_index]) : ""));
       if (header)
         pair_header(sampled_out_data[23:0]);
       if (expected_last[word_index]) begin
@@ -614,14 +645,18 @@ module tanzanite_tb;
       fail("no +test=NAME given");
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    backpressure = test_name == "backpressure";
+    void'($value$plusargs("cases=%s", case_folder));
+    if (case_folder.len() == 0)
+      fail("+cases= names no folder");
+    if (case_folder.getc(case_folder.len() - 1) != "/")
+      case_folder = {case_folder, "/"};
 
-    read_stimulus({"tests/cases/", test_name, ".in"});
-    read_expected({"tests/cases/", test_name, ".out"});
+    read_stimulus({case_folder, test_name, ".in"});
+    read_expected({case_folder, test_name, ".out"});
     decode_stimulus();
     cycle_budget = derive_budget();
-    $display("tanzanite_tb: test %s, %0d commands, %0d frames, period %0.3f ns, seed %0d, budget %0d edges",
-             test_name, commands.size(), expected_frames, period_ns, seed, cycle_budget);
+    $display("tanzanite_tb: test %s, %0d commands, %0d frames, period %0.3f ns, seed %0d, budget %0d edges, back-pressure %0d, cases in %s",
+             test_name, commands.size(), expected_frames, period_ns, seed, cycle_budget, backpressure, case_folder);
 
     @(posedge clk);
     #(period_ns / 4.0);
