@@ -17,52 +17,27 @@ STAMPS := $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK)
 
-# The checks read the layout of one flow variant. VARIANT=hits gives them the
-# ECO layout of eco/hits.mk with its patched sources, and folders of their own
-# to write in. RESULTS, NETLIST, ROUTED and GDS name the release's files in
-# either variant, since the ECO stage starts from them.
-VARIANT ?= base
-LAYOUT_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
+# the routed layout that the checks read
+LAYOUT_RESULTS := $(RESULTS)
 LAYOUT_DATABASE := $(LAYOUT_RESULTS)/6_final.odb
 LAYOUT_SPEF := $(LAYOUT_RESULTS)/6_final.spef
 LAYOUT_NETLIST := $(LAYOUT_RESULTS)/6_final.v
 LAYOUT_GDS := $(LAYOUT_RESULTS)/6_final.gds
-ifeq ($(VARIANT),base)
 LAYOUT_FLOW := flow
 CHECK_FOLDER := $(BUILD)
 VIEWS := $(BUILD)/views
 LOOP_RECORD := runs/loops.rst
 LATENCY_RECORD := runs/latency.rst
-else ifeq ($(VARIANT),hits)
-LAYOUT_FLOW := hits-flow
-CHECK_FOLDER := $(BUILD)/hits-checks
-VIEWS := $(BUILD)/hits-views
-LOOP_RECORD := runs/loops_hits.rst
-LATENCY_RECORD := runs/latency_hits.rst
-TEST_RTL_FOLDER = $(HITS)/rtl
-TEST_FOLDER = $(HITS)/tests
-# The ECO netlist keeps the release synthesis but for the added cells, so the
-# release's stages guide its proofs against the patched RTL: the layout's and
-# that of the patch on the release synthesis, which sign-off takes as the
-# synthesis. The patched synthesis' stages left the proof without an answer
-# after an hour.
-EQ_REFERENCE = $(HITS_VERILOG)
-EQ_SYNTH_NETLIST = $(HITS_REFERENCE)
 
 # The fault inverts the D pin of the output register of header bit 40, whose
 # hold loop then toggles, so the proof finds the difference at out_data[40]
-# within two cycles. Inverted at a frame slot's hit count, the bit shows only
-# at the end of an event, and the proof ended without an answer.
-EQ_FAULT_NETLIST = $(HITS_REFERENCE)
+# within two cycles.
 EQ_FAULT_CELL = u_framer.out_data[40]$$_DFFE_PN0P_
-else
-$(error VARIANT is base or hits, not $(VARIANT))
-endif
 
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
         views latency loops check-loops-faults check-routed check-routed-faults targets \
-        clock-arrivals check-arrivals-faults route-overflow check-overflow-faults hits-checks hits-targets
+        clock-arrivals check-arrivals-faults route-overflow check-overflow-faults
 
 all: place check-floorplan
 
@@ -199,35 +174,22 @@ check-flow: check-floorplan check-moved-macro check-early
 
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
-check-layout: flow check-routed check-routed-faults check-tests equivalence check-views check-views-faults \
-              check-arrivals-faults check-loops-faults check-overflow-faults
+check-layout: flow check-routed check-routed-faults check-tests equivalence equivalence-faults check-views \
+              check-views-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
 # the test command of the README, also run by continuous integration
-# The release's own bench, coverage and mutants run in the whole sign-off of
-# make signoff, since its RTL is frozen; continuous integration runs those of
-# the patched RTL of release 1.1 (check-hits) in their place.
-check: check-cases check-flow check-layout check-hits
+check: check-cases check-bench check-flow check-layout
 
 # every stage from the sources, the sign-off command and the project's own scripts
 SIGNOFF_FLAGS ?=
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views targets
-	$(MAKE) --no-print-directory hits-flow hits-design hits-reference
-	signoff run signoff/tanzanite_hits.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory hits-checks hits-targets
-
-# release 1.1: the same scripts on the ECO layout and its patched sources
-hits-checks: hits-flow
-	$(MAKE) --no-print-directory VARIANT=hits views check-routed check-tests equivalence check-views
-
-hits-targets: hits-flow
-	$(MAKE) --no-print-directory VARIANT=hits targets
 
 # routed result of the flow, and the reports and logs of the layout under check
 ROUTED := $(RESULTS)/6_final.odb
-FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
-FLOW_LOGS := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 CHECK_THREADS ?= 4
 OPENROAD_RUN = $(OPENROAD_EXE) -threads $(CHECK_THREADS) -exit
@@ -357,7 +319,7 @@ check-views-faults: $(VIEW_FILES) $(LAYOUT_DATABASE) $(VIEW_WORK)/func_model.sdc
 # each array cell's accumulate loop at the slow corner in function mode, with
 # parasitics extracted from the routed layout, which is only read here; RUN and
 # RUN_COMMIT name the run and commit that made the layout, and the record is kept
-# as runs/loops.rst, or runs/loops_hits.rst for the ECO layout
+# as runs/loops.rst
 LOOP_WORK := $(CHECK_FOLDER)/loops
 LOOP_PATHS = LOOP_LAYOUT=$(LAYOUT_DATABASE) RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	LOOP_VOLTAGE=1.08 LOOP_TEMPERATURE=125 ARRAY_ROWS=12 LOOP_LISTED=20 \
@@ -392,8 +354,7 @@ check-loops-faults: $(LAYOUT_DATABASE) | $(SRAM_LIBS)
 	grep -m 1 '^FAIL  column $(COLUMNS) row 0: 0 accumulator bits, not 24' $(LOOP_WORK)/faults/loops.log
 	grep -m 1 '^FAIL  cells: [0-9]* in the layout and [0-9]* timed, expected 12 x $(LOOP_FAULT_COLUMNS)' $(LOOP_WORK)/faults/loops.log
 
-# each event's latency in every testbench run, kept as runs/latency.rst, or
-# runs/latency_hits.rst for the patched bench and cases
+# each event's latency in every testbench run, kept as runs/latency.rst
 PDK_ROOT ?= /opt/pdk
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -401,21 +362,10 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 REPORTS := $(CHECK_FOLDER)/reports
 LATENCY_CYCLES := 4608
-ifeq ($(VARIANT),base)
 latency:
 	python3 scripts/latency.py --design design.json --models $(KIT_MODELS) --build $(CHECK_FOLDER)/latency \
 	  --table $(REPORTS)/latency.tsv --figures $(REPORTS)/bench_figures.tsv --latency $(LATENCY_CYCLES) \
 	  --record $(LATENCY_RECORD)
-else
-# The bench reads its cases from the folder that it runs in, so the patched one
-# runs in the patched copy, outside the checkout; git is pointed back at the
-# checkout for the record's commit.
-latency: hits-sources
-	cd $(HITS) && GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) \
-	python3 $(CURDIR)/scripts/latency.py --design design.json --models $(KIT_MODELS) \
-	  --build $(abspath $(CHECK_FOLDER))/latency --table $(abspath $(REPORTS))/latency.tsv \
-	  --figures $(abspath $(REPORTS))/bench_figures.tsv --latency $(LATENCY_CYCLES) --record $(CURDIR)/$(LATENCY_RECORD)
-endif
 
 # the routed layout and its timing in every mode, against the pending list
 ROUTED_CHECK := $(CHECK_FOLDER)/routed-check
@@ -504,7 +454,6 @@ ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_1_grt.log
 ROUTER_MESSAGES := tools/router_messages.tsv
 ROUTE_OVERFLOW = python3 scripts/route_overflow.py --messages $(ROUTER_MESSAGES)
 NO_REPORT := $(ARRIVALS)/faults/no-report
-ifeq ($(VARIANT),base)
 route-overflow:
 	$(ROUTE_OVERFLOW) --report $(ROUTE_CONGESTION) --log $(ROUTE_LOG) --pending signoff/pending
 
@@ -532,38 +481,6 @@ check-overflow-faults:
 	$(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(NO_REPORT)/clean.log \
 	  --pending $(ARRIVALS)/faults/absent-pending | tee $(NO_REPORT)/clean.out
 	grep -q '^pass  global-route overflow: none' $(NO_REPORT)/clean.out
-else
-# The ECO layout keeps the routes of that pass, but for the nets that its stage
-# routes again in rounds of incremental global routing. These rounds write no
-# congestion report, so they are judged by the stage's log, and a round whose
-# overflow the log does not give fails.
-ECO_LOG := $(FLOW_LOGS)/5_4_eco.log
-ECO_OVERFLOW = python3 scripts/eco_overflow.py --messages $(ROUTER_MESSAGES)
-route-overflow:
-	status=0; \
-	$(ROUTE_OVERFLOW) --report $(ROUTE_CONGESTION) --log $(ROUTE_LOG) --pending signoff/pending || status=1; \
-	$(ECO_OVERFLOW) --log $(ECO_LOG) --pending signoff/pending || status=1; \
-	exit $$status
-
-# the rounds' report must fail on a log cut before the stage's summary, on one
-# without rounds and on one whose rounds print nothing, and pass where every
-# round routes no net
-check-overflow-faults:
-	mkdir -p $(ARRIVALS)/faults
-	sed '/^ECO summary: /,$$d' $(ECO_LOG) > $(ARRIVALS)/faults/cut.log
-	! $(ECO_OVERFLOW) --log $(ARRIVALS)/faults/cut.log --pending signoff/pending | tee $(ARRIVALS)/faults/cut.out
-	grep -q '^FAIL  ECO global-route overflow: .* ends before the stage.s summary' $(ARRIVALS)/faults/cut.out
-	grep -v ' nets routed again$$' $(ECO_LOG) > $(ARRIVALS)/faults/no-rounds.log
-	! $(ECO_OVERFLOW) --log $(ARRIVALS)/faults/no-rounds.log --pending signoff/pending | tee $(ARRIVALS)/faults/no-rounds.out
-	grep -q '^FAIL  ECO global-route overflow: .* has no round of incremental routing' $(ARRIVALS)/faults/no-rounds.out
-	awk '/ nets routed again$$/ { print; quiet = 1; next } /^ECO/ { quiet = 0 } !quiet' $(ECO_LOG) > $(ARRIVALS)/faults/quiet.log
-	! $(ECO_OVERFLOW) --log $(ARRIVALS)/faults/quiet.log --pending signoff/pending | tee $(ARRIVALS)/faults/quiet.out
-	test "$$(grep -c '^FAIL  ECO global-route overflow: round [0-9]* .* cannot be told' $(ARRIVALS)/faults/quiet.out)" \
-	  = "$$(grep -c ' [1-9][0-9]* nets routed again$$' $(ECO_LOG))"
-	sed -E 's/[0-9]+ nets routed again$$/0 nets routed again/' $(ECO_LOG) > $(ARRIVALS)/faults/idle.log
-	$(ECO_OVERFLOW) --log $(ARRIVALS)/faults/idle.log --pending $(ARRIVALS)/faults/absent-pending | tee $(ARRIVALS)/faults/idle.out
-	grep -q '^pass  ECO global-route overflow: round 1 .* no net to route' $(ARRIVALS)/faults/idle.out
-endif
 
 # targets that sign-off does not measure: outline, routing layers, latency and interval
 UTILIZATION_TARGET := 0.62
@@ -571,7 +488,6 @@ UTILIZATION_TOLERANCE := 0.01
 ASPECT_TARGET := 1.4
 ASPECT_TOLERANCE := 0.01
 INTERVAL_AT_TEN_COLUMNS := 2048
-# The ECO keeps the release floorplan, so the outline is read from it for both layouts.
 targets: latency clock-arrivals route-overflow
 	status=0; \
 	TARGET_FLOORPLAN=$(RESULTS)/2_floorplan.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
@@ -584,9 +500,16 @@ targets: latency clock-arrivals route-overflow
 	  --limits signoff/$(DESIGN_NAME).limits.toml || status=1; \
 	exit $$status
 
+# the layout picture of the README, cells only
+PICTURE := $(CHECK_FOLDER)/layout.png
+.PHONY: picture
+picture: $(PICTURE)
+$(PICTURE): $(LAYOUT_GDS) scripts/layout_picture.tcl
+	PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_CELLS_ONLY=1 \
+	PICTURE_RESOLUTION=1.0 PICTURE_PNG=$(CHECK_FOLDER)/layout_full.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit scripts/layout_picture.tcl
+	convert $(CHECK_FOLDER)/layout_full.png -resize 640x -colors 64 $@
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS)
 
-
-# release 1.1, a functional change on the release layout
-include eco/hits.mk
