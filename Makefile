@@ -175,7 +175,7 @@ check-flow: check-floorplan check-moved-macro check-early
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
 check-layout: flow check-routed check-routed-faults check-tests equivalence equivalence-faults check-views \
-              check-views-faults check-arrivals-faults check-loops-faults check-overflow-faults
+              check-views-faults check-pins check-pins-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
 # the test command of the README, also run by continuous integration
 check: check-cases check-bench check-flow check-layout
@@ -184,7 +184,7 @@ check: check-cases check-bench check-flow check-layout
 SIGNOFF_FLAGS ?=
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views targets
+	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views check-pins targets
 
 # routed result of the flow, and the reports and logs of the layout under check
 ROUTED := $(RESULTS)/6_final.odb
@@ -238,6 +238,22 @@ $(VIEW)_%.sdc: constraints/%.sdc
 $(VIEW).pins: $(LAYOUT_DATABASE) scripts/pin_order.tcl
 	mkdir -p $(VIEWS)
 	PINS_LAYOUT=$(LAYOUT_DATABASE) PINS_FILE=$@ $(OPENROAD_RUN) scripts/pin_order.tcl
+
+# Ports, pin order, layers and places must equal release 1.0's, kept as written
+# by the same script from its layout. The check must fail on a copy with two
+# pins swapped.
+PIN_REFERENCE := flow/release_1_0.pins
+pin_rows = grep -v '^\#' $(1)
+.PHONY: check-pins check-pins-faults
+check-pins: $(VIEW).pins
+	diff <($(call pin_rows,$(PIN_REFERENCE))) <($(call pin_rows,$(VIEW).pins))
+	@echo "pass  pin order: $$($(call pin_rows,$(VIEW).pins) | tail -n +2 | wc -l) pins as in release 1.0"
+
+check-pins-faults: $(VIEW).pins
+	mkdir -p $(VIEW_WORK)/faults
+	sed -e 's/^in_valid\t/swapped\t/' -e 's/^out_valid\t/in_valid\t/' -e 's/^swapped\t/out_valid\t/' \
+	  $(VIEW).pins > $(VIEW_WORK)/faults/swapped.pins
+	! diff <($(call pin_rows,$(PIN_REFERENCE))) <($(call pin_rows,$(VIEW_WORK)/faults/swapped.pins))
 
 # Timing models come from the function mode without its input drivers, since
 # the model would count the driver into every arc, and one corner a session.
