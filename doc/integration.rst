@@ -342,41 +342,20 @@ check.
 Release 1.1
 -----------
 
-Release 1.1 adds the event's hit count to the frame header. The trigger
-decision block finds it in bits 55:40 of each header, as the number of hit
-words of the event that passed their protocol checks, saturating at 65,535
-(Tanzanite-RTP specification, section Hit count). Release 1.0 sends zero in
-these bits, so a decision block that must work with either release reads a
-zero count as an event without counted hits or as a block of release 1.0. The
-other fields, the order of the frames and the latency are those of release
-1.0.
-
-The change was made on the routed layout of release 1.0, with every cell of
-that layout but the fill left in place (Release 1.1 engineering change). The
-ports, the pin order, the outline, the pins of the abstract and the supply
-straps are those of release 1.0, so the chip keeps its floorplan, its
-connections to the block and its grid. The abstract of release 1.1 has the
-same pin shapes, obstructions and size, and its antenna figures are written
-from the new wiring.
-
-The netlist, the Liberty models, the SPEF and the GDS of release 1.1 are new
-views. ``make hits-flow`` builds the changed layout, and
-``make VARIANT=hits views`` writes its views into ``build/hits-views/`` in the
-same way as those of release 1.0. ``make VARIANT=hits check-views`` holds them
-to that layout and to flat timing with the tolerances above. The change adds
-registers on the block's clock tree, so the chip takes the clock insertion
-delay and the port arcs from the Liberty views of release 1.1. The figures in
-the sections above are those of release 1.0. Those of release 1.1 are in its
-run record.
+Release 1.1 (commit 512258e) added the event's hit count in header bits 55:40
+as a functional change on the routed layout of release 1.0, which kept its
+ports, pin order, outline, abstract pins and supply straps. Release 1.0 sends
+zero in these bits. The layout of release 1.1 is run r26, and its views are
+built from its release commit.
 
 Release 1.1.1
 -------------
 
-Release 1.1.1 has the function, ports, pins, outline and straps of release
-1.1 and is signed off. Its cells differ from those of release 1.1 only in the
-ECO's added cells, so its netlist, Liberty models, SPEF and GDS are new views
-again, written by ``make VARIANT=hits views`` from the layout of run r32. The
-registers' clock arrivals at the slow corner reach 1.650 ns at the latest
-(1.623 ns in release 1.0), at the frame slots' registers, and the mean
-insertion delay the views give is that of the new layout. The chip takes
-the clock insertion delay and the port arcs from those views.
+Release 1.1.1 (commit ac95fc0) is the same change built again on the release
+1.0 layout and signed off, with the same ports, pins, outline and straps. Its
+layout is run r32, and its views are built from its release commit. Its new
+registers load the clock tree, and the latest register clock arrival at the
+slow corner is 1.650 ns against 1.623 ns in release 1.0. A chip that uses
+release 1.1.1 therefore takes the clock insertion delay and the port arcs
+from that release's own Liberty views, not from the figures above, which are
+those of release 1.0.

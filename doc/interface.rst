@@ -253,8 +253,7 @@ Result frames
    * -
      - 55:40
      - hit words of the event that passed its protocol checks, saturating at
-       65,535 (release 1.1; zero in release 1.0); see Tanzanite-RTP
-       specification, section Hit count
+       65,535; see Tanzanite-RTP specification, section Hit count
    * -
      - other
      - zero

@@ -301,54 +301,21 @@ with +3.37 and +3.04 ns. The figures come from ``scripts/sram_paths.tcl`` with
 the flow's own extraction; they are estimates, since the memory's timing view
 is the kit's and only its slow view was read.
 
-Release 1.1 change
-------------------
+Release 1.1
+-----------
 
-Release 1.1 is built on the routed database of release 1.0, whose floorplan,
-power grid, pins, clock tree and cell places it keeps (Release 1.1
-engineering change). The change's cells take free sites of the fill beside
-the logic they join, west of the array's middle near ``u_input`` and the frame
-slots, and the fill is placed again around them. No release leaf of the clock
-tree takes a new load: each new register hangs on a new leaf whose drivers copy
-those of the nearest release leaf up to the first net with room under the
-fanout limit of 8, so the leaf has its siblings' depth and cells. A new driver
-whose loads see more than 0.20 ns at the slow corner is made stronger within
-its family, which is the bound of the release's leaves. The copies stand next
-to the new registers, with short wires, so the counter's leaves are earlier
-and the frame slots' later than the release's registers, and the spread of the
-registers' arrivals grows from 0.156 ns to 0.410 ns at the slow corner (run
-r26). New registers join the scan chains after their nearest release scan
-flop. The incremental routing of the change routes again only the nets whose
-pins changed.
+Release 1.1 (commit 512258e) added the hit count as a functional change on
+the routed database of release 1.0, keeping its floorplan, power grid, pins,
+clock tree and cell places. The new cells took free sites beside the logic
+they join, and the new registers hung on new clock leaves of their own, which
+widened the registers' arrival spread at the slow corner from 0.156 ns to
+0.410 ns. Its layout is run r26, built from its release commit.
 
-Release 1.1.1 change
---------------------
+Release 1.1.1
+-------------
 
-Release 1.1.1 builds the same change again on the release database with the
-new registers balanced to the tree they join. Each frame slot's 16 hit
-registers hang on two new leaves, copies of a slot leaf's inverter that stand
-beside it on the same parent net, and the counter's 18 registers on three new
-leaves of the free-running tree whose drivers copy those above their nearest
-release leaves. A free-running net takes a new branch only below the fanout
-limit, with its transition in the release layout, grown with its load, under
-0.20 ns, and never where it feeds a clock gate. In run r30 the counter's
-branch hung on the net that clocks the four frame slots' gates, so every slot
-register and the framer's send logic arrived later, and setup at sign-off
-fell from +0.331 ns to +0.067 ns. Once routed, each new leaf is sized so that
-its registers' mean arrival at the slow corner comes nearest the middle of
-its branch's release range, and one counter leaf that stayed early at its
-weakest size has a delay cell ahead of it.
-
-No release leaf takes a load. Leaves that took new registers (run r27)
-arrived up to 0.13 ns later once their nets were routed again, and branches
-taken at the slot gates' own outputs (run r31) slowed the gates and every
-register behind them by about 0.03 ns more than branches on the slots'
-parent nets. The two new leaves on each slot's parent net still load it
-(72 to 101 fF on slot 0's), so the release's slot registers arrive about
-0.06 ns later than in release 1.0 and set the latest arrival at the slow
-corner. The spread is 0.177 ns at the slow corner against the release's
-0.156 ns, and 0.112 ns at the fast corner against 0.114 ns (run r32).
-
-Every new cell takes the free stretch of a row nearest its first place before
-legalization, so legalization moves none of them (run r32), where release 1.1
-moved frame-slot registers up to 165 um.
+Release 1.1.1 (commit ac95fc0) built the same change again on that database,
+with each new leaf sized to the arrival range of its branch, no new branch on
+a net that feeds a clock gate, and no cell moved by legalization. The spread
+was 0.177 ns at the slow corner and 0.112 ns at the fast corner. Its layout
+is run r32, built from its release commit.

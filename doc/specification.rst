@@ -253,11 +253,11 @@ Frames leave in the order of their events' end words.
 Hit count
 ~~~~~~~~~
 
-From release 1.1 the frame header carries the event's hit count. A hit word is
-counted when its beat is transferred while the event is open, the word is
-decoded as a word, and it is not a protocol error (see `Events`_). Every such
-word goes on to the tile compressor. A beat adds 0, 1 or 2. The count starts
-at zero with the event's start word and is taken with its end word.
+The frame header carries the event's hit count. A hit word is counted when
+its beat is transferred while the event is open, the word is decoded as a
+word, and it is not a protocol error (see `Events`_). Every such word goes on
+to the tile compressor. A beat adds 0, 1 or 2. The count starts at zero with
+the event's start word and is taken with its end word.
 
 - A hit whose ToT fails ``tot_cut`` is counted, since the cut is applied in
   the compressor.
@@ -274,7 +274,7 @@ at zero with the event's start word and is taken with its end word.
 The field is 16 bits wide and saturates at 65,535. A plane has 16,384 pixels,
 so only an event that hits some pixels more than once can reach the limit;
 the count never wraps. An event that a reset cuts short sends no frame, and
-its count is lost with it. Release 1.0 sends zero in the field.
+its count is lost with it.
 
 Fixed latency and admission
 ---------------------------

@@ -8,10 +8,11 @@ sign-off figures from ``signoff run``. ``signoff.csv`` holds the figures of the
 last recorded sign-off run, which ``signoff run`` compares with each new run.
 ``loops.rst`` (the accumulate loops of a routed layout) and ``latency.rst``
 (each event's latency in every testbench run) are written by ``make loops``
-and ``make latency``, and name the run and commit they come from;
-``loops_hits.rst`` and ``latency_hits.rst`` are the same for the ECO layout
-(``VARIANT=hits``). Spreads are those of the registers' clock arrivals at the
-slow corner.
+and ``make latency``, and name the run and commit they come from.
+``loops_hits.rst`` and ``latency_hits.rst`` hold the same records for the ECO
+layout of release 1.1.1 and the patched testbench of release 1.1, written at
+the commits they name. Spreads are those of the registers' clock arrivals at
+the slow corner.
 
 .. list-table::
    :header-rows: 1
