@@ -45,6 +45,7 @@ include tools/bench.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include scripts/test.mk
+include tests/side_by_side/side_by_side.mk
 
 # stage stamps change only when the content of their inputs changes, so that a
 # fresh checkout beside an older build redoes only the stages whose inputs differ
@@ -178,7 +179,7 @@ check-layout: flow check-routed check-routed-faults check-tests equivalence equi
               check-views-faults check-pins check-pins-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
 # the test command of the README, also run by continuous integration
-check: check-cases check-bench check-flow check-layout
+check: check-cases check-bench check-side-by-side check-side-by-side-faults check-flow check-layout
 
 # every stage from the sources, the sign-off command and the project's own scripts
 SIGNOFF_FLAGS ?=

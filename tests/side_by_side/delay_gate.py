@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Delay the enable of one clock gate instance by one cycle, in place."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def fail(message):
+    sys.exit(f"delay_gate: {message}")
+
+
+def closing(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    fail(f"unbalanced parentheses after offset {start}")
+
+
+def connection(text, start, end, port):
+    match = re.compile(r"\.\s*" + port + r"\s*\(").search(text, start, end)
+    if not match:
+        fail(f"the instance has no .{port}() connection")
+    opening = match.end() - 1
+    return opening, closing(text, opening)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("file")
+    parser.add_argument("instance", help="instance name of the clock gate, once in the file")
+    parser.add_argument("--enable-port", default="enable")
+    parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--only", help="delay only the copies of a generate loop for which this expression holds")
+    args = parser.parse_args()
+
+    path = Path(args.file)
+    text = path.read_text()
+    found = list(re.finditer(r"^([ \t]*)\w+\s+(#\s*\(.*?\)\s*)?" + re.escape(args.instance) + r"\s*\(",
+                             text, re.MULTILINE | re.DOTALL))
+    if len(found) != 1:
+        fail(f"{len(found)} instances named {args.instance} in {path}, not one")
+    instance = found[0]
+    indent = instance.group(1)
+    ports_end = closing(text, instance.end() - 1)
+
+    clock_open, clock_close = connection(text, instance.end(), ports_end, args.clock_port)
+    enable_open, enable_close = connection(text, instance.end(), ports_end, args.enable_port)
+    clock = text[clock_open + 1:clock_close].strip()
+    enable = text[enable_open + 1:enable_close].strip()
+    late = f"{args.instance}_late_enable"
+    delayed = late if not args.only else f"({args.only}) ? {late} : ({enable})"
+
+    register = (f"{indent}reg {late};\n\n"
+                f"{indent}always @(posedge {clock})\n"
+                f"{indent}    {late} <= {enable};\n\n")
+    text = (text[:instance.start()] + register + text[instance.start():enable_open + 1] + delayed +
+            text[enable_close:])
+    path.write_text(text)
+    print(f"delay_gate: {args.instance} in {path} now takes .{args.enable_port}({delayed}), "
+          f"one cycle after {enable}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Run the locked testbench cases of design.json on one simulator build and judge each log."""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+MISMATCH = re.compile(r"^SIDE BY SIDE MISMATCH at cycle \d+ .*$", re.MULTILINE)
+COUNTS = re.compile(r"^SIDE BY SIDE compared (\d+) cycles, (\d+) activation-bank writes, (\d+) head outputs$",
+                    re.MULTILINE)
+BENCH_FAIL = re.compile(r"^BENCH FAIL .*$", re.MULTILINE)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--bench", required=True, help="simulator executable")
+    parser.add_argument("--cases", required=True)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--timeout", type=float, default=120)
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--expect-mismatch", metavar="PATTERN",
+                      help="every run that fails must fail with a mismatch matching PATTERN, and one must fail")
+    mode.add_argument("--bench-only", action="store_true",
+                      help="the build holds the design alone; report the testbench verdicts")
+    args = parser.parse_args()
+
+    design = json.loads(Path(args.design).read_text())
+    period = design["clocks"][0]["period_ns"]
+    runs = design["bench"]["plusargs"]
+    if not runs:
+        sys.exit("run_cases: design.json lists no testbench run")
+    logs = Path(args.logs)
+    logs.mkdir(parents=True, exist_ok=True)
+    cases = str(Path(args.cases).resolve()) + "/"
+
+    broken = []
+    failed = []
+    started = time.monotonic()
+    for plusargs in runs:
+        parts = [word.lstrip("+").partition("=") for word in plusargs.split()]
+        name = "_".join(value if key == "test" else key + value for key, _, value in parts)
+        log = logs / f"{name}.log"
+        command = [args.bench, "+verilator+seed+1", *plusargs.split(), f"+cases={cases}", f"+period_ns={period}"]
+        begin = time.monotonic()
+        try:
+            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                    timeout=args.timeout)
+            output = result.stdout
+            code = result.returncode
+        except subprocess.TimeoutExpired as expired:
+            output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
+                else (expired.stdout or "")
+            code = None
+        seconds = time.monotonic() - begin
+        log.write_text(" ".join(command) + "\n" + output)
+
+        passed = code == 0 and re.search(r"^BENCH PASS$", output, re.MULTILINE) is not None
+        mismatch = MISMATCH.search(output)
+        bench_fail = BENCH_FAIL.search(output)
+        counts = COUNTS.search(output)
+        if code is None:
+            verdict = f"TIME-OUT after {args.timeout:g} s"
+            broken.append(name)
+        elif args.bench_only:
+            if passed:
+                verdict = "bench pass"
+            elif bench_fail:
+                verdict = f"bench fail: {bench_fail.group(0)}"
+                failed.append(name)
+            else:
+                verdict = f"no verdict (exit {code})"
+                broken.append(name)
+        elif passed and not mismatch:
+            if counts and int(counts.group(2)) > 0 and int(counts.group(3)) > 0:
+                verdict = f"pass, {counts.group(2)} bank writes and {counts.group(3)} head outputs compared"
+                if args.expect_mismatch:
+                    verdict += ", fault not seen"
+            else:
+                verdict = "FAIL: the run compared no bank write or no head output"
+                broken.append(name)
+        elif mismatch:
+            verdict = mismatch.group(0)
+            failed.append(name)
+            if args.expect_mismatch and not re.search(args.expect_mismatch, verdict):
+                verdict = f"FAIL: unexpected mismatch: {verdict}"
+                broken.append(name)
+        else:
+            verdict = f"FAIL: {bench_fail.group(0) if bench_fail else f'no verdict (exit {code})'}"
+            broken.append(name)
+        print(f"{name}: {verdict} ({seconds:.1f} s)", flush=True)
+
+    total = time.monotonic() - started
+    print(f"{len(runs)} runs in {total:.1f} s")
+    if args.bench_only:
+        print(f"locked testbench alone: {len(failed)} of {len(runs)} runs fail")
+        status = 1 if broken else 0
+    elif args.expect_mismatch:
+        print(f"fault seen in {len(failed)} of {len(runs)} runs")
+        if not failed:
+            print("FAIL  the comparison did not see the fault")
+        status = 1 if broken or not failed else 0
+    else:
+        if failed:
+            print(f"FAIL  mismatches in {len(failed)} runs: {' '.join(failed)}")
+        status = 1 if broken or failed else 0
+    if broken:
+        print(f"FAIL  runs without the expected verdict: {' '.join(broken)}")
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()

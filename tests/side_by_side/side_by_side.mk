@@ -1,0 +1,73 @@
+# the revision RTL of the checkout beside the release RTL of a commit, under the locked testbench
+
+SIDE_BY_SIDE_SOURCES := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+VERILATOR ?= verilator
+REFERENCE_COMMIT := 47e888c
+SIDE_BY_SIDE := $(BUILD)/side-by-side
+SIDE_BY_SIDE_THREADS := 4
+SIDE_BY_SIDE_TIMEOUT := 120
+
+# The fault delays the enable of one clock gate, named by its file and
+# instance, and the mismatch below must stop the runs. The last array column
+# is taken because it holds a position only in full passes, so its fault
+# touches the fewest values. An empty SIDE_BY_SIDE_FAULT_ONLY delays every
+# copy of the gate in its generate loop.
+SIDE_BY_SIDE_FAULT_FILE := tz_array.v
+SIDE_BY_SIDE_FAULT_GATE := u_gate
+SIDE_BY_SIDE_FAULT_ONLY := column == 10
+SIDE_BY_SIDE_FAULT_MESSAGE := u_act_bank[0-3] write data
+
+side_by_side_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+side_by_side_models := $(side_by_side_kit)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(side_by_side_kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SIDE_BY_SIDE_SOURCES)/kit_cells.v
+side_by_side_harness := $(SIDE_BY_SIDE_SOURCES)/bank_write_compare.sv $(SIDE_BY_SIDE_SOURCES)/tanzanite_side_by_side.sv
+side_by_side_bench := tb/tanzanite_tb.sv
+
+# $(call side_by_side_build,FOLDER,SOURCES), the executable is FOLDER/obj/bench
+side_by_side_build = $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique --output-groups $(SIDE_BY_SIDE_THREADS) \
+	-j $(SIDE_BY_SIDE_THREADS) --Mdir $(1)/obj -o bench --top-module tanzanite_tb \
+	$(side_by_side_models) $(2) $(side_by_side_bench) > $(1)/build.log 2>&1 \
+	|| { tail -n 30 $(1)/build.log; exit 1; }
+
+side_by_side_copy = python3 $(SIDE_BY_SIDE_SOURCES)/copy_rtl.py
+side_by_side_delay = python3 $(SIDE_BY_SIDE_SOURCES)/delay_gate.py $(1)/$(SIDE_BY_SIDE_FAULT_FILE) $(SIDE_BY_SIDE_FAULT_GATE) \
+	$(if $(SIDE_BY_SIDE_FAULT_ONLY),--only '$(SIDE_BY_SIDE_FAULT_ONLY)')
+side_by_side_cases = python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design design.json --cases tests/cases \
+	--timeout $(SIDE_BY_SIDE_TIMEOUT)
+
+.PHONY: check-side-by-side check-side-by-side-faults
+
+# every locked run, with every activation-bank write, head output and output port compared each cycle
+check-side-by-side:
+	rm -rf $(SIDE_BY_SIDE)/compare
+	mkdir -p $(SIDE_BY_SIDE)/compare
+	$(side_by_side_copy) --top-name tanzanite_under_test --out $(SIDE_BY_SIDE)/compare/under_test
+	$(side_by_side_copy) --commit $(REFERENCE_COMMIT) --prefix reference_ --out $(SIDE_BY_SIDE)/compare/reference
+	$(call side_by_side_build,$(SIDE_BY_SIDE)/compare,$(side_by_side_harness) \
+	  -f $(SIDE_BY_SIDE)/compare/under_test/files.f -f $(SIDE_BY_SIDE)/compare/reference/files.f)
+	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/compare/obj/bench --logs $(SIDE_BY_SIDE)/compare/logs
+
+# The same comparison on a copy with one gate's enable a cycle late must stop
+# on the expected mismatch. The locked testbench then runs on that copy alone,
+# and its verdicts are only reported.
+check-side-by-side-faults:
+	rm -rf $(SIDE_BY_SIDE)/fault
+	mkdir -p $(SIDE_BY_SIDE)/fault/alone
+	$(side_by_side_copy) --top-name tanzanite_under_test --out $(SIDE_BY_SIDE)/fault/under_test
+	$(call side_by_side_delay,$(SIDE_BY_SIDE)/fault/under_test)
+	$(side_by_side_copy) --commit $(REFERENCE_COMMIT) --prefix reference_ --out $(SIDE_BY_SIDE)/fault/reference
+	! cmp -s rtl/$(SIDE_BY_SIDE_FAULT_FILE) $(SIDE_BY_SIDE)/fault/under_test/$(SIDE_BY_SIDE_FAULT_FILE)
+	$(call side_by_side_build,$(SIDE_BY_SIDE)/fault,$(side_by_side_harness) \
+	  -f $(SIDE_BY_SIDE)/fault/under_test/files.f -f $(SIDE_BY_SIDE)/fault/reference/files.f)
+	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/fault/obj/bench --logs $(SIDE_BY_SIDE)/fault/logs \
+	  --expect-mismatch '$(SIDE_BY_SIDE_FAULT_MESSAGE)'
+	$(side_by_side_copy) --out $(SIDE_BY_SIDE)/fault/alone/rtl
+	$(call side_by_side_delay,$(SIDE_BY_SIDE)/fault/alone/rtl)
+	$(call side_by_side_build,$(SIDE_BY_SIDE)/fault/alone,-f $(SIDE_BY_SIDE)/fault/alone/rtl/files.f)
+	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/fault/alone/obj/bench --logs $(SIDE_BY_SIDE)/fault/alone/logs --bench-only
