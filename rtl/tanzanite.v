@@ -39,6 +39,7 @@ module tanzanite #(
     wire [23:0] event_id;
     wire [7:0]  event_errors;
     wire [15:0] event_hits;
+    wire        words_pending;
     wire [1:0]  word_valid;
     wire [1:0]  word_ready;
     wire [3:0]  word_kind;
@@ -53,6 +54,7 @@ module tanzanite #(
     tz_input u_input (
         .clk(clk),
         .rst_n(rst_sync_n),
+        .scan_en(scan_en),
         .in_data(in_data),
         .in_valid(in_valid),
         .in_ready(in_ready),
@@ -63,6 +65,7 @@ module tanzanite #(
         .event_id(event_id),
         .event_errors(event_errors),
         .event_hits(event_hits),
+        .words_pending(words_pending),
         .word_valid(word_valid),
         .word_ready(word_ready),
         .word_kind(word_kind),
@@ -91,6 +94,7 @@ module tanzanite #(
     tz_config u_config (
         .clk(clk),
         .rst_n(rst_sync_n),
+        .scan_en(scan_en),
         .config_write(config_write),
         .config_target(config_target),
         .config_address(config_address),
@@ -150,6 +154,7 @@ module tanzanite #(
         .clk(clk),
         .rst_n(rst_sync_n),
         .scan_en(scan_en),
+        .words_pending(words_pending),
         .word_valid(word_valid),
         .word_ready(word_ready),
         .word_kind(word_kind),
@@ -173,6 +178,7 @@ module tanzanite #(
     ) u_tile_store (
         .clk(clk),
         .rst_n(rst_sync_n),
+        .scan_en(scan_en),
         .tile_write(tile_write),
         .tile_write_store(tile_write_store),
         .tile_write_index(tile_write_index),
@@ -217,10 +223,13 @@ module tanzanite #(
     wire                 feed_advance;
     wire                 gather_select;
     wire                 gather_load;
+    wire                 gather_enable;
     wire [COLUMNS-1:0]   column_enable;
     wire                 drain_phase;
+    wire                 lane_enable;
     wire [4:0]           requant_shift;
     wire                 requant_head;
+    wire                 settings_enable;
     wire                 write_valid;
     wire                 write_pair;
     wire                 write_parity;
@@ -236,6 +245,7 @@ module tanzanite #(
     ) u_sequencer (
         .clk(clk),
         .rst_n(rst_sync_n),
+        .scan_en(scan_en),
         .event_accept(event_accept),
         .admit_ok(admit_ok),
         .store_complete(store_complete),
@@ -260,10 +270,13 @@ module tanzanite #(
         .feed_advance(feed_advance),
         .gather_select(gather_select),
         .gather_load(gather_load),
+        .gather_enable(gather_enable),
         .column_enable(column_enable),
         .drain_phase(drain_phase),
+        .lane_enable(lane_enable),
         .requant_shift(requant_shift),
         .requant_head(requant_head),
+        .settings_enable(settings_enable),
         .write_valid(write_valid),
         .write_pair(write_pair),
         .write_parity(write_parity),
@@ -281,8 +294,10 @@ module tanzanite #(
         .COLUMNS(COLUMNS)
     ) u_gather (
         .clk(clk),
+        .scan_en(scan_en),
         .tile_read_mask(tile_read_mask),
         .gather_load(gather_load),
+        .gather_enable(gather_enable),
         .gather_data(gather_data)
     );
 
@@ -294,6 +309,7 @@ module tanzanite #(
         .COLUMNS(COLUMNS)
     ) u_array (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .column_enable(column_enable),
         .weight_read_data(weight_read_data),
@@ -324,10 +340,13 @@ module tanzanite #(
     tz_requant u_requant (
         .clk(clk),
         .rst_n(rst_sync_n),
+        .scan_en(scan_en),
         .drain_data(drain_data),
         .drain_phase(drain_phase),
+        .lane_enable(lane_enable),
         .shift(requant_shift),
         .head_mode(requant_head),
+        .settings_enable(settings_enable),
         .write_valid(write_valid),
         .write_pair(write_pair),
         .write_parity(write_parity),
@@ -375,6 +394,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_tile_store0 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(tile_enable[0]),
         .write(tile_write_port[0]),
         .address(tile_address[7:0]),
@@ -387,6 +407,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_tile_store1 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(tile_enable[1]),
         .write(tile_write_port[1]),
         .address(tile_address[15:8]),
@@ -399,6 +420,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank0 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(act_enable[0]),
         .write(act_write[0]),
         .address(act_address[7:0]),
@@ -411,6 +433,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank1 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(act_enable[1]),
         .write(act_write[1]),
         .address(act_address[15:8]),
@@ -423,6 +446,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank2 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(act_enable[2]),
         .write(act_write[2]),
         .address(act_address[23:16]),
@@ -435,6 +459,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank3 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(act_enable[3]),
         .write(act_write[3]),
         .address(act_address[31:24]),
@@ -447,6 +472,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_weight_bank0 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(weight_enable[0]),
         .write(weight_write[0]),
         .address(weight_address[7:0]),
@@ -459,6 +485,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_weight_bank1 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(weight_enable[1]),
         .write(weight_write[1]),
         .address(weight_address[15:8]),
@@ -471,6 +498,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_weight_bank2 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(weight_enable[2]),
         .write(weight_write[2]),
         .address(weight_address[23:16]),
@@ -483,6 +511,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_weight_bank3 (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(weight_enable[3]),
         .write(weight_write[3]),
         .address(weight_address[31:24]),

@@ -1,6 +1,10 @@
 module tz_array_cell (
     input  wire               clk,
+    input  wire               rst_n,
     input  wire               clk_gated,
+    input  wire               clk_drain,
+    input  wire               drain_enable,
+    input  wire               test_enable,
     input  wire signed [7:0]  act_in,
     input  wire signed [7:0]  weight_in,
     input  wire               first_in,
@@ -11,9 +15,9 @@ module tz_array_cell (
     output wire [23:0]        drain_out
 );
 
-    // operand registers, on the column's gated clock. The marker needs no reset,
-    // since the column clock starts a cycle before the first tap of a pass and
-    // the row skew has filled the marker chain with zeros by then.
+    // operand registers, on the column's gated clock. The marker is reset, so
+    // that a reset in mid-pass cannot leave it set in a stopped column, where
+    // it would go on loading the drain register while the drain gate is shut.
     reg signed [7:0]  act_reg;
     reg signed [7:0]  weight_reg;
     reg               first_reg;
@@ -23,7 +27,13 @@ module tz_array_cell (
     always @(posedge clk_gated) begin
         act_reg <= act_in;
         weight_reg <= weight_in;
-        first_reg <= first_in;
+    end
+
+    always @(posedge clk_gated or negedge rst_n) begin
+        if (!rst_n)
+            first_reg <= 1'b0;
+        else
+            first_reg <= first_in;
     end
 
     // single-cycle accumulate loop
@@ -34,13 +44,27 @@ module tz_array_cell (
         acc <= acc_base + {{8{product[15]}}, product};
     end
 
-    // drain chain runs west on the free clock
-    always @(posedge clk) begin
+    // drain chain runs west on the row's drain clock
+    reg [23:0] drain_next;
+
+    always @(*) begin
         if (first_reg)
-            drain <= acc;
+            drain_next = acc;
         else
-            drain <= drain_in;
+            drain_next = drain_in;
     end
+
+    always @(posedge clk_drain) begin
+        drain <= drain_next;
+    end
+
+`ifndef SYNTHESIS
+    // stopped drain clock
+    always @(posedge clk) begin
+        if (!drain_enable && !test_enable && drain_next != drain)
+            $error("drain changes while the drain clock is stopped");
+    end
+`endif
 
     assign act_out = act_reg;
     assign weight_out = weight_reg;

@@ -4,6 +4,7 @@ module tz_compressor (
     input  wire        scan_en,
 
     // words from the input buffer, lane 0 ahead of lane 1
+    input  wire        words_pending,
     input  wire [1:0]  word_valid,
     output wire [1:0]  word_ready,
     input  wire [3:0]  word_kind,
@@ -133,7 +134,56 @@ module tz_compressor (
     assign flush_column[3] = |(flush_pick & 16'hff00);
 
     // control state
-    always @(posedge clk or negedge rst_n) begin
+    reg        event_store_next;
+    reg        turn_next;
+    reg        open_valid_next;
+    reg [1:0]  busy_next;
+    reg [1:0]  closed_next;
+    reg        flush_pointer_next;
+    reg [15:0] occupied0_next;
+    reg [15:0] occupied1_next;
+
+    always @(*) begin
+        event_store_next = event_store_middle ^ finish1;
+        turn_next = turn_middle ^ open1;
+        open_valid_next = open1 | open_valid_middle & ~finish1;
+        busy_next = opened_by0 | opened_by1 | busy & ~flush_done;
+        closed_next = closed_by0 | closed_by1 | closed & ~flush_done;
+        flush_pointer_next = flush_pointer ^ flush_last;
+
+        if (opened_by0[0]) begin
+            occupied0_next = column_tile0 | (write1[0] ? column_tile1 : 16'd0);
+        end else if (opened_by1[0]) begin
+            occupied0_next = column_tile1;
+        end else if (flush_active & ~flush_pointer) begin
+            occupied0_next = flush_remaining;
+        end else begin
+            occupied0_next = occupied0 | (write0[0] ? column_tile0 : 16'd0) | (write1[0] ? column_tile1 : 16'd0);
+        end
+
+        if (opened_by0[1]) begin
+            occupied1_next = column_tile0 | (write1[1] ? column_tile1 : 16'd0);
+        end else if (opened_by1[1]) begin
+            occupied1_next = column_tile1;
+        end else if (flush_active & flush_pointer) begin
+            occupied1_next = flush_remaining;
+        end else begin
+            occupied1_next = occupied1 | (write0[1] ? column_tile0 : 16'd0) | (write1[1] ? column_tile1 : 16'd0);
+        end
+    end
+
+    // words come only from a full input entry, and flush steps only while a flush is active
+    wire control_change = words_pending | flush_active;
+    wire control_clk;
+
+    tz_clock_gate u_control_gate (
+        .clk(clk),
+        .enable(control_change),
+        .test_enable(scan_en),
+        .gated_clk(control_clk)
+    );
+
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             event_store <= 1'b0;
             turn <= 1'b0;
@@ -144,60 +194,74 @@ module tz_compressor (
             occupied1 <= 16'd0;
             flush_pointer <= 1'b0;
         end else begin
-            event_store <= event_store_middle ^ finish1;
-            turn <= turn_middle ^ open1;
-            open_valid <= open1 | open_valid_middle & ~finish1;
-            busy <= opened_by0 | opened_by1 | busy & ~flush_done;
-            closed <= closed_by0 | closed_by1 | closed & ~flush_done;
-
-            if (flush_last) begin
-                flush_pointer <= ~flush_pointer;
-            end
-
-            if (opened_by0[0]) begin
-                occupied0 <= column_tile0 | (write1[0] ? column_tile1 : 16'd0);
-            end else if (opened_by1[0]) begin
-                occupied0 <= column_tile1;
-            end else if (flush_active & ~flush_pointer) begin
-                occupied0 <= flush_remaining;
-            end else begin
-                occupied0 <= occupied0 | (write0[0] ? column_tile0 : 16'd0) | (write1[0] ? column_tile1 : 16'd0);
-            end
-
-            if (opened_by0[1]) begin
-                occupied1 <= column_tile0 | (write1[1] ? column_tile1 : 16'd0);
-            end else if (opened_by1[1]) begin
-                occupied1 <= column_tile1;
-            end else if (flush_active & flush_pointer) begin
-                occupied1 <= flush_remaining;
-            end else begin
-                occupied1 <= occupied1 | (write0[1] ? column_tile0 : 16'd0) | (write1[1] ? column_tile1 : 16'd0);
-            end
+            event_store <= event_store_next;
+            turn <= turn_next;
+            open_valid <= open_valid_next;
+            busy <= busy_next;
+            closed <= closed_next;
+            flush_pointer <= flush_pointer_next;
+            occupied0 <= occupied0_next;
+            occupied1 <= occupied1_next;
         end
     end
 
-    always @(posedge clk) begin
+    // open rows and the word stage, used only after a word is taken
+    reg [3:0] open_row_next;
+    reg [1:0] owner_next;
+    reg [3:0] tile_row0_next;
+    reg [3:0] tile_row1_next;
+
+    always @(*) begin
+        open_row_next = open_row;
+        owner_next = owner;
+        tile_row0_next = tile_row0;
+        tile_row1_next = tile_row1;
+
         if (open1) begin
-            open_row <= row_tile1;
+            open_row_next = row_tile1;
         end else if (open0) begin
-            open_row <= row_tile0;
+            open_row_next = row_tile0;
         end
 
         if (opened_by0[0]) begin
-            owner[0] <= event_store;
-            tile_row0 <= row_tile0;
+            owner_next[0] = event_store;
+            tile_row0_next = row_tile0;
         end else if (opened_by1[0]) begin
-            owner[0] <= event_store_middle;
-            tile_row0 <= row_tile1;
+            owner_next[0] = event_store_middle;
+            tile_row0_next = row_tile1;
         end
 
         if (opened_by0[1]) begin
-            owner[1] <= event_store;
-            tile_row1 <= row_tile0;
+            owner_next[1] = event_store;
+            tile_row1_next = row_tile0;
         end else if (opened_by1[1]) begin
-            owner[1] <= event_store_middle;
-            tile_row1 <= row_tile1;
+            owner_next[1] = event_store_middle;
+            tile_row1_next = row_tile1;
         end
+    end
+
+    wire [3:0] stage_tile0_next = words_pending ? word_column[6:3] : stage_tile0;
+    wire [5:0] stage_bit0_next = words_pending ? {word_row[2:0], word_column[2:0]} : stage_bit0;
+    wire [3:0] stage_tile1_next = words_pending ? word_column[13:10] : stage_tile1;
+    wire [5:0] stage_bit1_next = words_pending ? {word_row[9:7], word_column[9:7]} : stage_bit1;
+    wire       word_clk;
+
+    tz_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(words_pending),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        open_row <= open_row_next;
+        owner <= owner_next;
+        tile_row0 <= tile_row0_next;
+        tile_row1 <= tile_row1_next;
+        stage_tile0 <= stage_tile0_next;
+        stage_bit0 <= stage_bit0_next;
+        stage_tile1 <= stage_tile1_next;
+        stage_bit1 <= stage_bit1_next;
     end
 
     // accumulator write stage
@@ -211,13 +275,6 @@ module tz_compressor (
             stage_put0 <= write0;
             stage_put1 <= write1;
         end
-    end
-
-    always @(posedge clk) begin
-        stage_tile0 <= word_column[6:3];
-        stage_bit0 <= {word_row[2:0], word_column[2:0]};
-        stage_tile1 <= word_column[13:10];
-        stage_bit1 <= {word_row[9:7], word_column[9:7]};
     end
 
     // hit bits of the two lanes
@@ -268,10 +325,23 @@ module tz_compressor (
         end
     end
 
-    always @(posedge clk) begin
-        flush_store <= flush_pointer ? owner[1] : owner[0];
-        flush_index <= {flush_row, flush_column};
-        flush_select <= {flush_pointer ? flush_pick : 16'd0, flush_pointer ? 16'd0 : flush_pick};
+    // the pick is read only after a cycle with an active flush
+    wire        pick_clk;
+    wire        flush_store_next = flush_active ? (flush_pointer ? owner[1] : owner[0]) : flush_store;
+    wire [7:0]  flush_index_next = flush_active ? {flush_row, flush_column} : flush_index;
+    wire [31:0] flush_select_next = flush_active ? {flush_pointer ? flush_pick : 16'd0, flush_pointer ? 16'd0 : flush_pick} : flush_select;
+
+    tz_clock_gate u_pick_gate (
+        .clk(clk),
+        .enable(flush_active),
+        .test_enable(scan_en),
+        .gated_clk(pick_clk)
+    );
+
+    always @(posedge pick_clk) begin
+        flush_store <= flush_store_next;
+        flush_index <= flush_index_next;
+        flush_select <= flush_select_next;
     end
 
     wire [63:0] tile_pick [0:32];
@@ -285,10 +355,23 @@ module tz_compressor (
         end
     endgenerate
 
-    always @(posedge clk) begin
-        tile_write_store <= flush_store;
-        tile_write_index <= flush_index;
-        tile_write_mask <= tile_pick[32];
+    // the tile store takes these only with tile_write
+    wire        write_clk;
+    wire        tile_write_store_next = flush_valid ? flush_store : tile_write_store;
+    wire [7:0]  tile_write_index_next = flush_valid ? flush_index : tile_write_index;
+    wire [63:0] tile_write_mask_next = flush_valid ? tile_pick[32] : tile_write_mask;
+
+    tz_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(flush_valid),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        tile_write_store <= tile_write_store_next;
+        tile_write_index <= tile_write_index_next;
+        tile_write_mask <= tile_write_mask_next;
     end
 
     // event begin and completion
@@ -326,5 +409,22 @@ module tz_compressor (
             assert (!(flush_active & (flush_candidates == 16'd0)));
         end
     end
+
+    // shut gates hold their registers
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!control_change && !scan_en && {event_store_next, turn_next, open_valid_next, busy_next, closed_next, flush_pointer_next, occupied0_next, occupied1_next} !== {event_store, turn, open_valid, busy, closed, flush_pointer, occupied0, occupied1})
+            $error("tz_compressor: control state changes with its gate shut");
+
+        if (!words_pending && !scan_en && {open_row_next, owner_next, tile_row0_next, tile_row1_next, stage_tile0_next, stage_bit0_next, stage_tile1_next, stage_bit1_next} !== {open_row, owner, tile_row0, tile_row1, stage_tile0, stage_bit0, stage_tile1, stage_bit1})
+            $error("tz_compressor: open rows or word stage change with their gate shut");
+
+        if (!flush_active && !scan_en && {flush_store_next, flush_index_next, flush_select_next} !== {flush_store, flush_index, flush_select})
+            $error("tz_compressor: flush pick changes with its gate shut");
+
+        if (!flush_valid && !scan_en && {tile_write_store_next, tile_write_index_next, tile_write_mask_next} !== {tile_write_store, tile_write_index, tile_write_mask})
+            $error("tz_compressor: tile write registers change with their gate shut");
+    end
+`endif
 
 endmodule

@@ -1,6 +1,7 @@
 module tz_config (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // payload beats from the input
     input  wire        config_write,
@@ -49,36 +50,62 @@ module tz_config (
     wire to_descriptors = config_write & (config_target == TARGET_DESCRIPTORS) & (config_address < 11'd5);
     wire to_control = config_write & (config_target == TARGET_CONTROL);
 
-    // descriptor table and control registers
-    integer layer;
+    // every register below changes only with a payload beat
+    wire config_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    tz_clock_gate u_config_gate (
+        .clk(clk),
+        .enable(config_write),
+        .test_enable(scan_en),
+        .gated_clk(config_clk)
+    );
+
+    // descriptor table and control registers
+    reg [24:0] layer_shift_next;
+    reg [7:0]  tot_cut_next;
+    reg [15:0] conf_threshold_next;
+    integer    layer;
+
+    always @(*) begin
+        layer_shift_next = layer_shift;
+        tot_cut_next = tot_cut;
+        conf_threshold_next = conf_threshold;
+
+        for (layer = 0; layer < 5; layer = layer + 1) begin
+            if (to_descriptors & (config_address[2:0] == layer)) begin
+                layer_shift_next[5 * layer +: 5] = config_data[4:0];
+            end
+        end
+
+        if (to_control & (config_address == 11'd0)) begin
+            tot_cut_next = config_data[7:0];
+        end
+
+        if (to_control & (config_address == 11'd1)) begin
+            conf_threshold_next = config_data[15:0];
+        end
+    end
+
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             layer_shift <= 25'd0;
             tot_cut <= 8'd0;
             conf_threshold <= 16'd256;
         end else begin
-            for (layer = 0; layer < 5; layer = layer + 1) begin
-                if (to_descriptors & (config_address[2:0] == layer)) begin
-                    layer_shift[5 * layer +: 5] <= config_data[4:0];
-                end
-            end
-
-            if (to_control & (config_address == 11'd0)) begin
-                tot_cut <= config_data[7:0];
-            end
-
-            if (to_control & (config_address == 11'd1)) begin
-                conf_threshold <= config_data[15:0];
-            end
+            layer_shift <= layer_shift_next;
+            tot_cut <= tot_cut_next;
+            conf_threshold <= conf_threshold_next;
         end
     end
 
     // weight word w goes to bank w mod 4 at address w / 4
-    reg        weight_write;
-    reg [1:0]  weight_write_bank;
-    reg [7:0]  weight_write_address;
-    reg [63:0] weight_write_data;
+    reg         weight_write;
+    reg  [1:0]  weight_write_bank;
+    reg  [7:0]  weight_write_address;
+    reg  [63:0] weight_write_data;
+    wire [1:0]  weight_write_bank_next = to_weights ? config_address[1:0] : weight_write_bank;
+    wire [7:0]  weight_write_address_next = to_weights ? config_address[9:2] : weight_write_address;
+    wire [63:0] weight_write_data_next = to_weights ? config_data : weight_write_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -88,12 +115,10 @@ module tz_config (
         end
     end
 
-    always @(posedge clk) begin
-        if (to_weights) begin
-            weight_write_bank <= config_address[1:0];
-            weight_write_address <= config_address[9:2];
-            weight_write_data <= config_data;
-        end
+    always @(posedge config_clk) begin
+        weight_write_bank <= weight_write_bank_next;
+        weight_write_address <= weight_write_address_next;
+        weight_write_data <= weight_write_data_next;
     end
 
     // writes come only while no event is in flight, so they never meet a read
@@ -128,5 +153,16 @@ module tz_config (
             assert (!(|(bank_write & weight_read_enable)));
         end
     end
+
+    // a shut gate holds its registers
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!config_write && !scan_en && {layer_shift_next, tot_cut_next, conf_threshold_next} !== {layer_shift, tot_cut, conf_threshold})
+            $error("tz_config: descriptor or control register changes with its gate shut");
+
+        if (!config_write && !scan_en && {weight_write_bank_next, weight_write_address_next, weight_write_data_next} !== {weight_write_bank, weight_write_address, weight_write_data})
+            $error("tz_config: weight write registers change with their gate shut");
+    end
+`endif
 
 endmodule

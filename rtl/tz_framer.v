@@ -132,18 +132,40 @@ module tz_framer (
                 hits <= event_hits;
             end
 
-            // ring order and count from the selection engine
-            always @(posedge clk) begin
+            // ring order and count from the selection engine, clocked only while it ranks for this slot
+            wire        rank_clk;
+            wire        rank_clock_enable = rank_valid & result_here;
+            reg  [20:0] order_next;
+            wire [2:0]  count_next = (select_commit & result_here) ? final_count : count;
+
+            always @(*) begin
                 for (position = 0; position < 7; position = position + 1) begin
                     if (rank_valid & rank_ring & result_here & (rank == position)) begin
-                        order[3 * position +: 3] <= rank_candidate;
+                        order_next[3 * position +: 3] = rank_candidate;
+                    end else begin
+                        order_next[3 * position +: 3] = order[3 * position +: 3];
                     end
                 end
-
-                if (select_commit & result_here) begin
-                    count <= final_count;
-                end
             end
+
+            tz_clock_gate u_rank_gate (
+                .clk(clk),
+                .enable(rank_clock_enable),
+                .test_enable(scan_en),
+                .gated_clk(rank_clk)
+            );
+
+            always @(posedge rank_clk) begin
+                order <= order_next;
+                count <= count_next;
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge clk) begin
+                if (!rank_clock_enable && !scan_en && {order_next, count_next} != {order, count})
+                    $error("ring order of frame slot %0d changes while its clock is stopped", slot);
+            end
+`endif
 
             // candidate words, one clock gate per head group
             for (group = 0; group < 3; group = group + 1) begin : words

@@ -2,13 +2,26 @@ module tz_gather #(
     parameter COLUMNS = 10
 ) (
     input  wire                   clk,
+    input  wire                   scan_en,
     input  wire [63:0]            tile_read_mask,
     input  wire                   gather_load,
+    input  wire                   gather_enable,
     output wire [8*COLUMNS-1:0]   gather_data
 );
 
+    // layer-1 clocks, the counts and the taps change only while they run
+    wire counts_clk;
+
+    tz_clock_gate u_gate (
+        .clk(clk),
+        .enable(gather_enable),
+        .test_enable(scan_en),
+        .gated_clk(counts_clk)
+    );
+
     // bin counts of the mask that arrives, tap t in bits 3t+2 to 3t
-    reg [47:0] bin_counts;
+    reg  [47:0] bin_counts;
+    wire [47:0] bin_counts_next;
 
     genvar tap;
     generate
@@ -18,11 +31,20 @@ module tz_gather #(
             wire [2:0] upper = {2'd0, tile_read_mask[CORNER]} + {2'd0, tile_read_mask[CORNER + 1]};
             wire [2:0] lower = {2'd0, tile_read_mask[CORNER + 8]} + {2'd0, tile_read_mask[CORNER + 9]};
 
-            always @(posedge clk) begin
-                bin_counts[3*tap +: 3] <= upper + lower;
-            end
+            assign bin_counts_next[3*tap +: 3] = gather_enable ? upper + lower : bin_counts[3*tap +: 3];
         end
     endgenerate
+
+    always @(posedge counts_clk) begin
+        bin_counts <= bin_counts_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!gather_enable && !scan_en && bin_counts_next != bin_counts)
+            $error("gather bin counts change while their clock is stopped");
+    end
+`endif
 
     // one column per cycle takes the counts, then shifts a tap out each cycle
     wire [COLUMNS-1:0] column_load;
@@ -32,7 +54,9 @@ module tz_gather #(
     genvar column;
     generate
         for (column = 0; column < COLUMNS; column = column + 1) begin : columns
-            reg [47:0] taps;
+            reg  [47:0] taps;
+            wire [47:0] taps_next = column_load[column] ? bin_counts : {3'd0, taps[47:3]};
+            wire        taps_clk;
 
             if (column > 0) begin : load_chain
                 reg load;
@@ -44,14 +68,25 @@ module tz_gather #(
                 assign column_load[column] = load;
             end
 
-            always @(posedge clk) begin
-                if (column_load[column])
-                    taps <= bin_counts;
-                else
-                    taps <= {3'd0, taps[47:3]};
+            tz_clock_gate u_gate (
+                .clk(clk),
+                .enable(gather_enable),
+                .test_enable(scan_en),
+                .gated_clk(taps_clk)
+            );
+
+            always @(posedge taps_clk) begin
+                taps <= taps_next;
             end
 
             assign gather_data[8*column +: 8] = {5'd0, taps[2:0]};
+
+`ifndef SYNTHESIS
+            always @(posedge clk) begin
+                if (!gather_enable && !scan_en && taps_next != taps)
+                    $error("gather taps of column %0d change while their clock is stopped", column);
+            end
+`endif
         end
     endgenerate
 

@@ -1,6 +1,7 @@
 module tz_input (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // west stream
     input  wire [63:0] in_data,
@@ -19,6 +20,7 @@ module tz_input (
     output wire [15:0] event_hits,
 
     // words to the compressor, lane 0 ahead of lane 1
+    output wire        words_pending,
     output wire [1:0]  word_valid,
     input  wire [1:0]  word_ready,
     output wire [3:0]  word_kind,
@@ -134,48 +136,90 @@ module tz_input (
     wire [15:0] hits_plus2 = (hit_count >= 16'hfffe) ? 16'hffff : hit_count + 16'd2;
 
     // beat classification into the protocol state
-    always @(posedge clk or negedge rst_n) begin
+    reg        in_event_next;
+    reg [10:0] payload_remaining_next;
+    reg        payload_active_next;
+    reg        payload_kept_next;
+    reg [6:0]  last_row_next;
+    reg [23:0] current_id_next;
+    reg [23:0] event_id_next;
+
+    always @(*) begin
+        in_event_next = in_event;
+        payload_remaining_next = payload_remaining;
+        payload_active_next = payload_active;
+        payload_kept_next = payload_kept;
+        last_row_next = last_row;
+        current_id_next = current_id;
+        event_id_next = event_id;
+
+        if (accept) begin
+            in_event_next = decode1 ? opens1 | in_event_middle & ~closes1 : in_event_middle;
+
+            if (payload_active) begin
+                payload_remaining_next = payload_remaining - 11'd1;
+                payload_active_next = payload_remaining != 11'd1;
+            end else if (header0) begin
+                payload_remaining_next = in_data[10:0];
+                payload_active_next = in_data[10:0] != 11'd0;
+                payload_kept_next = header_kept0;
+            end else if (header1) begin
+                payload_remaining_next = in_data[42:32];
+                payload_active_next = in_data[42:32] != 11'd0;
+                payload_kept_next = header_kept1;
+            end
+
+            if (opens1) begin
+                last_row_next = 7'd0;
+            end else if (row_hit1) begin
+                last_row_next = row1;
+            end else if (opens0) begin
+                last_row_next = 7'd0;
+            end else if (row_hit0) begin
+                last_row_next = row0;
+            end
+
+            // event identifier of the open event
+            if (opens1) begin
+                current_id_next = in_data[55:32];
+            end else if (opens0) begin
+                current_id_next = in_data[23:0];
+            end
+
+            // read only with event_accept, which follows an accepted end word
+            event_id_next = (opens0 & closes1) ? in_data[23:0] : current_id;
+        end
+    end
+
+    // a beat is only accepted with in_ready high, so the beat state holds while it is low
+    wire beat_clk;
+
+    tz_clock_gate u_beat_gate (
+        .clk(clk),
+        .enable(in_ready),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+    );
+
+    always @(posedge beat_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_event <= 1'b0;
             payload_remaining <= 11'd0;
             payload_active <= 1'b0;
             payload_kept <= 1'b0;
             last_row <= 7'd0;
-        end else if (accept) begin
-            in_event <= decode1 ? opens1 | in_event_middle & ~closes1 : in_event_middle;
-
-            if (payload_active) begin
-                payload_remaining <= payload_remaining - 11'd1;
-                payload_active <= payload_remaining != 11'd1;
-            end else if (header0) begin
-                payload_remaining <= in_data[10:0];
-                payload_active <= in_data[10:0] != 11'd0;
-                payload_kept <= header_kept0;
-            end else if (header1) begin
-                payload_remaining <= in_data[42:32];
-                payload_active <= in_data[42:32] != 11'd0;
-                payload_kept <= header_kept1;
-            end
-
-            if (opens1) begin
-                last_row <= 7'd0;
-            end else if (row_hit1) begin
-                last_row <= row1;
-            end else if (opens0) begin
-                last_row <= 7'd0;
-            end else if (row_hit0) begin
-                last_row <= row0;
-            end
+        end else begin
+            in_event <= in_event_next;
+            payload_remaining <= payload_remaining_next;
+            payload_active <= payload_active_next;
+            payload_kept <= payload_kept_next;
+            last_row <= last_row_next;
         end
     end
 
-    // event identifier of the open event
-    always @(posedge clk) begin
-        if (accept & opens1) begin
-            current_id <= in_data[55:32];
-        end else if (accept & opens0) begin
-            current_id <= in_data[23:0];
-        end
+    always @(posedge beat_clk) begin
+        current_id <= current_id_next;
+        event_id <= event_id_next;
     end
 
     // errors of the accepted beat, counted one cycle later to keep the adder off the input path
@@ -207,40 +251,60 @@ module tz_input (
     end
 
     // errors up to an end word go with it, later ones start the next count
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            error_count <= 8'd0;
-        end else if (beat_closes0) begin
-            error_count <= {7'd0, beat_error1};
+    reg [7:0] error_count_next;
+
+    always @(*) begin
+        error_count_next = error_count;
+
+        if (beat_closes0) begin
+            error_count_next = {7'd0, beat_error1};
         end else if (beat_closes1) begin
-            error_count <= 8'd0;
+            error_count_next = 8'd0;
         end else if (beat_error0 & beat_error1) begin
-            error_count <= count_plus2;
+            error_count_next = count_plus2;
         end else if (beat_error0 | beat_error1) begin
-            error_count <= count_plus1;
+            error_count_next = count_plus1;
         end
     end
 
     assign event_errors = (beat_closes1 & beat_error0) ? count_plus1 : error_count;
 
     // accepted hits of the open event; a hit after an end word is an error, so the count restarts at zero
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hit_count <= 16'd0;
-        end else if (beat_closes0 | beat_closes1) begin
-            hit_count <= 16'd0;
+    reg [15:0] hit_count_next;
+
+    always @(*) begin
+        hit_count_next = hit_count;
+
+        if (beat_closes0 | beat_closes1) begin
+            hit_count_next = 16'd0;
         end else if (beat_hit0 & beat_hit1) begin
-            hit_count <= hits_plus2;
+            hit_count_next = hits_plus2;
         end else if (beat_hit0 | beat_hit1) begin
-            hit_count <= hits_plus1;
+            hit_count_next = hits_plus1;
         end
     end
 
     assign event_hits = (beat_closes1 & beat_hit0) ? hits_plus1 : hit_count;
 
-    // loaded every cycle and read only with event_accept
-    always @(posedge clk) begin
-        event_id <= (opens0 & closes1) ? in_data[23:0] : current_id;
+    // counts on one gate
+    wire count_change = beat_closes0 | beat_closes1 | beat_error0 | beat_error1 | beat_hit0 | beat_hit1;
+    wire count_clk;
+
+    tz_clock_gate u_count_gate (
+        .clk(clk),
+        .enable(count_change),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+    );
+
+    always @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_count <= 8'd0;
+            hit_count <= 16'd0;
+        end else begin
+            error_count <= error_count_next;
+            hit_count <= hit_count_next;
+        end
     end
 
     // head of the buffer
@@ -253,6 +317,7 @@ module tz_input (
     // the word after a payload beat waits one cycle, so that a new tot_cut applies to it
     wire       words_open = head_words & ~config_write;
 
+    assign words_pending = head_words;
     assign word_valid[0] = words_open & entry0_lanes[0] & (head_type0 != TYPE_CONFIG);
     assign word_valid[1] = words_open & entry0_lanes[1] & (head_type1 != TYPE_CONFIG);
     assign word_kind[1:0] = head_type0[1:0] - 2'd1;
@@ -318,17 +383,34 @@ module tz_input (
         end
     end
 
-    // an empty entry takes in_data whether or not a beat is transferred, which keeps in_valid off these enables
-    always @(posedge clk) begin
-        if (load0_from_entry1) begin
-            entry0_data <= entry1_data;
-        end else if (~entry0_full | pop) begin
-            entry0_data <= in_data;
-        end
+    // an empty entry takes in_data while in_ready is high, whether or not a beat is transferred, which keeps
+    // in_valid off these enables. in_ready is never high while entry 1 is full.
+    wire        entry0_change = in_ready | entry1_full;
+    wire        entry0_clk;
+    wire        entry1_clk;
+    wire [63:0] entry0_data_next = load0_from_entry1 ? entry1_data : (in_ready & (~entry0_full | pop)) ? in_data : entry0_data;
+    wire [63:0] entry1_data_next = (in_ready & (~entry1_full | pop)) ? in_data : entry1_data;
 
-        if (~entry1_full | pop) begin
-            entry1_data <= in_data;
-        end
+    tz_clock_gate u_entry0_gate (
+        .clk(clk),
+        .enable(entry0_change),
+        .test_enable(scan_en),
+        .gated_clk(entry0_clk)
+    );
+
+    tz_clock_gate u_entry1_gate (
+        .clk(clk),
+        .enable(in_ready),
+        .test_enable(scan_en),
+        .gated_clk(entry1_clk)
+    );
+
+    always @(posedge entry0_clk) begin
+        entry0_data <= entry0_data_next;
+    end
+
+    always @(posedge entry1_clk) begin
+        entry1_data <= entry1_data_next;
     end
 
     // in_ready and the pause after an end word
@@ -360,22 +442,56 @@ module tz_input (
     end
 
     // addresses past 1,023 stop there, so a long packet never wraps onto entry 0
-    always @(posedge clk) begin
-        if (lane0_header_go) begin
-            header_target <= entry0_data[27:26];
-            payload_address <= {1'b0, entry0_data[25:16]};
-        end else if (lane1_header_go) begin
-            header_target <= entry0_data[59:58];
-            payload_address <= {1'b0, entry0_data[57:48]};
-        end else if (payload_pop & ~payload_address[10]) begin
-            payload_address <= payload_address + 11'd1;
-        end
+    reg [1:0]  header_target_next;
+    reg [10:0] payload_address_next;
 
-        if (payload_pop) begin
-            config_target <= header_target;
-            config_address <= payload_address;
-            config_data <= entry0_data;
+    always @(*) begin
+        header_target_next = header_target;
+        payload_address_next = payload_address;
+
+        if (lane0_header_go) begin
+            header_target_next = entry0_data[27:26];
+            payload_address_next = {1'b0, entry0_data[25:16]};
+        end else if (lane1_header_go) begin
+            header_target_next = entry0_data[59:58];
+            payload_address_next = {1'b0, entry0_data[57:48]};
+        end else if (payload_pop & ~payload_address[10]) begin
+            payload_address_next = payload_address + 11'd1;
         end
+    end
+
+    // a header and a payload beat both stand in entry 0
+    wire header_clk;
+
+    tz_clock_gate u_header_gate (
+        .clk(clk),
+        .enable(entry0_full),
+        .test_enable(scan_en),
+        .gated_clk(header_clk)
+    );
+
+    always @(posedge header_clk) begin
+        header_target <= header_target_next;
+        payload_address <= payload_address_next;
+    end
+
+    // payload beat to the configuration registers
+    wire        payload_clk;
+    wire [1:0]  config_target_next = payload_pop ? header_target : config_target;
+    wire [10:0] config_address_next = payload_pop ? payload_address : config_address;
+    wire [63:0] config_data_next = payload_pop ? entry0_data : config_data;
+
+    tz_clock_gate u_payload_gate (
+        .clk(clk),
+        .enable(payload_pop),
+        .test_enable(scan_en),
+        .gated_clk(payload_clk)
+    );
+
+    always @(posedge payload_clk) begin
+        config_target <= config_target_next;
+        config_address <= config_address_next;
+        config_data <= config_data_next;
     end
 
     // buffer invariants
@@ -385,5 +501,28 @@ module tz_input (
             assert (!(lane1_taken & ~lane0_done));
         end
     end
+
+    // shut gates hold their registers
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!in_ready && !scan_en && {in_event_next, payload_remaining_next, payload_active_next, payload_kept_next, last_row_next, current_id_next, event_id_next} !== {in_event, payload_remaining, payload_active, payload_kept, last_row, current_id, event_id})
+            $error("tz_input: beat state changes with its gate shut");
+
+        if (!count_change && !scan_en && {error_count_next, hit_count_next} !== {error_count, hit_count})
+            $error("tz_input: error or hit count changes with its gate shut");
+
+        if (!entry0_change && !scan_en && entry0_data_next !== entry0_data)
+            $error("tz_input: entry0_data changes with its gate shut");
+
+        if (!in_ready && !scan_en && entry1_data_next !== entry1_data)
+            $error("tz_input: entry1_data changes with its gate shut");
+
+        if (!entry0_full && !scan_en && {header_target_next, payload_address_next} !== {header_target, payload_address})
+            $error("tz_input: header_target or payload_address changes with its gate shut");
+
+        if (!payload_pop && !scan_en && {config_target_next, config_address_next, config_data_next} !== {config_target, config_address, config_data})
+            $error("tz_input: configuration beat changes with its gate shut");
+    end
+`endif
 
 endmodule

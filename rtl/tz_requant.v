@@ -1,11 +1,14 @@
 module tz_requant (
     input  wire           clk,
     input  wire           rst_n,
+    input  wire           scan_en,
 
     input  wire [287:0]   drain_data,
     input  wire           drain_phase,
+    input  wire           lane_enable,
     input  wire [4:0]     shift,
     input  wire           head_mode,
+    input  wire           settings_enable,
 
     input  wire           write_valid,
     input  wire           write_pair,
@@ -30,17 +33,41 @@ module tz_requant (
     output wire [191:0]   head_values
 );
 
+    // layer settings clock
+    wire settings_clk;
+
+    tz_clock_gate u_settings_gate (
+        .clk(clk),
+        .enable(settings_enable),
+        .test_enable(scan_en),
+        .gated_clk(settings_clk)
+    );
+
     // remainder masks, bit s - 1 and the bits below it
     reg [31:0] half_bit;
     reg [31:0] below_half;
+    reg [31:0] half_bit_next;
+    reg [31:0] below_half_next;
     integer mask_bit;
 
-    always @(posedge clk) begin
+    always @(*) begin
         for (mask_bit = 0; mask_bit < 32; mask_bit = mask_bit + 1) begin
-            half_bit[mask_bit] <= {27'd0, shift} == mask_bit + 1;
-            below_half[mask_bit] <= {27'd0, shift} > mask_bit + 1;
+            half_bit_next[mask_bit] = {27'd0, shift} == mask_bit + 1;
+            below_half_next[mask_bit] = {27'd0, shift} > mask_bit + 1;
         end
     end
+
+    always @(posedge settings_clk) begin
+        half_bit <= half_bit_next;
+        below_half <= below_half_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!settings_enable && !scan_en && (half_bit_next != half_bit || below_half_next != below_half))
+            $error("requantize masks change while their clock is stopped");
+    end
+`endif
 
     // lane results of one position, all lanes aligned
     wire [15:0] aligned [0:11];
@@ -55,11 +82,24 @@ module tz_requant (
             reg       unit_head;
             reg       unit_phase;
 
-            always @(posedge clk) begin
+            always @(posedge settings_clk) begin
                 unit_shift <= shift;
                 unit_head <= head_mode;
+            end
+
+            always @(posedge clk) begin
                 unit_phase <= ~drain_phase;
             end
+
+            // lane clock, shared by every stage of the unit
+            wire lane_clk;
+
+            tz_clock_gate u_lane_gate (
+                .clk(clk),
+                .enable(lane_enable),
+                .test_enable(scan_en),
+                .gated_clk(lane_clk)
+            );
 
             // coarse shift by whole bytes, and the remainder against one half
             wire [23:0] sum = unit_phase ? drain_data[48*unit + 24 +: 24] : drain_data[48*unit +: 24];
@@ -69,22 +109,25 @@ module tz_requant (
             reg signed [23:0] coarse_reg;
             reg               at_half;
             reg               above_half;
+            wire              at_half_next = |(extended & half_bit);
+            wire              above_half_next = |(extended & below_half);
 
-            always @(posedge clk) begin
+            always @(posedge lane_clk) begin
                 coarse_reg <= coarse_value[23:0];
-                at_half <= |(extended & half_bit);
-                above_half <= |(extended & below_half);
+                at_half <= at_half_next;
+                above_half <= above_half_next;
             end
 
             // fine shift and the round-half-to-even decision
             wire signed [23:0] floor_value = coarse_reg >>> unit_shift[2:0];
+            wire               round_next = at_half & (above_half | floor_value[0]);
 
             reg [23:0] floor_reg;
             reg        round_reg;
 
-            always @(posedge clk) begin
+            always @(posedge lane_clk) begin
                 floor_reg <= floor_value;
-                round_reg <= at_half & (above_half | floor_value[0]);
+                round_reg <= round_next;
             end
 
             // round, then clamp to 0..127 or 0..65535. The limits are judged on the
@@ -96,26 +139,43 @@ module tz_requant (
             wire [15:0] clamped_byte = over_byte ? 16'd127 : rounded;
             wire [15:0] clamped_half = over_half ? 16'hFFFF : rounded;
 
-            reg [15:0] result;
+            wire [15:0] result_next = negative ? 16'd0 : unit_head ? clamped_half : clamped_byte;
+            reg  [15:0] result;
 
-            always @(posedge clk) begin
-                if (negative)
-                    result <= 16'd0;
-                else if (unit_head)
-                    result <= clamped_half;
-                else
-                    result <= clamped_byte;
+            always @(posedge lane_clk) begin
+                result <= result_next;
             end
 
             // deskew, row r waits 11 - r cycles and row 2u + 1 taps the chain one stage before row 2u
             reg [15:0] delay [1:11-2*unit];
             integer stage;
 
-            always @(posedge clk) begin
+            always @(posedge lane_clk) begin
                 delay[1] <= result;
                 for (stage = 2; stage <= 11 - 2*unit; stage = stage + 1)
                     delay[stage] <= delay[stage - 1];
             end
+
+`ifndef SYNTHESIS
+            integer check_stage;
+
+            always @(posedge clk) begin
+                if (!settings_enable && !scan_en && {head_mode, shift} != {unit_head, unit_shift})
+                    $error("settings of requantize unit %0d change while their clock is stopped", unit);
+
+                if (!lane_enable && !scan_en) begin
+                    if (coarse_value[23:0] != coarse_reg || at_half_next != at_half || above_half_next != above_half)
+                        $error("coarse stage of requantize unit %0d changes while its clock is stopped", unit);
+                    if (floor_value != floor_reg || round_next != round_reg)
+                        $error("floor stage of requantize unit %0d changes while its clock is stopped", unit);
+                    if (result_next != result || delay[1] != result)
+                        $error("result of requantize unit %0d changes while its clock is stopped", unit);
+                    for (check_stage = 2; check_stage <= 11 - 2*unit; check_stage = check_stage + 1)
+                        if (delay[check_stage] != delay[check_stage - 1])
+                            $error("deskew stage %0d of requantize unit %0d changes while its clock is stopped", check_stage, unit);
+                end
+            end
+`endif
 
             assign aligned[2*unit] = delay[11 - 2*unit];
 
@@ -180,16 +240,38 @@ module tz_requant (
             bank_write <= {{2{position_write & position_pair}}, {2{position_write & ~position_pair}}};
     end
 
-    always @(posedge clk) begin
-        if (position_write) begin
-            even_data <= position_parity ? high_word : low_word;
-            odd_data <= position_parity ? low_word : high_word;
-            even_halves <= position_parity ? {position_offset, 1'b1} : {1'b1, ~position_offset};
-            odd_halves <= position_parity ? {1'b1, ~position_offset} : {position_offset, 1'b1};
-            even_address <= position_parity ? position_address_high : position_address_low;
-            odd_address <= position_parity ? position_address_low : position_address_high;
-        end
+    // write words on their own clock, which runs only for a position write
+    wire        write_clk;
+    wire [63:0] even_data_next = position_write ? (position_parity ? high_word : low_word) : even_data;
+    wire [63:0] odd_data_next = position_write ? (position_parity ? low_word : high_word) : odd_data;
+    wire [1:0]  even_halves_next = position_write ? (position_parity ? {position_offset, 1'b1} : {1'b1, ~position_offset}) : even_halves;
+    wire [1:0]  odd_halves_next = position_write ? (position_parity ? {1'b1, ~position_offset} : {position_offset, 1'b1}) : odd_halves;
+    wire [7:0]  even_address_next = position_write ? (position_parity ? position_address_high : position_address_low) : even_address;
+    wire [7:0]  odd_address_next = position_write ? (position_parity ? position_address_low : position_address_high) : odd_address;
+
+    tz_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(position_write),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        even_data <= even_data_next;
+        odd_data <= odd_data_next;
+        even_halves <= even_halves_next;
+        odd_halves <= odd_halves_next;
+        even_address <= even_address_next;
+        odd_address <= odd_address_next;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!position_write && !scan_en && {even_data_next, odd_data_next, even_halves_next, odd_halves_next, even_address_next, odd_address_next}
+                                           != {even_data, odd_data, even_halves, odd_halves, even_address, odd_address})
+            $error("write words change while their clock is stopped");
+    end
+`endif
 
     // bank ports, a write takes the place of a read
     wire [63:0] even_mask = {{32{even_halves[1]}}, {32{even_halves[0]}}};

@@ -4,6 +4,7 @@ module tz_sequencer #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
 
     input  wire                   event_accept,
     output reg                    admit_ok,
@@ -33,11 +34,14 @@ module tz_sequencer #(
     output wire                   feed_advance,
     output reg                    gather_select,
     output wire                   gather_load,
+    output reg                    gather_enable,
     output reg  [COLUMNS-1:0]     column_enable,
 
     output reg                    drain_phase,
+    output reg                    lane_enable,
     output reg  [4:0]             requant_shift,
     output reg                    requant_head,
+    output reg                    settings_enable,
     output reg                    write_valid,
     output reg                    write_pair,
     output reg                    write_parity,
@@ -141,10 +145,37 @@ module tz_sequencer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (event_accept)
-            pending[pending_write] <= accept_start;
+    // start times on their own clock, which runs only for an end word
+    reg  [12:0] pending_next [0:3];
+    wire        pending_clk;
+    integer     entry;
+
+    always @(*) begin
+        for (entry = 0; entry < 4; entry = entry + 1)
+            pending_next[entry] = (event_accept && pending_write == entry) ? accept_start : pending[entry];
     end
+
+    tz_clock_gate u_pending_gate (
+        .clk(clk),
+        .enable(event_accept),
+        .test_enable(scan_en),
+        .gated_clk(pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
+        for (entry = 0; entry < 4; entry = entry + 1)
+            pending[entry] <= pending_next[entry];
+    end
+
+`ifndef SYNTHESIS
+    integer check_entry;
+
+    always @(posedge clk) begin
+        for (check_entry = 0; check_entry < 4; check_entry = check_entry + 1)
+            if (!event_accept && !scan_en && pending_next[check_entry] != pending[check_entry])
+                $error("start time %0d changes while its clock is stopped", check_entry);
+    end
+`endif
 
     function [8:0] layer_positions(input [2:0] index);
         case (index)
@@ -393,6 +424,39 @@ module tz_sequencer #(
         end
     end
 
+    // gather clock, open while layer 1 runs. It is also open from a reset
+    // until the first event has left layer 1, which clears the taps that a
+    // reset can leave behind.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            gather_enable <= 1'b1;
+        else
+            gather_enable <= layer == 3'd0;
+    end
+
+    // requantize lane clock. A marker at the array input starts a drain, and
+    // the last lane stage loads the zeros behind it 2 COLUMNS + 17 cycles
+    // later. After a reset the lanes run until the first marker, since a
+    // marker register that the reset left set can feed them.
+    localparam [5:0] LANE_WINDOW = 2 * COLUMNS + 17;
+
+    reg  [5:0] lane_count;
+    reg        lane_flush;
+    wire [5:0] lane_count_next = weight_first ? LANE_WINDOW : (lane_count != 6'd0) ? lane_count - 6'd1 : 6'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_count <= 6'd0;
+            lane_flush <= 1'b1;
+            lane_enable <= 1'b1;
+        end else begin
+            lane_count <= lane_count_next;
+            if (weight_first)
+                lane_flush <= 1'b0;
+            lane_enable <= lane_flush | (lane_count_next != 6'd0);
+        end
+    end
+
     // a column's clock runs from one cycle before its first tap until row 11
     // has loaded its drain register and cleared its marker, 12 cycles into the
     // next pass. Columns without a position and the whole array between layers stop.
@@ -411,22 +475,71 @@ module tz_sequencer #(
             window_now = 4'd0;
     end
 
-    reg [3:0] window_line [0:WINDOW_DEPTH-1];
+    reg [3:0] window_entry;
+    reg [3:0] window_line [1:WINDOW_DEPTH-1];
     integer column;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (stage = 0; stage < WINDOW_DEPTH; stage = stage + 1)
-                window_line[stage] <= 4'd0;
+            window_entry <= 4'd0;
             column_enable <= {COLUMNS{1'b0}};
         end else begin
-            window_line[0] <= window_now;
-            for (stage = 1; stage < WINDOW_DEPTH; stage = stage + 1)
-                window_line[stage] <= window_line[stage - 1];
+            window_entry <= window_now;
             for (column = 0; column < COLUMNS; column = column + 1)
                 column_enable[column] <= column < window_line[column + LEAD - 3];
         end
     end
+
+    // the rest of the line runs only while a new count passes through it,
+    // which takes WINDOW_DEPTH - 1 cycles from the entry register
+    localparam [4:0] WINDOW_SPAN = WINDOW_DEPTH - 1;
+
+    reg  [4:0] window_count;
+    reg        window_enable;
+    wire [4:0] window_count_next = (window_now != window_entry) ? WINDOW_SPAN : (window_count != 5'd0) ? window_count - 5'd1 : 5'd0;
+    wire       window_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_count <= 5'd0;
+            window_enable <= 1'b0;
+        end else begin
+            window_count <= window_count_next;
+            window_enable <= window_count_next != 5'd0;
+        end
+    end
+
+    tz_clock_gate u_window_gate (
+        .clk(clk),
+        .enable(window_enable),
+        .test_enable(scan_en),
+        .gated_clk(window_clk)
+    );
+
+    always @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (stage = 1; stage < WINDOW_DEPTH; stage = stage + 1)
+                window_line[stage] <= 4'd0;
+        end else begin
+            window_line[1] <= window_entry;
+            for (stage = 2; stage < WINDOW_DEPTH; stage = stage + 1)
+                window_line[stage] <= window_line[stage - 1];
+        end
+    end
+
+`ifndef SYNTHESIS
+    integer check_stage;
+
+    always @(posedge clk) begin
+        if (!window_enable && !scan_en) begin
+            if (window_line[1] != window_entry)
+                $error("window line stage 1 changes while its clock is stopped");
+            for (check_stage = 2; check_stage < WINDOW_DEPTH; check_stage = check_stage + 1)
+                if (window_line[check_stage] != window_line[check_stage - 1])
+                    $error("window line stage %0d changes while its clock is stopped", check_stage);
+        end
+    end
+`endif
 
     // drain of the previous pass starts with each pass and with the drain step
     wire drain_now = running && (step == 8'd0) && (in_tail || has_previous);
@@ -569,6 +682,16 @@ module tz_sequencer #(
 
     // eight entries so that every writer layer code selects within the table
     wire [39:0] shift_table = {15'd0, layer_shift};
+    wire [4:0]  requant_shift_next = shift_table[5*writer_layer +: 5];
+    wire        requant_head_next = writer_layer == 3'd4;
+
+    // the lanes' copies of the layer settings load in the cycle after a change
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            settings_enable <= 1'b1;
+        else
+            settings_enable <= {requant_head_next, requant_shift_next} != {requant_head, requant_shift};
+    end
 
     always @(posedge clk) begin
         write_pair <= writer_layer[0];
@@ -577,8 +700,8 @@ module tz_sequencer #(
         write_address_low <= target_index[8:1];
         write_address_high <= target_next[8:1];
         head_select <= writer_group;
-        requant_shift <= shift_table[5*writer_layer +: 5];
-        requant_head <= writer_layer == 3'd4;
+        requant_shift <= requant_shift_next;
+        requant_head <= requant_head_next;
         store_release_index <= event_store;
     end
 

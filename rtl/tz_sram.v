@@ -2,6 +2,7 @@ module tz_sram #(
     parameter TRANSPORT_STAGES = 1
 ) (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
     input  wire [7:0]  address,
@@ -10,21 +11,49 @@ module tz_sram #(
     output wire [63:0] read_data
 );
 
-    // input registers at the macro
-    reg        memory_enable;
-    reg        write_enable;
-    reg        read_enable;
-    reg [7:0]  address_reg;
-    reg [63:0] write_data_reg;
-    reg [63:0] write_mask_reg;
+    // access flags at the macro, on the free clock so that they load the 0 that ends an access
+    wire write_access = enable & write;
+    reg  memory_enable;
+    reg  write_enable;
+    reg  read_enable;
 
     always @(posedge clk) begin
         memory_enable <= enable;
-        write_enable <= enable & write;
+        write_enable <= write_access;
         read_enable <= enable & ~write;
-        address_reg <= address;
-        write_data_reg <= write_data;
-        write_mask_reg <= write_mask;
+    end
+
+    // address, data and mask held between accesses
+    wire        access_clk;
+    wire        write_clk;
+    reg  [7:0]  address_reg;
+    reg  [63:0] write_data_reg;
+    reg  [63:0] write_mask_reg;
+    wire [7:0]  address_next = enable ? address : address_reg;
+    wire [63:0] write_data_next = write_access ? write_data : write_data_reg;
+    wire [63:0] write_mask_next = write_access ? write_mask : write_mask_reg;
+
+    tz_clock_gate u_access_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gated_clk(access_clk)
+    );
+
+    tz_clock_gate u_write_gate (
+        .clk(clk),
+        .enable(write_access),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
+    always @(posedge access_clk) begin
+        address_reg <= address_next;
+    end
+
+    always @(posedge write_clk) begin
+        write_data_reg <= write_data_next;
+        write_mask_reg <= write_mask_next;
     end
 
     // macro, bist port tied off
@@ -50,31 +79,97 @@ module tz_sram #(
         .A_BIST_BM(64'd0)
     );
 
-    // output register at the macro
-    reg [63:0] output_reg;
+    // output register, loaded in the cycle after the macro reads
+    reg         output_load;
+    wire        output_clk;
+    reg  [63:0] output_reg;
 
     always @(posedge clk) begin
+        output_load <= read_enable;
+    end
+
+    tz_clock_gate u_output_gate (
+        .clk(clk),
+        .enable(output_load),
+        .test_enable(scan_en),
+        .gated_clk(output_clk)
+    );
+
+    always @(posedge output_clk) begin
         output_reg <= macro_data;
     end
 
-    // transport registers toward the reader
+    // transport registers toward the reader, each one cycle behind the stage before it
     wire [63:0] stage_data [0:TRANSPORT_STAGES];
+    wire        stage_load [0:TRANSPORT_STAGES];
 
     assign stage_data[0] = output_reg;
+    assign stage_load[0] = output_load;
 
     genvar stage;
     generate
         for (stage = 1; stage <= TRANSPORT_STAGES; stage = stage + 1) begin : transport
-            reg [63:0] data;
+            reg         load;
+            wire        gated_clk;
+            reg  [63:0] data;
 
             always @(posedge clk) begin
+                load <= stage_load[stage - 1];
+            end
+
+            tz_clock_gate u_gate (
+                .clk(clk),
+                .enable(load),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
                 data <= stage_data[stage - 1];
             end
 
+            // the stage holds its source's value from its first load on
+`ifndef SYNTHESIS
+            reg loaded;
+
+            initial loaded = 1'b0;
+
+            always @(posedge clk) begin
+                if (load)
+                    loaded <= 1'b1;
+
+                if (loaded && !load && !scan_en && stage_data[stage - 1] !== data)
+                    $error("tz_sram: transport stage %0d changes with its gate shut", stage);
+            end
+`endif
+
             assign stage_data[stage] = data;
+            assign stage_load[stage] = load;
         end
     endgenerate
 
     assign read_data = stage_data[TRANSPORT_STAGES];
+
+    // shut gates hold their registers. The macro keeps its read data until the next read, so the output
+    // register matches it from its first load on.
+`ifndef SYNTHESIS
+    reg output_loaded;
+
+    initial output_loaded = 1'b0;
+
+    always @(posedge clk) begin
+        if (output_load)
+            output_loaded <= 1'b1;
+
+        if (!enable && !scan_en && address_next !== address_reg)
+            $error("tz_sram: address_reg changes with its gate shut");
+
+        if (!write_access && !scan_en && {write_data_next, write_mask_next} !== {write_data_reg, write_mask_reg})
+            $error("tz_sram: write data or mask changes with its gate shut");
+
+        if (output_loaded && !output_load && !scan_en && macro_data !== output_reg)
+            $error("tz_sram: output_reg changes with its gate shut");
+    end
+`endif
 
 endmodule

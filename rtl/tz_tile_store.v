@@ -3,6 +3,7 @@ module tz_tile_store #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // compressor
     input  wire        tile_write,
@@ -68,17 +69,51 @@ module tz_tile_store #(
     assign tile_store1_write_mask = {64{1'b1}};
 
     // nonempty vectors, cleared when an event begins on the store
-    reg [255:0] nonempty0;
-    reg [255:0] nonempty1;
+    reg  [255:0] nonempty0;
+    reg  [255:0] nonempty1;
+    wire         nonempty0_clk;
+    wire         nonempty1_clk;
 
     wire [255:0] write_hot = 256'd1 << tile_write_index;
     wire         begin0 = event_begin & ~event_begin_store;
     wire         begin1 = event_begin & event_begin_store;
+    wire         change0 = begin0 | write0;
+    wire         change1 = begin1 | write1;
+    wire [255:0] nonempty0_next = (begin0 ? 256'd0 : nonempty0) | (write0 ? write_hot : 256'd0);
+    wire [255:0] nonempty1_next = (begin1 ? 256'd0 : nonempty1) | (write1 ? write_hot : 256'd0);
 
-    always @(posedge clk) begin
-        nonempty0 <= (begin0 ? 256'd0 : nonempty0) | (write0 ? write_hot : 256'd0);
-        nonempty1 <= (begin1 ? 256'd0 : nonempty1) | (write1 ? write_hot : 256'd0);
+    tz_clock_gate u_nonempty0_gate (
+        .clk(clk),
+        .enable(change0),
+        .test_enable(scan_en),
+        .gated_clk(nonempty0_clk)
+    );
+
+    tz_clock_gate u_nonempty1_gate (
+        .clk(clk),
+        .enable(change1),
+        .test_enable(scan_en),
+        .gated_clk(nonempty1_clk)
+    );
+
+    always @(posedge nonempty0_clk) begin
+        nonempty0 <= nonempty0_next;
     end
+
+    always @(posedge nonempty1_clk) begin
+        nonempty1 <= nonempty1_next;
+    end
+
+    // shut gates hold their registers
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!change0 && !scan_en && nonempty0_next !== nonempty0)
+            $error("tz_tile_store: nonempty0 changes with its gate shut");
+
+        if (!change1 && !scan_en && nonempty1_next !== nonempty1)
+            $error("tz_tile_store: nonempty1 changes with its gate shut");
+    end
+`endif
 
     // nonempty bit at request time travels with the read
     wire                    read_nonempty = tile_read_store ? nonempty1[tile_read_index] : nonempty0[tile_read_index];

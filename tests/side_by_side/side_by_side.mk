@@ -11,13 +11,13 @@ SIDE_BY_SIDE_THREADS := 4
 SIDE_BY_SIDE_TIMEOUT := 120
 
 # The fault delays the enable of one clock gate, named by its file and
-# instance, and the mismatch below must stop the runs. The last array column
-# is taken because it holds a position only in full passes, so its fault
-# touches the fewest values. An empty SIDE_BY_SIDE_FAULT_ONLY delays every
-# copy of the gate in its generate loop.
+# instance, and the mismatch below must stop the runs. The drain gate of row 3's
+# first four columns opening a cycle late misses column 0's drain load, so the
+# first position of every pass in that row takes a stale sum. An empty
+# SIDE_BY_SIDE_FAULT_ONLY delays every copy of the gate in its generate loop.
 SIDE_BY_SIDE_FAULT_FILE := tz_array.v
-SIDE_BY_SIDE_FAULT_GATE := u_gate
-SIDE_BY_SIDE_FAULT_ONLY := column == 10
+SIDE_BY_SIDE_FAULT_GATE := u_drain_gate
+SIDE_BY_SIDE_FAULT_ONLY := row == 3 && part == 0
 SIDE_BY_SIDE_FAULT_MESSAGE := u_act_bank[0-3] write data
 
 side_by_side_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
