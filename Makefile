@@ -187,6 +187,7 @@ SIGNOFF_FLAGS ?=
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views check-pins targets
+	$(MAKE) --no-print-directory power-estimate power-groups check-power-groups-faults
 
 # routed result of the flow, and the reports and logs of the layout under check
 ROUTED := $(RESULTS)/6_final.odb

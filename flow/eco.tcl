@@ -45,7 +45,7 @@ set block [ord::get_db_block]
 # timing, and routes every net it changed again. A resized clock cell's net can
 # take another path when it is routed again, so a second round measures and
 # trims once more on the new wires.
-proc eco_round {} {
+proc eco_round {{timing 1}} {
     global block
     set before {}
     foreach inst [$block getInsts] {
@@ -53,17 +53,25 @@ proc eco_round {} {
     }
     global_route -start_incremental
 
-    repair_clock_slews $::env(CLOCK_TREE_CELLS) $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_TREE_SLEW)
-    foreach pass {1 2} {
-        trim_clock_branches $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_TREE_SLEW)
-        trim_clock_leaves $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_LEAF_SLEW)
+    if {$timing} {
+        repair_clock_slews $::env(CLOCK_TREE_CELLS) $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_TREE_SLEW)
+        foreach pass {1 2} {
+            trim_clock_branches $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_TREE_SLEW)
+            trim_clock_leaves $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_LEAF_SLEW)
+        }
     }
 
     # sign-off's slow corner takes 12% more wire capacitance than the extraction
     # rules, which the slew, capacitance and setup margins cover
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {$timing} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+        # hold buffers split nets after the electrical repair, and the part
+        # left at a weak register output can exceed the slew limit (run r34)
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    }
 
     # cells placed by the trim and the repair are legalized
     detailed_placement
@@ -101,6 +109,22 @@ proc eco_round {} {
 eco_round
 extracted_slack first
 eco_round
+extracted_slack second
+
+# The nets that a round makes are priced only by estimate in its repair, and
+# the router can take some of them, or their neighbours, around a memory (run
+# r35: 1.65 ns behind a rebuffer, run r37: 1.38 ns at a register beside a tile
+# store). Slews are repaired on the extracted wires of the last route until
+# the worst keeps half the margin, in at most three rounds.
+foreach round {1 2 3} {
+    eco_round 0
+    extracted_slack electrical$round
+    set worst [sta::max_slew_check_slack_limit]
+    utl::report [format "ECO electrical round %d: worst slew slack %.0f%% of its limit" $round [expr {100 * $worst}]]
+    if {$worst >= $::env(ECO_SLEW_MARGIN) / 200.0} {
+        break
+    }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
