@@ -97,10 +97,12 @@ First review
      - serious
      - Drain registers and their load are on the ungated clock; gating covers
        operand and accumulator registers only, from the cycle after the drain
-       load.
+       load. From release 1.2 the drain registers have gates of their own,
+       whose windows hold every drain load (P5 below).
      - frame comparison in every run, since every layer ends on a partial
-       pass at ten columns; gate-level simulation with the clock gates
-     - closed, runs s06 and s07
+       pass at ten columns; gate-level simulation with the clock gates; from
+       release 1.2 the drain checks and the side-by-side comparison of P3
+     - closed, runs s06 and s07; release 1.2 run s19
    * - R9
      - Metal5 straps run one way, but the rotated strips have their Metal4
        supply bars turned, so no via lands and four macros stay unconnected.
@@ -236,10 +238,11 @@ worked by hand, cycle by cycle where the timing mattered, and nothing was
 simulated.
 
 R17 and R18 were fixed in the wording of the specification and the interface
-description, and R19 in the change itself (Release 1.1 engineering change).
-The other rows found no fault. The last two columns name the runs whose cases
-hold each failing case and the row's state at release 1.1. The runs are those
-of the testbench as the change patches it, which adds the run ``hit_count``
+description, and R19 in the change itself, which release 1.1 made as an
+engineering change on the release 1.0 layout. The other rows found no fault.
+The last two columns name the runs whose cases hold each failing case and the
+row's state at release 1.1. The runs are those of the testbench with the hit
+count, now the locked testbench, which adds the run ``hit_count``
 with ``+seed=3``. Every run compares all 64 bits of each header, so each run
 also checks the hit count of every event it sends. A row whose failing case
 the cases hold only in part names the part that no case holds, and stays
@@ -493,3 +496,129 @@ open.
        16,384. Event 14 is S1, with 32,767 beats of two hits on pixel (0, 0)
        and a closing {hit, end} that reaches 65,535 through the bypass.
      - no fault, run ``hit_count``
+
+Power recovery, release 1.2
+---------------------------
+
+The clock gating of release 1.2 was reviewed before its RTL was written, by
+reviewers who had the requirements, the plan and the RTL and specification of
+release 1.1.1, and who worked each case cycle by cycle from that RTL. P1 to P3
+came from the plan's review, and P4 to P8 from the review of the revision.
+The side-by-side comparison named below runs every locked case on the
+revision's RTL and on release 1.1.1's RTL together and compares every
+activation-bank write, every head output and the ports in every cycle
+(``make check-side-by-side``). The gate checks are the simulation checks of
+the specification's section Clocks and clock gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - P1
+     - A memory wrapper's ``memory_enable``, ``write_enable`` and
+       ``read_enable`` gated with the access can only load 1, so after the
+       last read of an event the macro stays selected and reads in every
+       cycle, and the macro power rises from 5.7 mW to about 20 mW. Without a
+       reset they are also unknown after power-up while their gate is shut.
+     - serious
+     - The three enable flip-flops stay on the free clock. Address, data and
+       mask are gated with the access, the output register with the
+       registered read enable (one cycle later, P4), and the transport
+       register one cycle after the output register.
+     - sign-off's power by group (macros 5.7 mW in release 1.1.1); the
+       four-state run after reset; the gate checks
+     - closed: macros 5.24 mW, run s18
+   * - P2
+     - The measures first listed save about 25 mW at most against the
+       29.9 mW that a 120 mW target needs.
+     - serious
+     - The target is 127 mW. The column feeders, gather taps, requantize
+       lanes and row skew join the candidates, with the row skew's first-tap
+       markers on the free clock.
+     - the measurement by unit and register group before any change; sign-off's
+       power on each layout
+     - closed: 149.9 mW (run s15) to 88.7 mW (run s18)
+   * - P3
+     - A row's drain gate that opens one cycle late misses column 0's load, so
+       position 0 of every pass in that row takes a stale sum. The header
+       still leaves at 4,608 cycles, and a changed value that reaches no sent
+       ring word passes the testbench.
+     - serious
+     - A gate check for each gated group, and the side-by-side comparison
+       with release 1.1.1.
+     - the gate checks in every run; the side-by-side comparison in ``make
+       check``, seen to fail on a copy whose row-3 drain gate opens one cycle
+       late (``make check-side-by-side-faults``)
+     - closed
+   * - P4
+     - P1 gates the output register with ``read_enable``. For a request in
+       cycle n, ``read_enable`` is high in n + 1 and the macro drives the word
+       in n + 2, so a gate opened by ``read_enable`` clocks the register one
+       edge early and the last read of every burst is lost. In each layer-1
+       pass ``u_weight_bank2`` is read in single cycles at taps 1, 4, 9 and
+       12, and tap 1 would bring word 22 of the previous pass to rows 4 to
+       11.
+     - serious
+     - The output register's gate opens on ``output_load``, a free-clocked
+       flip-flop loaded from ``read_enable``, and the transport register's on
+       ``transport[1].load``, loaded from ``output_load``.
+     - the output and transport gate checks; the side-by-side comparison
+     - closed
+   * - P5
+     - P3's check requires a shut gate's held value to equal the free-clock
+       next value. A drain gate open for the 2v - 1 cycles of a pass leaves
+       column 10's sum in drain(0, 0) while the free clock would shift in a
+       zero, and a memory wrapper's address register holds while the
+       sequencer's read address moves on for another bank. Such gates fail the
+       check although no read value changes.
+     - serious
+     - The groups are made to hold by design, so that the strict check stands
+       for every group. The drain window of a row lasts 2 x ``COLUMNS``
+       cycles, so the chain has shifted its last sum out and holds zeros when
+       its gates shut, and each group of four columns is open only while a
+       sum or the zeros behind it pass. The wrapper's address, data and mask
+       registers load their input only with an access and hold otherwise.
+     - the gate checks in every run, each seen to fire on a copy with its
+       enable one cycle late
+     - closed
+   * - P6
+     - A requantize lane's copies of the layer settings (``unit_shift``,
+       ``unit_head``, ``half_bit``, ``below_half``) gated with the lane's drain
+       window are first clocked at the edge where the lane takes the layer's
+       first sum, which then gets the previous layer's shift. A shift of 8 or
+       more after one below 8 would leave position 0 unshifted.
+     - serious
+     - The settings have a gate of their own, open in the cycle after the
+       layer's shift or head flag changes, and ``unit_phase`` stays on the
+       free clock.
+     - the settings gate check, seen to fire in all 12 runs with its enable
+       one cycle late
+     - closed; no locked case has a shift of 8 or more, so the failing case
+       itself is not run
+   * - P7
+     - A drain window sized from the running pass's positions is too short
+       for the pass that it drains: layer-1 pass 23 (3 positions) would drain
+       pass 22's 11 sums in 5 cycles, and the layer's drain step would get no
+       window.
+     - serious
+     - The drain window does not depend on the pass. It lasts 2 x ``COLUMNS``
+       cycles from each first-tap marker, the drain step's included.
+     - the drain gate checks; the side-by-side comparison, whose bank writes
+       include layer-1 positions 245 to 252 of every event; run ``idle_gap``
+     - closed
+   * - P8
+     - The plan prices a held flip-flop at 3.3 uW, but 0.021 pJ is one clock
+       transition and a cycle has two. Held flip-flops on the running clock
+       draw 6.4 to 6.6 uW in run s15. The array runs 93.5% of the workload, so
+       the idle share is 6.5%, not 13%.
+     - minor
+     - The measurement prices a gate at 6.2 uW for each flip-flop and held
+       cycle and ranks the groups from the workload's own load fractions.
+     - the measurement of run s15 and sign-off's power of each revision layout
+     - closed

@@ -521,6 +521,134 @@ Requests that meet on one resource
      - The current word is held; later frames queue in order and none is lost
        or repeated.
 
+Clocks and clock gating
+-----------------------
+
+``clk`` is the only clock. Register groups that hold their value in most
+cycles are clocked through clock gates (``tz_clock_gate``). A gate is open in
+every cycle in which its group, clocked freely, would load a value other than
+the one it holds, so gating changes no register value, no memory access and no
+cycle at the ports. Where a free-clocked group would load values that nothing
+reads, its next value holds outside its load condition, so that the rule
+holds there too. Each enable is a register output or a decode of one or two
+gate levels of registers, because the gate's latch closes at the rising edge
+and the gate lies ahead of its registers in the tree. Every enable has a
+defined value in the first cycle after reset. Groups of fewer than about eight
+flip-flops stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 36 12
+
+   * - registers
+     - flip-flops
+     - gate enable
+     - open (workload)
+   * - array operand and accumulator registers, one gate for each column
+       (``weight_reg``, ``act_reg``, ``first_reg``, ``acc``)
+     - 5,412
+     - ``column_enable``: the column holds a valid position or drains
+     - at most 76%
+   * - drain registers, one gate for each row and group of four columns
+     - 3,168
+     - the row's drain window: from the cycle after the first-tap marker
+       reaches the row's column 0, for 2 x ``COLUMNS`` cycles, narrowed by
+       four cycles at each end for each group further east
+     - 13 to 49%
+   * - column feeders ``next_word``, one gate for each column pair
+     - 704
+     - the pair's load
+     - 6%
+   * - column feeders ``current_word``, one gate for each column
+     - 704
+     - the column's advance, or the eight cycles of zero shifts after it
+     - 45%
+   * - weight staging and row skew data bits
+     - 720
+     - a valid weight row, and 13 cycles after it
+     - 76%
+   * - memory wrapper address
+     - 8 each
+     - the access request
+     - 6 to 33%
+   * - memory wrapper write data and mask
+     - 128 each
+     - a write request
+     - 1 to 14%
+   * - memory wrapper output register
+     - 64 each
+     - the registered read enable, one cycle later
+     - 3 to 32%
+   * - memory wrapper transport register
+     - 64 each
+     - the output register's enable, one cycle later
+     - 3 to 32%
+   * - tile-store occupancy vectors
+     - 512
+     - a clear or a tile write of that store
+     - 2%
+   * - input unit beat state, entries, header, payload and counts
+     - 311
+     - ``in_ready``, a full entry, a payload beat or a counted word
+     - 4 to 27%
+   * - configuration and descriptor registers
+     - 123
+     - a configuration write
+     - 4%
+   * - compressor control, word stage, flush pick and tile write
+     - 188
+     - words waiting, a flush or a tile write
+     - 3 to 10%
+   * - compressor accumulators
+     - 2,048
+     - a word put into that accumulator
+     - not counted
+   * - gather taps and bin counts
+     - 576
+     - layer 1 (``layer`` = 0)
+     - 37%
+   * - requantize lanes, from the first rounding stage to the deskew stages
+     - 978
+     - 2 x ``COLUMNS`` + 17 cycles after each first-tap marker
+     - 68%
+   * - requantize settings (shift, head flag, rounding masks)
+     - 100
+     - the cycle after the layer's shift or head flag changes
+     - under 1%
+   * - requantize write words and addresses
+     - 148
+     - a position write
+     - 18%
+   * - sequencer window line and pending start times
+     - 112
+     - 15 cycles after a new count, or an accepted event
+     - 10% and under 1%
+   * - frame-slot storage, metadata and ring order
+     - 2,080
+     - the slot's reservation, its head values or its ranking
+     - not counted
+
+The open fractions were counted in the workload run on the RTL, for the gates
+that revision 1.2 added. These stay on the
+free clock: the memory wrappers' ``memory_enable``, ``write_enable`` and
+``read_enable``, which must load the 0 that ends an access; the first-tap
+markers of the array and the row skew, which must clear to zero during a
+reset; the gate enables and their counters; the output registers of the east
+port, whose load ``out_ready`` enables; and the delay lines and read
+addresses of the sequencer, which change in nearly every running cycle.
+
+A gated group with an asynchronous reset resets while its gate is shut. The
+windows of the drain chain, the feeders, the weight staging and the
+requantize lanes are open from reset until their first use, so that values
+left by a reset without one shift out as zeros. A gate's test enable is
+``scan_en``, so every gate is open in scan shift.
+
+Each gated group has a simulation check in its module. At every rising edge at
+which the gate is shut and ``scan_en`` is low, the value that the group would
+load with a free clock must equal the value it holds. The checks are active in
+every testbench run on the RTL. The netlists keep the registers but not these
+next-value nets, so the gate-level runs have no such checks.
+
 Reset
 -----
 
@@ -546,10 +674,8 @@ Every flip-flop but the two of the reset synchronizer is a scan flip-flop, in
 a flip-flop. The synchronizer flops have their input tied high and are cleared
 only by ``rst_n``. In functional operation ``scan_en`` must be low.
 
-Clock gates stop the operand and accumulator registers of array columns that
-hold no valid position, the whole array between events once its drain is done,
-the compressor accumulators and the frame slots. Drain registers are never
-gated.
+In scan shift every clock gate is open (Clocks and clock gating), so every
+chain shifts on every edge.
 
 Implementation
 --------------
