@@ -75,18 +75,18 @@ latest, as described under Timing models below.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (run r21, no derates)
+   * - figure (release 1.2, run r38, no derates)
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - mean register clock arrival, the reference of the port budgets
-     - 1.564 ns
-     - 0.688 ns
+     - 1.591 ns
+     - 0.718 ns
    * - register clock arrivals
-     - 1.467 to 1.623 ns
-     - 0.633 to 0.747 ns
+     - 1.488 to 1.703 ns
+     - 0.668 to 0.803 ns
    * - memory clock pins
-     - 1.268 to 1.369 ns
-     - 0.552 to 0.611 ns
+     - 1.359 to 1.455 ns
+     - 0.619 to 0.668 ns
 
 ``rst_n`` may be asserted at any time, with or without the clock running.
 Its release is synchronized inside the block. The chip's reset sequence is:
@@ -359,3 +359,41 @@ slow corner is 1.650 ns against 1.623 ns in release 1.0. A chip that uses
 release 1.1.1 therefore takes the clock insertion delay and the port arcs
 from that release's own Liberty views, not from the figures above, which are
 those of release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, ports, pin order, pin places, outline, memory
+places and supply straps of release 1.1.1, with clock gates on most register
+groups. The block draws 88.9 mW at the typical corner on the workload (run
+s19), against 149.9 mW for release 1.1.1, so the chip's supply budget for the
+block falls by 61 mW. Its clock figures are those of the table under Clock
+and reset. ``make check-views`` on the views of run r38 gives these figures,
+which replace those of release 1.0 in the table under Timing models for a
+chip that uses release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run r38)
+     - slow corner, 1.08 V, 125 C
+     - fast corner, 1.32 V, -40 C
+   * - insertion delay of ``clk``
+     - 1.300 to 1.644 ns
+     - 0.597 to 0.781 ns
+   * - longest input setup
+     - 1.277 ns (``in_data[16]``, falling)
+     - 0.472 ns (``in_data[16]``, falling)
+   * - longest input hold
+     - 1.203 ns (``scan_in[15]``, falling)
+     - 0.517 ns (``scan_in[15]``, falling)
+   * - latest clock-to-output
+     - 3.379 ns (``scan_out[13]``, rising)
+     - 1.482 ns (``scan_out[13]``, rising)
+   * - earliest clock-to-output
+     - 2.332 ns (``scan_out[12]``, falling)
+     - 1.030 ns (``scan_out[12]``, falling)
+   * - largest gap of the model from flat timing
+     - 3.1 ps, on the safe side
+     - 3.0 ps, on the safe side

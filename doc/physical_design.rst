@@ -152,8 +152,13 @@ Clocking
 ``clk`` is the only clock. The tree is built by the flow's tree builder for
 the registers and clock gates alone: ``flow/memory_clocks.tcl`` takes the
 memories' clock pins off the clock net before the tree is built, and
-``flow/cts.tcl`` hangs each of them on the input net of the nearest leaf
-buffer of the ungated tree, one buffer stage ahead of the registers. Leaves
+``flow/cts.tcl`` hangs each of them on the input net of a leaf buffer of the
+ungated tree, one buffer stage ahead of the registers. Of the six nearest
+free leaves with room under the fanout limit, it takes the one whose input
+arrives nearest ``MEMORY_CLOCK_ADVANCE`` (0.2 ns) before the mean arrival of
+the free tree's registers. With most registers behind gates since release
+1.2, the nearest free leaf of a memory can hang on a net high in the tree, and
+run r34 clocked two memories 0.58 and 0.66 ns early that way. Leaves
 behind a clock gate, or built from inverter pairs, do not qualify, because
 their nets stop with the gate or carry the inverted clock (run r09 clocked one
 memory on the falling edge that way). The memories are then clocked a little
@@ -167,9 +172,10 @@ layers on which the tree builder prices them. Routed on any layer, the trunks
 came out 40 to 155 ps faster than priced, by an amount that changed across the
 die, and the routed tree lost the balance that the tree builder had computed
 (runs r07 and r10). Clock gates (``tz_clock_gate``) are driven by the tree like
-registers. Each drives the operand and accumulator registers of one array
-column, a frame slot's storage or a compressor accumulator; drain registers
-stay on the ungated tree. After the tree the constraints are read again with
+registers, and the tree builder builds a branch below each of them and
+balances it against the free tree. In release 1.2, 162 gates drive 20,524 of
+the 21,399 registers (Tanzanite-RTP specification, section Clocks and clock
+gating). After the tree the constraints are read again with
 the tree built, so that the port budgets count from the mean clock arrival, and
 timing is repaired at both corners.
 
@@ -189,11 +195,21 @@ parent net's registers in, does not widen the range of all registers and keeps
 the cell's loads within those limits. The nets of a resized cell are routed again,
 and one of them came out twice as long as before, around a memory, so the
 stage measures and sizes a second time on the new wires before the final
-route.
+route. Hold buffers split nets after the electrical repair, and the router can
+take a repaired net or its neighbours round a memory, so after each round's
+timing repair the slews are repaired again, and after the second round the
+stage repairs them on each route's extracted wires until the worst keeps half
+of the 20% margin (runs r34 to r38).
 
 ``make targets`` reports the registers' clock arrivals for the ungated tree and
 each gate's branch, and each memory's advance, from the routed layout with the
-kit's extraction rules (``scripts/clock_arrivals.tcl``). The plan holds the
+kit's extraction rules (``scripts/clock_arrivals.tcl``). In release 1.2 (run
+r38) the registers spread 0.215 ns at the slow corner and 0.136 ns at the fast
+corner. The earliest are the eight address registers that each memory
+wrapper's access gate drives without a buffer (1.488 ns), and the latest the
+output registers of ``u_weight_bank0`` (1.703 ns). The memories lead the free
+tree by 0.136 to 0.232 ns. The rest of this paragraph and the table below are
+those of release 1.0. The plan holds the
 registers within 150 ps. Run r21 meets that at the fast corner and misses it
 by 6 ps at the slow corner. The earliest registers lie in two subtrees whose
 leaves are already the weakest that keep the registers' clock pins within

@@ -508,3 +508,93 @@ the slow corner.
      - 0
      - same layouts as r21 and r32, 52.2 min
      - 3168605
+   * - r33
+     - merged sources, no new gates
+     - GDS
+     - +0.196 (stage)
+     - 0
+     - +0.093
+     - not read
+     - 0
+     - ECO stage as release 1.0
+     - e7b4bf7
+   * - s17
+     - layout of r33
+     - sign-off, FAIL on the power goal and the record, 28 pass
+     - +0.023
+     - 0
+     - +0.032
+     -
+     - 0
+     - 149.09 mW
+     - e7b4bf7
+   * - r34
+     - clock gates, 162 in all
+     - GDS
+     - +0.489 (stage)
+     - 0
+     - +0.088
+     - 91 tracks, 84 edges
+     - 0
+     - spread 0.413 ns; two memory clocks 0.58 and 0.66 ns early
+     - de58e4e
+   * - s18
+     - layout of r34
+     - sign-off, FAIL on electrical (7 slews), 28 pass
+     - +0.496
+     - 0
+     - +0.078
+     -
+     - 0
+     - 88.70 mW
+     - de58e4e
+   * - r35
+     - memory clocks aimed at 0.2 ns early, slews repaired after hold repair
+     - GDS
+     - +0.318
+     - 0
+     - +0.063
+     - 32 tracks, 24 edges
+     - 0
+     - spread 0.215 ns; 6 slews over (--only slack,electrical)
+     - working tree after de58e4e
+   * - r36
+     - gates moved to balance their branches
+     - ECO stage, first route
+     -
+     -
+     - -0.134 fast (stage, before repair)
+     -
+     - 280 (router)
+     - stopped on the extraction's faults; dropped
+     - working tree after de58e4e
+   * - r37
+     - a third, electrical round of the ECO stage
+     - GDS
+     - +0.318
+     - 0
+     - +0.063
+     - 32 tracks, 24 edges
+     - 0
+     - 17 slews over (--only slack,electrical)
+     - working tree after de58e4e
+   * - r38
+     - electrical rounds until the worst slew keeps half the margin; release 1.2
+     - GDS
+     - +0.389 (stage)
+     - 0
+     - +0.104
+     - 32 tracks, 24 edges
+     - 0
+     - spread 0.215 ns slow, 0.136 ns fast; DEF md5 577ac86f
+     - 7dc64c9
+   * - s19
+     - layout of r38, --record
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.318
+     - 0
+     - +0.063
+     -
+     - 0
+     - 88.89 mW; 2.41 mm2 cells, die 5.35 mm2
+     - 7dc64c9

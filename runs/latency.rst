@@ -1,8 +1,8 @@
 Event latency
 =============
 
-Written by ``make latency`` (``scripts/latency.py``) at commit 9ba328b, from
-the 11 testbench runs of ``design.json`` in Verilator.
+Written by ``make latency`` (``scripts/latency.py``) at commit d3864ff, from
+the 12 testbench runs of ``design.json`` in Verilator.
 
 An event's latency counts the rising edges from the one that accepts its end
 word to the first one at which its frame header is valid. Every frame took
@@ -16,9 +16,9 @@ back-pressure explains. Events whose frame a reset discarded have no row.
 events                           count  minimum  maximum
 ===============================  =====  =======  =======
 workload run                     12     4,608    4,608
-all runs, not held               88     4,608    4,608
-all runs, held by back-pressure  11     4,999    12,341
-all runs                         99     4,608    12,341
+all runs, not held               103    4,608    4,608
+all runs, held by back-pressure  14     4,999    12,341
+all runs                         117    4,608    12,341
 ===============================  =====  =======  =======
 
 ==========================  =====  ==========  =======  ====
@@ -123,4 +123,22 @@ run                         event  identifier  latency  held
 +test=long_events           2      0a0002      4,608    no
 +test=long_events           3      0a0003      4,608    no
 +test=long_events           4      0a0004      4,608    no
++test=hit_count +seed=3     0      0b0000      4,608    no
++test=hit_count +seed=3     1      0b0001      5,530    yes
++test=hit_count +seed=3     2      0b0002      7,005    yes
++test=hit_count +seed=3     3      0b0003      4,608    no
++test=hit_count +seed=3     4      0b0004      4,608    no
++test=hit_count +seed=3     5      0b0005      4,608    no
++test=hit_count +seed=3     6      0b0006      4,608    no
++test=hit_count +seed=3     7      0b0007      4,608    no
++test=hit_count +seed=3     8      0b0008      4,608    no
++test=hit_count +seed=3     9      0b0009      4,608    no
++test=hit_count +seed=3     10     0b000a      4,608    no
++test=hit_count +seed=3     11     0b000b      4,608    no
++test=hit_count +seed=3     12     0b000c      4,608    no
++test=hit_count +seed=3     13     0b000d      4,608    no
++test=hit_count +seed=3     14     0b000e      4,608    no
++test=hit_count +seed=3     15     0b000f      10,918   yes
++test=hit_count +seed=3     16     0b0010      4,608    no
++test=hit_count +seed=3     17     0b0011      4,608    no
 ==========================  =====  ==========  =======  ====
