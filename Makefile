@@ -476,15 +476,16 @@ NO_REPORT := $(ARRIVALS)/faults/no-report
 route-overflow:
 	$(ROUTE_OVERFLOW) --report $(ROUTE_CONGESTION) --log $(ROUTE_LOG) --pending signoff/pending
 
-# the same must fail on a report with one more edge over and no open rows, and
+# the same must fail on a report with one more edge over, written first so that
+# it is among the edges that the message names, and no open rows, and
 # on a missing report beside the real log or with no log. It must pass with no
 # open rows where the log is cut after that pass, as a pass with no edge over
 # leaves it
 check-overflow-faults:
 	mkdir -p $(ARRIVALS)/faults $(NO_REPORT)
-	cp $(ROUTE_CONGESTION) $(ARRIVALS)/faults/congestion.rpt
 	printf 'violation type: Vertical congestion\n\tsrcs: net:spoiled\n\tcomment: capacity:16 usage:18 congestion:2\n\tbbox = (7.2000, 7.2000) - (14.4000, 14.4000) on Layer -\n' \
-	  >> $(ARRIVALS)/faults/congestion.rpt
+	  > $(ARRIVALS)/faults/congestion.rpt
+	cat $(ROUTE_CONGESTION) >> $(ARRIVALS)/faults/congestion.rpt
 	! $(ROUTE_OVERFLOW) --report $(ARRIVALS)/faults/congestion.rpt --log $(ROUTE_LOG) --pending $(ARRIVALS)/faults/absent-pending \
 	  | tee $(ARRIVALS)/faults/overflow.log
 	grep -q '^FAIL  global-route overflow: [0-9]* tracks .*V (7, 7).* not listed$$' $(ARRIVALS)/faults/overflow.log
