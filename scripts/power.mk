@@ -8,7 +8,7 @@ POWER_IDLE_SIGNALS ?= u_sequencer.running,u_sequencer.column_enable
 # sign-off's power step, whose instance table is summed by group
 POWER_SIGNOFF ?= $(BUILD)/signoff/tanzanite/power
 POWER_INSTANCES ?= $(POWER_SIGNOFF)/instances.tsv
-POWER_REPORT ?= $(POWER_SIGNOFF)/report.json
+POWER_REPORT ?= $(BUILD)/signoff/tanzanite/report.json
 
 # the layout whose power is estimated, and the clock-network list that the
 # estimate writes for it
