@@ -598,3 +598,23 @@ the slow corner.
      - 0
      - 88.89 mW; 2.41 mm2 cells, die 5.35 mm2
      - 7dc64c9
+   * - s20
+     - clean clone of 0022226 in the project's parent folder, make signoff with the release bars
+     - SIGNOFF PASS, 30 pass (lock included); make stopped at the power sums
+     - +0.318
+     - 0
+     - +0.063
+     - 32 tracks, 24 edges
+     - 0
+     - same layout as r38; 28.6 min
+     - 0022226
+   * - s21
+     - clean clone of 76c45a7 in the project's parent folder, make signoff with the release bars
+     - SIGNOFF PASS, 30 pass (lock included); every project script passed
+     - +0.318
+     - 0
+     - +0.063
+     - 32 tracks, 24 edges
+     - 0
+     - same layout as r38 (DEF md5 577ac86f), 88.89 mW; 26.3 min
+     - 76c45a7

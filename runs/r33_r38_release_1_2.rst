@@ -56,6 +56,31 @@ Its DEF has md5 577ac86f.
              period_ns=6.45 setup_slack_ns=0.31829 hold_slack_ns=0.063399
     SIGNOFF PASS tanzanite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Clean build
+-----------
+
+Run s21 cloned commit 76c45a7 into the folder beside the project, where the
+sign-off command finds the locked limits, and ran ``make signoff
+SIGNOFF_FLAGS=--release`` on eight threads with an empty build folder. It
+ended with exit 0 in 26.3 minutes: ``SIGNOFF PASS`` with 30 items passed, the
+lock and the record among them, and every project script of ``make signoff``
+passed, the power sums included. Its DEF equals that of run r38 (md5
+577ac86f), and every sign-off figure equals run s19's. Run s20, a clone of
+commit 0022226, had passed the same sign-off in 28.6 minutes and stopped at
+the power sums, which read the sign-off report from the wrong folder (fixed in
+76c45a7).
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tanzanite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 26:15.39
+    Exit status: 0
+
+A clean clone of commit 43b2e99 ran ``.ci/run`` with an empty home folder on
+four threads, beside run s20, and passed ``make check`` in 18.0 minutes.
+
 Power by group
 --------------
 
