@@ -406,7 +406,7 @@ check-routed: $(LAYOUT_GDS) | $(SRAM_LIBS)
 
 # the same checks must fail on a copy with a memory moved past the die and a net
 # without wires, on constraints with a misspelled port, and on a clock 0.55 ns
-# faster with no pending list
+# faster than the period with no pending list
 check-routed-faults: ROUTED_CHECK = $(CHECK_FOLDER)/routed-check/faults
 check-routed-faults: ROUTED_PENDING = $(ROUTED_CHECK)/absent-pending
 check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
@@ -422,7 +422,7 @@ check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
 	  | tee $(ROUTED_CHECK)/misspelled.log
 	grep -q "^FAIL  constraints of func: .*in_vaild' not found" $(ROUTED_CHECK)/misspelled.log
 	grep -q '^FAIL  port delays in func: 1 ports without a delay in_valid' $(ROUTED_CHECK)/misspelled.log
-	sed 's/-period 6.45 /-period 5.9 /' constraints/func.sdc > $(ROUTED_CHECK)/faster.sdc
+	sed 's/-period 5.88 /-period 5.33 /' constraints/func.sdc > $(ROUTED_CHECK)/faster.sdc
 	! cmp -s constraints/func.sdc $(ROUTED_CHECK)/faster.sdc
 	rm -f $(ROUTED_PENDING)
 	! ROUTED_MODE=func ROUTED_SDC=$(ROUTED_CHECK)/faster.sdc $(ROUTED_TIMING_CHECK) 2>&1 | tee $(ROUTED_CHECK)/faster.log

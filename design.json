@@ -17,7 +17,7 @@
     "rtl/tanzanite.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 6.45, "target_ns": 6.45}],
+  "clocks": [{"port": "clk", "period_ns": 5.88, "target_ns": 5.88}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "tanzanite_tb",

@@ -1,5 +1,5 @@
 # clock
-create_clock -name clk -period 6.45 [get_ports clk]
+create_clock -name clk -period 5.88 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

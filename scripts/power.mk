@@ -1,7 +1,7 @@
 POWER_FOLDER ?= $(BUILD)/power
 POWER_TEST ?= workload
 POWER_SEED ?= 1
-POWER_PERIOD_NS ?= 6.45
+POWER_PERIOD_NS ?= 5.88
 POWER_THREADS ?= 4
 POWER_IDLE_SIGNALS ?= u_sequencer.running,u_sequencer.column_enable
 

@@ -1,4 +1,4 @@
-set period 6.45
+set period 5.88
 set out $::env(POWER_OUT)
 set database $::env(POWER_DATABASE)
 set platform $::env(PLATFORM_DIR)

@@ -13,11 +13,12 @@ ir_drop_pct = 3.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-# core clock, functional mode
+# core clock, functional mode: the 170 MHz speed grade (6.45 ns, 155 MHz,
+# until release 1.2)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 6.45
+period_ns = 5.88
 uncertainty_ns = [0.05, 0.2]
 
 # scan shift
@@ -84,7 +85,8 @@ max = 4608
 figure = "die_area_um2"
 max = 5346524
 
-# workload power at the typical corner, 15% below the 149.9 mW of release 1.1.1
+# workload power at the typical corner and the functional clock, 15% below
+# the 149.9 mW of release 1.1.1
 [[goal]]
 figure = "power_mw"
 max = 127
