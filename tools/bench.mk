@@ -4,7 +4,7 @@
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', '@') for run in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_TESTS ?=
 BENCH_SEED ?= 1
-BENCH_PERIOD_NS ?= 6.45
+BENCH_PERIOD_NS ?= 5.88
 BENCH_SIM_FOLDER ?= build/bench-sim
 
 PDK_ROOT ?= /opt/pdk
