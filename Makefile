@@ -179,8 +179,40 @@ check-flow: check-floorplan check-moved-macro check-early
 check-layout: flow check-routed check-routed-faults check-tests equivalence equivalence-faults check-views \
               check-views-faults check-pins check-pins-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
-# the test command of the README, also run by continuous integration
-check: check-cases check-bench check-side-by-side check-side-by-side-faults check-flow check-layout
+# The test command of the README, also run by continuous integration. The
+# checks run one after another and each is counted. place and flow are steps,
+# which are not counted, and when one fails every check after it fails without
+# running, since each would start the same stages again.
+CHECKS := check-cases check-bench check-side-by-side check-side-by-side-faults check-count-faults \
+          check-xcheck-rtl check-xcheck-broken \
+          place check-floorplan check-moved-macro check-early \
+          flow check-routed check-routed-faults check-scan check-scan-broken check-xcheck-netlist \
+          equivalence equivalence-faults check-views check-views-faults check-pins check-pins-faults \
+          check-arrivals-faults check-loops-faults check-overflow-faults
+CHECK_STEPS := place flow
+CHECK_TIMEOUT ?= 7200
+RUN_CHECKS = python3 scripts/run_checks.py $(addprefix --step ,$(CHECK_STEPS)) --timeout $(CHECK_TIMEOUT)
+check:
+	@$(RUN_CHECKS) --make '$(MAKE)' $(CHECKS)
+
+# the same runner on one check that passes, one that fails and one without a
+# rule must count one passed and two failed, and fail
+COUNT_FAULTS := $(BUILD)/count-faults
+.PHONY: check-count-faults count-fault-pass count-fault-fail
+count-fault-pass:
+	@true
+
+count-fault-fail:
+	@false
+
+check-count-faults:
+	mkdir -p $(COUNT_FAULTS)
+	! $(RUN_CHECKS) --make '$(MAKE)' count-fault-pass count-fault-fail count-fault-without-rule 2>&1 \
+	  | tee $(COUNT_FAULTS)/checks.log
+	grep -qx 'pass  count-fault-pass' $(COUNT_FAULTS)/checks.log
+	grep -qx 'FAIL  count-fault-fail: exit 2' $(COUNT_FAULTS)/checks.log
+	grep -qx 'FAIL  count-fault-without-rule: exit 2' $(COUNT_FAULTS)/checks.log
+	test "$$(tail -n 1 $(COUNT_FAULTS)/checks.log)" = 'checks: 1 passed, 2 failed'
 
 # every stage from the sources, the sign-off command and the project's own scripts
 SIGNOFF_FLAGS ?=
