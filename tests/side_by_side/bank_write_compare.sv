@@ -4,6 +4,7 @@ module bank_write_compare #(
     input  wire        clk,
     input  wire        checking,
     input  longint     cycle,
+    input  int         offset,
 
     input  wire        test_select,
     input  wire        test_write,
@@ -18,32 +19,26 @@ module bank_write_compare #(
     input  wire [63:0] reference_mask
 );
 
-    longint writes = 0;
+    // The macro inputs are registered, so at the falling edge they hold what
+    // the next rising edge writes. Only the data under the mask is compared.
+    wire         test_writes = test_select & test_write;
+    wire         reference_writes = reference_select & reference_write;
+    wire [135:0] test_item = {test_address, test_mask, test_data & test_mask};
+    wire [135:0] reference_item = {reference_address, reference_mask, reference_data & reference_mask};
 
-    task automatic mismatch(string what, string test_value, string reference_value);
-        $display("SIDE BY SIDE MISMATCH at cycle %0d (%0.1f ns): %s %s is %s under test, %s in the reference",
-                 cycle + 1, $realtime, BANK, what, test_value, reference_value);
-        $fatal(1, "side by side: %s differs", BANK);
-    endtask
-
-    // the macro inputs are registered, so at the falling edge they hold what the next rising edge writes
-    wire test_writes = test_select & test_write;
-    wire reference_writes = reference_select & reference_write;
-
-    always @(negedge clk) begin
-        if (checking && (test_writes || reference_writes)) begin
-            if (test_writes !== reference_writes)
-                mismatch("select and write enable", $sformatf("%b%b", test_select, test_write),
-                         $sformatf("%b%b", reference_select, reference_write));
-            if (test_address !== reference_address)
-                mismatch("write address", $sformatf("%h", test_address), $sformatf("%h", reference_address));
-            if (test_mask !== reference_mask)
-                mismatch("write mask", $sformatf("%h", test_mask), $sformatf("%h", reference_mask));
-            if ((test_data & test_mask) !== (reference_data & reference_mask))
-                mismatch("write data under the mask", $sformatf("%h", test_data & test_mask),
-                         $sformatf("%h", reference_data & reference_mask));
-            writes++;
-        end
-    end
+    stream_compare #(
+        .STREAM(BANK),
+        .ITEM("write"),
+        .WIDTH(136)
+    ) u_stream (
+        .clk(clk),
+        .checking(checking),
+        .cycle(cycle),
+        .offset(offset),
+        .test_valid(test_writes),
+        .test_value(test_item),
+        .reference_valid(reference_writes),
+        .reference_value(reference_item)
+    );
 
 endmodule

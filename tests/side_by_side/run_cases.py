@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the locked testbench cases of design.json on one simulator build and judge each log."""
+"""Run the testbench cases of design.json and any extra runs on one simulator build and judge each log."""
 
 import argparse
 import json
@@ -7,12 +7,56 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-MISMATCH = re.compile(r"^SIDE BY SIDE MISMATCH at cycle \d+ .*$", re.MULTILINE)
-COUNTS = re.compile(r"^SIDE BY SIDE compared (\d+) cycles, (\d+) activation-bank writes, (\d+) head outputs$",
+MISMATCH = re.compile(r"^SIDE BY SIDE MISMATCH .*$", re.MULTILINE)
+COUNTS = re.compile(r"^SIDE BY SIDE compared (\d+) cycles, (\d+) activation-bank writes, (\d+) head groups$",
                     re.MULTILINE)
 BENCH_FAIL = re.compile(r"^BENCH FAIL .*$", re.MULTILINE)
+HARNESS_STOP = re.compile(r"side by side: .*$", re.MULTILINE)
+
+
+def run_name(plusargs):
+    parts = [word.lstrip("+").partition("=") for word in plusargs.split()]
+    return "_".join(value if key == "test" else key + value for key, _, value in parts)
+
+
+def read_offsets(path):
+    """Return the plusargs of an offsets file, a stream name and a whole number of cycles on each line."""
+    plusargs = []
+    names = set()
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        sys.exit(f"run_cases: cannot read the offsets file: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = re.fullmatch(r"\s*(\w+)\s+(-?\d+)\s*", line)
+        if not match:
+            sys.exit(f"run_cases: {path}:{number}: not a stream name and a whole number of cycles: {line}")
+        name, offset = match.groups()
+        if name in names:
+            sys.exit(f"run_cases: {path}:{number}: stream {name} declared twice")
+        names.add(name)
+        plusargs.append(f"+offset_{name}={int(offset)}")
+    return [f"+offset_streams={len(names)}", *plusargs]
+
+
+def simulate(command, timeout):
+    """Return the exit status (None after a time-out), the output and the seconds taken."""
+    begin = time.monotonic()
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=timeout)
+        output = result.stdout
+        code = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
+            else (expired.stdout or "")
+        code = None
+    return code, output, time.monotonic() - begin
 
 
 def main():
@@ -21,6 +65,10 @@ def main():
     parser.add_argument("--bench", required=True, help="simulator executable")
     parser.add_argument("--cases", required=True)
     parser.add_argument("--logs", required=True)
+    parser.add_argument("--offsets", help="declared stream offsets, passed to the comparison")
+    parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
+                        help="one more run beside those of design.json, for example '+test=NAME +seed=4'")
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=120)
     mode = parser.add_mutually_exclusive_group()
     mode.add_argument("--expect-mismatch", metavar="PATTERN",
@@ -34,30 +82,29 @@ def main():
     runs = design["bench"]["plusargs"]
     if not runs:
         sys.exit("run_cases: design.json lists no testbench run")
+    runs = runs + args.run
+    if not all(run.strip() for run in runs):
+        sys.exit("run_cases: a run without plusargs")
+    names = [run_name(plusargs) for plusargs in runs]
+    if len(set(names)) != len(names):
+        sys.exit(f"run_cases: a run is listed twice in {' '.join(names)}")
+    if not args.bench_only and not args.offsets:
+        sys.exit("run_cases: the comparison needs --offsets")
+    offsets = [] if args.bench_only else read_offsets(args.offsets)
     logs = Path(args.logs)
     logs.mkdir(parents=True, exist_ok=True)
     cases = str(Path(args.cases).resolve()) + "/"
 
+    commands = [[args.bench, "+verilator+seed+1", *plusargs.split(), f"+cases={cases}", f"+period_ns={period}",
+                 *offsets] for plusargs in runs]
+    started = time.monotonic()
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda command: simulate(command, args.timeout), commands))
+
     broken = []
     failed = []
-    started = time.monotonic()
-    for plusargs in runs:
-        parts = [word.lstrip("+").partition("=") for word in plusargs.split()]
-        name = "_".join(value if key == "test" else key + value for key, _, value in parts)
-        log = logs / f"{name}.log"
-        command = [args.bench, "+verilator+seed+1", *plusargs.split(), f"+cases={cases}", f"+period_ns={period}"]
-        begin = time.monotonic()
-        try:
-            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                    timeout=args.timeout)
-            output = result.stdout
-            code = result.returncode
-        except subprocess.TimeoutExpired as expired:
-            output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
-                else (expired.stdout or "")
-            code = None
-        seconds = time.monotonic() - begin
-        log.write_text(" ".join(command) + "\n" + output)
+    for name, command, (code, output, seconds) in zip(names, commands, results):
+        (logs / f"{name}.log").write_text(" ".join(command) + "\n" + output)
 
         passed = code == 0 and re.search(r"^BENCH PASS$", output, re.MULTILINE) is not None
         mismatch = MISMATCH.search(output)
@@ -77,11 +124,11 @@ def main():
                 broken.append(name)
         elif passed and not mismatch:
             if counts and int(counts.group(2)) > 0 and int(counts.group(3)) > 0:
-                verdict = f"pass, {counts.group(2)} bank writes and {counts.group(3)} head outputs compared"
+                verdict = f"pass, {counts.group(2)} bank writes and {counts.group(3)} head groups compared"
                 if args.expect_mismatch:
                     verdict += ", fault not seen"
             else:
-                verdict = "FAIL: the run compared no bank write or no head output"
+                verdict = "FAIL: the run compared no bank write or no head group"
                 broken.append(name)
         elif mismatch:
             verdict = mismatch.group(0)
@@ -90,14 +137,15 @@ def main():
                 verdict = f"FAIL: unexpected mismatch: {verdict}"
                 broken.append(name)
         else:
-            verdict = f"FAIL: {bench_fail.group(0) if bench_fail else f'no verdict (exit {code})'}"
+            stop = bench_fail or HARNESS_STOP.search(output)
+            verdict = f"FAIL: {stop.group(0) if stop else f'no verdict (exit {code})'}"
             broken.append(name)
         print(f"{name}: {verdict} ({seconds:.1f} s)", flush=True)
 
     total = time.monotonic() - started
-    print(f"{len(runs)} runs in {total:.1f} s")
+    print(f"{len(runs)} runs in {total:.1f} s on {min(args.jobs, len(runs))} processes")
     if args.bench_only:
-        print(f"locked testbench alone: {len(failed)} of {len(runs)} runs fail")
+        print(f"testbench alone: {len(failed)} of {len(runs)} runs fail")
         status = 1 if broken else 0
     elif args.expect_mismatch:
         print(f"fault seen in {len(failed)} of {len(runs)} runs")

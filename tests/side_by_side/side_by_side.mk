@@ -10,7 +10,14 @@ SIDE_BY_SIDE := $(BUILD)/side-by-side
 SIDE_BY_SIDE_THREADS := 4
 SIDE_BY_SIDE_TIMEOUT := 120
 
-# The fault delays the enable of one clock gate, named by its file and
+# Offsets of the internal streams, in cycles after the reference
+SIDE_BY_SIDE_OFFSETS := $(SIDE_BY_SIDE_SOURCES)/offsets
+
+# Project runs beside those of design.json, one word for each run, with the
+# plusargs of one run joined by commas (+test=backpressure,+seed=4).
+PROJECT_RUNS ?=
+
+# The gate fault delays the enable of one clock gate, named by its file and
 # instance, and the mismatch below must stop the runs. The drain gate of row 3's
 # first four columns opening a cycle late misses column 0's drain load, so the
 # first position of every pass in that row takes a stale sum. An empty
@@ -18,13 +25,19 @@ SIDE_BY_SIDE_TIMEOUT := 120
 SIDE_BY_SIDE_FAULT_FILE := tz_array.v
 SIDE_BY_SIDE_FAULT_GATE := u_drain_gate
 SIDE_BY_SIDE_FAULT_ONLY := row == 3 && part == 0
-SIDE_BY_SIDE_FAULT_MESSAGE := u_act_bank[0-3] write data
+SIDE_BY_SIDE_FAULT_MESSAGE := u_act_bank[0-3] write [0-9]+ differs
+
+# The offset fault declares one stream a cycle later than the checkout's RTL
+# writes it.
+SIDE_BY_SIDE_OFFSET_STREAM := u_act_bank1
+SIDE_BY_SIDE_OFFSET_MESSAGE := $(SIDE_BY_SIDE_OFFSET_STREAM) write [0-9]+ has offset
 
 side_by_side_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 side_by_side_models := $(side_by_side_kit)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(side_by_side_kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SIDE_BY_SIDE_SOURCES)/kit_cells.v
-side_by_side_harness := $(SIDE_BY_SIDE_SOURCES)/bank_write_compare.sv $(SIDE_BY_SIDE_SOURCES)/tanzanite_side_by_side.sv
+side_by_side_harness := $(SIDE_BY_SIDE_SOURCES)/stream_compare.sv $(SIDE_BY_SIDE_SOURCES)/bank_write_compare.sv \
+	$(SIDE_BY_SIDE_SOURCES)/tanzanite_side_by_side.sv
 side_by_side_bench := tb/tanzanite_tb.sv
 
 # $(call side_by_side_build,FOLDER,SOURCES), the executable is FOLDER/obj/bench
@@ -35,30 +48,40 @@ side_by_side_build = $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps
 	$(side_by_side_models) $(2) $(side_by_side_bench) > $(1)/build.log 2>&1 \
 	|| { tail -n 30 $(1)/build.log; exit 1; }
 
+side_by_side_comma := ,
 side_by_side_copy = python3 $(SIDE_BY_SIDE_SOURCES)/copy_rtl.py
 side_by_side_delay = python3 $(SIDE_BY_SIDE_SOURCES)/delay_gate.py $(1)/$(SIDE_BY_SIDE_FAULT_FILE) $(SIDE_BY_SIDE_FAULT_GATE) \
 	$(if $(SIDE_BY_SIDE_FAULT_ONLY),--only '$(SIDE_BY_SIDE_FAULT_ONLY)')
 side_by_side_cases = python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design design.json --cases tests/cases \
-	--timeout $(SIDE_BY_SIDE_TIMEOUT)
+	--timeout $(SIDE_BY_SIDE_TIMEOUT) --jobs $(SIDE_BY_SIDE_THREADS) \
+	$(foreach run,$(PROJECT_RUNS),--run '$(subst $(side_by_side_comma), ,$(run))')
 
-.PHONY: check-side-by-side check-side-by-side-faults
+.PHONY: check-side-by-side check-side-by-side-faults side-by-side-compare
 
-# every locked run, with every activation-bank write, head output and output port compared each cycle
-check-side-by-side:
+# the checkout's RTL and the release RTL in one build
+side-by-side-compare:
 	rm -rf $(SIDE_BY_SIDE)/compare
 	mkdir -p $(SIDE_BY_SIDE)/compare
 	$(side_by_side_copy) --top-name tanzanite_under_test --out $(SIDE_BY_SIDE)/compare/under_test
 	$(side_by_side_copy) --commit $(REFERENCE_COMMIT) --prefix reference_ --out $(SIDE_BY_SIDE)/compare/reference
 	$(call side_by_side_build,$(SIDE_BY_SIDE)/compare,$(side_by_side_harness) \
 	  -f $(SIDE_BY_SIDE)/compare/under_test/files.f -f $(SIDE_BY_SIDE)/compare/reference/files.f)
-	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/compare/obj/bench --logs $(SIDE_BY_SIDE)/compare/logs
 
-# The same comparison on a copy with one gate's enable a cycle late must stop
-# on the expected mismatch. The locked testbench then runs on that copy alone,
-# and its verdicts are only reported.
-check-side-by-side-faults:
+# every run, with the ports compared each cycle and the internal streams in order at their declared offsets
+check-side-by-side: side-by-side-compare
+	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/compare/obj/bench --logs $(SIDE_BY_SIDE)/compare/logs \
+	  --offsets $(SIDE_BY_SIDE_OFFSETS)
+
+# The comparison must stop on the expected mismatch with one stream's offset
+# declared a cycle off, and on a copy with one gate's enable a cycle late. The
+# testbench then runs on that copy alone, and its verdicts are only reported.
+check-side-by-side-faults: side-by-side-compare
 	rm -rf $(SIDE_BY_SIDE)/fault
 	mkdir -p $(SIDE_BY_SIDE)/fault/alone
+	awk '$$1 == "$(SIDE_BY_SIDE_OFFSET_STREAM)" { $$2 += 1 } { print }' $(SIDE_BY_SIDE_OFFSETS) > $(SIDE_BY_SIDE)/fault/offsets
+	! cmp -s $(SIDE_BY_SIDE_OFFSETS) $(SIDE_BY_SIDE)/fault/offsets
+	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/compare/obj/bench --logs $(SIDE_BY_SIDE)/fault/offset_logs \
+	  --offsets $(SIDE_BY_SIDE)/fault/offsets --expect-mismatch '$(SIDE_BY_SIDE_OFFSET_MESSAGE)'
 	$(side_by_side_copy) --top-name tanzanite_under_test --out $(SIDE_BY_SIDE)/fault/under_test
 	$(call side_by_side_delay,$(SIDE_BY_SIDE)/fault/under_test)
 	$(side_by_side_copy) --commit $(REFERENCE_COMMIT) --prefix reference_ --out $(SIDE_BY_SIDE)/fault/reference
@@ -66,7 +89,7 @@ check-side-by-side-faults:
 	$(call side_by_side_build,$(SIDE_BY_SIDE)/fault,$(side_by_side_harness) \
 	  -f $(SIDE_BY_SIDE)/fault/under_test/files.f -f $(SIDE_BY_SIDE)/fault/reference/files.f)
 	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/fault/obj/bench --logs $(SIDE_BY_SIDE)/fault/logs \
-	  --expect-mismatch '$(SIDE_BY_SIDE_FAULT_MESSAGE)'
+	  --offsets $(SIDE_BY_SIDE_OFFSETS) --expect-mismatch '$(SIDE_BY_SIDE_FAULT_MESSAGE)'
 	$(side_by_side_copy) --out $(SIDE_BY_SIDE)/fault/alone/rtl
 	$(call side_by_side_delay,$(SIDE_BY_SIDE)/fault/alone/rtl)
 	$(call side_by_side_build,$(SIDE_BY_SIDE)/fault/alone,-f $(SIDE_BY_SIDE)/fault/alone/rtl/files.f)

@@ -68,7 +68,6 @@ module tanzanite #(
     bit     checking = 1'b0;
     longint cycle = 0;
     longint compared_cycles = 0;
-    longint head_values = 0;
 
     always @(negedge rst_n)
         checking <= 1'b1;
@@ -84,7 +83,7 @@ module tanzanite #(
         $fatal(1, "side by side: %s differs", what);
     endtask
 
-    // output ports, out_data while either design offers a word
+    // output ports in every cycle, with no offset, and out_data while either design offers a word
     always @(negedge clk) begin
         if (checking) begin
             compared_cycles++;
@@ -101,8 +100,37 @@ module tanzanite #(
         end
     end
 
-    // Head results as the framer takes them. Group 2 carries outputs 24 to
-    // 27 in lanes 0 to 3, and its other lanes are discarded by the framer.
+    // Declared offsets, in cycles by which each internal stream under test
+    // follows the reference. The runner passes one plusarg for each stream
+    // of the offsets file and their number, so a stream missing from the file
+    // or unknown here stops the run.
+    int bank_offset [4];
+    int head_offset;
+    int declared_streams;
+
+    initial begin
+        if (!$value$plusargs("offset_streams=%d", declared_streams))
+            $fatal(1, "side by side: no stream offsets given (+offset_streams=N)");
+        if (!$value$plusargs("offset_u_act_bank0=%d", bank_offset[0]))
+            $fatal(1, "side by side: no offset declared for u_act_bank0");
+        if (!$value$plusargs("offset_u_act_bank1=%d", bank_offset[1]))
+            $fatal(1, "side by side: no offset declared for u_act_bank1");
+        if (!$value$plusargs("offset_u_act_bank2=%d", bank_offset[2]))
+            $fatal(1, "side by side: no offset declared for u_act_bank2");
+        if (!$value$plusargs("offset_u_act_bank3=%d", bank_offset[3]))
+            $fatal(1, "side by side: no offset declared for u_act_bank3");
+        if (!$value$plusargs("offset_head=%d", head_offset))
+            $fatal(1, "side by side: no offset declared for head");
+        if (declared_streams != 5)
+            $fatal(1, "side by side: %0d stream offsets declared, the comparison has 5 streams", declared_streams);
+
+        $display("SIDE BY SIDE offsets: u_act_bank0 %0d, u_act_bank1 %0d, u_act_bank2 %0d, u_act_bank3 %0d, head %0d",
+                 bank_offset[0], bank_offset[1], bank_offset[2], bank_offset[3], head_offset);
+    end
+
+    // Head results as the framer takes them, one item for each group. Group 2
+    // carries outputs 24 to 27 in lanes 0 to 3, and its other lanes are
+    // discarded by the framer, so they are cleared here.
     wire         test_head_write = u_test.u_framer.head_write;
     wire [1:0]   test_head_group = u_test.u_framer.head_group;
     wire [191:0] test_head_values = u_test.u_framer.head_values;
@@ -110,27 +138,30 @@ module tanzanite #(
     wire [1:0]   reference_head_group = u_reference.u_framer.head_group;
     wire [191:0] reference_head_values = u_reference.u_framer.head_values;
 
-    always @(negedge clk) begin
-        if (checking && (test_head_write || reference_head_write)) begin
-            if (test_head_write !== reference_head_write)
-                mismatch("head write", $sformatf("%h", test_head_write), $sformatf("%h", reference_head_write));
-            if (test_head_group !== reference_head_group)
-                mismatch("head group", $sformatf("%h", test_head_group), $sformatf("%h", reference_head_group));
-            for (int lane = 0; lane < (test_head_group == 2'd2 ? 4 : 12); lane++) begin
-                if (test_head_values[16*lane +: 16] !== reference_head_values[16*lane +: 16])
-                    mismatch($sformatf("head output %0d (group %0d lane %0d)", 12*test_head_group + lane, test_head_group, lane),
-                             $sformatf("%h", test_head_values[16*lane +: 16]),
-                             $sformatf("%h", reference_head_values[16*lane +: 16]));
-                head_values++;
-            end
-        end
-    end
+    wire [191:0] test_head_lanes = test_head_group == 2'd2 ? {128'd0, test_head_values[63:0]} : test_head_values;
+    wire [191:0] reference_head_lanes = reference_head_group == 2'd2 ? {128'd0, reference_head_values[63:0]} : reference_head_values;
+
+    stream_compare #(
+        .STREAM("head"),
+        .ITEM("write"),
+        .WIDTH(194)
+    ) u_head (
+        .clk(clk),
+        .checking(checking),
+        .cycle(cycle),
+        .offset(head_offset),
+        .test_valid(test_head_write),
+        .test_value({test_head_group, test_head_lanes}),
+        .reference_valid(reference_head_write),
+        .reference_value({reference_head_group, reference_head_lanes})
+    );
 
     // activation bank writes at the macro inputs
     bank_write_compare #(.BANK("u_act_bank0")) u_bank0 (
         .clk(clk),
         .checking(checking),
         .cycle(cycle),
+        .offset(bank_offset[0]),
         .test_select(u_test.u_act_bank0.u_macro.A_MEN),
         .test_write(u_test.u_act_bank0.u_macro.A_WEN),
         .test_address(u_test.u_act_bank0.u_macro.A_ADDR),
@@ -147,6 +178,7 @@ module tanzanite #(
         .clk(clk),
         .checking(checking),
         .cycle(cycle),
+        .offset(bank_offset[1]),
         .test_select(u_test.u_act_bank1.u_macro.A_MEN),
         .test_write(u_test.u_act_bank1.u_macro.A_WEN),
         .test_address(u_test.u_act_bank1.u_macro.A_ADDR),
@@ -163,6 +195,7 @@ module tanzanite #(
         .clk(clk),
         .checking(checking),
         .cycle(cycle),
+        .offset(bank_offset[2]),
         .test_select(u_test.u_act_bank2.u_macro.A_MEN),
         .test_write(u_test.u_act_bank2.u_macro.A_WEN),
         .test_address(u_test.u_act_bank2.u_macro.A_ADDR),
@@ -179,6 +212,7 @@ module tanzanite #(
         .clk(clk),
         .checking(checking),
         .cycle(cycle),
+        .offset(bank_offset[3]),
         .test_select(u_test.u_act_bank3.u_macro.A_MEN),
         .test_write(u_test.u_act_bank3.u_macro.A_WEN),
         .test_address(u_test.u_act_bank3.u_macro.A_ADDR),
@@ -193,7 +227,9 @@ module tanzanite #(
 
     // a run that compared nothing must not count as a pass
     final
-        $display("SIDE BY SIDE compared %0d cycles, %0d activation-bank writes, %0d head outputs",
-                 compared_cycles, u_bank0.writes + u_bank1.writes + u_bank2.writes + u_bank3.writes, head_values);
+        $display("SIDE BY SIDE compared %0d cycles, %0d activation-bank writes, %0d head groups",
+                 compared_cycles,
+                 u_bank0.u_stream.compared + u_bank1.u_stream.compared + u_bank2.u_stream.compared + u_bank3.u_stream.compared,
+                 u_head.compared);
 
 endmodule
