@@ -465,9 +465,11 @@ check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
 # corners; the plan holds the registers within 150 ps
 ARRIVALS := $(CHECK_FOLDER)/arrivals
 ARRIVAL_SPREAD_LIMIT := 0.150
-ARRIVAL_ADVANCE_LIMIT := 0.4
+ARRIVAL_ADVANCE_LIMIT := 0.7
+ARRIVAL_LEAD_LEAST := 0.40
 ARRIVAL_SDC := constraints/func.sdc
 CLOCK_ARRIVALS = ARRIVAL_SPREAD_LIMIT=$(ARRIVAL_SPREAD_LIMIT) ARRIVAL_ADVANCE_LIMIT=$(ARRIVAL_ADVANCE_LIMIT) \
+	ARRIVAL_LEAD_LEAST=$(ARRIVAL_LEAD_LEAST) ARRIVAL_LEAD_CORNER=$(SLOW_CORNER) ARRIVAL_DERATES="$(MEMORY_CLOCK_DERATES)" \
 	ARRIVAL_GATE_CELL=sg13g2_slgcp_1 RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules ARRIVAL_SDC=$(ARRIVAL_SDC) \
 	$(OPENROAD_RUN) scripts/clock_arrivals.tcl
 clock-arrivals: | $(SRAM_LIBS)
@@ -483,6 +485,20 @@ clock-arrivals: | $(SRAM_LIBS)
 # the same must fail with 0.5 ns more on one register's clock wire and no open
 # rows; the delay is annotated in a copy of the constraints, since extraction
 # refuses a layout whose clock wires no longer match their nets
+# the same report on the clock tree before routing, with estimated wires
+clock-arrivals-cts: | $(SRAM_LIBS)
+	test -f $(RESULTS)/4_cts.odb
+	mkdir -p $(ARRIVALS)/4_cts
+	status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then name=$(SLOW_CORNER); libraries="$(SLOW_LIB_FILES)"; \
+	  else name=$(FAST_CORNER); libraries="$(FAST_LIB_FILES)"; fi; \
+	  ARRIVAL_ESTIMATE=1 ARRIVAL_CORNER=$$name ARRIVAL_LIBRARIES="$$libraries" ARRIVAL_LAYOUT=$(RESULTS)/4_cts.odb \
+	    ARRIVAL_WORK=$(ARRIVALS)/4_cts PENDING=signoff/pending $(CLOCK_ARRIVALS) 2>&1 \
+	    | tee $(ARRIVALS)/4_cts/$$name.log || status=1; \
+	done; \
+	exit $$status
+
 ARRIVAL_SPOILED_REGISTER := u_input.payload_kept$$_DFFE_PN0P_
 check-arrivals-faults: ARRIVAL_SDC = $(ARRIVALS)/faults/spoiled.sdc
 check-arrivals-faults: | $(SRAM_LIBS)

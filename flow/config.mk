@@ -64,9 +64,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# memory clocks one leaf stage ahead of the free registers, in the middle of
-# the 0 to 0.4 ns that the memory paths allow
-export MEMORY_CLOCK_ADVANCE = 0.2
+# each memory clock leads its output registers by at least 0.45 ns after the
+# constraints' derates, 0.05 ns over the 0.40 ns of the timing budget, for routing
+export MEMORY_CLOCK_LEAD = 0.45
+export MEMORY_CLOCK_DERATES = 0.95 1.05
+export MEMORY_CLOCK_BUFFER = sg13g2_buf_4
 export HOLD_SLACK_MARGIN = 0.1
 # sign-off's slow corner takes 12% more wire capacitance than the flow's estimate
 export SETUP_SLACK_MARGIN = 0.2

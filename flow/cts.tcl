@@ -1,89 +1,112 @@
-# each memory clock pin hangs on the input net of a leaf buffer near it, one
-# buffer stage ahead of the registers, so that it arrives a little early, which
-# helps the read path and the hold of the memory's inputs. Only leaves of the
-# free tree qualify: the tree builder also builds gated branches, some of them
-# from inverter pairs, whose nets stop with their gate or carry the inverted
-# clock. With most registers behind gates, the free leaves near a memory can
-# hang on nets high in the tree, so of the nearest few the one whose input
-# arrives nearest the memory's aim is taken: the mean arrival of the free
-# tree's registers less MEMORY_CLOCK_ADVANCE.
+# Each memory clock is a branch of its own: a buffer beside the memory, driven
+# from the net that clocks the memory's output-register gate, so that memory
+# and output registers share the tree down to that gate and the memory leads
+# them by the gate and its subtree, less the buffer. Where that net is full, or
+# the lead falls short, the buffer moves up the tree one net at a time.
 set block [ord::get_db_block]
 
 # port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-proc free_clock_net {net} {
-    set inverted 0
-    while {![llength [$net getBTerms]]} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || [[$driver getMTerm] getName] ni {X Y}} {
-            return 0
-        }
-        if {[[$driver getMTerm] getName] eq "Y"} {
-            set inverted [expr {!$inverted}]
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return [expr {!$inverted}]
-}
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]] && [$inst findITerm X] ne "NULL" &&
-        [free_clock_net [[$inst findITerm A] getNet]]} {
-        lappend leaves $inst
-    }
-}
-utl::report "Clock: [llength $leaves] leaf buffers of the free tree"
-
-set total 0.0
-set count 0
-foreach leaf $leaves {
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-            set total [expr {$total + [get_property [get_pins [$leaf getName]/X] arrival_max_rise]}]
-            incr count
-        }
-    }
-}
-set aim [expr {$total / $count - $::env(MEMORY_CLOCK_ADVANCE)}]
-utl::report [format "Clock: %d free registers, memory clocks aimed at %.3f ns" $count $aim]
-# a leaf's input net takes a memory only below the fanout limit
+lassign $::env(MEMORY_CLOCK_DERATES) ::clock_early ::clock_late
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
-set nearest 6
+set lead_least $::env(MEMORY_CLOCK_LEAD)
+set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+
+# nominal arrival at the slow corner, from the late arrival that the derate scales
+proc nominal_arrival {pin} {
+    set pin [get_pins [string map {[ \[ ] \]} $pin]]
+    return [expr {[get_property $pin arrival_max_rise] / $::clock_late}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# the tree's nets above a gate's clock input, the nearest first
+proc nets_above {net} {
+    set nets [list $net]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [$driver getInst] eq "NULL"} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
 foreach entry $::memory_clock_pins {
     lassign $entry name net_name
-    set pin [[$block findInst $name] findITerm A_CLK]
+    set wrapper [string range $name 0 end-[string length .u_macro]]
+    set memory [$block findInst $name]
+    set pin [$memory findITerm A_CLK]
+    set gate [$block findInst $wrapper.u_output_gate.u_cell]
+    if {$gate eq "NULL"} {
+        utl::error FLW 922 "no output-register gate for $name"
+    }
+
+    # output registers of this memory and their earliest arrival
+    set outputs {}
+    foreach inst [$block getInsts] {
+        if {[string match "$wrapper.output_reg*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend outputs "[$inst getName]/CLK"
+        }
+    }
+
+    # the buffer stands on the memory's clock pin, on a net of its own
+    set label [string map {. _} $wrapper]
+    set buffer [odb::dbInst_create $block $buffer_master memory_clock_$label]
+    set clock_net [odb::dbNet_create $block memory_clock_$label]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm X] connect $clock_net
+    $pin connect $clock_net
     set box [$pin getBBox]
-    set candidates {}
-    foreach leaf $leaves {
-        set loads [expr {[llength [[[$leaf findITerm A] getNet] getITerms]] - 1}]
-        if {$loads >= $fanout_limit} {
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+
+    set chosen ""
+    foreach tap [nets_above [[$gate findITerm CLK] getNet]] {
+        set loads [expr {[llength [$tap getITerms]] - 1}]
+        if {$loads >= $fanout_limit || [driver_of $tap] eq ""} {
+            utl::report "Clock: $name passes over [$tap getName] with $loads loads"
             continue
         }
-        lassign [$leaf getLocation] x y
-        lappend candidates [list [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}] $leaf]
-    }
-    if {![llength $candidates]} {
-        utl::error FLW 921 "no leaf clock buffer for $name"
-    }
-    set best ""
-    set best_arrival 0
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$nearest - 1}]] {
-        set leaf [lindex $candidate 1]
-        set arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
-        if {$best eq "" || abs($arrival - $aim) < abs($best_arrival - $aim)} {
-            set best $leaf
-            set best_arrival $arrival
+        [$buffer findITerm A] connect $tap
+        estimate_parasitics -placement
+        set memory_arrival [nominal_arrival $name/A_CLK]
+        set driver [driver_of $tap]
+        set common [nominal_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set register_arrival 1e9
+        foreach output $outputs {
+            set register_arrival [expr {min($register_arrival, [nominal_arrival $output])}]
         }
+        set lead [expr {$register_arrival - $memory_arrival}]
+        set derated [expr {$::clock_early * ($register_arrival - $common) - $::clock_late * ($memory_arrival - $common)}]
+        utl::report [format "Clock: %s tries %s with %d loads, lead %.3f ns, %.3f ns after derates" \
+            $name [$tap getName] $loads $lead $derated]
+        set chosen $tap
+        if {$derated >= $lead_least} {
+            break
+        }
+        [$buffer findITerm A] disconnect
     }
-    utl::report [format "Clock: %s on the input of %s, %.3f ns" $name [$best getName] $best_arrival]
-    $pin connect [[$best findITerm A] getNet]
+    if {$chosen eq "" || [[$buffer findITerm A] getNet] eq "NULL"} {
+        utl::error FLW 921 "no net above the output gate of $name leads its output registers by $lead_least ns"
+    }
+    utl::report [format "Clock: %s from %s, %.3f ns, output registers %.3f ns, lead %.3f ns, %.3f ns after derates" \
+        $name [$chosen getName] $memory_arrival $register_arrival $lead $derated]
 }
 
 estimate_parasitics -placement

@@ -17,12 +17,18 @@ foreach library $::env(ARRIVAL_LIBRARIES) {
 }
 read_db $::env(ARRIVAL_LAYOUT)
 
-# parasitics from the routed wires with the kit's extraction rules
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(ARRIVAL_WORK) $corner.spef]
-write_spef $spef
-read_spef $spef
+# parasitics from the routed wires with the kit's extraction rules, or
+# estimated from the placement before routing
+if {[info exists ::env(ARRIVAL_ESTIMATE)]} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(ARRIVAL_WORK) $corner.spef]
+    write_spef $spef
+    read_spef $spef
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(ARRIVAL_SDC)
@@ -156,6 +162,93 @@ foreach entry [lsort -index 0 $memories] {
         lappend late [format "%s %.3f ns from %s" $name $advance $branch]
     }
 }
+
+# each memory's lead on its own output registers, after the derates that
+# setup applies: the early one on the registers' branch and the late one on
+# the memory's, both below the last cell that the two branches share
+proc clock_input {inst} {
+    foreach pin {CLK A} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc cells_above {iterm} {
+    set cells {}
+    while {$iterm ne ""} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend cells [list [$inst getName] "[$inst getName]/[[$driver getMTerm] getName]"]
+        set iterm [clock_input $inst]
+    }
+    return $cells
+}
+lassign $::env(ARRIVAL_DERATES) early_derate late_derate
+set lead_least ""
+if {$corner eq $::env(ARRIVAL_LEAD_CORNER)} {
+    set lead_least $::env(ARRIVAL_LEAD_LEAST)
+}
+puts [format "memory clock lead on its own output registers at %s, derates %s early and %s late (ns)" \
+    $corner $early_derate $late_derate]
+puts [format "  %-28s %8s %8s %8s %8s %8s  %s" memory clock outputs shared lead derated "shared cell"]
+set short {}
+foreach entry [lsort -index 0 $memories] {
+    lassign $entry name arrival branch
+    set wrapper [string range $name 0 [expr {[string first .u_macro/ $name] - 1}]]
+    set earliest ""
+    foreach inst [$block getInsts] {
+        if {[string match "$wrapper.output_reg*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            set output_arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+            if {$earliest eq "" || $output_arrival < [lindex $earliest 1]} {
+                set earliest [list $inst $output_arrival]
+            }
+        }
+    }
+    if {$earliest eq ""} {
+        verdict "memory clock lead $name" 0 "no output register of $wrapper"
+        continue
+    }
+    lassign $earliest output_inst output_arrival
+    set memory_cells {}
+    foreach cell [cells_above [[$block findInst [string range $name 0 end-6]] findITerm A_CLK]] {
+        lappend memory_cells [lindex $cell 0]
+    }
+    set shared ""
+    foreach cell [cells_above [$output_inst findITerm CLK]] {
+        if {[lindex $cell 0] in $memory_cells} {
+            set shared $cell
+            break
+        }
+    }
+    if {$shared eq ""} {
+        verdict "memory clock lead $name" 0 "the clock of $name shares no cell with its output registers"
+        continue
+    }
+    set shared_arrival [get_property [get_pins [lindex $shared 1]] arrival_max_rise]
+    set lead [expr {$output_arrival - $arrival}]
+    set derated [expr {$early_derate * ($output_arrival - $shared_arrival) - $late_derate * ($arrival - $shared_arrival)}]
+    puts [format "  %-28s %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $wrapper $arrival $output_arrival $shared_arrival \
+        $lead $derated [lindex $shared 0]]
+    puts $report [format "lead %s\t1\t%.4f\t%.4f\t%.4f\t%.4f" $wrapper $arrival $output_arrival $lead $derated]
+    if {$lead_least ne "" && $derated < $lead_least} {
+        lappend short [format "%s %.3f ns" $wrapper $derated]
+    }
+}
+if {$lead_least ne ""} {
+    verdict "memory clock lead" [expr {![llength $short]}] \
+        "[expr {[llength $memories] - [llength $short]}] of [llength $memories] lead their output registers by at least $lead_least ns after derates [join $short {, }]"
+}
+
 close $report
 verdict "memory clock advance" [expr {![llength $late]}] \
     "[expr {[llength $memories] - [llength $late]}] of [llength $memories] within 0 to $::env(ARRIVAL_ADVANCE_LIMIT) ns from the free tree [join $late {, }]"
