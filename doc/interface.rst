@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      - west
-     - clock, 155 MHz in functional mode, 50 MHz in scan shift
+     - clock, 170 MHz in functional mode, 50 MHz in scan shift
    * - ``rst_n``
      - in
      - 1

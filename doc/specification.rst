@@ -9,8 +9,8 @@ multiply-accumulate cells, and sends up to seven ring centers and radii per
 event on a 64-bit stream at its east edge. Every result frame leaves exactly
 4,608 cycles after the event's last input word.
 
-The block is one flat level, ``tanzanite``, on one clock, ``clk``, at 155 MHz
-(6.45 ns). It holds ten single-port 256 x 64 SRAMs. Ports, fields and
+The block is one flat level, ``tanzanite``, on one clock, ``clk``, at 170 MHz
+(5.88 ns). It holds ten single-port 256 x 64 SRAMs. Ports, fields and
 registers are listed in the interface description (Tanzanite-RTP interface).
 The floorplan, clocking and power grid are described in Tanzanite-RTP physical
 design. The integration notes are in Tanzanite-RTP integration.
@@ -648,6 +648,242 @@ which the gate is shut and ``scan_en`` is low, the value that the group would
 load with a free clock must equal the value it holds. The checks are active in
 every testbench run on the RTL. The netlists keep the registers but not these
 next-value nets, so the gate-level runs have no such checks.
+
+Timing budgets
+--------------
+
+``clk`` has a period of 5.88 ns (170 MHz) at the slow corner (1.08 V, 125 C).
+Setup is checked with 0.2 ns of clock uncertainty and hold with 50 ps, both
+with 5% early and late derates on cells and wires, and hold is met at the fast
+corner (1.32 V, -40 C) as well. Scan shift runs at 20 ns. Until release 1.2
+the period was 6.45 ns (155 MHz). Latency and interval are fixed in cycles, so
+a frame now leaves 27.1 us after its event's end word instead of 29.7 us, and
+the sustained interval of 1,768 cycles takes 10.4 us, about 96,000 events a
+second instead of 87,700.
+
+A path between two registers has 5.88 - 0.2 = 5.68 ns less the setup of the
+capturing register. The port budgets are the neighbours' clock-to-output and
+wire delays, which do not shrink with the period, so they stay at 2.9 ns on
+the west interface and 2.6 ns on the east interface and count from the mean
+clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - path class
+     - budget at 5.88 ns
+     - how it is met
+   * - accumulate loop (operand and accumulator registers through the
+       multiplier to the accumulator)
+     - 5.68 ns less register setup
+     - One cycle, with no multicycle or false path. The first-tap marker,
+       which drives 48 loads in release 1.2, drives the accumulator clear and
+       the drain select from separate copies.
+   * - memory read (``A_DOUT`` to the wrapper's output register)
+     - 5.68 ns less the derated access time, the output register's setup and
+       the wire, plus the memory clock's lead on that register
+     - The output register stands on the ``A_DOUT`` pins with no buffer
+       between, and the memory clock leads it by at least 0.40 ns after
+       derates (`Memory clock advance`_).
+   * - memory inputs (wrapper input registers to ``A_MEN``, ``A_WEN``,
+       ``A_REN``, ``A_ADDR``, ``A_DIN``, ``A_BM``)
+     - 5.68 ns less the memory clock's advance and the memory's setup
+     - More than 3 ns of slack at the largest advance allowed (`Memory clock
+       advance`_).
+   * - west input to first register (``in_data``, ``in_valid``)
+     - 5.88 - 2.9 - 0.2 = 2.78 ns
+     - The input unit's beat register and next-state logic sit at the west
+       pins. No register slice is placed in front of the input buffer,
+       because ``in_ready`` must keep release 1.2's behaviour cycle for cycle
+       (Tanzanite-RTP design review, row S1).
+   * - last register to west output (``in_ready``)
+     - 2.78 ns
+     - ``in_ready`` is a register at the west pins.
+   * - last register to east output (``out_data``, ``out_valid``,
+       ``out_last``)
+     - 5.88 - 2.6 - 0.2 = 3.08 ns
+     - Every east output comes from a register.
+   * - ``out_ready`` to the framer's output registers
+     - 3.08 ns
+     - ``out_ready`` drives the load enable of those registers directly.
+   * - clock gate enables
+     - 5.68 ns less the delay from the gate to the leaves of its subtree
+     - The gate's latch closes at the clock edge at the gate, ahead of its
+       registers. Each enable is a register output or a decode of one or two
+       gate levels (`Clocks and clock gating`_).
+   * - every other path
+     - 5.68 ns less register setup
+     - A path that kept less than the 0.57 ns that the period loses at
+       6.45 ns is shortened in the RTL first (a register stage inside the
+       fixed latency, a duplicated register of high fan-out), then by
+       placement and sizing.
+
+A register stage inside the fixed latency moves an internal stream by whole
+cycles and leaves the ports as they were. The side-by-side check compares the
+ports in every cycle and each internal stream in order at a cycle offset that
+the change declares and that stays constant through every run
+(``tests/side_by_side/offsets``).
+
+Memory and register figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of the memory paths use these figures from the kit's Liberty
+views of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (slow 1.08 V, 125 C and fast
+1.32 V, -55 C, the only fast view that the kit gives) and of the standard
+cells (slow 1.08 V, 125 C and fast 1.32 V, -40 C). A largest value is the
+largest entry of the rising and falling tables of the arc. Where a figure is
+read at a point of its table, the point is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - figure
+     - value
+     - view, arc
+   * - memory access, slow corner
+     - 5.226 ns at 0.19 ns clock transition and 5 fF load, 5.49 ns with the
+       late derate; 5.271 ns (5.53 ns derated) at the clock limit of 0.3 ns
+       and 10 fF
+     - memory slow, ``A_CLK`` to ``A_DOUT`` ``rising_edge``, ``cell_rise``
+       (the slower edge)
+   * - memory access, fast corner
+     - at least 1.850 ns, 1.757 ns with the early derate
+     - memory fast, ``A_CLK`` to ``A_DOUT`` ``rising_edge``, ``cell_fall``,
+       smallest entry
+   * - memory input setup, slow corner
+     - at most 0.974 ns on ``A_MEN``, 0.970 ns on ``A_WEN``, 0.646 ns on
+       ``A_REN``, -0.073 ns on ``A_ADDR``, -0.308 ns on ``A_DIN`` and
+       ``A_BM``
+     - memory slow, ``setup_rising`` against ``A_CLK``, largest entry
+   * - memory input hold, fast corner
+     - at most 0.642 ns on ``A_ADDR``, 0.493 ns on ``A_REN``, 0.482 ns on
+       ``A_MEN`` and ``A_WEN``, 0.479 ns on ``A_DIN`` and ``A_BM``
+     - memory fast, ``hold_rising`` against ``A_CLK``, largest entry
+   * - output register setup, slow corner
+     - 0.33 ns at 0.07 ns data and 0.10 ns clock transition; 0.36 ns at the
+       sharpest clock edge of the table
+     - ``sg13g2_sdfrbpq_1`` slow, ``D`` ``setup_rising`` against ``CLK``,
+       ``fall_constraint`` (the larger)
+   * - output register hold, fast corner
+     - at most -0.047 ns for clock transitions up to 0.3 ns
+     - ``sg13g2_sdfrbpq_1`` fast, ``D`` ``hold_rising`` against ``CLK``
+   * - input register clock to output, slow corner
+     - 0.478 ns at 0.2 ns clock transition and 23 fF, 0.50 ns with the late
+       derate
+     - ``sg13g2_sdfrbpq_1`` slow, ``CLK`` to ``Q`` ``rising_edge``,
+       ``cell_rise``
+
+Memory clock advance
+~~~~~~~~~~~~~~~~~~~~
+
+Each memory clock is a branch of the tree that is built to reach the memory
+before the memory's own output registers. The lead is the early-derated
+arrival at the output registers less the late-derated arrival at ``A_CLK``,
+both counted from the last tree cell that the two branches share, since the
+common part cancels. The read path then meets its budget when
+
+``lead >= derated access + output register setup + buffer and wire - 5.68 ns``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - case
+     - access
+     - setup, buffer and wire
+     - lead needed
+   * - output register on the pins, 0.19 ns clock transition
+     - 5.49 ns
+     - 0.33 ns
+     - 0.14 ns
+   * - the same with a 0.18 ns buffer on the read data, as in release 1.0
+       (run s06)
+     - 5.49 ns
+     - 0.51 ns
+     - 0.32 ns
+   * - buffer, 0.3 ns clock transition at the memory, 10 fF, sharp register
+       clock
+     - 5.53 ns
+     - 0.54 ns
+     - 0.39 ns
+
+The lead must therefore be at least 0.40 ns after derates at the slow corner,
+which covers a buffer on the read data even at the transition limit. The tree
+aims at 0.45 ns before routing, 0.05 ns over the minimum, because routing
+moves the arrivals.
+
+The advance is the mean register clock arrival less the arrival at
+``A_CLK``, without derates, at each corner. It must lie between 0 and 0.7 ns.
+The memory's inputs set the upper limit. They are launched by the wrapper's
+input registers on the register tree, so every nanosecond of advance comes off
+their setup slack. At 0.7 ns, with the largest setup of ``A_MEN`` (0.974 ns)
+and the derated clock to output of its register (0.50 ns), the path keeps
+5.68 - 0.7 - 0.974 - 0.50 = 3.51 ns less its wire and the derates on the two
+branches, which is more than 3 ns. ``A_WEN`` and ``A_REN`` keep as much or
+more, and address, data and mask, whose setup is below zero, more still. An
+earlier memory clock adds to the hold slack of every memory input.
+
+Read hold is checked at the fast corner, where the word that a memory clock
+edge launches must reach the output register after that edge. The hold slack
+is
+1.757 + 0.047 - 0.05 = 1.754 ns less the memory clock's lead under the hold
+derates (register late, memory early). The fast-corner leads of run r40 are at
+most 0.270 ns with the setup derates, and the hold derates add an estimated
+0.05 ns, so read hold keeps more than 1.4 ns. Even a lead of the full 0.7 ns
+would leave about 1.0 ns, and the fast corner's advance is about 0.4 of the
+slow corner's.
+
+``make clock-arrivals`` (on the routed layout) and ``make clock-arrivals-cts``
+(after the tree, with estimated wires) fail a memory whose lead after derates
+is below 0.40 ns at the slow corner, or whose advance lies outside 0 to
+0.7 ns at either corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - memory (run r40, after the tree)
+     - lead after derates, slow corner
+   * - ``u_act_bank0``
+     - 0.576 ns
+   * - ``u_act_bank1``
+     - 0.477 ns
+   * - ``u_act_bank2``
+     - 0.466 ns
+   * - ``u_act_bank3``
+     - 0.492 ns
+   * - ``u_tile_store0``
+     - 0.619 ns
+   * - ``u_tile_store1``
+     - 0.610 ns
+   * - ``u_weight_bank0``
+     - 0.473 ns
+   * - ``u_weight_bank1``
+     - 0.470 ns
+   * - ``u_weight_bank2``
+     - 0.481 ns
+   * - ``u_weight_bank3``
+     - 0.644 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run r40, after the tree)
+     - slow corner
+     - fast corner
+   * - lead after derates
+     - 0.466 to 0.644 ns
+     - 0.193 to 0.270 ns
+   * - advance on the mean register arrival
+     - 0.488 to 0.653 ns
+     - 0.199 to 0.258 ns
+
+Run r40 builds the tree of the flow on release 1.2's RTL at 5.88 ns with each
+memory clock on its own branch. No endpoint of the memory read class is below
+zero after the tree.
 
 Reset
 -----
