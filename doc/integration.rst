@@ -63,11 +63,12 @@ the straps.
 Clock and reset
 ---------------
 
-``clk`` runs at 155 MHz (6.45 ns) in functional operation and at 50 MHz
-during scan shift. The block's tree is built inside it, so the chip drives
-``clk`` as a single sink and balances its own tree to the block's insertion
-delay. The port budgets count from the mean clock arrival at the block's
-registers, and the block was closed to them. The Liberty views give the
+``clk`` runs at 170 MHz (5.88 ns) in functional operation and at 50 MHz
+during scan shift. Releases up to 1.2 run at 155 MHz (6.45 ns). The block's
+tree is built inside it, so the chip drives ``clk`` as a single sink and
+balances its own tree to the block's insertion delay. The port budgets count
+from the mean clock arrival at the block's registers, and the block is timed
+against them. The Liberty views give the
 clock pin's insertion delay as the range from the earliest clock pin to the
 latest, as described under Timing models below.
 
@@ -116,7 +117,7 @@ flip-flops of the reset synchronizer are not scanned. The test sequence is:
    stays inactive while ``rst_n`` is high.
 3. Shift at up to 50 MHz, one bit a chain each rising edge, for as many
    edges as the longest chain holds flip-flops.
-4. Set ``scan_en`` low for the capture edge at up to 155 MHz, then high again
+4. Set ``scan_en`` low for the capture edge at up to 170 MHz, then high again
    to shift the result out while the next pattern shifts in.
 
 In functional operation ``scan_en`` must be held low. The scan ports are
@@ -162,7 +163,7 @@ Ports seen from the chip
 
 The west stream expects its data 2.9 ns after the clock at the block's
 registers and must take ``in_ready`` within 2.9 ns before the next edge. The
-east stream delivers its outputs within 6.45 - 2.6 ns of the clock and
+east stream delivers its outputs within 5.88 - 2.6 = 3.28 ns of the clock and
 accepts ``out_ready`` up to 2.6 ns after it. Inputs are timed with a
 ``sg13g2_buf_4`` driver and outputs with a 10 fF load; a different driver or a
 longer wire at the chip level must be timed again with the Liberty views.
@@ -397,3 +398,19 @@ chip that uses release 1.2:
    * - largest gap of the model from flat timing
      - 3.1 ps, on the safe side
      - 3.0 ps, on the safe side
+
+Release 1.3
+-----------
+
+Release 1.3 runs ``clk`` at 170 MHz (5.88 ns) and keeps the function, latency
+and interval in cycles, ports, pin order, pin places, outline, memory places
+and supply straps of release 1.2. The port budgets stay 2.9 ns on the west
+stream and 2.6 ns on the east stream, so the chip's side of each interface
+keeps its timing, while the block's own side has 0.57 ns less
+(Tanzanite-RTP specification, section Timing budgets). A frame leaves
+27.1 us after its event's end word. Each memory clock now leads the
+registers by design, by 0.488 to 0.653 ns at the slow corner on the tree of
+run r40 against 0.136 to 0.232 ns in release 1.2, so the range of the clock
+insertion delay in the Liberty views, which runs from the earliest clock pin
+to the latest, is wider. A chip takes the insertion delay and the port arcs
+from the views of the release that it uses.

@@ -152,18 +152,26 @@ Clocking
 ``clk`` is the only clock. The tree is built by the flow's tree builder for
 the registers and clock gates alone: ``flow/memory_clocks.tcl`` takes the
 memories' clock pins off the clock net before the tree is built, and
-``flow/cts.tcl`` hangs each of them on the input net of a leaf buffer of the
-ungated tree, one buffer stage ahead of the registers. Of the six nearest
-free leaves with room under the fanout limit, it takes the one whose input
-arrives nearest ``MEMORY_CLOCK_ADVANCE`` (0.2 ns) before the mean arrival of
-the free tree's registers. With most registers behind gates since release
-1.2, the nearest free leaf of a memory can hang on a net high in the tree, and
-run r34 clocked two memories 0.58 and 0.66 ns early that way. Leaves
-behind a clock gate, or built from inverter pairs, do not qualify, because
-their nets stop with the gate or carry the inverted clock (run r09 clocked one
-memory on the falling edge that way). The memories are then clocked a little
-before the registers, as the plan asks, which helps the read path and the hold
-of the memory inputs.
+``flow/cts.tcl`` then gives each memory clock a branch of its own. A
+``sg13g2_buf_4`` stands at the memory's clock pin and is driven from the net
+that clocks the memory's output-register gate, so that the memory and its
+output registers share the tree down to that gate and the memory leads them
+by the gate and its subtree, less the buffer. Where that net already has the
+fanout limit of 8 loads, or the lead after the constraints' derates stays
+below ``MEMORY_CLOCK_LEAD`` (0.45 ns), the buffer moves up the tree one net at
+a time. The tap always lies above the gate, on the ungated tree. The lead that
+the read path needs and the advance that the memory's inputs allow are
+derived in Tanzanite-RTP specification, section Memory clock advance.
+
+Until release 1.2 each memory clock hung on the input of the nearby free leaf
+whose arrival lay nearest 0.2 ns before the free registers' mean. Run r34
+clocked two memories 0.58 and 0.66 ns early that way, because their nearest
+free leaves hung high in the tree, and run r09 clocked one on the falling
+edge through an inverted net behind a clock gate. At 5.88 ns the same search
+hung the memory clocks late, at 1.80 to 1.87 ns against a leaf aim of
+1.738 ns, and after the tree the memory read class had 513 endpoints below
+zero, the worst -1.268 ns at ``u_act_bank0`` (run r39). With the designed
+branches none is below zero after the tree (run r40).
 
 The tree builder may spend up to a tenth of the period on skew for timing
 unless it is bounded, so the tree is built with ``-max_skew 0.12``. Its trunk
@@ -208,9 +216,22 @@ r38) the registers spread 0.215 ns at the slow corner and 0.136 ns at the fast
 corner. The earliest are the eight address registers that each memory
 wrapper's access gate drives without a buffer (1.488 ns), and the latest the
 output registers of ``u_weight_bank0`` (1.703 ns). The memories lead the free
-tree by 0.136 to 0.232 ns. The rest of this paragraph and the table below are
-those of release 1.0. The plan holds the
-registers within 150 ps. Run r21 meets that at the fast corner and misses it
+tree by 0.136 to 0.232 ns.
+
+On the tree of run r40 (release 1.2's RTL at 5.88 ns with the designed memory
+branches, after the tree, with estimated wires) the registers spread 0.194 ns
+at the slow corner, from 1.893 to 2.087 ns, and 0.121 ns at the fast corner.
+The latest are the registers behind the tile stores' transport, write and
+output gates (2.05 to 2.09 ns), behind the output gate of ``u_act_bank0``
+(2.049 ns) and behind the gate of ``u_gather`` (2.056 ns). The earliest are
+those of ``u_array.columns[7].u_gate`` (1.893 ns) and of the free tree
+(1.895 ns). The access gates' registers are no longer the earliest leaves,
+the output registers of ``u_weight_bank0`` (1.993 ns) are no longer the
+latest, and no column gate spreads its own registers over more than
+0.105 ns. The spread stays open in ``signoff/pending``.
+
+The rest of this section and the table below are those of release 1.0. The
+plan holds the registers within 150 ps. Run r21 meets that at the fast corner and misses it
 by 6 ps at the slow corner. The earliest registers lie in two subtrees whose
 leaves are already the weakest that keep the registers' clock pins within
 sign-off's 150 ps at the typical corner, one of them behind the branch buffer
@@ -247,11 +268,11 @@ Signal transitions
 
 The cells' delay tables are characterized for input transitions up to 2.5 ns,
 but sampled at 0.64 and 1.26 ns at the top, and the memories allow 1.0 ns at
-their inputs. A data transition of one sixth of the period (1.07 ns) is the
-usual ceiling for crosstalk and power at this node, so data is held to 1.0 ns,
-which also keeps every timing arc inside its tables. The clock is held to
-0.3 ns, a twentieth of the period, below the 0.33 ns point of the register
-tables, so that clock-to-output and setup stay where the tables are dense.
+their inputs. A data transition of about one sixth of the period (0.98 ns at
+5.88 ns) is the usual ceiling for crosstalk and power at this node, so data is
+held to 1.0 ns, which also keeps every timing arc inside its tables. The clock
+is held to 0.3 ns, about a twentieth of the period, below the 0.33 ns point of
+the register tables, so that clock-to-output and setup stay where the tables are dense.
 Both limits stand in the constraints of both modes, and the flow and the ECO
 stage repair to them with a margin of 20%. Sign-off holds the registers' clock
 pins to 150 ps at the typical corner, and on run r20 that matched 0.23 ns at
@@ -286,36 +307,54 @@ function paths because its constraints leave ``scan_en`` free.
 Memory read budget
 ------------------
 
-At the slow corner the memory's clock-to-output time is 5.15 to 5.29 ns, so
-the wrapper registers the read data at the macro, and the floorplan keeps
-those registers in the channel at the pin edge. One transport register
-follows (``TRANSPORT_STAGES`` = 1). On the routed layout of run r05 the stages
-measured as follows, each a register-to-register hop at 6.45 ns.
+At the slow corner the memory's access time is 5.15 to 5.46 ns over its
+Liberty tables, 5.49 ns with the late derate at the operating point of the
+read path (Tanzanite-RTP specification, section Memory and register figures).
+That leaves no room for logic, so the wrapper registers the read data at the
+macro, and the floorplan keeps the output registers in the channel at the pin
+edge, on the ``A_DOUT`` pins, with no buffer between. At 5.88 ns this hop
+meets its budget only because the memory clock leads its own output registers
+by at least 0.40 ns after derates (section Clocking, and the derivation in
+the specification, section Memory clock advance). One transport register
+follows (``TRANSPORT_STAGES`` = 1).
+
+On the routed layout of run r05 the stages measured as follows, each a
+register-to-register hop at 6.45 ns. The last column subtracts the 0.57 ns
+that the period loses and is an estimate for the same layout at 5.88 ns, not
+a measurement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - stage
-     - worst slack
+     - worst slack at 6.45 ns (run r05)
+     - at 5.88 ns, estimated
      - longest reach
    * - macro to output register
      - +0.60 ns
+     - +0.03 ns
      - at the pin edge
    * - output register to transport register
      - +3.32 ns
+     - +2.75 ns
      - 1,312 um
    * - transport register to the readers
      - +1.23 ns
+     - +0.66 ns
      - 1,631 um
 
-A hop of 1,631 um keeps more than 1.9 ns of slack, so the one-cycle wire reach
-exceeds the 2,000 um that any reader lies from its memory, and one transport
-stage is enough (review finding R10). The farthest path of the plan, from
+The first row depends on run r05's memory clock advance, and at 5.88 ns the
+designed lead sets it. At 6.45 ns a hop of 1,631 um
+kept more than 1.9 ns of slack, so the one-cycle wire reach exceeded the
+2,000 um that any reader lies from its memory, and one transport stage was
+enough (review finding R10). The farthest path of the plan, from
 ``u_weight_bank2`` to the top array row, takes two hops of 1,312 and 1,185 um
-with +3.37 and +3.04 ns. The figures come from ``scripts/sram_paths.tcl`` with
-the flow's own extraction; they are estimates, since the memory's timing view
-is the kit's and only its slow view was read.
+with +3.37 and +3.04 ns at 6.45 ns, about +2.80 and +2.47 ns at 5.88 ns, so
+one transport stage stays enough. The figures come from
+``scripts/sram_paths.tcl`` with the flow's own extraction; they are
+estimates, since the memory's timing view is the kit's and only its slow view
+was read.
 
 Release 1.1
 -----------
