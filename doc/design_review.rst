@@ -59,7 +59,8 @@ First review
        cycle loses the header or sends a word twice.
      - serious
      - Outputs come from flip-flops and ``out_ready`` drives the enable of the
-       framer's output registers directly (3.65 ns budget).
+       framer's output registers directly (3.65 ns budget at 6.45 ns,
+       3.08 ns at 5.88 ns).
      - run ``backpressure``: random back-pressure, also at release cycles;
        every word exactly once
      - closed, runs s06 and s07
@@ -622,3 +623,117 @@ the specification's section Clocks and clock gating.
        cycle and ranks the groups from the workload's own load fractions.
      - the measurement of run s15 and sign-off's power of each revision layout
      - closed
+
+Speed grade, release 1.3
+------------------------
+
+The revision that moves the functional clock from 6.45 ns to 5.88 ns
+(170 MHz) was reviewed before its design work, as the requirements ask of a
+change to the architecture. The reviewers had the requirements, the plan, the
+limits at 5.88 ns and release 1.2's RTL, constraints, flow and run records.
+They worked each case cycle by cycle through release 1.2's RTL and recomputed
+the budgets at the new period, and the plan was changed for each finding.
+They found the 5.68, 2.78 and 3.08 ns budgets, the latency of 27.1 us, the
+clock-gate enables, scan shift at 20 ns and the ``out_ready`` path sound.
+Run r39 places release 1.2's RTL at 5.88 ns and builds its tree, and run r40
+builds the tree again with the memory clocks as designed branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - A register slice ahead of the input buffer, to relieve the west input
+       budget. ``in_ready`` is a register whose next value decodes the beat
+       being accepted, so behind a slice it learns of each beat one cycle
+       late. With the compressor stalled and a beat offered in every cycle,
+       three beats are accepted and the third overwrites the second in the
+       two-entry buffer. After an end word ``in_ready`` stays high one cycle
+       too long, so an empty event's end word can follow one cycle later and
+       its header leaves after 4,615 cycles, and since every acceptance moves
+       by one edge the fixed release count gives 4,609.
+     - serious
+     - No slice. The ports keep release 1.2's behaviour cycle for cycle, and
+       the 2.78 ns west budget is met by shortening the input unit's
+       next-state logic from ``in_data`` and placing the unit at the west
+       pins.
+     - the side-by-side check of the ports in every cycle; the locked
+       testbench's latency figures (4,608 minimum and maximum); cases
+       ``input_stall``, ``end_after_rings`` and ``empty_config``, run as
+       project runs of the side-by-side check. Run r39 at the first
+       placement: 4 endpoints of the west input class below zero, the worst
+       -0.012 ns (``in_data[49]`` to ``u_input.last_row[6]``), total
+       -0.030 ns; after the tree 2 endpoints, the worst -0.016 ns, met by the
+       repair after the tree.
+     - closed, run r39
+   * - S2
+     - The side-by-side check compared every bank write at the edge at which
+       it happened, so the first register stage that the revision adds
+       inside the fixed latency makes every run mismatch and continuous
+       integration fail. The routed checks' faster-clock fault case edited
+       ``-period 6.45``, which no longer occurs in the constraints, so at
+       5.88 ns it would not make its fault.
+     - medium
+     - The ports are compared in every cycle. Each internal stream (the
+       writes of each activation bank, the head values) is compared in order
+       and by value at a cycle offset that the change declares in
+       ``tests/side_by_side/offsets`` and that holds through the run. The
+       faster-clock fault case runs at 5.33 ns.
+     - the side-by-side fault cases: ``u_act_bank1`` declared one cycle late
+       is caught in 12 of 12 runs, and the drain gate opening one cycle late
+       in 12 of 12; the routed checks' fault case at 5.33 ns
+     - closed
+   * - S3
+     - The memory read budget left out the capture side. 5.49 ns of derated
+       access, 0.18 ns of buffer and 0.33 ns of register setup need
+       0.32 ns of lead at 5.88 ns. A bank raised to 0.45 ns before derates
+       reaches only about 0.35 ns after them, and a bank whose output
+       registers hang on an early branch still fails. The project's advance
+       limit of 0.4 ns rejects the planned 0.45 ns, and the tree script's
+       nearest-leaf search gave 0.136 to 0.232 ns (run r35) or, hanging
+       higher, an unplanned 0.58 to 0.66 ns (run r34). In run r39 the memory
+       read class has 640 endpoints below zero at the first placement, the
+       worst -0.198 ns (``u_weight_bank1`` ``A_DOUT[57]`` to its output
+       register), total -63.678 ns. After the nearest-leaf tree it has 513,
+       the worst -1.268 ns (``u_act_bank0``), total -152.243 ns, because the
+       search hung the memory clocks late (clock pins at 1.80 to 1.87 ns
+       against a leaf aim of 1.738 ns).
+     - serious
+     - The output register stands on the ``A_DOUT`` pins with no buffer.
+       Each memory clock is a designed branch of the tree that leads the
+       memory's own output registers by at least 0.40 ns after derates at
+       the slow corner, aimed at 0.45 ns. The advance limit is raised from
+       0.4 to 0.7 ns, with the derivation in the specification, section
+       Memory clock advance.
+     - ``make clock-arrivals`` and ``make clock-arrivals-cts``, which fail a
+       lead below 0.40 ns or an advance outside 0 to 0.7 ns; the memory read
+       class of ``make endpoint-classes``. Run r40: leads of 0.466 to
+       0.644 ns after derates, no endpoint of the class below zero after the
+       tree, the worst setup slack +0.30 ns.
+     - closed, run r40
+   * - S4
+     - Buffering the access gates' leaves alone cannot bring the spread
+       within 150 ps. Without those leaves release 1.2's spread is still
+       0.182 ns, set by the output registers of ``u_weight_bank0`` at
+       1.703 ns, and one column gate's 492 registers spread 0.147 ns among
+       themselves.
+     - medium
+     - The late output-gate branches are pulled in, and each column's gated
+       registers are split by placement region. A spread above 150 ps stays
+       in ``signoff/pending`` with its figures.
+     - the clock-arrival report at both corners. Run r40 after the tree:
+       0.194 ns at the slow corner (1.893 to 2.087 ns) and 0.121 ns at the
+       fast corner. The latest are the tile stores' transport, write and
+       output gates (2.05 to 2.09 ns), the output gate of ``u_act_bank0``
+       (2.049 ns) and the gate of ``u_gather`` (2.056 ns), the earliest
+       ``u_array.columns[7].u_gate`` (1.893 ns) and the free tree
+       (1.895 ns). No column gate spreads more than 0.105 ns inside, the
+       access gates are no longer the earliest leaves, and the output
+       registers of ``u_weight_bank0`` (1.993 ns) are no longer late.
+     - open, listed in ``signoff/pending`` as ``clock_skew``
