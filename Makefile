@@ -401,7 +401,7 @@ check-loops-faults: $(LAYOUT_DATABASE) | $(SRAM_LIBS)
 	grep -m 1 '^FAIL  exception: set_false_path -to .*columns\[3\]\.cells\[4\]\.u_cell\.acc\[5\]' $(LOOP_WORK)/faults/loops.log
 	grep -m 1 '^FAIL  exception: set_multicycle_path .*columns\[7\]\.cells\[2\]\.u_cell\.weight_reg' $(LOOP_WORK)/faults/loops.log
 	grep -m 1 '^FAIL  column 3 row 4: act_reg reaches 23 of 24 accumulator bits' $(LOOP_WORK)/faults/loops.log
-	grep -m 1 '^FAIL  column 7 row 2: weight_reg to .* is checked after 12.900 ns, not one period' $(LOOP_WORK)/faults/loops.log
+	grep -m 1 "^FAIL  column 7 row 2: weight_reg to .* is checked after $$(awk '/create_clock/ { for (i = 1; i < NF; i++) if ($$i == "-period") printf "%.3f", 2 * $$(i + 1) }' constraints/func.sdc) ns, not one period" $(LOOP_WORK)/faults/loops.log
 	grep -m 1 '^FAIL  column $(COLUMNS) row 0: 0 accumulator bits, not 24' $(LOOP_WORK)/faults/loops.log
 	grep -m 1 '^FAIL  cells: [0-9]* in the layout and [0-9]* timed, expected 12 x $(LOOP_FAULT_COLUMNS)' $(LOOP_WORK)/faults/loops.log
 
