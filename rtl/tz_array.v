@@ -294,10 +294,43 @@ module tz_array #(
             end
 
 `ifndef SYNTHESIS
-            // stopped feeder clocks
+            // next_word must hold the word of its pair's last load. Pair p loads p
+            // cycles after feed_load, which a history of the column's own tracks
+            // apart from the pair's chain and gate. A reset drops the loads in flight.
+            reg  [PAIRS-1:0] load_history;
+            reg  [PAIRS-1:0] swap_history;
+            wire [PAIRS-1:0] history_loads = {load_history[PAIRS-2:0], feed_load};
+            wire [PAIRS-1:0] history_swaps = {swap_history[PAIRS-2:0], feed_swap};
+            wire             history_load = history_loads[column / 2];
+            wire             history_odd = (column % 2 == 0) ? history_swaps[column / 2] : ~history_swaps[column / 2];
+            reg  [63:0]      loaded_word;
+            reg              word_loaded;
+
+            initial word_loaded = 1'b0;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    load_history <= {PAIRS{1'b0}};
+                else
+                    load_history <= history_loads;
+            end
+
             always @(posedge clk) begin
-                if (!pair_load[column / 2] && !scan_en && next_word_next != next_word)
-                    $error("next_word changes while its clock is stopped");
+                swap_history <= history_swaps;
+            end
+
+            always @(posedge clk) begin
+                if (word_loaded && next_word !== loaded_word)
+                    $error("next_word differs from the word of its pair's last load");
+
+                if (history_load === 1'b1) begin
+                    word_loaded <= 1'b1;
+                    loaded_word <= history_odd ? odd_word : even_word;
+                end
+            end
+
+            // stopped feeder clock
+            always @(posedge clk) begin
                 if (!word_enable && !scan_en && current_word_next != current_word)
                     $error("current_word changes while its clock is stopped");
             end

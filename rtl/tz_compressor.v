@@ -415,15 +415,33 @@ module tz_compressor (
     always @(posedge clk) begin
         if (!control_change && !scan_en && {event_store_next, turn_next, open_valid_next, busy_next, closed_next, flush_pointer_next, occupied0_next, occupied1_next} !== {event_store, turn, open_valid, busy, closed, flush_pointer, occupied0, occupied1})
             $error("tz_compressor: control state changes with its gate shut");
+    end
 
-        if (!words_pending && !scan_en && {open_row_next, owner_next, tile_row0_next, tile_row1_next, stage_tile0_next, stage_bit0_next, stage_tile1_next, stage_bit1_next} !== {open_row, owner, tile_row0, tile_row1, stage_tile0, stage_bit0, stage_tile1, stage_bit1})
-            $error("tz_compressor: open rows or word stage change with their gate shut");
+    // The next values of the word stage, the flush pick and the tile write hold
+    // outside their gates' enables, so a check on the enable could never fail.
+    // Free-clocked copies load the next values instead, and each gated group must
+    // equal its copy.
+    reg [33:0] word_stage_copy;
+    reg [40:0] flush_pick_copy;
+    reg [72:0] tile_write_copy;
+    reg        copies_loaded;
 
-        if (!flush_active && !scan_en && {flush_store_next, flush_index_next, flush_select_next} !== {flush_store, flush_index, flush_select})
-            $error("tz_compressor: flush pick changes with its gate shut");
+    initial copies_loaded = 1'b0;
 
-        if (!flush_valid && !scan_en && {tile_write_store_next, tile_write_index_next, tile_write_mask_next} !== {tile_write_store, tile_write_index, tile_write_mask})
-            $error("tz_compressor: tile write registers change with their gate shut");
+    always @(posedge clk) begin
+        if (copies_loaded && rst_n && {open_row, owner, tile_row0, tile_row1, stage_tile0, stage_bit0, stage_tile1, stage_bit1} !== word_stage_copy)
+            $error("tz_compressor: open rows or word stage differ from their free-clocked copy");
+
+        if (copies_loaded && rst_n && {flush_store, flush_index, flush_select} !== flush_pick_copy)
+            $error("tz_compressor: flush pick differs from its free-clocked copy");
+
+        if (copies_loaded && rst_n && {tile_write_store, tile_write_index, tile_write_mask} !== tile_write_copy)
+            $error("tz_compressor: tile write registers differ from their free-clocked copy");
+
+        word_stage_copy <= {open_row_next, owner_next, tile_row0_next, tile_row1_next, stage_tile0_next, stage_bit0_next, stage_tile1_next, stage_bit1_next};
+        flush_pick_copy <= {flush_store_next, flush_index_next, flush_select_next};
+        tile_write_copy <= {tile_write_store_next, tile_write_index_next, tile_write_mask_next};
+        copies_loaded <= rst_n;
     end
 `endif
 

@@ -154,14 +154,26 @@ module tz_config (
         end
     end
 
-    // a shut gate holds its registers
 `ifndef SYNTHESIS
-    always @(posedge clk) begin
-        if (!config_write && !scan_en && {layer_shift_next, tot_cut_next, conf_threshold_next} !== {layer_shift, tot_cut, conf_threshold})
-            $error("tz_config: descriptor or control register changes with its gate shut");
+    // The next values of both groups hold outside config_write, so a check on
+    // the enable could never fail. Free-clocked copies load the next values instead,
+    // and each gated group must equal its copy.
+    reg [48:0] register_copy;
+    reg [73:0] weight_write_copy;
+    reg        copies_loaded;
 
-        if (!config_write && !scan_en && {weight_write_bank_next, weight_write_address_next, weight_write_data_next} !== {weight_write_bank, weight_write_address, weight_write_data})
-            $error("tz_config: weight write registers change with their gate shut");
+    initial copies_loaded = 1'b0;
+
+    always @(posedge clk) begin
+        if (copies_loaded && rst_n && {layer_shift, tot_cut, conf_threshold} !== register_copy)
+            $error("tz_config: descriptor or control registers differ from their free-clocked copy");
+
+        if (copies_loaded && rst_n && {weight_write_bank, weight_write_address, weight_write_data} !== weight_write_copy)
+            $error("tz_config: weight write registers differ from their free-clocked copy");
+
+        register_copy <= {layer_shift_next, tot_cut_next, conf_threshold_next};
+        weight_write_copy <= {weight_write_bank_next, weight_write_address_next, weight_write_data_next};
+        copies_loaded <= rst_n;
     end
 `endif
 

@@ -161,9 +161,19 @@ module tz_framer (
             end
 
 `ifndef SYNTHESIS
+            // The next values hold outside the rank enable, so a check on the enable
+            // could never fail. The group must equal a free-clocked copy instead.
+            reg [23:0] rank_copy;
+            reg        rank_copy_loaded;
+
+            initial rank_copy_loaded = 1'b0;
+
             always @(posedge clk) begin
-                if (!rank_clock_enable && !scan_en && {order_next, count_next} != {order, count})
-                    $error("ring order of frame slot %0d changes while its clock is stopped", slot);
+                if (rank_copy_loaded && rst_n && {order, count} !== rank_copy)
+                    $error("ring order of frame slot %0d differs from its free-clocked copy", slot);
+
+                rank_copy <= {order_next, count_next};
+                rank_copy_loaded <= rst_n;
             end
 `endif
 

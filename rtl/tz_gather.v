@@ -40,9 +40,20 @@ module tz_gather #(
     end
 
 `ifndef SYNTHESIS
+    // The next counts hold outside gather_enable, so a check on the enable could
+    // never fail. The counts must equal a free-clocked copy instead, from the
+    // first edge at which the enable is known.
+    reg [47:0] counts_copy;
+    reg        counts_copy_loaded;
+
+    initial counts_copy_loaded = 1'b0;
+
     always @(posedge clk) begin
-        if (!gather_enable && !scan_en && bin_counts_next != bin_counts)
-            $error("gather bin counts change while their clock is stopped");
+        if (counts_copy_loaded && bin_counts !== counts_copy)
+            $error("gather bin counts differ from their free-clocked copy");
+
+        counts_copy <= bin_counts_next;
+        counts_copy_loaded <= gather_enable === 1'b0 || gather_enable === 1'b1;
     end
 `endif
 

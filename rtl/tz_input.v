@@ -502,26 +502,46 @@ module tz_input (
         end
     end
 
-    // shut gates hold their registers
 `ifndef SYNTHESIS
+    // Each next value here holds outside its gate's enable, so a check on the
+    // enable could never fail. Free-clocked copies load the next values instead,
+    // and each gated group must equal its copy.
+    reg [68:0] beat_copy;
+    reg [23:0] count_copy;
+    reg [63:0] entry0_copy;
+    reg [63:0] entry1_copy;
+    reg [12:0] header_copy;
+    reg [76:0] payload_copy;
+    reg        copies_loaded;
+
+    initial copies_loaded = 1'b0;
+
     always @(posedge clk) begin
-        if (!in_ready && !scan_en && {in_event_next, payload_remaining_next, payload_active_next, payload_kept_next, last_row_next, current_id_next, event_id_next} !== {in_event, payload_remaining, payload_active, payload_kept, last_row, current_id, event_id})
-            $error("tz_input: beat state changes with its gate shut");
+        if (copies_loaded && rst_n && {in_event, payload_remaining, payload_active, payload_kept, last_row, current_id, event_id} !== beat_copy)
+            $error("tz_input: beat state differs from its free-clocked copy");
 
-        if (!count_change && !scan_en && {error_count_next, hit_count_next} !== {error_count, hit_count})
-            $error("tz_input: error or hit count changes with its gate shut");
+        if (copies_loaded && rst_n && {error_count, hit_count} !== count_copy)
+            $error("tz_input: error or hit count differs from its free-clocked copy");
 
-        if (!entry0_change && !scan_en && entry0_data_next !== entry0_data)
-            $error("tz_input: entry0_data changes with its gate shut");
+        if (copies_loaded && rst_n && entry0_data !== entry0_copy)
+            $error("tz_input: entry0_data differs from its free-clocked copy");
 
-        if (!in_ready && !scan_en && entry1_data_next !== entry1_data)
-            $error("tz_input: entry1_data changes with its gate shut");
+        if (copies_loaded && rst_n && entry1_data !== entry1_copy)
+            $error("tz_input: entry1_data differs from its free-clocked copy");
 
-        if (!entry0_full && !scan_en && {header_target_next, payload_address_next} !== {header_target, payload_address})
-            $error("tz_input: header_target or payload_address changes with its gate shut");
+        if (copies_loaded && rst_n && {header_target, payload_address} !== header_copy)
+            $error("tz_input: header_target or payload_address differs from its free-clocked copy");
 
-        if (!payload_pop && !scan_en && {config_target_next, config_address_next, config_data_next} !== {config_target, config_address, config_data})
-            $error("tz_input: configuration beat changes with its gate shut");
+        if (copies_loaded && rst_n && {config_target, config_address, config_data} !== payload_copy)
+            $error("tz_input: configuration beat differs from its free-clocked copy");
+
+        beat_copy <= {in_event_next, payload_remaining_next, payload_active_next, payload_kept_next, last_row_next, current_id_next, event_id_next};
+        count_copy <= {error_count_next, hit_count_next};
+        entry0_copy <= entry0_data_next;
+        entry1_copy <= entry1_data_next;
+        header_copy <= {header_target_next, payload_address_next};
+        payload_copy <= {config_target_next, config_address_next, config_data_next};
+        copies_loaded <= rst_n;
     end
 `endif
 

@@ -266,10 +266,19 @@ module tz_requant (
     end
 
 `ifndef SYNTHESIS
+    // The next words hold outside position_write, so a check on the enable could
+    // never fail. The group must equal a free-clocked copy instead.
+    reg [147:0] write_copy;
+    reg         write_copy_loaded;
+
+    initial write_copy_loaded = 1'b0;
+
     always @(posedge clk) begin
-        if (!position_write && !scan_en && {even_data_next, odd_data_next, even_halves_next, odd_halves_next, even_address_next, odd_address_next}
-                                           != {even_data, odd_data, even_halves, odd_halves, even_address, odd_address})
-            $error("write words change while their clock is stopped");
+        if (write_copy_loaded && rst_n && {even_data, odd_data, even_halves, odd_halves, even_address, odd_address} !== write_copy)
+            $error("write words differ from their free-clocked copy");
+
+        write_copy <= {even_data_next, odd_data_next, even_halves_next, odd_halves_next, even_address_next, odd_address_next};
+        write_copy_loaded <= rst_n;
     end
 `endif
 

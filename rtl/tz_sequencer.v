@@ -168,12 +168,23 @@ module tz_sequencer #(
     end
 
 `ifndef SYNTHESIS
-    integer check_entry;
+    // The next start times hold outside event_accept, so a check on the enable
+    // could never fail. They must equal free-clocked copies instead.
+    reg [12:0] pending_copy [0:3];
+    reg        pending_copy_loaded;
+    integer    check_entry;
+
+    initial pending_copy_loaded = 1'b0;
 
     always @(posedge clk) begin
-        for (check_entry = 0; check_entry < 4; check_entry = check_entry + 1)
-            if (!event_accept && !scan_en && pending_next[check_entry] != pending[check_entry])
-                $error("start time %0d changes while its clock is stopped", check_entry);
+        for (check_entry = 0; check_entry < 4; check_entry = check_entry + 1) begin
+            if (pending_copy_loaded && rst_n && pending[check_entry] !== pending_copy[check_entry])
+                $error("start time %0d differs from its free-clocked copy", check_entry);
+
+            pending_copy[check_entry] <= pending_next[check_entry];
+        end
+
+        pending_copy_loaded <= rst_n;
     end
 `endif
 

@@ -150,25 +150,46 @@ module tz_sram #(
 
     assign read_data = stage_data[TRANSPORT_STAGES];
 
-    // shut gates hold their registers. The macro keeps its read data until the next read, so the output
-    // register matches it from its first load on.
 `ifndef SYNTHESIS
-    reg output_loaded;
+    // Address, data and mask must hold what the ports presented with the last
+    // request. The copies are taken from the ports on the free clock, so they
+    // do not share the gates' enables or the next-value selects. The macro keeps
+    // its read data until the next read, so the output register matches it from
+    // its first load on.
+    reg         output_loaded;
+    reg         requested;
+    reg         written;
+    reg [7:0]   requested_address;
+    reg [127:0] requested_write;
 
-    initial output_loaded = 1'b0;
+    initial begin
+        output_loaded = 1'b0;
+        requested = 1'b0;
+        written = 1'b0;
+    end
 
     always @(posedge clk) begin
         if (output_load)
             output_loaded <= 1'b1;
 
-        if (!enable && !scan_en && address_next !== address_reg)
-            $error("tz_sram: address_reg changes with its gate shut");
+        if (requested && address_reg !== requested_address)
+            $error("tz_sram: address_reg differs from the address of the last request");
 
-        if (!write_access && !scan_en && {write_data_next, write_mask_next} !== {write_data_reg, write_mask_reg})
-            $error("tz_sram: write data or mask changes with its gate shut");
+        if (written && {write_data_reg, write_mask_reg} !== requested_write)
+            $error("tz_sram: write data or mask differs from the last write request");
 
         if (output_loaded && !output_load && !scan_en && macro_data !== output_reg)
             $error("tz_sram: output_reg changes with its gate shut");
+
+        if (enable === 1'b1) begin
+            requested <= 1'b1;
+            requested_address <= address;
+        end
+
+        if (enable === 1'b1 && write === 1'b1) begin
+            written <= 1'b1;
+            requested_write <= {write_data, write_mask};
+        end
     end
 `endif
 

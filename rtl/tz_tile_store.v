@@ -104,14 +104,25 @@ module tz_tile_store #(
         nonempty1 <= nonempty1_next;
     end
 
-    // shut gates hold their registers
 `ifndef SYNTHESIS
-    always @(posedge clk) begin
-        if (!change0 && !scan_en && nonempty0_next !== nonempty0)
-            $error("tz_tile_store: nonempty0 changes with its gate shut");
+    // The next vectors hold outside their gates' enables, so a check on the
+    // enable could never fail. They must equal free-clocked copies instead.
+    reg [255:0] nonempty0_copy;
+    reg [255:0] nonempty1_copy;
+    reg         copies_loaded;
 
-        if (!change1 && !scan_en && nonempty1_next !== nonempty1)
-            $error("tz_tile_store: nonempty1 changes with its gate shut");
+    initial copies_loaded = 1'b0;
+
+    always @(posedge clk) begin
+        if (copies_loaded && rst_n && nonempty0 !== nonempty0_copy)
+            $error("tz_tile_store: nonempty0 differs from its free-clocked copy");
+
+        if (copies_loaded && rst_n && nonempty1 !== nonempty1_copy)
+            $error("tz_tile_store: nonempty1 differs from its free-clocked copy");
+
+        nonempty0_copy <= nonempty0_next;
+        nonempty1_copy <= nonempty1_next;
+        copies_loaded <= rst_n;
     end
 `endif
 
