@@ -38,15 +38,19 @@ def main():
     parser.add_argument("--enable-port", default="enable")
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--only", help="delay only the copies of a generate loop for which this expression holds")
+    parser.add_argument("--plusarg", help="delay only in a run given +PLUSARG, so that one build holds several faults")
+    parser.add_argument("--occurrence", type=int, help="the instance name is found more than once, take this one (from 1)")
     args = parser.parse_args()
 
     path = Path(args.file)
     text = path.read_text()
     found = list(re.finditer(r"^([ \t]*)\w+\s+(#\s*\(.*?\)\s*)?" + re.escape(args.instance) + r"\s*\(",
                              text, re.MULTILINE | re.DOTALL))
-    if len(found) != 1:
+    if args.occurrence is None and len(found) != 1:
         fail(f"{len(found)} instances named {args.instance} in {path}, not one")
-    instance = found[0]
+    if args.occurrence is not None and not 1 <= args.occurrence <= len(found):
+        fail(f"{len(found)} instances named {args.instance} in {path}, no occurrence {args.occurrence}")
+    instance = found[0 if args.occurrence is None else args.occurrence - 1]
     indent = instance.group(1)
     ports_end = closing(text, instance.end() - 1)
 
@@ -55,11 +59,16 @@ def main():
     clock = text[clock_open + 1:clock_close].strip()
     enable = text[enable_open + 1:enable_close].strip()
     late = f"{args.instance}_late_enable"
-    delayed = late if not args.only else f"({args.only}) ? {late} : ({enable})"
-
+    conditions = [f"({args.only})"] if args.only else []
     register = (f"{indent}reg {late};\n\n"
                 f"{indent}always @(posedge {clock})\n"
                 f"{indent}    {late} <= {enable};\n\n")
+    if args.plusarg:
+        switch = f"{args.instance}_fault"
+        conditions.append(switch)
+        register += (f"{indent}reg {switch};\n\n"
+                     f"{indent}initial {switch} = $test$plusargs(\"{args.plusarg}\");\n\n")
+    delayed = f"({' && '.join(conditions)}) ? {late} : ({enable})" if conditions else late
     text = (text[:instance.start()] + register + text[instance.start():enable_open + 1] + delayed +
             text[enable_close:])
     path.write_text(text)

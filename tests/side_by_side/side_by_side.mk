@@ -32,6 +32,13 @@ SIDE_BY_SIDE_FAULT_MESSAGE := u_act_bank[0-3] write [0-9]+ differs
 SIDE_BY_SIDE_OFFSET_STREAM := u_act_bank1
 SIDE_BY_SIDE_OFFSET_MESSAGE := $(SIDE_BY_SIDE_OFFSET_STREAM) write [0-9]+ has offset
 
+# Each gate of the table gets its enable one cycle late in one copy of the
+# RTL, behind a plusarg of its own, so one build serves every fault. The copy
+# must pass without a fault, and each fault run must print its checks' messages.
+GATE_FAULTS := $(SIDE_BY_SIDE_SOURCES)/gate_faults
+GATE_FAULT_CASE := config_between
+GATE_FAULT_THREADS := 3
+
 side_by_side_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 side_by_side_models := $(side_by_side_kit)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(side_by_side_kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -56,7 +63,7 @@ side_by_side_cases = python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design desig
 	--timeout $(SIDE_BY_SIDE_TIMEOUT) --jobs $(SIDE_BY_SIDE_THREADS) \
 	$(foreach run,$(PROJECT_RUNS),--run '$(subst $(side_by_side_comma), ,$(run))')
 
-.PHONY: check-side-by-side check-side-by-side-faults side-by-side-compare
+.PHONY: check-side-by-side check-side-by-side-faults check-gate-checks-faults side-by-side-compare
 
 # the checkout's RTL and the release RTL in one build
 side-by-side-compare:
@@ -94,3 +101,13 @@ check-side-by-side-faults: side-by-side-compare
 	$(call side_by_side_delay,$(SIDE_BY_SIDE)/fault/alone/rtl)
 	$(call side_by_side_build,$(SIDE_BY_SIDE)/fault/alone,-f $(SIDE_BY_SIDE)/fault/alone/rtl/files.f)
 	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/fault/alone/obj/bench --logs $(SIDE_BY_SIDE)/fault/alone/logs --bench-only
+
+check-gate-checks-faults:
+	rm -rf $(SIDE_BY_SIDE)/gate-faults
+	mkdir -p $(SIDE_BY_SIDE)/gate-faults
+	$(side_by_side_copy) --out $(SIDE_BY_SIDE)/gate-faults/rtl
+	python3 $(SIDE_BY_SIDE_SOURCES)/gate_check_faults.py --table $(GATE_FAULTS) apply --rtl $(SIDE_BY_SIDE)/gate-faults/rtl
+	$(call side_by_side_build,$(SIDE_BY_SIDE)/gate-faults,-f $(SIDE_BY_SIDE)/gate-faults/rtl/files.f)
+	python3 $(SIDE_BY_SIDE_SOURCES)/gate_check_faults.py --table $(GATE_FAULTS) run \
+	  --bench $(SIDE_BY_SIDE)/gate-faults/obj/bench --cases tests/cases --case $(GATE_FAULT_CASE) \
+	  --logs $(SIDE_BY_SIDE)/gate-faults/logs --jobs $(GATE_FAULT_THREADS) --timeout $(SIDE_BY_SIDE_TIMEOUT)
