@@ -503,7 +503,8 @@ Power recovery, release 1.2
 The clock gating of release 1.2 was reviewed before its RTL was written, by
 reviewers who had the requirements, the plan and the RTL and specification of
 release 1.1.1, and who worked each case cycle by cycle from that RTL. P1 to P3
-came from the plan's review, and P4 to P8 from the review of the revision.
+came from the plan's review, and P4 to P8 from the review of the revision. P9
+was found in the checks themselves during the work on release 1.3.
 The side-by-side comparison named below runs every locked case on the
 revision's RTL and on release 1.1.1's RTL together and compares every
 activation-bank write, every head output and the ports in every cycle
@@ -622,3 +623,30 @@ the specification's section Clocks and clock gating.
        cycle and ranks the groups from the workload's own load fractions.
      - the measurement of run s15 and sign-off's power of each revision layout
      - closed
+   * - P9
+     - 20 gate checks on 19 gates can never fail. Each group's next value is selected
+       between new data and the held value by the gate's own enable, and the
+       check is conditioned on that enable, so a gate that opens a cycle late
+       leaves the check silent. The groups are the memory wrapper's address
+       and its write data and mask, the column feeders' ``next_word``, the
+       compressor's word stage, flush pick and tile write, both groups of the
+       configuration registers, the frame slots' ring order, the gather bin
+       counts, the input unit's beat state, counts, entries 0 and 1, header
+       and payload, the requantize write words, the sequencer's pending start
+       times and both tile-store occupancy vectors. With the enable of each
+       of these gates a cycle late, release 1.2's checks printed nothing in
+       run ``config_between``, and with the gather's count gate late the
+       testbench still passed.
+     - medium
+     - Each such group is compared at every edge after reset with a copy on
+       the free clock that loads its next value. The memory wrapper's
+       registers are compared with the values at its ports at the last
+       request, and ``next_word`` with the read pair's word at the pair's
+       last load, taken from a load history of its own. The synthesized logic
+       is unchanged.
+     - ``make check-gate-checks-faults``: one copy of the RTL with each of the
+       19 gates a cycle late behind a plusarg of its own, which passes with no
+       fault on and prints each rewritten check's message with its fault on
+     - closed for these 20 checks. The checks of the other form still miss a
+       fault in the gate's own path (the row-3 drain gate a cycle late prints
+       no drain check), which only the side-by-side comparison finds.

@@ -643,11 +643,52 @@ requantize lanes are open from reset until their first use, so that values
 left by a reset without one shift out as zeros. A gate's test enable is
 ``scan_en``, so every gate is open in scan shift.
 
-Each gated group has a simulation check in its module. At every rising edge at
-which the gate is shut and ``scan_en`` is low, the value that the group would
-load with a free clock must equal the value it holds. The checks are active in
-every testbench run on the RTL. The netlists keep the registers but not these
-next-value nets, so the gate-level runs have no such checks.
+Gated groups have simulation checks in their modules. Where a group's next
+value is selected between new data and the held value by the gate's own
+enable, the held value is by construction the next value whenever the gate is
+shut, so a check conditioned on that enable can never fail. Such a group is
+compared instead, at every rising edge after reset, with a copy that loads the
+same next value on the free clock. Because the copy does not use the gate, a
+gate that opens a cycle late, or not at all, makes the group differ from it.
+Two groups are compared with values taken at their own inputs, so that a fault
+in the load select is found as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - compared with
+   * - memory wrapper address
+     - the ``address`` presented with the last access request (``enable``)
+   * - memory wrapper write data and mask
+     - the ``write_data`` and ``write_mask`` presented with the last write
+       request (``enable`` and ``write``)
+   * - column feeders ``next_word``
+     - the word of the read pair taken at the pair's last load, which comes
+       ``p`` cycles after ``feed_load`` for pair ``p`` (unless a reset comes
+       between)
+   * - tile-store occupancy vectors, input unit beat state, entries, header,
+       payload and counts, configuration and descriptor registers, compressor
+       word stage, flush pick and tile write, gather bin counts, requantize
+       write words, sequencer pending start times, frame-slot ring order
+     - a free-clocked copy of the group
+
+The other checked groups are the weight staging and row skew, the column
+feeders' ``current_word``, the drain registers, the memory wrapper output and
+transport registers, the compressor control, the gather taps, the requantize
+settings and lanes, and the sequencer window line. Their next values do not
+hold by construction, and their checks take the first form. At every rising
+edge at which the gate is shut and ``scan_en`` is low, the value that the group
+would load with a free clock must equal the value it holds. That form finds a
+group that changes outside its enable, but not a fault in the gate's own path.
+The array's operand and accumulator registers, the compressor's tile-row
+accumulators and the frame slots' metadata and candidate words have no
+check of their own, so the side-by-side comparison alone covers them.
+
+The checks are active in every testbench run on the RTL. The netlists keep the
+registers but not these next-value nets, so the gate-level runs have no such
+checks.
 
 Reset
 -----
