@@ -74,23 +74,17 @@ module tz_input (
     wire [2:0] type0 = in_data[31:29];
     wire [6:0] row0 = in_data[22:16];
     wire       decode0 = ~payload_active;
+    wire       is_fill0 = type0 == TYPE_FILL;
     wire       is_hit0 = type0 == TYPE_HIT;
     wire       is_start0 = type0 == TYPE_START;
     wire       is_end0 = type0 == TYPE_END;
     wire       is_config0 = type0 == TYPE_CONFIG;
-    wire       is_reserved0 = type0[2] & (type0[1] | type0[0]);
-    wire       late0 = row0 < last_row;
     wire       bad_target0 = in_data[27:26] == 2'd3;
-    wire       error_hit0 = is_hit0 & (~in_event | late0);
-    wire       error_start0 = is_start0 & in_event;
-    wire       error_end0 = is_end0 & ~in_event;
-    wire       error_config0 = is_config0 & (in_event | bad_target0);
-    wire       error0 = decode0 & (error_hit0 | error_start0 | error_end0 | error_config0 | is_reserved0);
-    wire       good0 = decode0 & ~error0 & (type0 != TYPE_FILL);
-    wire       header0 = decode0 & is_config0;
+    wire       hit_inside0 = decode0 & is_hit0 & in_event;
     wire       opens0 = decode0 & is_start0 & ~in_event;
     wire       closes0 = decode0 & is_end0 & in_event;
-    wire       row_hit0 = decode0 & is_hit0 & in_event & ~late0;
+    wire       header0 = decode0 & is_config0;
+    wire       header_kept0 = header0 & ~in_event & ~bad_target0;
 
     // state between the two words
     wire       in_event_middle = opens0 | in_event & ~closes0;
@@ -99,29 +93,39 @@ module tz_input (
     wire [2:0] type1 = in_data[63:61];
     wire [6:0] row1 = in_data[54:48];
     wire       decode1 = decode0 & ~is_config0;
+    wire       is_fill1 = type1 == TYPE_FILL;
     wire       is_hit1 = type1 == TYPE_HIT;
     wire       is_start1 = type1 == TYPE_START;
     wire       is_end1 = type1 == TYPE_END;
     wire       is_config1 = type1 == TYPE_CONFIG;
-    wire       is_reserved1 = type1[2] & (type1[1] | type1[0]);
-    wire       late1_after_hit = row1 < row0;
-    wire       late1_after_state = row1 < last_row;
-    wire       late1 = row_hit0 ? late1_after_hit : ~opens0 & late1_after_state;
     wire       bad_target1 = in_data[59:58] == 2'd3;
-    wire       error_hit1 = is_hit1 & (~in_event_middle | late1);
-    wire       error_start1 = is_start1 & in_event_middle;
-    wire       error_end1 = is_end1 & ~in_event_middle;
-    wire       error_config1 = is_config1 & (in_event_middle | bad_target1);
-    wire       error1 = decode1 & (error_hit1 | error_start1 | error_end1 | error_config1 | is_reserved1);
-    wire       good1 = decode1 & ~error1 & (type1 != TYPE_FILL);
-    wire       header1 = decode1 & is_config1;
+    wire       hit_inside1 = decode1 & is_hit1 & in_event_middle;
     wire       opens1 = decode1 & is_start1 & ~in_event_middle;
     wire       closes1 = decode1 & is_end1 & in_event_middle;
-    wire       row_hit1 = decode1 & is_hit1 & in_event_middle & ~late1;
+    wire       header1 = decode1 & is_config1;
+    wire       header_kept1 = header1 & ~in_event_middle & ~bad_target1;
+
+    // row order, three compares side by side
+    wire       row0_late = row0 < last_row;
+    wire       row1_late = row1 < last_row;
+    wire       row1_below_row0 = row1 < row0;
+
+    // after a hit in word 0, word 1 is late if it is below row0 or below last_row, which is exact
+    // whether or not row0 was kept and keeps the row0 compare off the word 1 decision
+    wire       row_hit0 = hit_inside0 & ~row0_late;
+    wire       late1 = hit_inside0 & row1_below_row0 | ~opens0 & row1_late;
+    wire       row_hit1 = hit_inside1 & ~late1;
+
+    // words kept and dropped
+    wire       good0 = row_hit0 | opens0 | closes0 | header_kept0;
+    wire       good1 = row_hit1 | opens1 | closes1 | header_kept1;
+    wire       error0 = decode0 & ~is_fill0 & ~good0;
+    wire       error1 = decode1 & ~is_fill1 & ~good1;
+
+    // last_row clears at a start word unless a hit follows it in the same beat
+    wire       row_clear = opens1 | opens0 & ~hit_inside1;
 
     wire       end_accept = accept & (closes0 | closes1);
-    wire       header_kept0 = header0 & ~in_event & ~bad_target0;
-    wire       header_kept1 = header1 & ~in_event_middle & ~bad_target1;
     wire       beat_header = header_kept0 | header_kept1;
 
     // a beat of dropped words still takes a buffer entry for one cycle, which keeps in_ready shallow
@@ -169,12 +173,10 @@ module tz_input (
                 payload_kept_next = header_kept1;
             end
 
-            if (opens1) begin
+            if (row_clear) begin
                 last_row_next = 7'd0;
             end else if (row_hit1) begin
                 last_row_next = row1;
-            end else if (opens0) begin
-                last_row_next = 7'd0;
             end else if (row_hit0) begin
                 last_row_next = row0;
             end
