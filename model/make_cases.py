@@ -632,6 +632,149 @@ def case_hit_count(builder, rng, base):
     builder.event(base + 17, [(3, 3, 200), (4, 4, 200)])
 
 
+
+def full_tile_row(tile_row, row_offset=0):
+    return [(8 * tile_row + row_offset, 8 * tile + (tile * 5) % 8, 200) for tile in range(16)]
+
+
+def case_shift_return(builder, rng, base):
+    builder.configure(conf_threshold=0)
+    builder.comment("every candidate is a ring, so each frame carries all 28 head outputs")
+    builder.event(base, ring_hits(rng, ring_count=4))
+
+    # each list of shifts crosses 8 in both directions between adjacent layers
+    settings = [
+        ("layer 1 at 8 after the earlier 3 and the head at 0, layer 2 back at 1", [8, 1, 6, 4, 0]),
+        ("layer 2 at 8 after 3, layer 3 back at 4", [3, 8, 4, 4, 0]),
+        ("layer 3 at 8 after 6, layer 4 back at 2", [3, 6, 8, 2, 0]),
+        ("layers 2 and 4 at 9 and 8 after 3, layer 3 and the head back at 3 and 0", [3, 9, 3, 8, 0]),
+        ("the head at 8 after layer 4 at 4, layer 1 back at 3 in the next event", [3, 6, 6, 4, 8]),
+    ]
+    number = 1
+    for text, shifts in settings:
+        builder.comment(f"shifts {' '.join(map(str, shifts))}: {text}")
+        builder.packet(stream.DESCRIPTOR_TARGET, 0, shifts)
+        for ring_count in (3, 6):
+            builder.event(base + number, ring_hits(rng, ring_count=ring_count))
+            number += 1
+
+    builder.comment("trained shifts again, layer 1 at 3 after the head at 8")
+    builder.packet(stream.DESCRIPTOR_TARGET, 0, list(builder.shifts))
+    builder.event(base + number, ring_hits(rng, ring_count=5))
+
+
+def stalled_beats(rng, row):
+    # three beats of two hits each in different tiles of one pixel row, so
+    # that a lost or doubled beat changes the tile masks
+    columns = np.sort(rng.choice(128, 6, replace=False))
+    return [(row, int(column), 200) for column in columns]
+
+
+def case_input_stall(builder, rng, base):
+    builder.configure(conf_threshold=0)
+
+    builder.comment("word 1 waits for a tile-row accumulator while tile row 0 flushes 16 tiles, beats A, B and C right behind")
+    builder.start(base)
+    builder.align()
+    builder.hits(full_tile_row(0))
+    builder.hits([(8, 9, 200), (16, 17, 200)])
+    builder.hits(stalled_beats(rng, 16))
+    builder.hits([hit for hit in ring_hits(rng, ring_count=2) if hit[0] >= 17])
+    builder.end()
+
+    builder.comment("word 0 waits while tile row 2 flushes 16 tiles, beats A, B and C right behind")
+    builder.align()
+    builder.start(base + 1)
+    builder.word(stream.FILL)
+    builder.hits(full_tile_row(2, 3))
+    builder.hits([(24, 100, 200)])
+    builder.word(stream.FILL)
+    builder.hits([(32, 4, 200), (32, 12, 200)])
+    builder.hits(stalled_beats(rng, 33))
+    builder.hits([hit for hit in ring_hits(rng, ring_count=3) if hit[0] >= 34])
+    builder.end()
+
+    builder.comment("an event that ends on two full tile rows, the next event's beats A, B and C right after its end word")
+    builder.comment("the pause frees the tile store of the next event before it starts")
+    builder.pause(3000)
+    builder.start(base + 2)
+    builder.word(stream.FILL)
+    builder.hits([hit for hit in ring_hits(rng, ring_count=2) if hit[0] < 112])
+    builder.hits(full_tile_row(14, 7))
+    builder.hits(full_tile_row(15, 2))
+    builder.end()
+    builder.align()
+    builder.start(base + 3)
+    builder.hits(stalled_beats(rng, 0)[:5])
+    builder.hits([hit for hit in ring_hits(rng, ring_count=4) if hit[0] >= 1])
+    builder.end()
+
+
+def case_end_after_rings(builder, rng, base):
+    builder.configure(conf_threshold=0)
+    builder.comment("every candidate is a ring, so each ring event sends a frame of eight words")
+    builder.comment("each ring event waits until the array has room, so that only the pause after its end word holds the next beats")
+    number = 0
+    for ring_count in (7, 5, 7):
+        builder.comment("end word in word 1, then a start beat and an end beat offered at once")
+        builder.pause(4000)
+        builder.start(base + number)
+        builder.hits(ring_hits(rng, ring_count=ring_count))
+        if builder.aligned():
+            builder.word(stream.FILL)
+        builder.end()
+        builder.start(base + number + 1)
+        builder.align()
+        builder.end()
+        builder.align()
+        number += 2
+
+        builder.comment("end word in word 0, then a start beat and an end beat with the words in word 1")
+        builder.pause(4000)
+        builder.start(base + number)
+        builder.hits(ring_hits(rng, ring_count=ring_count))
+        builder.align()
+        builder.end()
+        builder.align()
+        builder.word(stream.FILL)
+        builder.start(base + number + 1)
+        builder.word(stream.FILL)
+        builder.end()
+        number += 2
+
+
+def case_empty_config(builder, rng, base):
+    builder.configure()
+    builder.event(base, ring_hits(rng, ring_count=3))
+
+    builder.comment("weight header of length 0 in word 0 while a frame is in flight, then a start beat and an end beat")
+    builder.align()
+    builder.header(stream.WEIGHT_TARGET, 0, 0)
+    builder.start(base + 1)
+    builder.align()
+    builder.end()
+
+    builder.comment("descriptor header of length 0 in word 1, then a start beat and an end beat")
+    builder.align()
+    builder.word(stream.FILL)
+    builder.header(stream.DESCRIPTOR_TARGET, 0, 0)
+    builder.start(base + 2)
+    builder.align()
+    builder.end()
+
+    builder.comment("control header of length 0 in word 1 of a ring event's end beat, then a start beat and an end beat")
+    builder.start(base + 3)
+    builder.hits(ring_hits(rng, ring_count=2))
+    builder.align()
+    builder.end()
+    builder.header(stream.CONTROL_TARGET, 0, 0)
+    builder.start(base + 4)
+    builder.align()
+    builder.end()
+
+    builder.comment("a ring event with the configuration unchanged")
+    builder.event(base + 5, ring_hits(rng, ring_count=4))
+
 CASES = [
     ("workload", case_workload,
      ["Sustained stream at full input rate of twelve ring events with a few hundred hits each."]),
@@ -657,6 +800,15 @@ CASES = [
     ("hit_count", case_hit_count,
      ["Hit counts of events with protocol errors among their hits, of an event that hits every pixel once,",
       "of events of up to 69,537 hits and of empty events, with a reset and random east back-pressure."]),
+    ("shift_return", case_shift_return,
+     ["Layer shifts of 8 or more right after shifts below 8 and back, at every layer change and between events."]),
+    ("input_stall", case_input_stall,
+     ["Three beats offered back to back while a word waits for a tile-row accumulator, in word 1, in word 0",
+      "and at the start of an event that follows the flush of two full tile rows."]),
+    ("end_after_rings", case_end_after_rings,
+     ["Empty events of a start beat and an end beat right after events with seven rings."]),
+    ("empty_config", case_empty_config,
+     ["Configuration headers of length 0, each followed by a start beat and an end beat."]),
 ]
 
 
