@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Delay the enable of one clock gate instance by one cycle, in place."""
+"""Delay the enable of one clock gate instance by whole cycles, in place."""
 
 import argparse
 import re
@@ -38,7 +38,10 @@ def main():
     parser.add_argument("--enable-port", default="enable")
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--only", help="delay only the copies of a generate loop for which this expression holds")
+    parser.add_argument("--cycles", type=int, default=1)
     args = parser.parse_args()
+    if args.cycles < 1:
+        fail(f"--cycles {args.cycles} delays nothing")
 
     path = Path(args.file)
     text = path.read_text()
@@ -55,16 +58,23 @@ def main():
     clock = text[clock_open + 1:clock_close].strip()
     enable = text[enable_open + 1:enable_close].strip()
     late = f"{args.instance}_late_enable"
-    delayed = late if not args.only else f"({args.only}) ? {late} : ({enable})"
-
-    register = (f"{indent}reg {late};\n\n"
-                f"{indent}always @(posedge {clock})\n"
-                f"{indent}    {late} <= {enable};\n\n")
+    if args.cycles == 1:
+        register = (f"{indent}reg {late};\n\n"
+                    f"{indent}always @(posedge {clock})\n"
+                    f"{indent}    {late} <= {enable};\n\n")
+        tap = late
+    else:
+        register = (f"{indent}reg [{args.cycles - 1}:0] {late};\n\n"
+                    f"{indent}always @(posedge {clock})\n"
+                    f"{indent}    {late} <= {{{late}[{args.cycles - 2}:0], {enable}}};\n\n")
+        tap = f"{late}[{args.cycles - 1}]"
+    delayed = tap if not args.only else f"({args.only}) ? {tap} : ({enable})"
     text = (text[:instance.start()] + register + text[instance.start():enable_open + 1] + delayed +
             text[enable_close:])
     path.write_text(text)
+    after = "one cycle" if args.cycles == 1 else f"{args.cycles} cycles"
     print(f"delay_gate: {args.instance} in {path} now takes .{args.enable_port}({delayed}), "
-          f"one cycle after {enable}")
+          f"{after} after {enable}")
 
 
 if __name__ == "__main__":

@@ -15,7 +15,7 @@ SIDE_BY_SIDE_OFFSETS := $(SIDE_BY_SIDE_SOURCES)/offsets
 
 # Project runs beside those of design.json, one word for each run, with the
 # plusargs of one run joined by commas (+test=backpressure,+seed=4).
-PROJECT_RUNS ?=
+PROJECT_RUNS ?= +test=shift_return +test=input_stall +test=end_after_rings +test=empty_config
 
 # The gate fault delays the enable of one clock gate, named by its file and
 # instance, and the mismatch below must stop the runs. The drain gate of row 3's
@@ -25,12 +25,25 @@ PROJECT_RUNS ?=
 SIDE_BY_SIDE_FAULT_FILE := tz_array.v
 SIDE_BY_SIDE_FAULT_GATE := u_drain_gate
 SIDE_BY_SIDE_FAULT_ONLY := row == 3 && part == 0
-SIDE_BY_SIDE_FAULT_MESSAGE := u_act_bank[0-3] write [0-9]+ differs
+SIDE_BY_SIDE_FAULT_MESSAGE := (u_act_bank[0-3]|head) write [0-9]+ differs
 
 # The offset fault declares one stream a cycle later than the checkout's RTL
 # writes it.
 SIDE_BY_SIDE_OFFSET_STREAM := u_act_bank1
 SIDE_BY_SIDE_OFFSET_MESSAGE := $(SIDE_BY_SIDE_OFFSET_STREAM) write [0-9]+ has offset
+
+# The shift case must fail on a copy whose requantize settings load too late
+# for a layer's first sum, which then takes the previous layer's shift. The
+# settings load at least 88 cycles ahead of that sum, so a gate one cycle late
+# changes no value and the fault copy delays the enable by 88 cycles. At that
+# delay the design.json runs still pass, since none of them has a shift of 8
+# or more. The simulation checks are compiled out, because the settings gate
+# check would stop every run at its first layer change.
+SHIFT_CASE := shift_return
+SHIFT_CASE_FAULT_FILE := tz_requant.v
+SHIFT_CASE_FAULT_GATE := u_settings_gate
+SHIFT_CASE_FAULT_CYCLES := 88
+SHIFT_CASE_FAULT_MESSAGE := ^BENCH FAIL at edge [0-9]+: word [0-9]+ \(frame
 
 side_by_side_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 side_by_side_models := $(side_by_side_kit)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -56,7 +69,7 @@ side_by_side_cases = python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design desig
 	--timeout $(SIDE_BY_SIDE_TIMEOUT) --jobs $(SIDE_BY_SIDE_THREADS) \
 	$(foreach run,$(PROJECT_RUNS),--run '$(subst $(side_by_side_comma), ,$(run))')
 
-.PHONY: check-side-by-side check-side-by-side-faults side-by-side-compare
+.PHONY: check-side-by-side check-side-by-side-faults check-shift-case-fault side-by-side-compare
 
 # the checkout's RTL and the release RTL in one build
 side-by-side-compare:
@@ -94,3 +107,17 @@ check-side-by-side-faults: side-by-side-compare
 	$(call side_by_side_delay,$(SIDE_BY_SIDE)/fault/alone/rtl)
 	$(call side_by_side_build,$(SIDE_BY_SIDE)/fault/alone,-f $(SIDE_BY_SIDE)/fault/alone/rtl/files.f)
 	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/fault/alone/obj/bench --logs $(SIDE_BY_SIDE)/fault/alone/logs --bench-only
+
+# the testbench alone on the late settings copy, where the shift case must fail on a frame word
+check-shift-case-fault:
+	rm -rf $(SIDE_BY_SIDE)/shift-fault
+	mkdir -p $(SIDE_BY_SIDE)/shift-fault
+	$(side_by_side_copy) --out $(SIDE_BY_SIDE)/shift-fault/rtl
+	python3 $(SIDE_BY_SIDE_SOURCES)/delay_gate.py $(SIDE_BY_SIDE)/shift-fault/rtl/$(SHIFT_CASE_FAULT_FILE) \
+	  $(SHIFT_CASE_FAULT_GATE) --cycles $(SHIFT_CASE_FAULT_CYCLES)
+	! cmp -s rtl/$(SHIFT_CASE_FAULT_FILE) $(SIDE_BY_SIDE)/shift-fault/rtl/$(SHIFT_CASE_FAULT_FILE)
+	$(call side_by_side_build,$(SIDE_BY_SIDE)/shift-fault,-DSYNTHESIS -f $(SIDE_BY_SIDE)/shift-fault/rtl/files.f)
+	python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design design.json --cases tests/cases \
+	  --timeout $(SIDE_BY_SIDE_TIMEOUT) --jobs $(SIDE_BY_SIDE_THREADS) --run '+test=$(SHIFT_CASE)' \
+	  --bench $(SIDE_BY_SIDE)/shift-fault/obj/bench --logs $(SIDE_BY_SIDE)/shift-fault/logs --bench-only
+	grep -E '$(SHIFT_CASE_FAULT_MESSAGE)' $(SIDE_BY_SIDE)/shift-fault/logs/$(SHIFT_CASE).log
