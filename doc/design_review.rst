@@ -598,9 +598,14 @@ the specification's section Clocks and clock gating.
        layer's shift or head flag changes, and ``unit_phase`` stays on the
        free clock.
      - the settings gate check, seen to fire in all 12 runs with its enable
-       one cycle late
-     - closed; no locked case has a shift of 8 or more, so the failing case
-       itself is not run
+       one cycle late; run ``shift_return`` of the side-by-side check, whose
+       shifts cross 8 in both directions at every layer change and between
+       events, seen to fail on a copy whose settings load 88 cycles late
+       (``make check-shift-case-fault``)
+     - closed; the failing case is run in ``shift_return``. The settings
+       load long before a layer's first sum reaches the lanes, so a gate
+       opened up to 87 cycles late changes no bank write, head value or
+       frame of that run, and only the gate check sees a gate one cycle late
    * - P7
      - A drain window sized from the running pass's positions is too short
        for the pass that it drains: layer-1 pass 23 (3 positions) would drain
