@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Delay the enable of one clock gate instance by one cycle, in place."""
+"""Delay the enable of one clock gate instance by whole cycles, in place."""
 
 import argparse
 import re
@@ -40,7 +40,10 @@ def main():
     parser.add_argument("--only", help="delay only the copies of a generate loop for which this expression holds")
     parser.add_argument("--plusarg", help="delay only in a run given +PLUSARG, so that one build holds several faults")
     parser.add_argument("--occurrence", type=int, help="the instance name is found more than once, take this one (from 1)")
+    parser.add_argument("--cycles", type=int, default=1)
     args = parser.parse_args()
+    if args.cycles < 1:
+        fail(f"--cycles {args.cycles} delays nothing")
 
     path = Path(args.file)
     text = path.read_text()
@@ -60,20 +63,28 @@ def main():
     enable = text[enable_open + 1:enable_close].strip()
     late = f"{args.instance}_late_enable"
     conditions = [f"({args.only})"] if args.only else []
-    register = (f"{indent}reg {late};\n\n"
-                f"{indent}always @(posedge {clock})\n"
-                f"{indent}    {late} <= {enable};\n\n")
+    if args.cycles == 1:
+        register = (f"{indent}reg {late};\n\n"
+                    f"{indent}always @(posedge {clock})\n"
+                    f"{indent}    {late} <= {enable};\n\n")
+        tap = late
+    else:
+        register = (f"{indent}reg [{args.cycles - 1}:0] {late};\n\n"
+                    f"{indent}always @(posedge {clock})\n"
+                    f"{indent}    {late} <= {{{late}[{args.cycles - 2}:0], {enable}}};\n\n")
+        tap = f"{late}[{args.cycles - 1}]"
     if args.plusarg:
         switch = f"{args.instance}_fault"
         conditions.append(switch)
         register += (f"{indent}reg {switch};\n\n"
                      f"{indent}initial {switch} = $test$plusargs(\"{args.plusarg}\");\n\n")
-    delayed = f"({' && '.join(conditions)}) ? {late} : ({enable})" if conditions else late
+    delayed = f"({' && '.join(conditions)}) ? {tap} : ({enable})" if conditions else tap
     text = (text[:instance.start()] + register + text[instance.start():enable_open + 1] + delayed +
             text[enable_close:])
     path.write_text(text)
+    after = "one cycle" if args.cycles == 1 else f"{args.cycles} cycles"
     print(f"delay_gate: {args.instance} in {path} now takes .{args.enable_port}({delayed}), "
-          f"one cycle after {enable}")
+          f"{after} after {enable}")
 
 
 if __name__ == "__main__":
