@@ -12,6 +12,7 @@ estimate_parasitics -placement
 lassign $::env(MEMORY_CLOCK_DERATES) ::clock_early ::clock_late
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set lead_least $::env(MEMORY_CLOCK_LEAD)
+set lead_most $::env(MEMORY_CLOCK_LEAD_MOST)
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 
 # nominal arrival at the slow corner, from the late arrival that the derate scales
@@ -68,7 +69,7 @@ foreach entry $::memory_clock_pins {
     # the buffer stands on the memory's clock pin, on a net of its own
     set label [string map {. _} $wrapper]
     set buffer [odb::dbInst_create $block $buffer_master memory_clock_$label]
-    set clock_net [odb::dbNet_create $block memory_clock_$label]
+    set clock_net [odb::dbNet_create $block memory_clock_${label}_pin]
     $clock_net setSigType CLOCK
     [$buffer findITerm X] connect $clock_net
     $pin connect $clock_net
@@ -104,6 +105,43 @@ foreach entry $::memory_clock_pins {
     }
     if {$chosen eq "" || [[$buffer findITerm A] getNet] eq "NULL"} {
         utl::error FLW 921 "no net above the output gate of $name leads its output registers by $lead_least ns"
+    }
+
+    # A net high in the tree can lead by far more than the aim, and routing adds
+    # to it (u_weight_bank3 in run r40: 0.70 ns). Buffers in series take the
+    # lead back towards the aim, as long as it stays above it.
+    set stage 0
+    while {$lead > $lead_most} {
+        incr stage
+        set delay [odb::dbInst_create $block $buffer_master memory_clock_${label}_delay$stage]
+        set delay_net [odb::dbNet_create $block memory_clock_${label}_delay$stage]
+        $delay_net setSigType CLOCK
+        set input [$buffer findITerm A]
+        set tap [$input getNet]
+        $input disconnect
+        [$delay findITerm A] connect $tap
+        [$delay findITerm X] connect $delay_net
+        $input connect $delay_net
+        $delay setLocation [$box xMin] [$box yMin]
+        $delay setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set delayed [nominal_arrival $name/A_CLK]
+        set delayed_lead [expr {$register_arrival - $delayed}]
+        set delayed_derated [expr {$::clock_early * ($register_arrival - $common) - $::clock_late * ($delayed - $common)}]
+        if {$delayed_derated < $lead_least} {
+            $input disconnect
+            [$delay findITerm A] disconnect
+            [$delay findITerm X] disconnect
+            $input connect $tap
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            estimate_parasitics -placement
+            break
+        }
+        set memory_arrival $delayed
+        set lead $delayed_lead
+        set derated $delayed_derated
+        utl::report [format "Clock: %s delayed by buffer %d, lead %.3f ns, %.3f ns after derates" $name $stage $lead $derated]
     }
     utl::report [format "Clock: %s from %s, %.3f ns, output registers %.3f ns, lead %.3f ns, %.3f ns after derates" \
         $name [$chosen getName] $memory_arrival $register_arrival $lead $derated]
