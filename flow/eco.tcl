@@ -104,6 +104,42 @@ proc eco_round {{timing 1}} {
 
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    route_violations_again
+}
+
+# The incremental route can stop with violations among wires that it kept, on
+# Metal5 and TopMetal1 over u_tile_store1 (runs r36 and r41: about 280). The
+# nets named in the report lose their wires and are routed again, up to three
+# times.
+proc route_violations_again {} {
+    global block
+    foreach attempt {1 2 3} {
+        set report [open $::env(ECO_DRC_REPORT)]
+        set nets {}
+        foreach line [split [read $report] "\n"] {
+            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach source $sources {
+                    if {[string match net:* $source]} {
+                        dict set nets [string range $source 4 end] 1
+                    }
+                }
+            }
+        }
+        close $report
+        if {[dict size $nets] == 0} {
+            return
+        }
+        utl::report "ECO: [dict size $nets] nets with violations routed again, attempt $attempt"
+        global_route -start_incremental
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    }
 }
 
 eco_round
