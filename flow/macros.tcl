@@ -45,3 +45,45 @@ foreach inst $macros {
         odb::dbBlockage_create $block [$box xMax] $bottom [$core xMax] $top
     }
 }
+
+# The placer takes a strip as open to wires. Where a strip turns its back on a
+# channel, it put that strip's registers, and the logic they share with the
+# strip across, into the channel, and their nets went round the strip through
+# the corridor or the channel's mouth. The back half of such a channel is
+# therefore kept free of cells, and its other half holds the pins' registers.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            return [expr {[lindex [$iterm getAvgXY] 2] < $middle ? "south" : "north"}]
+        }
+    }
+    utl::error FLW 902 "no signal pin on [$inst getName]"
+}
+
+set channel_max [expr {200 * $dbu}]
+foreach lower $macros {
+    set low [$lower getBBox]
+    foreach upper $macros {
+        set high [$upper getBBox]
+        set gap [expr {[$high yMin] - [$low yMax]}]
+        if {[$high xMin] != [$low xMin] || $gap <= 0 || $gap > $channel_max} {
+            continue
+        }
+        set middle [expr {[$low yMax] + $gap / 2}]
+        set lower_pins [pin_edge $lower]
+        set upper_pins [pin_edge $upper]
+        if {$lower_pins eq "north" && $upper_pins eq "north"} {
+            set bottom $middle
+            set top [$high yMin]
+        } elseif {$lower_pins eq "south" && $upper_pins eq "south"} {
+            set bottom [$low yMax]
+            set top $middle
+        } else {
+            continue
+        }
+        odb::dbBlockage_create $block [$low xMin] $bottom [$low xMax] $top
+        utl::info FLW 903 "channel below [$upper getName]: cells kept out of y [expr {$bottom / double($dbu)}] to [expr {$top / double($dbu)}] um"
+    }
+}
