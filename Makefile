@@ -117,8 +117,12 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb.def $(STAMPS)/cts
 	$(ORFS) do-cts
 
+# The router writes a congestion report only when some edge is over, so the
+# reports of an earlier run go first: one left behind was read as this run's
+# overflow (run r44).
 route: $(RESULTS)/5_2_route.odb
 $(RESULTS)/5_2_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
+	rm -f $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/congestion*.rpt
 	$(ORFS) do-route
 
 # repair on the routed layout with its extracted parasitics; the result takes
@@ -519,6 +523,8 @@ check-arrivals-faults: | $(SRAM_LIBS)
 ROUTE_CONGESTION := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/congestion_post_recover_power.rpt
 ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_1_grt.log
 ROUTER_MESSAGES := tools/router_messages.tsv
+# one overflow message of the router, which the fault case puts into a clean log
+ROUTER_OVERFLOW_LINE := tools/router_overflow.log
 ROUTE_OVERFLOW = python3 scripts/route_overflow.py --messages $(ROUTER_MESSAGES)
 NO_REPORT := $(ARRIVALS)/faults/no-report
 route-overflow:
@@ -533,12 +539,15 @@ check-overflow-faults:
 	mkdir -p $(ARRIVALS)/faults $(NO_REPORT)
 	printf 'violation type: Vertical congestion\n\tsrcs: net:spoiled\n\tcomment: capacity:16 usage:18 congestion:2\n\tbbox = (7.2000, 7.2000) - (14.4000, 14.4000) on Layer -\n' \
 	  > $(ARRIVALS)/faults/congestion.rpt
-	cat $(ROUTE_CONGESTION) >> $(ARRIVALS)/faults/congestion.rpt
+	if [ -f $(ROUTE_CONGESTION) ]; then cat $(ROUTE_CONGESTION) >> $(ARRIVALS)/faults/congestion.rpt; fi
 	! $(ROUTE_OVERFLOW) --report $(ARRIVALS)/faults/congestion.rpt --log $(ROUTE_LOG) --pending $(ARRIVALS)/faults/absent-pending \
 	  | tee $(ARRIVALS)/faults/overflow.log
 	grep -q '^FAIL  global-route overflow: [0-9]* tracks .*V (7, 7).* not listed$$' $(ARRIVALS)/faults/overflow.log
 	rm -f $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) $(NO_REPORT)/absent.log
-	! $(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(ROUTE_LOG) --pending signoff/pending \
+	head -n $$(grep -n -m 1 -F '$(notdir $(ROUTE_CONGESTION))' $(ROUTE_LOG) | cut -d: -f1) $(ROUTE_LOG) > $(NO_REPORT)/over.log
+	cat $(ROUTER_OVERFLOW_LINE) >> $(NO_REPORT)/over.log
+	grep '^Elapsed time: ' $(ROUTE_LOG) >> $(NO_REPORT)/over.log
+	! $(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(NO_REPORT)/over.log --pending signoff/pending \
 	  | tee $(NO_REPORT)/overflow-in-log.out
 	grep -q '^FAIL  global-route overflow: no congestion report, while .* gives [1-9][0-9]* tracks' $(NO_REPORT)/overflow-in-log.out
 	! $(ROUTE_OVERFLOW) --report $(NO_REPORT)/$(notdir $(ROUTE_CONGESTION)) --log $(NO_REPORT)/absent.log \
