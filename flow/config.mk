@@ -64,11 +64,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# each memory clock leads its output registers by at least 0.45 ns after the
-# constraints' derates, 0.05 ns over the 0.40 ns of the timing budget, for
-# routing, and by at most 0.60 ns before derates, since routing added up to
-# 0.06 ns and the advance limit is 0.7 ns
-export MEMORY_CLOCK_LEAD = 0.45
+# each memory clock leads its output registers by at least 0.50 ns after the
+# constraints' derates, 0.10 ns over the 0.40 ns of the timing budget, since
+# routing took up to 0.085 ns off a lead (run r44), and by at most 0.60 ns
+# before derates, since routing added up to 0.06 ns and the advance limit is
+# 0.7 ns
+export MEMORY_CLOCK_LEAD = 0.50
 export MEMORY_CLOCK_LEAD_MOST = 0.60
 export MEMORY_CLOCK_DERATES = 0.95 1.05
 export MEMORY_CLOCK_BUFFER = sg13g2_buf_4
