@@ -12,10 +12,12 @@ foreach inst [$block getInsts] {
 }
 utl::report "Clock: [llength $::memory_clock_pins] memory clock pins held out of the tree"
 
-# the tree's trunks run on Metal4 and Metal5 only, where the tree builder
-# prices them; routed on any layer, they came out up to 155 ps faster than
-# priced, by an amount that changed across the die, and undid the balance
-set_routing_layers -clock Metal4-Metal5
+# The tree's nets stay off the lower layers, where they came out up to 155 ps
+# faster than priced and undid the balance (run r10). They may take TopMetal1,
+# the one vertical layer above a memory: with Metal4 and Metal5 alone, a leaf
+# net whose loads lay on both sides of u_tile_store0 went round it on 227 um of
+# wire, and its two output gates came 0.2 ns late (run r44).
+set_routing_layers -clock Metal4-TopMetal1
 
 # each port meets its own buffer alone: timing repair once rebuilt the logic
 # behind in_data[50] onto the port's net

@@ -1,4 +1,4 @@
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-TopMetal1
 
 # a crowded Metal2 slows detailed routing, so global routing leaves room there
 set_global_routing_layer_adjustment Metal2 0.65
