@@ -58,13 +58,21 @@ the routing adjustments, the corridor adds some 50 tracks at each end, five
 times the shortfall that run r07 showed there. Both strips of a stack end
 level, so that neither narrows the mouth of the channel between them.
 
-The channels are 90 um high. Global routing of run r21 leaves 3 tracks over
-the adjusted capacity on 3 gcell edges, all at the west mouth of the channel
-between ``u_act_bank2`` and ``u_act_bank3``, where the channel's own nets
-leave beside those of the array cells that the placer puts in the channel.
-Every such edge has free tracks, and detailed routing ends with no violation.
-``make targets`` reports the overflow, which stays open in
-``signoff/pending``.
+The channels are 90 um high. In each stack one strip faces the channel with
+its pins and the other turns its back on it. The placer takes a strip as open
+to wires, so it filled the back half of a channel with the registers of the
+strip behind it (the transport stage of ``u_tile_store1`` and of
+``u_weight_bank3``, the write data and mask registers of ``u_act_bank3`` and
+``u_tile_store0``) and with logic shared with the strip across, whose nets
+then went round or over the strip. At 5.88 ns the timing repair adds enough
+such nets that global routing left 218 tracks over the adjusted capacity on
+160 gcell edges (run r40), most of them in the corridor west of
+``u_tile_store1`` and at the mouths of the channels below ``u_weight_bank3``
+and ``u_act_bank2``. ``flow/macros.tcl`` therefore keeps the back half of
+every such channel free of cells, and the pin-side half holds the registers of
+the strip that faces it. Global routing of run r44 then leaves no edge over
+capacity. ``make targets`` reports the overflow, and an overflow would stay
+open in ``signoff/pending``.
 
 Positions are the lower-left corners, derived in ``flow/macro_places.tcl``
 from the core edges as the floorplan snaps them to the rows and sites
