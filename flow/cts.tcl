@@ -114,7 +114,7 @@ foreach entry $::memory_clock_pins {
     while {$lead > $lead_most} {
         incr stage
         set delay [odb::dbInst_create $block $buffer_master memory_clock_${label}_delay$stage]
-        set delay_net [odb::dbNet_create $block memory_clock_${label}_delay$stage]
+        set delay_net [odb::dbNet_create $block memory_clock_${label}_stage$stage]
         $delay_net setSigType CLOCK
         set input [$buffer findITerm A]
         set tap [$input getNet]
