@@ -360,8 +360,8 @@ check-views-faults: $(VIEW_FILES) $(LAYOUT_DATABASE) $(VIEW_WORK)/func_model.sdc
 	  || { tail -n 20 $(VIEW_FAULTS)/flat_$(SLOW_CORNER).log; exit 1; }
 	! $(call view_model_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW_FAULTS)/spoiled.lib) 2>&1 \
 	  | tee $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
-	grep -q '^FAIL  setup at $(SLOW_CORNER): .* 1 differ {in_valid rise model [0-9.]* flat [0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
-	grep -q '^FAIL  setup_as_modelled at $(SLOW_CORNER): .* 1 differ {in_valid rise model [0-9.]* flat [0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
+	grep -q '^FAIL  setup at $(SLOW_CORNER): .* 1 differ {in_valid rise model [-0-9.]* flat [-0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
+	grep -q '^FAIL  setup_as_modelled at $(SLOW_CORNER): .* 1 differ {in_valid rise model [-0-9.]* flat [-0-9.]*}$$' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log
 	test "$$(grep -c '^FAIL' $(VIEW_FAULTS)/model_$(SLOW_CORNER).log)" = 2
 	python3 scripts/spoil_views.py --limits $(VIEW)_$(SLOW_CORNER).lib $(VIEW_FAULTS)/unlimited.lib --unlimited out_ready
 	! $(call view_flat_check,$(SLOW_CORNER),$(SLOW_LIB_FILES),$(VIEW)_$(SLOW_CORNER).spef,$(VIEW_FAULTS)/unlimited.lib) 2>&1 \
