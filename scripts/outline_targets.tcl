@@ -32,10 +32,29 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
-verdict "starting utilization" [expr {$macro_area > 0 && abs($utilization - $target) <= $tolerance}] \
-    [format "%.1f%% (cells %.1f%%, macros %.1f%%) against %.0f%% within %.0f points" \
-        [expr {100 * $utilization}] [expr {100 * $cell_area / $core_area}] [expr {100 * $macro_area / $core_area}] \
-        [expr {100 * $target}] [expr {100 * $tolerance}]]
+set detail [format "%.1f%% (cells %.1f%%, macros %.1f%%) against %.0f%% within %.0f points" \
+    [expr {100 * $utilization}] [expr {100 * $cell_area / $core_area}] [expr {100 * $macro_area / $core_area}] \
+    [expr {100 * $target}] [expr {100 * $tolerance}]]
+
+# the outline is frozen, so a later revision's cells can move the figure out
+# of the band only with an open row that says so
+set listed ""
+if {[file exists $::env(PENDING)]} {
+    set file [open $::env(PENDING)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^starting_utilization\s+(.*)$} $line -> reason]} {
+            set listed $reason
+        }
+    }
+    close $file
+}
+if {$macro_area > 0 && abs($utilization - $target) <= $tolerance} {
+    verdict "starting utilization" 1 $detail
+} elseif {$macro_area > 0 && $listed ne ""} {
+    puts "open  starting utilization: $detail, listed as starting_utilization"
+} else {
+    verdict "starting utilization" 0 "$detail, not listed"
+}
 
 # aspect ratio of the core, wider east-west
 set ratio [expr {double([$core dx]) / [$core dy]}]
