@@ -662,14 +662,14 @@ Speed grade, release 1.3
 
 The revision that moves the functional clock from 6.45 ns to 5.88 ns
 (170 MHz) was reviewed before its design work, as the requirements ask of a
-change to the architecture. The reviewers had the requirements, the plan, the
-limits at 5.88 ns and release 1.2's RTL, constraints, flow and run records.
-They worked each case cycle by cycle through release 1.2's RTL and recomputed
-the budgets at the new period, and the plan was changed for each finding.
-They found the 5.68, 2.78 and 3.08 ns budgets, the latency of 27.1 us, the
-clock-gate enables, scan shift at 20 ns and the ``out_ready`` path sound.
-Run r39 places release 1.2's RTL at 5.88 ns and builds its tree, and run r40
-builds the tree again with the memory clocks as designed branches.
+change to the architecture. The review worked each case cycle by cycle
+through release 1.2's RTL, constraints and flow, recomputed the budgets at the
+new period and found the 5.68, 2.78 and 3.08 ns budgets, the latency of
+27.1 us, the clock-gate enables, scan shift at 20 ns and the ``out_ready``
+path sound. The plan was changed for each finding below. Run r39 places
+release 1.2's RTL at 5.88 ns and builds its tree, run r40 builds the tree
+with the memory clocks as designed branches, and run r48 is the routed layout
+of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -694,17 +694,19 @@ builds the tree again with the memory clocks as designed branches.
      - serious
      - No slice. The ports keep release 1.2's behaviour cycle for cycle, and
        the 2.78 ns west budget is met by shortening the input unit's
-       next-state logic from ``in_data`` and placing the unit at the west
-       pins.
+       next-state logic from ``in_data``: the row compares run side by side
+       and the second word's late test no longer waits for the first's.
      - the side-by-side check of the ports in every cycle; the locked
        testbench's latency figures (4,608 minimum and maximum); cases
        ``input_stall``, ``end_after_rings`` and ``empty_config``, run as
        project runs of the side-by-side check. Run r39 at the first
        placement: 4 endpoints of the west input class below zero, the worst
        -0.012 ns (``in_data[49]`` to ``u_input.last_row[6]``), total
-       -0.030 ns; after the tree 2 endpoints, the worst -0.016 ns, met by the
-       repair after the tree.
-     - closed, run r39
+       -0.030 ns; after the tree 2 endpoints, the worst -0.016 ns. With the
+       shorter logic the class keeps +0.090 ns at placement and +0.396 ns
+       after routing (run r48, ``in_data[48]`` to
+       ``u_input.entry0_lanes[1]``).
+     - closed, run r48
    * - S2
      - The side-by-side check compared every bank write at the edge at which
        it happened, so the first register stage that the revision adds
@@ -741,15 +743,18 @@ builds the tree again with the memory clocks as designed branches.
      - The output register stands on the ``A_DOUT`` pins with no buffer.
        Each memory clock is a designed branch of the tree that leads the
        memory's own output registers by at least 0.40 ns after derates at
-       the slow corner, aimed at 0.45 ns. The advance limit is raised from
+       the slow corner, aimed at 0.50 ns, with at most 0.60 ns before
+       derates. The advance limit is raised from
        0.4 to 0.7 ns, with the derivation in the specification, section
        Memory clock advance.
      - ``make clock-arrivals`` and ``make clock-arrivals-cts``, which fail a
        lead below 0.40 ns or an advance outside 0 to 0.7 ns; the memory read
        class of ``make endpoint-classes``. Run r40: leads of 0.466 to
-       0.644 ns after derates, no endpoint of the class below zero after the
-       tree, the worst setup slack +0.30 ns.
-     - closed, run r40
+       0.644 ns after derates and no endpoint of the class below zero after
+       the tree. Run r48, routed: leads of 0.515 to 0.632 ns after derates,
+       every ``A_DOUT`` pin driving its output register alone, and the class
+       at +0.429 ns.
+     - closed, run r48
    * - S4
      - Buffering the access gates' leaves alone cannot bring the spread
        within 150 ps. Without those leaves release 1.2's spread is still
@@ -757,16 +762,18 @@ builds the tree again with the memory clocks as designed branches.
        1.703 ns, and one column gate's 492 registers spread 0.147 ns among
        themselves.
      - medium
-     - The late output-gate branches are pulled in, and each column's gated
-       registers are split by placement region. A spread above 150 ps stays
-       in ``signoff/pending`` with its figures.
+     - The memory clocks leave the free tree as branches of their own, which
+       also moved the access gates and ``u_weight_bank0``'s output gate off
+       the ends of the range. The late output-gate branches of
+       ``u_act_bank0`` and ``u_tile_store0`` came from a leaf net whose loads
+       lay on both sides of ``u_tile_store0`` and went round the strip on
+       Metal4 and Metal5. The tree's nets may now take TopMetal1 across it.
+       The column gates were not split, since the spread met the plan
+       without it.
      - the clock-arrival report at both corners. Run r40 after the tree:
        0.194 ns at the slow corner (1.893 to 2.087 ns) and 0.121 ns at the
-       fast corner. The latest are the tile stores' transport, write and
-       output gates (2.05 to 2.09 ns), the output gate of ``u_act_bank0``
-       (2.049 ns) and the gate of ``u_gather`` (2.056 ns), the earliest
-       ``u_array.columns[7].u_gate`` (1.893 ns) and the free tree
-       (1.895 ns). No column gate spreads more than 0.105 ns inside, the
-       access gates are no longer the earliest leaves, and the output
-       registers of ``u_weight_bank0`` (1.993 ns) are no longer late.
-     - open, listed in ``signoff/pending`` as ``clock_skew``
+       fast corner; after routing 0.265 and 0.167 ns. Run r45, routed with
+       the clock on Metal4 and Metal5: 0.325 and 0.155 ns. Run r48, routed:
+       0.138 ns at the slow corner (1.861 to 1.998 ns) and 0.095 ns at the
+       fast corner.
+     - closed, run r48

@@ -76,18 +76,18 @@ latest, as described under Timing models below.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (release 1.2, run r38, no derates)
+   * - figure (no derates)
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - mean register clock arrival, the reference of the port budgets
-     - 1.591 ns
-     - 0.718 ns
+     - 1.935 ns (release 1.3, run r48); 1.591 ns (release 1.2, run r38)
+     - 0.864 ns (r48); 0.718 ns (r38)
    * - register clock arrivals
-     - 1.488 to 1.703 ns
-     - 0.668 to 0.803 ns
+     - 1.861 to 1.998 ns (r48); 1.488 to 1.703 ns (r38)
+     - 0.817 to 0.912 ns (r48); 0.668 to 0.803 ns (r38)
    * - memory clock pins
-     - 1.359 to 1.455 ns
-     - 0.619 to 0.668 ns
+     - 1.265 to 1.398 ns (r48); 1.359 to 1.455 ns (r38)
+     - 0.569 to 0.633 ns (r48); 0.619 to 0.668 ns (r38)
 
 ``rst_n`` may be asserted at any time, with or without the clock running.
 Its release is synchronized inside the block. The chip's reset sequence is:
@@ -409,8 +409,8 @@ stream and 2.6 ns on the east stream, so the chip's side of each interface
 keeps its timing, while the block's own side has 0.57 ns less
 (Tanzanite-RTP specification, section Timing budgets). A frame leaves
 27.1 us after its event's end word. Each memory clock now leads the
-registers by design, by 0.488 to 0.653 ns at the slow corner on the tree of
-run r40 against 0.136 to 0.232 ns in release 1.2, so the range of the clock
+registers by design, by 0.537 to 0.670 ns at the slow corner in the routed
+layout of run r48 against 0.136 to 0.232 ns in release 1.2, so the range of the clock
 insertion delay in the Liberty views, which runs from the earliest clock pin
 to the latest, is wider. A chip takes the insertion delay and the port arcs
 from the views of the release that it uses.

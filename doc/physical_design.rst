@@ -166,8 +166,14 @@ that clocks the memory's output-register gate, so that the memory and its
 output registers share the tree down to that gate and the memory leads them
 by the gate and its subtree, less the buffer. Where that net already has the
 fanout limit of 8 loads, or the lead after the constraints' derates stays
-below ``MEMORY_CLOCK_LEAD`` (0.45 ns), the buffer moves up the tree one net at
-a time. The tap always lies above the gate, on the ungated tree. The lead that
+below ``MEMORY_CLOCK_LEAD`` (0.50 ns), the buffer moves up the tree one net at
+a time. The tap always lies above the gate, on the ungated tree. A tap whose
+lead before derates exceeds ``MEMORY_CLOCK_LEAD_MOST`` (0.60 ns) gets
+further buffers in series, as long as the lead after derates stays at
+``MEMORY_CLOCK_LEAD``. The tree's nets are routed on Metal4 to TopMetal1.
+TopMetal1 is the one vertical layer above a memory, and without it a leaf net
+whose loads lay on both sides of ``u_tile_store0`` went round the strip on
+227 um of wire and its two output gates came 0.2 ns late (run r44). The lead that
 the read path needs and the advance that the memory's inputs allow are
 derived in Tanzanite-RTP specification, section Memory clock advance.
 
@@ -226,17 +232,13 @@ wrapper's access gate drives without a buffer (1.488 ns), and the latest the
 output registers of ``u_weight_bank0`` (1.703 ns). The memories lead the free
 tree by 0.136 to 0.232 ns.
 
-On the tree of run r40 (release 1.2's RTL at 5.88 ns with the designed memory
-branches, after the tree, with estimated wires) the registers spread 0.194 ns
-at the slow corner, from 1.893 to 2.087 ns, and 0.121 ns at the fast corner.
-The latest are the registers behind the tile stores' transport, write and
-output gates (2.05 to 2.09 ns), behind the output gate of ``u_act_bank0``
-(2.049 ns) and behind the gate of ``u_gather`` (2.056 ns). The earliest are
-those of ``u_array.columns[7].u_gate`` (1.893 ns) and of the free tree
-(1.895 ns). The access gates' registers are no longer the earliest leaves,
-the output registers of ``u_weight_bank0`` (1.993 ns) are no longer the
-latest, and no column gate spreads its own registers over more than
-0.105 ns. The spread stays open in ``signoff/pending``.
+In the routed layout of release 1.3 (run r48) the registers spread 0.138 ns
+at the slow corner, from 1.861 to 1.998 ns, and 0.095 ns at the fast corner,
+within the plan's 150 ps. The memories lead their own output registers by
+0.515 to 0.632 ns after derates and the free tree by 0.537 to 0.670 ns at the
+slow corner. On the tree of run r40, before the memory branches were bounded
+and before the tree's nets could take TopMetal1, the spread was 0.194 ns after
+the tree and 0.265 ns after routing.
 
 The rest of this section and the table below are those of release 1.0. The
 plan holds the registers within 150 ps. Run r21 meets that at the fast corner and misses it
@@ -245,8 +247,8 @@ leaves are already the weakest that keep the registers' clock pins within
 sign-off's 150 ps at the typical corner, one of them behind the branch buffer
 that was sized up for the clock pin of ``u_tile_store0``. With weaker leaves
 run r20 spread over 0.134 ns but broke that bar at three pins. The gated
-branches lie inside the ungated tree's range. The item stays open in
-``signoff/pending``.
+branches lie inside the ungated tree's range. The item stayed open in
+``signoff/pending`` until release 1.3.
 
 .. list-table::
    :header-rows: 1

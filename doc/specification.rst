@@ -718,15 +718,16 @@ clock arrival at the registers.
    * - accumulate loop (operand and accumulator registers through the
        multiplier to the accumulator)
      - 5.68 ns less register setup
-     - One cycle, with no multicycle or false path. The first-tap marker,
-       which drives 48 loads in release 1.2, drives the accumulator clear and
-       the drain select from separate copies.
+     - One cycle, with no multicycle or false path. The first-tap marker
+       drives 48 loads (the accumulator clear and the drain select) as in
+       release 1.2. The worst cell keeps +0.495 ns after routing (run r48), so
+       its loads were not split.
    * - memory read (``A_DOUT`` to the wrapper's output register)
      - 5.68 ns less the derated access time, the output register's setup and
        the wire, plus the memory clock's lead on that register
-     - The output register stands on the ``A_DOUT`` pins with no buffer
-       between, and the memory clock leads it by at least 0.40 ns after
-       derates (`Memory clock advance`_).
+     - Each ``A_DOUT`` pin drives its output register alone, with no buffer
+       between (all 640 in run r48), and the memory clock leads the register
+       by at least 0.40 ns after derates (`Memory clock advance`_).
    * - memory inputs (wrapper input registers to ``A_MEN``, ``A_WEN``,
        ``A_REN``, ``A_ADDR``, ``A_DIN``, ``A_BM``)
      - 5.68 ns less the memory clock's advance and the memory's setup
@@ -852,8 +853,9 @@ common part cancels. The read path then meets its budget when
 
 The lead must therefore be at least 0.40 ns after derates at the slow corner,
 which covers a buffer on the read data even at the transition limit. The tree
-aims at 0.45 ns before routing, 0.05 ns over the minimum, because routing
-moves the arrivals.
+aims at 0.50 ns before routing, 0.10 ns over the minimum, because routing
+moved a lead by up to 0.085 ns (run r44), and at most 0.60 ns before
+derates, which keeps the advance under its limit after routing.
 
 The advance is the mean register clock arrival less the arrival at
 ``A_CLK``, without derates, at each corner. It must lie between 0 and 0.7 ns.
@@ -870,8 +872,8 @@ Read hold is checked at the fast corner, where the word that a memory clock
 edge launches must reach the output register after that edge. The hold slack
 is
 1.757 + 0.047 - 0.05 = 1.754 ns less the memory clock's lead under the hold
-derates (register late, memory early). The fast-corner leads of run r40 are at
-most 0.270 ns with the setup derates, and the hold derates add an estimated
+derates (register late, memory early). The fast-corner leads of run r48 are at
+most 0.269 ns with the setup derates, and the hold derates add an estimated
 0.05 ns, so read hold keeps more than 1.4 ns. Even a lead of the full 0.7 ns
 would leave about 1.0 ns, and the fast corner's advance is about 0.4 of the
 slow corner's.
@@ -883,44 +885,55 @@ is below 0.40 ns at the slow corner, or whose advance lies outside 0 to
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
-   * - memory (run r40, after the tree)
+   * - memory (run r48, routed)
      - lead after derates, slow corner
+     - lead after derates, fast corner
    * - ``u_act_bank0``
-     - 0.576 ns
+     - 0.519 ns
+     - 0.223 ns
    * - ``u_act_bank1``
-     - 0.477 ns
+     - 0.632 ns
+     - 0.269 ns
    * - ``u_act_bank2``
-     - 0.466 ns
+     - 0.536 ns
+     - 0.226 ns
    * - ``u_act_bank3``
-     - 0.492 ns
+     - 0.527 ns
+     - 0.222 ns
    * - ``u_tile_store0``
-     - 0.619 ns
+     - 0.534 ns
+     - 0.228 ns
    * - ``u_tile_store1``
-     - 0.610 ns
+     - 0.544 ns
+     - 0.231 ns
    * - ``u_weight_bank0``
-     - 0.473 ns
+     - 0.604 ns
+     - 0.257 ns
    * - ``u_weight_bank1``
-     - 0.470 ns
+     - 0.515 ns
+     - 0.218 ns
    * - ``u_weight_bank2``
-     - 0.481 ns
+     - 0.581 ns
+     - 0.248 ns
    * - ``u_weight_bank3``
-     - 0.644 ns
+     - 0.619 ns
+     - 0.269 ns
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (run r40, after the tree)
+   * - figure (run r48, routed)
      - slow corner
      - fast corner
    * - lead after derates
-     - 0.466 to 0.644 ns
-     - 0.193 to 0.270 ns
+     - 0.515 to 0.632 ns
+     - 0.218 to 0.269 ns
    * - advance on the mean register arrival
-     - 0.488 to 0.653 ns
-     - 0.199 to 0.258 ns
+     - 0.537 to 0.670 ns
+     - 0.231 to 0.295 ns
 
 Run r40 builds the tree of the flow on release 1.2's RTL at 5.88 ns with each
 memory clock on its own branch. No endpoint of the memory read class is below
