@@ -731,7 +731,7 @@ clock arrival at the registers.
    * - memory inputs (wrapper input registers to ``A_MEN``, ``A_WEN``,
        ``A_REN``, ``A_ADDR``, ``A_DIN``, ``A_BM``)
      - 5.68 ns less the memory clock's advance and the memory's setup
-     - More than 3 ns of slack at the largest advance allowed (`Memory clock
+     - More than 2.5 ns of slack at the largest advance allowed (`Memory clock
        advance`_).
    * - west input to first register (``in_data``, ``in_valid``)
      - 5.88 - 2.9 - 0.2 = 2.78 ns
@@ -863,8 +863,10 @@ The memory's inputs set the upper limit. They are launched by the wrapper's
 input registers on the register tree, so every nanosecond of advance comes off
 their setup slack. At 0.7 ns, with the largest setup of ``A_MEN`` (0.974 ns)
 and the derated clock to output of its register (0.50 ns), the path keeps
-5.68 - 0.7 - 0.974 - 0.50 = 3.51 ns less its wire and the derates on the two
-branches, which is more than 3 ns. ``A_WEN`` and ``A_REN`` keep as much or
+5.68 - 0.7 - 0.974 - 0.50 = 3.51 ns less its wire, the launching register's
+place in the tree and the derates on the two branches. In run r48 the worst
+memory input keeps +2.797 ns (``A_MEN`` of ``u_weight_bank2``, whose clock
+advances 0.646 ns), so the limit leaves more than 2.5 ns. ``A_WEN`` and ``A_REN`` keep as much or
 more, and address, data and mask, whose setup is below zero, more still. An
 earlier memory clock adds to the hold slack of every memory input.
 

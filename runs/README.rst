@@ -618,3 +618,133 @@ the slow corner.
      - 0
      - same layout as r38 (DEF md5 577ac86f), 88.89 mW; 26.3 min
      - 76c45a7
+   * - r39
+     - release 1.2's RTL and flow at 5.88 ns, the measurement
+     - clock tree
+     - -1.268 (tree, estimated wires)
+     - -152.260
+     - +0.095 (fast, tree)
+     - not routed
+     - not routed
+     - spread 0.908 ns after the tree
+     - f39e3bb
+   * - r40
+     - memory clocks as designed branches
+     - GDS
+     - +0.338 (stage)
+     - 0
+     - +0.101
+     - 218 tracks, 160 edges
+     - 0
+     - spread 0.265 ns slow, 0.167 ns fast; u_weight_bank3 advance 0.707 ns over the limit
+     - df752ea
+   * - r41
+     - channel back halves kept free of cells, on r40
+     - global route
+     - +0.404 (route estimate)
+     - 0
+     - not measured
+     - 2 tracks, 2 edges
+     - not routed
+     -
+     - fc2bc71
+   * - r42
+     - memory branches bounded to 0.60 ns, on r40
+     - ECO stage stopped
+     - +0.173 (route)
+     - 0
+     - not measured
+     - 284 tracks, 174 edges
+     - 281 ECO route violations
+     - extraction refused the layout (RCX-0577)
+     - uncommitted, e69226e's flow
+   * - r43
+     - shorter input logic, ECO route retried
+     - GDS; sign-off slack and electrical
+     - +0.302 (sign-off)
+     - 0
+     - +0.079
+     - 359 tracks, 187 edges
+     - 0
+     - spread 0.187 ns slow, 0.128 ns fast
+     - 4691291
+   * - r44
+     - channel fix on r43
+     - GDS
+     - +0.219 (stage)
+     - 0
+     - +0.098
+     - none
+     - 0
+     - spread 0.335 ns; u_act_bank0 lead 0.397 ns after derates
+     - ccc8a40
+   * - r45
+     - memory clocks aimed at 0.50 ns
+     - GDS
+     - +0.346 (stage)
+     - 0
+     - +0.225 slow, fast not kept
+     - none
+     - 0
+     - spread 0.325 ns slow, 0.155 ns fast
+     - a4ea89e
+   * - r46
+     - clock nets on Metal4 to TopMetal1, six threads
+     - GDS
+     - +0.326 (stage)
+     - 0
+     - +0.099
+     - 1 track, 1 edge
+     - 0
+     - spread 0.138 ns slow, 0.095 ns fast
+     - 8b03f5e's flow
+   * - r47
+     - r46 on eight threads
+     - GDS
+     - +0.326 (stage)
+     - 0
+     - +0.099
+     - 1 track, 1 edge
+     - 0
+     - same as r46; sign-off's netlist reader refused a name shared by a buffer and its net
+     - 8b03f5e
+   * - r48
+     - delay nets renamed; release 1.3
+     - GDS
+     - +0.326 (stage)
+     - 0
+     - +0.099
+     - 1 track, 1 edge
+     - 0
+     - spread 0.138 ns slow, 0.095 ns fast; 2.40 mm2 cells
+     - 271e160
+   * - s22
+     - clean clone of release 1.2 (7850a1b) in the project's parent folder, --only lock
+     - lock check FAIL on the limits' period alone
+     -
+     -
+     -
+     -
+     -
+     - release 1.2 is signed off at 6.45 ns
+     - 7850a1b
+   * - s23
+     - layout of r48, --record
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.272
+     - 0
+     - +0.064
+     - 1 track, 1 edge
+     - 0
+     - 99.78 mW; 2.40 mm2 cells, die 5.35 mm2; make signoff then failed the starting utilization, which took its open row after, and the power sums ran alone
+     - 271e160
+   * - s24
+     - clean clone of c78619c in the project's parent folder, make signoff with the release bars
+     - SIGNOFF PASS, 30 pass (lock included); every project script passed
+     - +0.272
+     - 0
+     - +0.064
+     - 1 track, 1 edge
+     - 0
+     - same layout as r48 (DEF md5 f6c64fa4), 99.78 mW; 56.1 min beside a CI dry run
+     - c78619c
