@@ -90,3 +90,10 @@ max = 5346524
 [[goal]]
 figure = "power_mw"
 max = 127
+
+# standard-cell area after routing: a start of placement at 62% of the frozen
+# core (2,321,800 um2) with the 24,560 um2 that the flow added afterwards in
+# release 1.3, rounded down
+[[goal]]
+figure = "cell_area_um2"
+max = 2345000
