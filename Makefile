@@ -189,7 +189,7 @@ check-layout: flow check-routed check-routed-faults check-tests equivalence equi
 # running, since each would start the same stages again.
 CHECKS := check-cases check-bench check-side-by-side check-side-by-side-faults check-gate-checks-faults check-shift-case-fault check-count-faults \
           check-xcheck-rtl check-xcheck-broken \
-          place check-floorplan check-moved-macro check-early \
+          place check-floorplan check-moved-macro check-early check-outline-faults \
           flow check-routed check-routed-faults check-scan check-scan-broken check-xcheck-netlist \
           equivalence equivalence-faults check-views check-views-faults check-pins check-pins-faults \
           check-arrivals-faults check-loops-faults check-overflow-faults
@@ -560,15 +560,14 @@ check-overflow-faults:
 	grep -q '^pass  global-route overflow: none' $(NO_REPORT)/clean.out
 
 # targets that sign-off does not measure: outline, routing layers, latency and interval
-UTILIZATION_TARGET := 0.62
-UTILIZATION_TOLERANCE := 0.01
+UTILIZATION_MAX_START := 0.620
+UTILIZATION_MIN_START := 0.610
 ASPECT_TARGET := 1.4
 ASPECT_TOLERANCE := 0.01
 INTERVAL_AT_TEN_COLUMNS := 2048
 targets: latency clock-arrivals route-overflow
 	status=0; \
-	TARGET_FLOORPLAN=$(RESULTS)/2_floorplan.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) PENDING=signoff/pending \
-	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE=$(ASPECT_TOLERANCE) \
+	TARGET_FLOORPLAN=$(RESULTS)/2_floorplan.odb PENDING=signoff/pending $(OUTLINE_LIMITS) \
 	  $(OPENROAD_RUN) scripts/outline_targets.tcl || status=1; \
 	TARGET_ROUTED=$(LAYOUT_DATABASE) TARGET_LOWEST_LAYER=Metal1 TARGET_TOP_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD_RUN) scripts/layer_targets.tcl || status=1; \
@@ -576,6 +575,28 @@ targets: latency clock-arrivals route-overflow
 	  --latency $(LATENCY_CYCLES) --columns $(COLUMNS) --interval-at-ten-columns $(INTERVAL_AT_TEN_COLUMNS) \
 	  --limits signoff/$(DESIGN_NAME).limits.toml || status=1; \
 	exit $$status
+
+# The outline check on copies of the floorplan whose cells give 62.10% and
+# 61.99% of the core: the first must fail, the second pass.
+OUTLINE_LIMITS = UTILIZATION_MAX_START=$(UTILIZATION_MAX_START) UTILIZATION_MIN_START=$(UTILIZATION_MIN_START) \
+	ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE=$(ASPECT_TOLERANCE)
+OUTLINE_FAULTS := $(CHECK_FOLDER)/outline-faults
+.PHONY: check-outline-faults
+check-outline-faults: $(RESULTS)/3_place.odb.def
+	rm -rf $(OUTLINE_FAULTS)
+	mkdir -p $(OUTLINE_FAULTS)
+	for figure in 0.6210 0.6199; do \
+	  SPOIL_FLOORPLAN=$(RESULTS)/2_floorplan.odb SPOIL_UTILIZATION=$$figure SPOIL_OUTPUT=$(OUTLINE_FAULTS)/$$figure.odb \
+	    $(OPENROAD_RUN) scripts/spoil_utilization.tcl || exit 1; \
+	  TARGET_FLOORPLAN=$(OUTLINE_FAULTS)/$$figure.odb PENDING=$(OUTLINE_FAULTS)/absent-pending $(OUTLINE_LIMITS) \
+	    $(OPENROAD_RUN) scripts/outline_targets.tcl > $(OUTLINE_FAULTS)/$$figure.out 2>&1; \
+	  echo "exit $$?" >> $(OUTLINE_FAULTS)/$$figure.out; \
+	done
+	cat $(OUTLINE_FAULTS)/0.6210.out $(OUTLINE_FAULTS)/0.6199.out
+	grep -q '^FAIL  starting utilization: 62.10% .*, not listed$$' $(OUTLINE_FAULTS)/0.6210.out
+	grep -qx 'exit 1' $(OUTLINE_FAULTS)/0.6210.out
+	grep -q '^pass  starting utilization: 61.99% ' $(OUTLINE_FAULTS)/0.6199.out
+	grep -qx 'exit 0' $(OUTLINE_FAULTS)/0.6199.out
 
 # the layout picture of the README, cells only
 PICTURE := $(CHECK_FOLDER)/layout.png

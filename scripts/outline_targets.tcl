@@ -14,6 +14,7 @@ proc verdict {name ok detail} {
 
 # starting utilization: cells and macros over the core, as the floorplan holds them
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
 set macro_area 0.0
@@ -30,14 +31,14 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set target $::env(UTILIZATION_TARGET)
-set tolerance $::env(UTILIZATION_TOLERANCE)
-set detail [format "%.1f%% (cells %.1f%%, macros %.1f%%) against %.0f%% within %.0f points" \
-    [expr {100 * $utilization}] [expr {100 * $cell_area / $core_area}] [expr {100 * $macro_area / $core_area}] \
-    [expr {100 * $target}] [expr {100 * $tolerance}]]
+set highest $::env(UTILIZATION_MAX_START)
+set lowest $::env(UTILIZATION_MIN_START)
+set detail [format "%.2f%% (cells %.0f um2, %.2f%%, macros %.2f%%) against %.1f%% to %.1f%%" \
+    [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {100 * $cell_area / $core_area}] \
+    [expr {100 * $macro_area / $core_area}] [expr {100 * $lowest}] [expr {100 * $highest}]]
 
-# the outline is frozen, so a later revision's cells can move the figure out
-# of the band only with an open row that says so
+# A figure outside the range passes only as an open row that says why. The
+# outline is frozen, so the range bounds the cells that a revision may add.
 set listed ""
 if {[file exists $::env(PENDING)]} {
     set file [open $::env(PENDING)]
@@ -48,7 +49,7 @@ if {[file exists $::env(PENDING)]} {
     }
     close $file
 }
-if {$macro_area > 0 && abs($utilization - $target) <= $tolerance} {
+if {$macro_area > 0 && $utilization <= $highest && $utilization >= $lowest} {
     verdict "starting utilization" 1 $detail
 } elseif {$macro_area > 0 && $listed ne ""} {
     puts "open  starting utilization: $detail, listed as starting_utilization"
