@@ -777,3 +777,110 @@ of release 1.3.
        0.138 ns at the slow corner (1.861 to 1.998 ns) and 0.095 ns at the
        fast corner.
      - closed, run r48
+
+Area recovery, release 1.4
+--------------------------
+
+The revision that takes the starting utilization back below 62% was reviewed
+before its design work, with the requirements, the plan and release 1.3's
+README, specification, open rows and RTL as input. The review recomputed the
+core of 2,711.52 x 1,935.36 um (5,247,770 um2), the memories' 931,805 um2 and
+the 62% arithmetic, and checked the cell areas against the kit's LEF and
+Liberty. It found that the groups whose gate enable and load select are one
+net keep every value without their multiplexers in reset, in the first cycle
+after reset, in scan shift and in capture, and that ports, pins, latency and
+the memory clock leads are not affected by the named changes. The plan was
+changed for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - A1
+     - The target was first set on the sign-off cell area, while the
+       starting utilization is measured on the floorplan database. Removing
+       20,000 um2 of hold and repair cells after placement and 51,760 um2
+       before it meets a sign-off area of 2,330,000 um2, yet the start is
+       then (2,325,440 + 931,800) / 5,247,770 = 62.07%. The 0.3 points of
+       the aim had also been counted as room for the flow's later cells,
+       which the figure already held.
+     - serious
+     - The target is the floorplan figure: at most 2,321,800 um2 of cells
+       (62.0%), aiming at 2,305,000 um2 (61.7%). Cells removed after
+       placement count towards the sign-off area and the power only. The
+       sign-off ceiling is 2,345,000 um2, the 62.0% start with release
+       1.3's later cells. Both databases are counted by cell kind before the
+       sources are ranked.
+     - the outline check on the floorplan database (at most 62.0%, seen to
+       fail at 62.10%); sign-off's ``cell_area_um2`` goal
+     - open
+   * - A2
+     - The sources first named fell short and were overcounted. 384 of the
+       1,360 wrapper "hold multiplexers" are constant write masks (all ones
+       into the weight banks and tile stores) that hold through an OR gate,
+       so the wrappers give 21,190 um2 rather than 24,600, and with
+       ``next_word`` and the requantize write words the multiplexers give at
+       most 36,650 um2 against the 55,400 to 71,760 um2 needed.
+     - serious
+     - Two sources were added from the RTL. The 384 constant mask registers
+       serve no function (about 27,900 um2), and 248 of the activation
+       banks' 256 mask registers duplicate the two half-word enables (about
+       22,000 um2). With the one-net multiplexers (about 28,700 um2) the
+       total is about 78,600 um2 at the floorplan.
+     - the area by unit and cell kind before and after; the outline check
+     - open
+   * - A3
+     - Removing a hold multiplexer breaks the free-clocked gate checks. A
+       write loads W1 into the requantize write words and into their copy.
+       In the next cycle there is no write but a new lane word W2, so the
+       copy takes W2, the group keeps W1, and the check fires although the
+       design is right. Keeping the hold term in the copy alone makes a
+       check that cannot fail, which row P9 removed. The side-by-side check
+       against release 1.1.1 compares ports and streams, not registers. The
+       plan also said that release 1.1.1 had no clock gates, while it had
+       29 over 9,444 registers.
+     - medium
+     - Each changed group is compared with release 1.3's RTL register by
+       register and cycle by cycle over every locked and project case, with
+       resets in mid-traffic and an access in the first cycle after each
+       reset. The changed groups' gate checks compare against the values
+       presented at the last load, and each has a fault copy with its gate
+       one cycle late and one with its gate stuck open, which its check
+       must catch. A multiplexer stays where enable and select agree only
+       under an invariant.
+     - the register comparison against release 1.3 and the gate-check fault
+       copies, both in ``make check``
+     - open
+   * - A4
+     - Synthesis and repair settings judged at placement alone. Placement
+       sees neither the tree nor the routed wires (memory read -0.18 ns at
+       placement and -1.268 ns after the tree in run r39; west input
+       +0.396 ns routed and +0.272 ns in sign-off), so a setting that trims
+       the setup margin passes at placement, fails at sign-off and uses one
+       of the three attempts.
+     - low
+     - Each setting is confirmed on a routed layout with sign-off's setup
+       and hold at both corners and in both modes and with the workload
+       power. The 0.2 ns setup margin and the hold margins are kept.
+     - sign-off's timing and power on the candidate layout, in the run
+       record
+     - open
+   * - A5
+     - The memory branches' series buffers were named beside the growth of
+       the clock insertion, yet release 1.2's RTL at 5.88 ns (run r39)
+       already had a mean insertion of 1.962 ns before the branches existed.
+       Removing the buffers would break the 0.7 ns advance limit
+       (``u_weight_bank3`` led by 0.707 ns in run r40).
+     - low
+     - The growth is traced between runs r38 and r39. The memory branches
+       and their buffers stay out of the recovery, and the hold cells on the
+       memory inputs stay while the memory clocks lead.
+     - the clock-tree run record with the insertion by level before and
+       after
+     - open

@@ -1013,6 +1013,43 @@ The outline was fixed at the freeze from the measured starting utilization of
 described in Tanzanite-RTP physical design. Later RTL changes need a reason
 from a report, a review or a failing test.
 
+Area budget
+~~~~~~~~~~~
+
+The starting utilization is measured on the floorplan database, which holds
+the synthesized cells with their scan flip-flops, the tie cells and the tap
+cells, by the project's outline check. The core of 2,711.52 x 1,935.36 um
+(5,247,770 um2) holds 3,253,600 um2 at 62.0%. The ten memories take
+931,800 um2 of it, so the standard cells may take at most 2,321,800 um2 on the
+floorplan database. The design aims at 2,305,000 um2 (61.7%), which keeps 0.3
+points of the core for a later spare-cell field or change. The check also
+fails below 61.0% (2,269,300 um2 of cells), where the frozen outline would be
+larger than the logic needs.
+
+Only cells that exist at the floorplan count towards this figure. Port
+buffers, repair and hold buffers, the clock tree and antenna diodes are added
+later and count towards the sign-off area and the power. In release 1.3 they
+added 22,892 um2 (run r48: 2,378,871 um2 at the floorplan, 2,401,763 um2
+routed). A start at the limit with the same later cells ends at 2,344,700 um2,
+and the sign-off ceiling on standard-cell area is 2,345,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - standard cells
+     - limit
+     - aim
+     - core
+   * - on the floorplan database
+     - 2,321,800 um2
+     - 2,305,000 um2
+     - 62.0%, 61.7%
+   * - after routing (sign-off ``cell_area_um2``)
+     - 2,345,000 um2
+     -
+     -
+
 Reference model
 ---------------
 
