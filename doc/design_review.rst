@@ -884,3 +884,80 @@ changed for each finding below.
      - the clock-tree run record with the insertion by level before and
        after
      - open
+
+The revision was reviewed a second time against release 1.3's RTL, after
+the rows above had been taken into the plan, and the rows below were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - A6
+     - The memory clock branches are kept while netlist, placement and the
+       register tree are built again. In run r48 the advance is 0.537 to
+       0.670 ns against the 0.7 ns limit and the lead at least 0.515 ns
+       against 0.40 ns, and routing alone moved one lead by 0.085 ns in run
+       r44. Registers that arrive 31 ps later fail the advance limit, and a
+       tree 0.12 ns faster takes a lead below 0.40 ns.
+     - medium
+     - What is kept is the branches' structure and targets, not their
+       buffer count. The tree script designs each branch again on every
+       build, to a lead of at least 0.50 ns and at most 0.60 ns before
+       derates, with buffers in series where a tap leads by more.
+     - the clock arrivals after the tree and after routing at both corners;
+       sign-off's memory read class
+     - open
+   * - A7
+     - Recomputed with the kit's areas, the duplicate masks give 248 x
+       (63.504 + 18.144) = 20,250 um2 rather than 22,000, and the named
+       multiplexers 1,572 x 18.144 = 28,520 um2, so the named sources give
+       76,640 um2 at most. The tied ``A_BM`` pins may add a tie cell each
+       (up to 2,790 um2). The start would then be 2,303,350 um2, 1,650 um2
+       inside the aim.
+     - minor
+     - Each source is measured on the floorplan database before and after,
+       tie cells included, before the aim is claimed. The kept half masks
+       lose their multiplexers as well.
+     - the area by unit and cell kind before and after
+     - open
+   * - A8
+     - A start exactly at 62.0% with the 24,560 um2 of later cells that the
+       plan quotes ends at 2,346,360 um2, above the 2,345,000 um2 ceiling.
+       The cell-area goal also stands as a third open row, which the plan's
+       closing paragraph did not name.
+     - low
+     - Measured on release 1.3's floorplan database (2,378,871 um2), the
+       flow added 22,892 um2 after the floorplan, so a start at the limit
+       ends at 2,344,700 um2. The cell-area row closes with the other two.
+     - sign-off's ``cell_area_um2`` goal and the outline check
+     - open
+   * - A9
+     - The hold argument quoted the fast-corner advance (0.23 to 0.30 ns)
+       as the lead. ``A_ADDR`` is launched by the address registers on the
+       access gate, which were the earliest leaves in release 1.2, so the
+       lead that helps hold there is smaller still.
+     - low
+     - The hold cells on the memory inputs stay. Hold at the memory inputs
+       is judged by sign-off's fast corner on each pin group, not by an
+       estimate from the leads.
+     - sign-off's hold at the fast corner on ``A_ADDR``, ``A_DIN`` and
+       ``A_BM``
+     - open
+   * - A10
+     - A comparison with release 1.3 from reset fails in its first cycle,
+       because none of the changed registers has a reset and both copies
+       start at independent values. ``A_BM`` of the weight banks is unknown
+       before the first write in release 1.3 and 1 in release 1.4.
+     - low
+     - Each kept register is compared from its first load on, and the
+       macro's ``A_BM`` and ``A_DIN`` are compared while a write is
+       presented to the macro.
+     - the register comparison against release 1.3, seen to fail on a
+       spoiled copy
+     - open
