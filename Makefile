@@ -47,6 +47,7 @@ include tools/equivalence.mk
 include scripts/test.mk
 include tests/side_by_side/side_by_side.mk
 include scripts/power.mk
+include scripts/area.mk
 
 # stage stamps change only when the content of their inputs changes, so that a
 # fresh checkout beside an older build redoes only the stages whose inputs differ
