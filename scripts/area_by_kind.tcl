@@ -383,7 +383,7 @@ set flow_names {
     {^hold[0-9]+$} hold
     {^(rebuffer|split|wire|fanout|load_slew|max_length|max_cap)[0-9]+$} repair
     {^(remap|clone)[0-9]+$} repair_logic
-    {^(clkbuf|clkload|clkinv)_|^memory_clock_} tree
+    {^(clkbuf|clkload|clkinv)_|^memory_clock_|^eco_[a-z]+_clock_(buffer|delay)[0-9]+$} tree
     {^ANTENNA_} antenna
 }
 proc kind_of {inst} {
@@ -413,7 +413,8 @@ proc kind_of {inst} {
             return [list unclassified ""]
         }
     }
-    if {![regexp {^_[0-9]+_$} $name] && [prefix $name] eq ""} {
+    # synthesis cells, and those that an engineering change copies from a synthesis
+    if {![regexp {^_[0-9]+_$|^eco_[a-z]+_[0-9]+$} $name] && [prefix $name] eq ""} {
         return [list unclassified ""]
     }
     if {[dict exists $hold_owner $name]} {
@@ -473,7 +474,11 @@ foreach inst [$block getInsts] {
     set check_area [expr {$check_area + $area}]
     incr check_count
     lassign [kind_of $inst] kind group owner
-    set unit [unit_of $inst]
+    if {$owner ne ""} {
+        set unit [unit_of [$block findInst $owner]]
+    } else {
+        set unit [unit_of $inst]
+    }
     add count($kind) 1
     add sum($kind) $area
     add unit_count($unit) 1
