@@ -48,14 +48,15 @@ include scripts/test.mk
 include tests/side_by_side/side_by_side.mk
 include scripts/power.mk
 
-# stage stamps change only when the content of their inputs changes, so that a
-# fresh checkout beside an older build redoes only the stages whose inputs differ
+# Stage stamps change only when the content of their inputs changes, so that a
+# fresh checkout beside an older build redoes only the stages whose inputs
+# differ. Each make writes its own temporary file, because checks that run side
+# by side all renew the stamps.
 define content_stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "$(3)"; cat $(2); } | sha1sum > $$@.new
-	@cmp -s $$@.new $$@ || mv $$@.new $$@
-	@rm -f $$@.new
+	@new=$$@.$$$$$$$$; trap 'rm -f $$$$new' EXIT; \
+	{ echo "$(3)"; cat $(2); } | sha1sum > $$$$new && { cmp -s $$$$new $$@ || mv $$$$new $$@; }
 endef
 
 $(eval $(call content_stamp,rtl,$(VERILOG_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc,COLUMNS=$(COLUMNS) TRANSPORT_STAGES=$(TRANSPORT_STAGES)))
