@@ -163,7 +163,7 @@ check-moved-macro: $(RESULTS)/3_place.odb.def
 
 # constraints and taps of the placed layout, in every mode and corner
 check-early: $(RESULTS)/3_place.odb.def
-	signoff run signoff/tanzanite.toml --early $(RESULTS)/3_place.odb.def --out $(BUILD)/signoff-early
+	signoff run signoff/tanzanite.toml --early $(RESULTS)/3_place.odb.def -j $(CHECK_THREADS) --out $(BUILD)/signoff-early
 
 # test cases are generated files: they must equal a fresh run of their generator
 check-cases:
@@ -173,9 +173,11 @@ check-cases:
 	python3 model/make_cases.py --directory $(BUILD)/cases > $(BUILD)/cases-summary.txt
 	diff -r tests/cases $(BUILD)/cases
 
-# the bench, its coverage and its mutants on the RTL
+# the bench, its coverage and its mutants on the RTL, on six threads so that
+# it runs beside placement and the flow on a machine of 15 or more
+BENCH_THREADS ?= 6
 check-bench:
-	signoff run signoff/tanzanite.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-bench
+	signoff run signoff/tanzanite.toml --only lock,design,bench,coverage,mutants -j $(BENCH_THREADS) --out $(BUILD)/signoff-bench
 
 check-flow: check-floorplan check-moved-macro check-early
 
@@ -184,40 +186,107 @@ check-flow: check-floorplan check-moved-macro check-early
 check-layout: flow check-routed check-routed-faults check-tests equivalence equivalence-faults check-views \
               check-views-faults check-pins check-pins-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
-# The test command of the README, also run by continuous integration. The
-# checks run one after another and each is counted. place and flow are steps,
-# which are not counted, and when one fails every check after it fails without
+# The test command of the README, also run by continuous integration. Each
+# check names the step that it needs (none, place or flow) and its threads,
+# and checks that write the same build folder name it last and never run
+# together. The checks run side by side on at most CHECK_CORES threads, and the
+# summary counts them in this order. Placement and the flow are steps, which
+# are not counted, and when one fails every check that needs it fails without
 # running, since each would start the same stages again.
-CHECKS := check-cases check-bench check-side-by-side check-side-by-side-faults check-gate-checks-faults check-shift-case-fault check-count-faults \
-          check-xcheck-rtl check-xcheck-broken \
-          place check-floorplan check-moved-macro check-early \
-          flow check-routed check-routed-faults check-scan check-scan-broken check-xcheck-netlist \
-          equivalence equivalence-faults check-views check-views-faults check-pins check-pins-faults \
-          check-arrivals-faults check-loops-faults check-overflow-faults
-CHECK_STEPS := place flow
-CHECK_TIMEOUT ?= 7200
-RUN_CHECKS = python3 scripts/run_checks.py $(addprefix --step ,$(CHECK_STEPS)) --timeout $(CHECK_TIMEOUT)
-check:
-	@$(RUN_CHECKS) --make '$(MAKE)' $(CHECKS)
+CHECKS = \
+	check-cases:none:1 \
+	check-bench:none:$(BENCH_THREADS) \
+	check-side-by-side:none:$(SIDE_BY_SIDE_THREADS):side-by-side/compare \
+	check-side-by-side-faults:none:$(SIDE_BY_SIDE_THREADS):side-by-side/compare \
+	check-gate-checks-faults:none:$(SIDE_BY_SIDE_THREADS) \
+	check-shift-case-fault:none:$(SIDE_BY_SIDE_THREADS) \
+	check-count-faults:none:1 \
+	check-xcheck-rtl:none:$(SIM_THREADS) \
+	check-xcheck-broken:none:$(SIM_THREADS) \
+	check-floorplan:place:1 \
+	check-moved-macro:place:1 \
+	check-early:place:$(CHECK_THREADS) \
+	check-routed:flow:$(CHECK_THREADS):routed-check \
+	check-routed-faults:flow:$(CHECK_THREADS):routed-check \
+	check-scan:flow:$(SIM_THREADS):scan \
+	check-scan-broken:flow:$(SIM_THREADS):scan \
+	check-xcheck-netlist:flow:$(SIM_THREADS) \
+	equivalence:flow:$(EQ_THREADS) \
+	equivalence-faults:flow:$(EQ_THREADS) \
+	check-views:flow:$(CHECK_THREADS):views \
+	check-views-faults:flow:$(CHECK_THREADS):views \
+	check-pins:flow:1:views \
+	check-pins-faults:flow:1:views \
+	check-arrivals-faults:flow:$(CHECK_THREADS):arrivals \
+	check-loops-faults:flow:$(CHECK_THREADS) \
+	check-overflow-faults:flow:1:arrivals
 
-# the same runner on one check that passes, one that fails and one without a
-# rule must count one passed and two failed, and fail
+# The flow keeps NUM_CORES, since its runs repeat exactly only at a fixed
+# thread count.
+CHECK_STEPS = place:none:$(NUM_CORES) flow:place:$(NUM_CORES)
+CHECK_CORES ?= $(shell nproc)
+CHECK_LOGS := $(BUILD)/check-logs
+CHECK_TIMEOUT ?= 7200
+RUN_CHECKS = python3 scripts/run_checks.py --timeout $(CHECK_TIMEOUT)
+check:
+	@$(RUN_CHECKS) --make '$(MAKE)' --cores $(CHECK_CORES) --logs $(CHECK_LOGS) $(addprefix --step ,$(CHECK_STEPS)) $(CHECKS)
+
+# The same runner on one check that passes, one that fails and one without a
+# rule must count one passed and two failed, and fail. Beside a failed step,
+# two checks that each wait for the other must both pass and the check that
+# needs the step must fail without running. The same pair must fail when one
+# thread or one folder keeps them apart, and a check past its time-out fails.
 COUNT_FAULTS := $(BUILD)/count-faults
-.PHONY: check-count-faults count-fault-pass count-fault-fail
+COUNT_RUN = $(RUN_CHECKS) --make '$(MAKE)' --logs $(COUNT_FAULTS)/logs
+COUNT_PAIR := count-fault-first count-fault-second
+.PHONY: check-count-faults count-fault-pass count-fault-fail count-fault-slow count-fault-after-step $(COUNT_PAIR)
 count-fault-pass:
 	@true
 
 count-fault-fail:
 	@false
 
+count-fault-slow:
+	@sleep 60
+
+count-fault-after-step:
+	@touch $(COUNT_FAULTS)/after-step.ran
+
+$(COUNT_PAIR):
+	@touch $(COUNT_FAULTS)/$@.started
+	@for tries in 1 2 3 4 5 6 7 8 9 10; do \
+	  test -f $(COUNT_FAULTS)/$(filter-out $@,$(COUNT_PAIR)).started && exit 0; sleep 0.5; \
+	done; \
+	echo "$@: $(filter-out $@,$(COUNT_PAIR)) did not start within 5 s"; exit 1
+
+count_case = rm -f $(COUNT_FAULTS)/*.started $(COUNT_FAULTS)/*.ran; \
+	! $(COUNT_RUN) $(1) 2>&1 | tee $(COUNT_FAULTS)/$(2).log
+
 check-count-faults:
+	rm -rf $(COUNT_FAULTS)
 	mkdir -p $(COUNT_FAULTS)
-	! $(RUN_CHECKS) --make '$(MAKE)' count-fault-pass count-fault-fail count-fault-without-rule 2>&1 \
-	  | tee $(COUNT_FAULTS)/checks.log
+	$(call count_case,count-fault-pass count-fault-fail count-fault-without-rule,checks)
 	grep -qx 'pass  count-fault-pass' $(COUNT_FAULTS)/checks.log
 	grep -qx 'FAIL  count-fault-fail: exit 2' $(COUNT_FAULTS)/checks.log
 	grep -qx 'FAIL  count-fault-without-rule: exit 2' $(COUNT_FAULTS)/checks.log
 	test "$$(tail -n 1 $(COUNT_FAULTS)/checks.log)" = 'checks: 1 passed, 2 failed'
+	$(call count_case,--cores 2 --step count-fault-fail count-fault-first count-fault-after-step:count-fault-fail count-fault-second,step)
+	grep -qx 'pass  count-fault-first' $(COUNT_FAULTS)/step.log
+	grep -qx 'FAIL  count-fault-after-step: not run, step count-fault-fail failed' $(COUNT_FAULTS)/step.log
+	grep -qx 'pass  count-fault-second' $(COUNT_FAULTS)/step.log
+	test "$$(grep -oE '^(pass|FAIL)  [a-z-]+' $(COUNT_FAULTS)/step.log | cut -c 7- | paste -sd ' ')" = \
+	  'count-fault-first count-fault-after-step count-fault-second'
+	test "$$(tail -n 1 $(COUNT_FAULTS)/step.log)" = 'checks: 2 passed, 1 failed'
+	test ! -e $(COUNT_FAULTS)/after-step.ran
+	$(call count_case,--cores 1 $(COUNT_PAIR),one-thread)
+	grep -qx 'FAIL  count-fault-first: exit 2' $(COUNT_FAULTS)/one-thread.log
+	test "$$(tail -n 1 $(COUNT_FAULTS)/one-thread.log)" = 'checks: 1 passed, 1 failed'
+	$(call count_case,--cores 2 $(addsuffix :none:1:meeting,$(COUNT_PAIR)),one-folder)
+	grep -qx 'FAIL  count-fault-first: exit 2' $(COUNT_FAULTS)/one-folder.log
+	test "$$(tail -n 1 $(COUNT_FAULTS)/one-folder.log)" = 'checks: 1 passed, 1 failed'
+	$(call count_case,--timeout 1 count-fault-slow count-fault-pass,slow)
+	grep -qx 'FAIL  count-fault-slow: time-out after 1 s' $(COUNT_FAULTS)/slow.log
+	test "$$(tail -n 1 $(COUNT_FAULTS)/slow.log)" = 'checks: 1 passed, 1 failed'
 
 # every stage from the sources, the sign-off command and the project's own scripts
 SIGNOFF_FLAGS ?=
