@@ -37,7 +37,8 @@ EQ_FAULT_CELL = u_framer.out_data[40]$$_DFFE_PN0P_
 .PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
         views latency loops check-loops-faults check-routed check-routed-faults targets \
-        clock-arrivals check-arrivals-faults route-overflow check-overflow-faults
+        clock-arrivals check-arrivals-faults route-overflow check-overflow-faults \
+        clock-levels check-levels-faults
 
 all: place check-floorplan
 
@@ -502,6 +503,38 @@ clock-arrivals-cts: | $(SRAM_LIBS)
 	    | tee $(ARRIVALS)/4_cts/$$name.log || status=1; \
 	done; \
 	exit $$status
+
+# the clock network walked level by level from the clock port, with the mean
+# register insertion split by level; LEVELS_LAYOUT and LEVELS can name another
+# run's database and report folder
+LEVELS_STAGE ?= 4_cts
+LEVELS_LAYOUT ?= $(RESULTS)/$(LEVELS_STAGE).odb
+LEVELS ?= $(CHECK_FOLDER)/levels/$(LEVELS_STAGE)
+LEVELS_SDC ?= constraints/func.sdc
+CLOCK_LEVELS = LEVELS_CLOCK_PORT=clk LEVELS_GATE_CELL=sg13g2_slgcp_1 RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	$(if $(filter 5_% 6_%,$(LEVELS_STAGE)),,LEVELS_ESTIMATE=1) $(OPENROAD_RUN) scripts/clock_levels.tcl
+clock-levels: | $(SRAM_LIBS)
+	test -f $(LEVELS_LAYOUT)
+	mkdir -p $(LEVELS)
+	status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then name=$(SLOW_CORNER); libraries="$(SLOW_LIB_FILES)"; \
+	  else name=$(FAST_CORNER); libraries="$(FAST_LIB_FILES)"; fi; \
+	  LEVELS_CORNER=$$name LEVELS_LIBRARIES="$$libraries" LEVELS_LAYOUT=$(LEVELS_LAYOUT) LEVELS_WORK=$(LEVELS) \
+	    LEVELS_SDC=$(LEVELS_SDC) $(CLOCK_LEVELS) 2>&1 | tee $(LEVELS)/$$name.log || status=1; \
+	done; \
+	exit $$status
+
+# the walk must fail where one leaf buffer passes no clock
+check-levels-faults: LEVELS = $(CHECK_FOLDER)/levels/faults
+check-levels-faults: | $(SRAM_LIBS)
+	test -f $(LEVELS_LAYOUT)
+	mkdir -p $(LEVELS)
+	cp constraints/func.sdc $(LEVELS)/spoiled.sdc
+	echo 'set_disable_timing [lindex [get_cells clkbuf_leaf_*] 0]' >> $(LEVELS)/spoiled.sdc
+	! LEVELS_CORNER=$(SLOW_CORNER) LEVELS_LIBRARIES="$(SLOW_LIB_FILES)" LEVELS_LAYOUT=$(LEVELS_LAYOUT) LEVELS_WORK=$(LEVELS) \
+	  LEVELS_SDC=$(LEVELS)/spoiled.sdc $(CLOCK_LEVELS) 2>&1 | tee $(LEVELS)/spoiled.log
+	grep -q '^FAIL  clock walk: .* [1-9][0-9]* pins without an arrival' $(LEVELS)/spoiled.log
 
 ARRIVAL_SPOILED_REGISTER := u_input.payload_kept$$_DFFE_PN0P_
 check-arrivals-faults: ARRIVAL_SDC = $(ARRIVALS)/faults/spoiled.sdc
