@@ -223,6 +223,7 @@ CHECKS = \
 	check-pins-faults:flow:1:views \
 	check-arrivals-faults:flow:$(CHECK_THREADS):arrivals \
 	check-loops-faults:flow:$(CHECK_THREADS) \
+	check-levels-faults:flow:$(CHECK_THREADS) \
 	check-overflow-faults:flow:1:arrivals
 
 # The flow keeps NUM_CORES, since its runs repeat exactly only at a fixed
