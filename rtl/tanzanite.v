@@ -88,7 +88,6 @@ module tanzanite #(
     wire [3:0]   weight_write;
     wire [31:0]  weight_address;
     wire [255:0] weight_write_data;
-    wire [255:0] weight_write_mask;
     wire [255:0] weight_read_data;
 
     tz_config u_config (
@@ -108,22 +107,18 @@ module tanzanite #(
         .weight_bank0_write(weight_write[0]),
         .weight_bank0_address(weight_address[7:0]),
         .weight_bank0_write_data(weight_write_data[63:0]),
-        .weight_bank0_write_mask(weight_write_mask[63:0]),
         .weight_bank1_enable(weight_enable[1]),
         .weight_bank1_write(weight_write[1]),
         .weight_bank1_address(weight_address[15:8]),
         .weight_bank1_write_data(weight_write_data[127:64]),
-        .weight_bank1_write_mask(weight_write_mask[127:64]),
         .weight_bank2_enable(weight_enable[2]),
         .weight_bank2_write(weight_write[2]),
         .weight_bank2_address(weight_address[23:16]),
         .weight_bank2_write_data(weight_write_data[191:128]),
-        .weight_bank2_write_mask(weight_write_mask[191:128]),
         .weight_bank3_enable(weight_enable[3]),
         .weight_bank3_write(weight_write[3]),
         .weight_bank3_address(weight_address[31:24]),
-        .weight_bank3_write_data(weight_write_data[255:192]),
-        .weight_bank3_write_mask(weight_write_mask[255:192])
+        .weight_bank3_write_data(weight_write_data[255:192])
     );
 
     // tile compression and the tile stores
@@ -147,7 +142,6 @@ module tanzanite #(
     wire [1:0]   tile_write_port;
     wire [15:0]  tile_address;
     wire [127:0] tile_write_data;
-    wire [127:0] tile_write_port_mask;
     wire [127:0] tile_read_data;
 
     tz_compressor u_compressor (
@@ -199,13 +193,11 @@ module tanzanite #(
         .tile_store0_write(tile_write_port[0]),
         .tile_store0_address(tile_address[7:0]),
         .tile_store0_write_data(tile_write_data[63:0]),
-        .tile_store0_write_mask(tile_write_port_mask[63:0]),
         .tile_store0_read_data(tile_read_data[63:0]),
         .tile_store1_enable(tile_enable[1]),
         .tile_store1_write(tile_write_port[1]),
         .tile_store1_address(tile_address[15:8]),
         .tile_store1_write_data(tile_write_data[127:64]),
-        .tile_store1_write_mask(tile_write_port_mask[127:64]),
         .tile_store1_read_data(tile_read_data[127:64])
     );
 
@@ -391,7 +383,8 @@ module tanzanite #(
 
     // memories
     tz_sram #(
-        .TRANSPORT_STAGES(TRANSPORT_STAGES)
+        .TRANSPORT_STAGES(TRANSPORT_STAGES),
+        .MASKED(0)
     ) u_tile_store0 (
         .clk(clk),
         .scan_en(scan_en),
@@ -399,12 +392,13 @@ module tanzanite #(
         .write(tile_write_port[0]),
         .address(tile_address[7:0]),
         .write_data(tile_write_data[63:0]),
-        .write_mask(tile_write_port_mask[63:0]),
+        .write_mask({64{1'b1}}),
         .read_data(tile_read_data[63:0])
     );
 
     tz_sram #(
-        .TRANSPORT_STAGES(TRANSPORT_STAGES)
+        .TRANSPORT_STAGES(TRANSPORT_STAGES),
+        .MASKED(0)
     ) u_tile_store1 (
         .clk(clk),
         .scan_en(scan_en),
@@ -412,7 +406,7 @@ module tanzanite #(
         .write(tile_write_port[1]),
         .address(tile_address[15:8]),
         .write_data(tile_write_data[127:64]),
-        .write_mask(tile_write_port_mask[127:64]),
+        .write_mask({64{1'b1}}),
         .read_data(tile_read_data[127:64])
     );
 
@@ -469,7 +463,8 @@ module tanzanite #(
     );
 
     tz_sram #(
-        .TRANSPORT_STAGES(TRANSPORT_STAGES)
+        .TRANSPORT_STAGES(TRANSPORT_STAGES),
+        .MASKED(0)
     ) u_weight_bank0 (
         .clk(clk),
         .scan_en(scan_en),
@@ -477,12 +472,13 @@ module tanzanite #(
         .write(weight_write[0]),
         .address(weight_address[7:0]),
         .write_data(weight_write_data[63:0]),
-        .write_mask(weight_write_mask[63:0]),
+        .write_mask({64{1'b1}}),
         .read_data(weight_read_data[63:0])
     );
 
     tz_sram #(
-        .TRANSPORT_STAGES(TRANSPORT_STAGES)
+        .TRANSPORT_STAGES(TRANSPORT_STAGES),
+        .MASKED(0)
     ) u_weight_bank1 (
         .clk(clk),
         .scan_en(scan_en),
@@ -490,12 +486,13 @@ module tanzanite #(
         .write(weight_write[1]),
         .address(weight_address[15:8]),
         .write_data(weight_write_data[127:64]),
-        .write_mask(weight_write_mask[127:64]),
+        .write_mask({64{1'b1}}),
         .read_data(weight_read_data[127:64])
     );
 
     tz_sram #(
-        .TRANSPORT_STAGES(TRANSPORT_STAGES)
+        .TRANSPORT_STAGES(TRANSPORT_STAGES),
+        .MASKED(0)
     ) u_weight_bank2 (
         .clk(clk),
         .scan_en(scan_en),
@@ -503,12 +500,13 @@ module tanzanite #(
         .write(weight_write[2]),
         .address(weight_address[23:16]),
         .write_data(weight_write_data[191:128]),
-        .write_mask(weight_write_mask[191:128]),
+        .write_mask({64{1'b1}}),
         .read_data(weight_read_data[191:128])
     );
 
     tz_sram #(
-        .TRANSPORT_STAGES(TRANSPORT_STAGES)
+        .TRANSPORT_STAGES(TRANSPORT_STAGES),
+        .MASKED(0)
     ) u_weight_bank3 (
         .clk(clk),
         .scan_en(scan_en),
@@ -516,7 +514,7 @@ module tanzanite #(
         .write(weight_write[3]),
         .address(weight_address[31:24]),
         .write_data(weight_write_data[255:192]),
-        .write_mask(weight_write_mask[255:192]),
+        .write_mask({64{1'b1}}),
         .read_data(weight_read_data[255:192])
     );
 

@@ -23,22 +23,18 @@ module tz_config (
     output wire        weight_bank0_write,
     output wire [7:0]  weight_bank0_address,
     output wire [63:0] weight_bank0_write_data,
-    output wire [63:0] weight_bank0_write_mask,
     output wire        weight_bank1_enable,
     output wire        weight_bank1_write,
     output wire [7:0]  weight_bank1_address,
     output wire [63:0] weight_bank1_write_data,
-    output wire [63:0] weight_bank1_write_mask,
     output wire        weight_bank2_enable,
     output wire        weight_bank2_write,
     output wire [7:0]  weight_bank2_address,
     output wire [63:0] weight_bank2_write_data,
-    output wire [63:0] weight_bank2_write_mask,
     output wire        weight_bank3_enable,
     output wire        weight_bank3_write,
     output wire [7:0]  weight_bank3_address,
-    output wire [63:0] weight_bank3_write_data,
-    output wire [63:0] weight_bank3_write_mask
+    output wire [63:0] weight_bank3_write_data
 );
 
     localparam TARGET_WEIGHTS = 2'd0;
@@ -128,25 +124,21 @@ module tz_config (
     assign weight_bank0_write = bank_write[0];
     assign weight_bank0_address = bank_write[0] ? weight_write_address : weight_read_address[7:0];
     assign weight_bank0_write_data = weight_write_data;
-    assign weight_bank0_write_mask = {64{1'b1}};
 
     assign weight_bank1_enable = bank_write[1] | weight_read_enable[1];
     assign weight_bank1_write = bank_write[1];
     assign weight_bank1_address = bank_write[1] ? weight_write_address : weight_read_address[15:8];
     assign weight_bank1_write_data = weight_write_data;
-    assign weight_bank1_write_mask = {64{1'b1}};
 
     assign weight_bank2_enable = bank_write[2] | weight_read_enable[2];
     assign weight_bank2_write = bank_write[2];
     assign weight_bank2_address = bank_write[2] ? weight_write_address : weight_read_address[23:16];
     assign weight_bank2_write_data = weight_write_data;
-    assign weight_bank2_write_mask = {64{1'b1}};
 
     assign weight_bank3_enable = bank_write[3] | weight_read_enable[3];
     assign weight_bank3_write = bank_write[3];
     assign weight_bank3_address = bank_write[3] ? weight_write_address : weight_read_address[31:24];
     assign weight_bank3_write_data = weight_write_data;
-    assign weight_bank3_write_mask = {64{1'b1}};
 
     always @(posedge clk) begin
         if (rst_n) begin

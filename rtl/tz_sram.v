@@ -1,5 +1,6 @@
 module tz_sram #(
-    parameter TRANSPORT_STAGES = 1
+    parameter TRANSPORT_STAGES = 1,
+    parameter MASKED = 1
 ) (
     input  wire        clk,
     input  wire        scan_en,
@@ -23,15 +24,14 @@ module tz_sram #(
         read_enable <= enable & ~write;
     end
 
-    // address, data and mask held between accesses
+    // address and data held between accesses
     wire        access_clk;
     wire        write_clk;
     reg  [7:0]  address_reg;
     reg  [63:0] write_data_reg;
-    reg  [63:0] write_mask_reg;
+    wire [63:0] mask_pins;
     wire [7:0]  address_next = enable ? address : address_reg;
     wire [63:0] write_data_next = write_access ? write_data : write_data_reg;
-    wire [63:0] write_mask_next = write_access ? write_mask : write_mask_reg;
 
     tz_clock_gate u_access_gate (
         .clk(clk),
@@ -53,8 +53,23 @@ module tz_sram #(
 
     always @(posedge write_clk) begin
         write_data_reg <= write_data_next;
-        write_mask_reg <= write_mask_next;
     end
+
+    // a memory that only takes whole words has its mask pins tied high
+    generate
+        if (MASKED) begin : mask
+            reg  [63:0] write_mask_reg;
+            wire [63:0] write_mask_next = write_access ? write_mask : write_mask_reg;
+
+            always @(posedge write_clk) begin
+                write_mask_reg <= write_mask_next;
+            end
+
+            assign mask_pins = write_mask_reg;
+        end else begin : whole_words
+            assign mask_pins = {64{1'b1}};
+        end
+    endgenerate
 
     // macro, bist port tied off
     wire [63:0] macro_data;
@@ -68,7 +83,7 @@ module tz_sram #(
         .A_DIN(write_data_reg),
         .A_DLY(1'b1),
         .A_DOUT(macro_data),
-        .A_BM(write_mask_reg),
+        .A_BM(mask_pins),
         .A_BIST_CLK(1'b0),
         .A_BIST_EN(1'b0),
         .A_BIST_MEN(1'b0),
@@ -152,15 +167,16 @@ module tz_sram #(
 
 `ifndef SYNTHESIS
     // Address, data and mask must hold what the ports presented with the last
-    // request. The copies are taken from the ports on the free clock, so they
-    // do not share the gates' enables or the next-value selects. The macro keeps
-    // its read data until the next read, so the output register matches it from
-    // its first load on.
+    // request, and tied mask pins are not compared. The copies are taken from
+    // the ports on the free clock, so they do not share the gates' enables or
+    // the next-value selects. The macro keeps its read data until the next
+    // read, so the output register matches it from its first load on.
     reg         output_loaded;
     reg         requested;
     reg         written;
     reg [7:0]   requested_address;
-    reg [127:0] requested_write;
+    reg [63:0]  requested_data;
+    reg [63:0]  requested_mask;
 
     initial begin
         output_loaded = 1'b0;
@@ -175,7 +191,7 @@ module tz_sram #(
         if (requested && address_reg !== requested_address)
             $error("tz_sram: address_reg differs from the address of the last request");
 
-        if (written && {write_data_reg, write_mask_reg} !== requested_write)
+        if (written && (write_data_reg !== requested_data || MASKED && mask_pins !== requested_mask))
             $error("tz_sram: write data or mask differs from the last write request");
 
         if (output_loaded && !output_load && !scan_en && macro_data !== output_reg)
@@ -188,7 +204,8 @@ module tz_sram #(
 
         if (enable === 1'b1 && write === 1'b1) begin
             written <= 1'b1;
-            requested_write <= {write_data, write_mask};
+            requested_data <= write_data;
+            requested_mask <= write_mask;
         end
     end
 `endif

@@ -32,7 +32,6 @@ module tz_tile_store #(
     output wire        tile_store0_write,
     output wire [7:0]  tile_store0_address,
     output wire [63:0] tile_store0_write_data,
-    output wire [63:0] tile_store0_write_mask,
     input  wire [63:0] tile_store0_read_data,
 
     // u_tile_store1
@@ -40,7 +39,6 @@ module tz_tile_store #(
     output wire        tile_store1_write,
     output wire [7:0]  tile_store1_address,
     output wire [63:0] tile_store1_write_data,
-    output wire [63:0] tile_store1_write_mask,
     input  wire [63:0] tile_store1_read_data
 );
 
@@ -60,13 +58,11 @@ module tz_tile_store #(
     assign tile_store0_write = write0;
     assign tile_store0_address = write0 ? tile_write_index : tile_read_index;
     assign tile_store0_write_data = tile_write_mask;
-    assign tile_store0_write_mask = {64{1'b1}};
 
     assign tile_store1_enable = write1 | read1;
     assign tile_store1_write = write1;
     assign tile_store1_address = write1 ? tile_write_index : tile_read_index;
     assign tile_store1_write_data = tile_write_mask;
-    assign tile_store1_write_mask = {64{1'b1}};
 
     // nonempty vectors, cleared when an event begins on the store
     reg  [255:0] nonempty0;
