@@ -324,7 +324,7 @@ module tanzanite #(
     wire [3:0]   act_write;
     wire [31:0]  act_address;
     wire [255:0] act_write_data;
-    wire [255:0] act_write_mask;
+    wire [7:0]   act_write_halves;
     wire         head_write;
     wire [1:0]   head_group;
     wire [191:0] head_values;
@@ -353,7 +353,7 @@ module tanzanite #(
         .act_write(act_write),
         .act_address(act_address),
         .act_write_data(act_write_data),
-        .act_write_mask(act_write_mask),
+        .act_write_halves(act_write_halves),
         .head_write(head_write),
         .head_group(head_group),
         .head_values(head_values)
@@ -392,7 +392,7 @@ module tanzanite #(
         .write(tile_write_port[0]),
         .address(tile_address[7:0]),
         .write_data(tile_write_data[63:0]),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(tile_read_data[63:0])
     );
 
@@ -406,7 +406,7 @@ module tanzanite #(
         .write(tile_write_port[1]),
         .address(tile_address[15:8]),
         .write_data(tile_write_data[127:64]),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(tile_read_data[127:64])
     );
 
@@ -419,7 +419,7 @@ module tanzanite #(
         .write(act_write[0]),
         .address(act_address[7:0]),
         .write_data(act_write_data[63:0]),
-        .write_mask(act_write_mask[63:0]),
+        .write_halves(act_write_halves[1:0]),
         .read_data(act_read_data[63:0])
     );
 
@@ -432,7 +432,7 @@ module tanzanite #(
         .write(act_write[1]),
         .address(act_address[15:8]),
         .write_data(act_write_data[127:64]),
-        .write_mask(act_write_mask[127:64]),
+        .write_halves(act_write_halves[3:2]),
         .read_data(act_read_data[127:64])
     );
 
@@ -445,7 +445,7 @@ module tanzanite #(
         .write(act_write[2]),
         .address(act_address[23:16]),
         .write_data(act_write_data[191:128]),
-        .write_mask(act_write_mask[191:128]),
+        .write_halves(act_write_halves[5:4]),
         .read_data(act_read_data[191:128])
     );
 
@@ -458,7 +458,7 @@ module tanzanite #(
         .write(act_write[3]),
         .address(act_address[31:24]),
         .write_data(act_write_data[255:192]),
-        .write_mask(act_write_mask[255:192]),
+        .write_halves(act_write_halves[7:6]),
         .read_data(act_read_data[255:192])
     );
 
@@ -472,7 +472,7 @@ module tanzanite #(
         .write(weight_write[0]),
         .address(weight_address[7:0]),
         .write_data(weight_write_data[63:0]),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(weight_read_data[63:0])
     );
 
@@ -486,7 +486,7 @@ module tanzanite #(
         .write(weight_write[1]),
         .address(weight_address[15:8]),
         .write_data(weight_write_data[127:64]),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(weight_read_data[127:64])
     );
 
@@ -500,7 +500,7 @@ module tanzanite #(
         .write(weight_write[2]),
         .address(weight_address[23:16]),
         .write_data(weight_write_data[191:128]),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(weight_read_data[191:128])
     );
 
@@ -514,7 +514,7 @@ module tanzanite #(
         .write(weight_write[3]),
         .address(weight_address[31:24]),
         .write_data(weight_write_data[255:192]),
-        .write_mask({64{1'b1}}),
+        .write_halves(2'b11),
         .read_data(weight_read_data[255:192])
     );
 

@@ -26,7 +26,7 @@ module tz_requant (
     output wire [3:0]     act_write,
     output wire [31:0]    act_address,
     output wire [255:0]   act_write_data,
-    output wire [255:0]   act_write_mask,
+    output wire [7:0]     act_write_halves,
 
     output wire           head_write,
     output wire [1:0]     head_group,
@@ -283,9 +283,6 @@ module tz_requant (
 `endif
 
     // bank ports, a write takes the place of a read
-    wire [63:0] even_mask = {{32{even_halves[1]}}, {32{even_halves[0]}}};
-    wire [63:0] odd_mask = {{32{odd_halves[1]}}, {32{odd_halves[0]}}};
-
     assign act_enable = act_read_enable | bank_write;
     assign act_write = bank_write;
     assign act_address[7:0] = bank_write[0] ? even_address : act_read_address[7:0];
@@ -293,7 +290,7 @@ module tz_requant (
     assign act_address[23:16] = bank_write[2] ? even_address : act_read_address[23:16];
     assign act_address[31:24] = bank_write[3] ? odd_address : act_read_address[31:24];
     assign act_write_data = {odd_data, even_data, odd_data, even_data};
-    assign act_write_mask = {odd_mask, even_mask, odd_mask, even_mask};
+    assign act_write_halves = {odd_halves, even_halves, odd_halves, even_halves};
 
     // a layer reads one pair and writes the other, so a read never meets a write
     integer check;

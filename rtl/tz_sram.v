@@ -8,7 +8,7 @@ module tz_sram #(
     input  wire        write,
     input  wire [7:0]  address,
     input  wire [63:0] write_data,
-    input  wire [63:0] write_mask,
+    input  wire [1:0]  write_halves,
     output wire [63:0] read_data
 );
 
@@ -55,17 +55,18 @@ module tz_sram #(
         write_data_reg <= write_data_next;
     end
 
-    // a memory that only takes whole words has its mask pins tied high
+    // one write enable for each half word, and tied mask pins for a memory
+    // that only takes whole words
     generate
         if (MASKED) begin : mask
-            reg  [63:0] write_mask_reg;
-            wire [63:0] write_mask_next = write_access ? write_mask : write_mask_reg;
+            reg  [1:0] write_halves_reg;
+            wire [1:0] write_halves_next = write_access ? write_halves : write_halves_reg;
 
             always @(posedge write_clk) begin
-                write_mask_reg <= write_mask_next;
+                write_halves_reg <= write_halves_next;
             end
 
-            assign mask_pins = write_mask_reg;
+            assign mask_pins = {{32{write_halves_reg[1]}}, {32{write_halves_reg[0]}}};
         end else begin : whole_words
             assign mask_pins = {64{1'b1}};
         end
@@ -205,7 +206,7 @@ module tz_sram #(
         if (enable === 1'b1 && write === 1'b1) begin
             written <= 1'b1;
             requested_data <= write_data;
-            requested_mask <= write_mask;
+            requested_mask <= {{32{write_halves[1]}}, {32{write_halves[0]}}};
         end
     end
 `endif
