@@ -121,7 +121,8 @@ module tz_array #(
             assign pair_swap[pair] = swap;
         end
 
-        // a pair's next words load only with the pair's load
+        // a pair's next words load only with the pair's load, and the gate
+        // alone holds them
         for (pair = 0; pair < PAIRS; pair = pair + 1) begin : pairs
             tz_clock_gate u_load_gate (
                 .clk(clk),
@@ -273,7 +274,7 @@ module tz_array #(
             reg [63:0] next_word;
             reg [63:0] current_word;
             wire take_odd = (column % 2 == 0) ? pair_swap[column / 2] : ~pair_swap[column / 2];
-            wire [63:0] next_word_next = pair_load[column / 2] ? (take_odd ? odd_word : even_word) : next_word;
+            wire [63:0] next_word_next = take_odd ? odd_word : even_word;
             wire [63:0] current_word_next = word_advance[column] ? next_word : {8'd0, current_word[63:8]};
             wire word_enable = word_advance[column] | word_shift[column];
             wire word_clock;

@@ -242,12 +242,12 @@ module tz_requant (
 
     // write words on their own clock, which runs only for a position write
     wire        write_clk;
-    wire [63:0] even_data_next = position_write ? (position_parity ? high_word : low_word) : even_data;
-    wire [63:0] odd_data_next = position_write ? (position_parity ? low_word : high_word) : odd_data;
-    wire [1:0]  even_halves_next = position_write ? (position_parity ? {position_offset, 1'b1} : {1'b1, ~position_offset}) : even_halves;
-    wire [1:0]  odd_halves_next = position_write ? (position_parity ? {1'b1, ~position_offset} : {position_offset, 1'b1}) : odd_halves;
-    wire [7:0]  even_address_next = position_write ? (position_parity ? position_address_high : position_address_low) : even_address;
-    wire [7:0]  odd_address_next = position_write ? (position_parity ? position_address_low : position_address_high) : odd_address;
+    wire [63:0] even_data_next = position_parity ? high_word : low_word;
+    wire [63:0] odd_data_next = position_parity ? low_word : high_word;
+    wire [1:0]  even_halves_next = position_parity ? {position_offset, 1'b1} : {1'b1, ~position_offset};
+    wire [1:0]  odd_halves_next = position_parity ? {1'b1, ~position_offset} : {position_offset, 1'b1};
+    wire [7:0]  even_address_next = position_parity ? position_address_high : position_address_low;
+    wire [7:0]  odd_address_next = position_parity ? position_address_low : position_address_high;
 
     tz_clock_gate u_write_gate (
         .clk(clk),
@@ -266,19 +266,22 @@ module tz_requant (
     end
 
 `ifndef SYNTHESIS
-    // The next words hold outside position_write, so a check on the enable could
-    // never fail. The group must equal a free-clocked copy instead.
-    reg [147:0] write_copy;
-    reg         write_copy_loaded;
+    // Only the gate holds the write words, so they must equal the words
+    // presented with the last position write. The copy is taken on the free
+    // clock, apart from the gate.
+    reg [147:0] written_words;
+    reg         written;
 
-    initial write_copy_loaded = 1'b0;
+    initial written = 1'b0;
 
     always @(posedge clk) begin
-        if (write_copy_loaded && rst_n && {even_data, odd_data, even_halves, odd_halves, even_address, odd_address} !== write_copy)
-            $error("write words differ from their free-clocked copy");
+        if (written && {even_data, odd_data, even_halves, odd_halves, even_address, odd_address} !== written_words)
+            $error("write words differ from the words of the last position write");
 
-        write_copy <= {even_data_next, odd_data_next, even_halves_next, odd_halves_next, even_address_next, odd_address_next};
-        write_copy_loaded <= rst_n;
+        if (position_write === 1'b1) begin
+            written <= 1'b1;
+            written_words <= {even_data_next, odd_data_next, even_halves_next, odd_halves_next, even_address_next, odd_address_next};
+        end
     end
 `endif
 

@@ -24,14 +24,12 @@ module tz_sram #(
         read_enable <= enable & ~write;
     end
 
-    // address and data held between accesses
+    // address and data, held between accesses by their gates alone
     wire        access_clk;
     wire        write_clk;
     reg  [7:0]  address_reg;
     reg  [63:0] write_data_reg;
     wire [63:0] mask_pins;
-    wire [7:0]  address_next = enable ? address : address_reg;
-    wire [63:0] write_data_next = write_access ? write_data : write_data_reg;
 
     tz_clock_gate u_access_gate (
         .clk(clk),
@@ -48,22 +46,21 @@ module tz_sram #(
     );
 
     always @(posedge access_clk) begin
-        address_reg <= address_next;
+        address_reg <= address;
     end
 
     always @(posedge write_clk) begin
-        write_data_reg <= write_data_next;
+        write_data_reg <= write_data;
     end
 
     // one write enable for each half word, and tied mask pins for a memory
     // that only takes whole words
     generate
         if (MASKED) begin : mask
-            reg  [1:0] write_halves_reg;
-            wire [1:0] write_halves_next = write_access ? write_halves : write_halves_reg;
+            reg [1:0] write_halves_reg;
 
             always @(posedge write_clk) begin
-                write_halves_reg <= write_halves_next;
+                write_halves_reg <= write_halves;
             end
 
             assign mask_pins = {{32{write_halves_reg[1]}}, {32{write_halves_reg[0]}}};
@@ -169,9 +166,9 @@ module tz_sram #(
 `ifndef SYNTHESIS
     // Address, data and mask must hold what the ports presented with the last
     // request, and tied mask pins are not compared. The copies are taken from
-    // the ports on the free clock, so they do not share the gates' enables or
-    // the next-value selects. The macro keeps its read data until the next
-    // read, so the output register matches it from its first load on.
+    // the ports on the free clock, so they do not share the gates. The macro
+    // keeps its read data until the next read, so the output register matches
+    // it from its first load on.
     reg         output_loaded;
     reg         requested;
     reg         written;
