@@ -48,7 +48,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The chains are stitched by the cells' places after global placement. Stitched
+# on a rough placement before it, the links of registers that placement then
+# moved into a memory channel ran from its mouth to the far end (run r48).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

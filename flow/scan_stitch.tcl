@@ -1,9 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a rough placement to stitch by, since every pin is already placed
-global_placement -density [place_density_with_lb_addon] -overflow 0.3
-
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
