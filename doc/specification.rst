@@ -440,7 +440,10 @@ Memories
 --------
 
 Each SRAM sits in the wrapper ``tz_sram``, which registers every input and the
-read data at the macro. A read therefore returns three cycles after the address
+read data at the macro. The weight banks and tile stores are written in whole
+words, so their byte mask pins (``A_BM``) are tied high. An activation bank is
+written in half words, and its wrapper registers the two half-word enables of
+the write and drives each enable to the 32 mask pins of its half. A read therefore returns three cycles after the address
 leaves its source, plus the transport registers on long paths
 (``TRANSPORT_STAGES``). The sequencer uses one fixed read latency for every
 bank.
@@ -530,7 +533,13 @@ every cycle in which its group, clocked freely, would load a value other than
 the one it holds, so gating changes no register value, no memory access and no
 cycle at the ports. Where a free-clocked group would load values that nothing
 reads, its next value holds outside its load condition, so that the rule
-holds there too. Each enable is a register output or a decode of one or two
+holds there too. Groups that load only in the cycles in which their gate is
+open, and whose load select is the gate's own enable, have no hold
+multiplexer: they load the presented value at every edge of their gated clock,
+and the gate alone holds them. These are the memory wrappers' address, write
+data and half-word enables, the column feeders' ``next_word`` and the
+requantize write words. Their value in every cycle is the value presented at
+their last load, as in release 1.3. Each enable is a register output or a decode of one or two
 gate levels of registers, because the gate's latch closes at the rising edge
 and the gate lies ahead of its registers in the tree. Every enable has a
 defined value in the first cycle after reset. Groups of fewer than about eight
@@ -571,8 +580,9 @@ flip-flops stay on the free clock.
      - 8 each
      - the access request
      - 6 to 33%
-   * - memory wrapper write data and mask
-     - 128 each
+   * - memory wrapper write data, and the two half-word enables of an
+       activation bank
+     - 64 or 66 each
      - a write request
      - 1 to 14%
    * - memory wrapper output register
@@ -650,8 +660,9 @@ shut, so a check conditioned on that enable can never fail. Such a group is
 compared instead, at every rising edge after reset, with a copy that loads the
 same next value on the free clock. Because the copy does not use the gate, a
 gate that opens a cycle late, or not at all, makes the group differ from it.
-Two groups are compared with values taken at their own inputs, so that a fault
-in the load select is found as well.
+The groups that the gate alone holds are compared with the values presented at
+their last load, taken on the free clock, so that a fault in the load select
+or a gate that is stuck open is found as well.
 
 .. list-table::
    :header-rows: 1
@@ -661,17 +672,21 @@ in the load select is found as well.
      - compared with
    * - memory wrapper address
      - the ``address`` presented with the last access request (``enable``)
-   * - memory wrapper write data and mask
-     - the ``write_data`` and ``write_mask`` presented with the last write
-       request (``enable`` and ``write``)
+   * - memory wrapper write data and half-word enables
+     - the ``write_data`` and ``write_halves`` presented with the last write
+       request (``enable`` and ``write``); the tied mask pins of the weight
+       banks and tile stores are not compared
    * - column feeders ``next_word``
      - the word of the read pair taken at the pair's last load, which comes
        ``p`` cycles after ``feed_load`` for pair ``p`` (unless a reset comes
        between)
+   * - requantize write words and addresses
+     - the words, half-word enables and addresses presented with the last
+       position write (``position_write``)
    * - tile-store occupancy vectors, input unit beat state, entries, header,
        payload and counts, configuration and descriptor registers, compressor
-       word stage, flush pick and tile write, gather bin counts, requantize
-       write words, sequencer pending start times, frame-slot ring order
+       word stage, flush pick and tile write, gather bin counts, sequencer
+       pending start times, frame-slot ring order
      - a free-clocked copy of the group
 
 The other checked groups are the weight staging and row skew, the column
