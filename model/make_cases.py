@@ -775,6 +775,70 @@ def case_empty_config(builder, rng, base):
     builder.comment("a ring event with the configuration unchanged")
     builder.event(base + 5, ring_hits(rng, ring_count=4))
 
+def negated_bytes(word):
+    return int.from_bytes(bytes((-byte) & 0xFF for byte in word.to_bytes(8, "little")), "little")
+
+
+def interrupted_event(builder, rng, event_id):
+    hits = ring_hits(rng, ring_count=4)
+    builder.start(event_id)
+    builder.hits(hits[:2 * (len(hits) // 4) + 1])
+
+
+def case_reset_access(builder, rng, base):
+    trained = network.pack_weights(builder.weights)[:4]
+    negated = [negated_bytes(word) for word in trained]
+    builder.configure()
+    builder.event(base, ring_hits(rng, ring_count=3))
+    builder.event(base + 1, ring_hits(rng, ring_count=4))
+
+    builder.comment("reset in mid-event while the two events above are computed; their frames are discarded")
+    interrupted_event(builder, rng, base + 2)
+    builder.reset(0, 4)
+    builder.comment("first beat after reset: a weight header whose payload negates the bytes of words 0 to 3,")
+    builder.comment("then an event at once, computed with reset descriptors")
+    builder.packet(stream.WEIGHT_TARGET, 0, negated)
+    builder.event(base + 3, ring_hits(rng, ring_count=2))
+    builder.configure(weights=False)
+    builder.event(base + 4, ring_hits(rng, ring_count=3))
+    builder.event(base + 5, ring_hits(rng, ring_count=5))
+    builder.pause(5200)
+
+    builder.event(base + 6, ring_hits(rng, ring_count=3))
+    builder.event(base + 7, ring_hits(rng, ring_count=2))
+    builder.comment("reset in mid-event while the two events above are computed")
+    interrupted_event(builder, rng, base + 8)
+    builder.reset(0, 6)
+    builder.comment("first beat after reset: a start word and a hit, so that the tile store is written at once")
+    builder.event(base + 9, ring_hits(rng, ring_count=2))
+    builder.configure(weights=False)
+    builder.event(base + 10, ring_hits(rng, ring_count=4))
+    builder.pause(5200)
+
+    builder.event(base + 11, ring_hits(rng, ring_count=2))
+    builder.event(base + 12, ring_hits(rng, ring_count=3))
+    builder.comment("reset in mid-event while the two events above are computed")
+    interrupted_event(builder, rng, base + 13)
+    builder.reset(0, 3)
+    builder.comment("first beat after reset: a weight header that restores words 0 to 3, then an event at once")
+    builder.packet(stream.WEIGHT_TARGET, 0, trained)
+    builder.event(base + 14, ring_hits(rng, ring_count=3))
+    builder.configure(weights=False)
+    builder.event(base + 15, ring_hits(rng, ring_count=4))
+    builder.event(base + 16, ring_hits(rng, ring_count=2))
+    builder.pause(5200)
+
+    builder.event(base + 17, ring_hits(rng, ring_count=4))
+    builder.event(base + 18, ring_hits(rng, ring_count=1))
+    builder.comment("reset in mid-event while the two events above are computed")
+    interrupted_event(builder, rng, base + 19)
+    builder.reset(0, 5)
+    builder.comment("first beat after reset: a start word and a hit again")
+    builder.event(base + 20, ring_hits(rng, ring_count=3))
+    builder.configure(weights=False)
+    builder.event(base + 21, ring_hits(rng, ring_count=5))
+
+
 CASES = [
     ("workload", case_workload,
      ["Sustained stream at full input rate of twelve ring events with a few hundred hits each."]),
@@ -809,6 +873,9 @@ CASES = [
      ["Empty events of a start beat and an end beat right after events with seven rings."]),
     ("empty_config", case_empty_config,
      ["Configuration headers of length 0, each followed by a start beat and an end beat."]),
+    ("reset_access", case_reset_access,
+     ["Four resets in mid-event while earlier events are computed, each followed at once by a memory access:",
+      "a weight write and then an event, or an event whose first beat holds a hit."]),
 ]
 
 

@@ -15,7 +15,7 @@ SIDE_BY_SIDE_OFFSETS := $(SIDE_BY_SIDE_SOURCES)/offsets
 
 # Project runs beside those of design.json, one word for each run, with the
 # plusargs of one run joined by commas (+test=backpressure,+seed=4).
-PROJECT_RUNS ?= +test=shift_return +test=input_stall +test=end_after_rings +test=empty_config
+PROJECT_RUNS ?= +test=shift_return +test=input_stall +test=end_after_rings +test=empty_config +test=reset_access
 
 # The gate fault delays the enable of one clock gate, named by its file and
 # instance, and the mismatch below must stop the runs. The drain gate of row 3's
