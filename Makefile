@@ -187,7 +187,8 @@ check-layout: flow check-routed check-routed-faults check-tests equivalence equi
 # checks run one after another and each is counted. place and flow are steps,
 # which are not counted, and when one fails every check after it fails without
 # running, since each would start the same stages again.
-CHECKS := check-cases check-bench check-side-by-side check-side-by-side-faults check-gate-checks-faults check-shift-case-fault check-count-faults \
+CHECKS := check-cases check-bench check-side-by-side check-side-by-side-faults check-release-registers \
+          check-release-registers-faults check-gate-checks-faults check-shift-case-fault check-count-faults \
           check-xcheck-rtl check-xcheck-broken \
           place check-floorplan check-moved-macro check-early check-outline-faults \
           flow check-routed check-routed-faults check-scan check-scan-broken check-xcheck-netlist \

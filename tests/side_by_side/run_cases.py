@@ -14,7 +14,11 @@ MISMATCH = re.compile(r"^SIDE BY SIDE MISMATCH .*$", re.MULTILINE)
 COUNTS = re.compile(r"^SIDE BY SIDE compared (\d+) cycles, (\d+) activation-bank writes, (\d+) head groups$",
                     re.MULTILINE)
 BENCH_FAIL = re.compile(r"^BENCH FAIL .*$", re.MULTILINE)
-HARNESS_STOP = re.compile(r"side by side: .*$", re.MULTILINE)
+HARNESS_STOP = re.compile(r"(side by side|release registers): .*$", re.MULTILINE)
+REGISTER_MISMATCH = re.compile(r"^RELEASE REGISTER MISMATCH .*$", re.MULTILINE)
+REGISTER_COUNTS = re.compile(r"^RELEASE REGISTERS compared (\d+) cycles, wrappers (\d+) values with writes in ([0-9a-f]{3}) "
+                             r"\(\d+ writes\), next_word (\d+) values \(\d+ loads\), write words (\d+) values \(\d+ loads\)$",
+                             re.MULTILINE)
 
 
 def run_name(plusargs):
@@ -66,6 +70,8 @@ def main():
     parser.add_argument("--cases", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--offsets", help="declared stream offsets, passed to the comparison")
+    parser.add_argument("--registers", action="store_true",
+                        help="the build compares registers with the release RTL, which takes no offsets")
     parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
                         help="one more run beside those of design.json, for example '+test=NAME +seed=4'")
     parser.add_argument("--jobs", type=int, default=4)
@@ -88,9 +94,11 @@ def main():
     names = [run_name(plusargs) for plusargs in runs]
     if len(set(names)) != len(names):
         sys.exit(f"run_cases: a run is listed twice in {' '.join(names)}")
-    if not args.bench_only and not args.offsets:
+    if not args.bench_only and not args.registers and not args.offsets:
         sys.exit("run_cases: the comparison needs --offsets")
-    offsets = [] if args.bench_only else read_offsets(args.offsets)
+    if args.registers and (args.offsets or args.bench_only):
+        sys.exit("run_cases: the register comparison takes neither --offsets nor --bench-only")
+    offsets = read_offsets(args.offsets) if args.offsets else []
     logs = Path(args.logs)
     logs.mkdir(parents=True, exist_ok=True)
     cases = str(Path(args.cases).resolve()) + "/"
@@ -103,13 +111,14 @@ def main():
 
     broken = []
     failed = []
+    written = 0
     for name, command, (code, output, seconds) in zip(names, commands, results):
         (logs / f"{name}.log").write_text(" ".join(command) + "\n" + output)
 
         passed = code == 0 and re.search(r"^BENCH PASS$", output, re.MULTILINE) is not None
-        mismatch = MISMATCH.search(output)
+        mismatch = (REGISTER_MISMATCH if args.registers else MISMATCH).search(output)
         bench_fail = BENCH_FAIL.search(output)
-        counts = COUNTS.search(output)
+        counts = (REGISTER_COUNTS if args.registers else COUNTS).search(output)
         if code is None:
             verdict = f"TIME-OUT after {args.timeout:g} s"
             broken.append(name)
@@ -121,6 +130,17 @@ def main():
                 failed.append(name)
             else:
                 verdict = f"no verdict (exit {code})"
+                broken.append(name)
+        elif passed and not mismatch and args.registers:
+            values = [int(value, 16 if index == 2 else 10) for index, value in enumerate(counts.groups())] if counts else []
+            if values and all(values):
+                written |= values[2]
+                verdict = (f"pass, {values[0]} cycles, {values[1]} wrapper values, {values[3]} next_word values "
+                           f"and {values[4]} write word values compared")
+                if args.expect_mismatch:
+                    verdict += ", fault not seen"
+            else:
+                verdict = f"FAIL: the run left a register group uncompared ({counts.group(0) if counts else 'no count line'})"
                 broken.append(name)
         elif passed and not mismatch:
             if counts and int(counts.group(2)) > 0 and int(counts.group(3)) > 0:
@@ -156,6 +176,10 @@ def main():
         if failed:
             print(f"FAIL  mismatches in {len(failed)} runs: {' '.join(failed)}")
         status = 1 if broken or failed else 0
+    # every wrapper's write registers must be compared in some run
+    if args.registers and not args.expect_mismatch and written != 0x3FF:
+        print(f"FAIL  the wrappers of mask {0x3FF & ~written:03x} had no write compared in any run")
+        status = 1
     if broken:
         print(f"FAIL  runs without the expected verdict: {' '.join(broken)}")
     sys.exit(status)

@@ -60,11 +60,11 @@ side_by_side_harness := $(SIDE_BY_SIDE_SOURCES)/stream_compare.sv $(SIDE_BY_SIDE
 	$(SIDE_BY_SIDE_SOURCES)/tanzanite_side_by_side.sv
 side_by_side_bench := tb/tanzanite_tb.sv
 
-# $(call side_by_side_build,FOLDER,SOURCES), the executable is FOLDER/obj/bench
+# $(call side_by_side_build,FOLDER,SOURCES[,THREADS]), the executable is FOLDER/obj/bench
 side_by_side_build = $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-	--x-initial unique --x-assign unique --output-groups $(SIDE_BY_SIDE_THREADS) \
-	-j $(SIDE_BY_SIDE_THREADS) --Mdir $(1)/obj -o bench --top-module tanzanite_tb \
+	--x-initial unique --x-assign unique --output-groups $(or $(3),$(SIDE_BY_SIDE_THREADS)) \
+	-j $(or $(3),$(SIDE_BY_SIDE_THREADS)) --Mdir $(1)/obj -o bench --top-module tanzanite_tb \
 	$(side_by_side_models) $(2) $(side_by_side_bench) > $(1)/build.log 2>&1 \
 	|| { tail -n 30 $(1)/build.log; exit 1; }
 
@@ -138,3 +138,48 @@ check-shift-case-fault:
 	  --timeout $(SIDE_BY_SIDE_TIMEOUT) --jobs $(SIDE_BY_SIDE_THREADS) --run '+test=$(SHIFT_CASE)' \
 	  --bench $(SIDE_BY_SIDE)/shift-fault/obj/bench --logs $(SIDE_BY_SIDE)/shift-fault/logs --bench-only
 	grep -E '$(SHIFT_CASE_FAULT_MESSAGE)' $(SIDE_BY_SIDE)/shift-fault/logs/$(SHIFT_CASE).log
+
+# The checkout's RTL beside release 1.3's, with the ports and the registers of
+# the groups that the area recovery changed compared in every cycle.
+RELEASE_COMMIT := 0b26418
+RELEASE_REGISTERS := $(BUILD)/release-registers
+RELEASE_REGISTERS_THREADS := 3
+
+# The fault copy loads one column pair's next words a cycle late, and the
+# comparison must stop on that column's next_word.
+RELEASE_FAULT_FILE := tz_array.v
+RELEASE_FAULT_GATE := u_load_gate
+RELEASE_FAULT_ONLY := pair == 2
+RELEASE_FAULT_MESSAGE := u_array\.columns\[[45]\] next_word is
+
+release_registers_harness := $(SIDE_BY_SIDE_SOURCES)/register_compare.sv $(SIDE_BY_SIDE_SOURCES)/wrapper_compare.sv \
+	$(SIDE_BY_SIDE_SOURCES)/tanzanite_release_registers.sv
+release_registers_cases = python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design design.json --cases tests/cases \
+	--timeout $(SIDE_BY_SIDE_TIMEOUT) --jobs $(RELEASE_REGISTERS_THREADS) --registers \
+	$(foreach run,$(PROJECT_RUNS),--run '$(subst $(side_by_side_comma), ,$(run))')
+
+# $(call release_registers_compare,FOLDER), the checkout's RTL copied to FOLDER/under_test
+release_registers_compare = \
+	$(side_by_side_copy) --commit $(RELEASE_COMMIT) --prefix release_ --out $(1)/release && \
+	$(call side_by_side_build,$(1),$(release_registers_harness) \
+	  -f $(1)/under_test/files.f -f $(1)/release/files.f,$(RELEASE_REGISTERS_THREADS))
+
+.PHONY: check-release-registers check-release-registers-faults
+
+check-release-registers:
+	rm -rf $(RELEASE_REGISTERS)/compare
+	mkdir -p $(RELEASE_REGISTERS)/compare
+	$(side_by_side_copy) --top-name tanzanite_under_test --out $(RELEASE_REGISTERS)/compare/under_test
+	$(call release_registers_compare,$(RELEASE_REGISTERS)/compare)
+	$(release_registers_cases) --bench $(RELEASE_REGISTERS)/compare/obj/bench --logs $(RELEASE_REGISTERS)/compare/logs
+
+check-release-registers-faults:
+	rm -rf $(RELEASE_REGISTERS)/fault
+	mkdir -p $(RELEASE_REGISTERS)/fault
+	$(side_by_side_copy) --top-name tanzanite_under_test --out $(RELEASE_REGISTERS)/fault/under_test
+	python3 $(SIDE_BY_SIDE_SOURCES)/delay_gate.py $(RELEASE_REGISTERS)/fault/under_test/$(RELEASE_FAULT_FILE) \
+	  $(RELEASE_FAULT_GATE) --only '$(RELEASE_FAULT_ONLY)'
+	! cmp -s rtl/$(RELEASE_FAULT_FILE) $(RELEASE_REGISTERS)/fault/under_test/$(RELEASE_FAULT_FILE)
+	$(call release_registers_compare,$(RELEASE_REGISTERS)/fault)
+	$(release_registers_cases) --bench $(RELEASE_REGISTERS)/fault/obj/bench --logs $(RELEASE_REGISTERS)/fault/logs \
+	  --expect-mismatch '$(RELEASE_FAULT_MESSAGE)'
