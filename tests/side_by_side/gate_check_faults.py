@@ -18,8 +18,11 @@ def fail(message):
     sys.exit(f"gate_check_faults: {message}")
 
 
+KINDS = ("late", "open")
+
+
 def read_table(path):
-    """Return {(file, instance, occurrence): [message patterns]} in the table's order."""
+    """Return {(file, instance, occurrence, kind): [message patterns]} in the table's order."""
     faults = {}
     try:
         lines = Path(path).read_text().splitlines()
@@ -28,38 +31,41 @@ def read_table(path):
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
-        fields = line.split(None, 3)
-        if len(fields) != 4 or not (fields[2] == "-" or fields[2].isdigit()):
-            fail(f"{path}:{number}: not a file, an instance, an occurrence and a message: {line}")
-        file, instance, occurrence, message = fields
+        fields = line.split(None, 4)
+        if len(fields) != 5 or not (fields[2] == "-" or fields[2].isdigit()) or fields[3] not in KINDS:
+            fail(f"{path}:{number}: not a file, an instance, an occurrence, a kind ({' or '.join(KINDS)}) "
+                 f"and a message: {line}")
+        file, instance, occurrence, kind, message = fields
         try:
             re.compile(message)
         except re.error as error:
             fail(f"{path}:{number}: the message is no pattern: {error}")
-        faults.setdefault((file, instance, occurrence), []).append(message)
+        faults.setdefault((file, instance, occurrence, kind), []).append(message)
     if not faults:
         fail(f"{path} lists no fault")
     return faults
 
 
 def plusarg(fault):
-    file, instance, occurrence = fault
+    file, instance, occurrence, kind = fault
     name = f"gate_fault_{Path(file).stem}_{instance}"
-    return name if occurrence == "-" else f"{name}_{occurrence}"
+    return f"{name}_{kind}" if occurrence == "-" else f"{name}_{occurrence}_{kind}"
 
 
 def apply(args, faults):
     delay = Path(__file__).with_name("delay_gate.py")
     for fault in faults:
-        file, instance, occurrence = fault
+        file, instance, occurrence, kind = fault
         target = Path(args.rtl) / file
         original = target.read_text()
         command = [sys.executable, str(delay), str(target), instance, "--plusarg", plusarg(fault)]
         if occurrence != "-":
             command += ["--occurrence", occurrence]
+        if kind == "open":
+            command.append("--open")
         result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0 or target.read_text() == original:
-            fail(f"{instance} in {file} was not delayed: {result.stdout}{result.stderr}".strip())
+            fail(f"{instance} in {file} was not changed ({kind}): {result.stdout}{result.stderr}".strip())
         print(result.stdout.strip())
 
 
@@ -120,7 +126,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", required=True)
     sub = parser.add_subparsers(dest="step", required=True)
-    put = sub.add_parser("apply", help="delay every gate of the table in a copy, each behind its own plusarg")
+    put = sub.add_parser("apply", help="put every fault of the table into a copy, each behind its own plusarg")
     put.add_argument("--rtl", required=True, help="folder of the copied RTL")
     check = sub.add_parser("run", help="one run without a fault, then one run for each fault")
     check.add_argument("--bench", required=True, help="simulator executable built from the copy")
