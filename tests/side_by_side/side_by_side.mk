@@ -152,6 +152,13 @@ RELEASE_FAULT_GATE := u_load_gate
 RELEASE_FAULT_ONLY := pair == 2
 RELEASE_FAULT_MESSAGE := u_array\.columns\[[45]\] next_word is
 
+# The mask fault drives the upper half of every activation bank's A_BM from
+# the lower half-word enable, and the comparison must stop on a bank's A_BM.
+RELEASE_MASK_FAULT_FILE := tz_sram.v
+RELEASE_MASK_FAULT_FROM := {{32{write_halves_reg[1]}}, {32{write_halves_reg[0]}}}
+RELEASE_MASK_FAULT_TO := {{32{write_halves_reg[0]}}, {32{write_halves_reg[0]}}}
+RELEASE_MASK_FAULT_MESSAGE := u_act_bank[0-3] A_BM is
+
 release_registers_harness := $(SIDE_BY_SIDE_SOURCES)/register_compare.sv $(SIDE_BY_SIDE_SOURCES)/wrapper_compare.sv \
 	$(SIDE_BY_SIDE_SOURCES)/tanzanite_release_registers.sv
 release_registers_cases = python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design design.json --cases tests/cases \
@@ -174,8 +181,8 @@ check-release-registers:
 	$(release_registers_cases) --bench $(RELEASE_REGISTERS)/compare/obj/bench --logs $(RELEASE_REGISTERS)/compare/logs
 
 check-release-registers-faults:
-	rm -rf $(RELEASE_REGISTERS)/fault
-	mkdir -p $(RELEASE_REGISTERS)/fault
+	rm -rf $(RELEASE_REGISTERS)/fault $(RELEASE_REGISTERS)/mask-fault
+	mkdir -p $(RELEASE_REGISTERS)/fault $(RELEASE_REGISTERS)/mask-fault
 	$(side_by_side_copy) --top-name tanzanite_under_test --out $(RELEASE_REGISTERS)/fault/under_test
 	python3 $(SIDE_BY_SIDE_SOURCES)/delay_gate.py $(RELEASE_REGISTERS)/fault/under_test/$(RELEASE_FAULT_FILE) \
 	  $(RELEASE_FAULT_GATE) --only '$(RELEASE_FAULT_ONLY)'
@@ -183,3 +190,12 @@ check-release-registers-faults:
 	$(call release_registers_compare,$(RELEASE_REGISTERS)/fault)
 	$(release_registers_cases) --bench $(RELEASE_REGISTERS)/fault/obj/bench --logs $(RELEASE_REGISTERS)/fault/logs \
 	  --expect-mismatch '$(RELEASE_FAULT_MESSAGE)'
+	$(side_by_side_copy) --top-name tanzanite_under_test --out $(RELEASE_REGISTERS)/mask-fault/under_test
+	python3 -c 'import sys, pathlib; path = pathlib.Path(sys.argv[1]); text = path.read_text(); \
+	  sys.exit("mask fault: the text is not in " + sys.argv[1] + " exactly once") if text.count(sys.argv[2]) != 1 \
+	  else path.write_text(text.replace(sys.argv[2], sys.argv[3]))' \
+	  $(RELEASE_REGISTERS)/mask-fault/under_test/$(RELEASE_MASK_FAULT_FILE) '$(RELEASE_MASK_FAULT_FROM)' '$(RELEASE_MASK_FAULT_TO)'
+	! cmp -s rtl/$(RELEASE_MASK_FAULT_FILE) $(RELEASE_REGISTERS)/mask-fault/under_test/$(RELEASE_MASK_FAULT_FILE)
+	$(call release_registers_compare,$(RELEASE_REGISTERS)/mask-fault)
+	$(release_registers_cases) --bench $(RELEASE_REGISTERS)/mask-fault/obj/bench --logs $(RELEASE_REGISTERS)/mask-fault/logs \
+	  --expect-mismatch '$(RELEASE_MASK_FAULT_MESSAGE)'
