@@ -99,7 +99,7 @@ module tanzanite #(
 
     // memory wrappers, with the mask as the macro sees it
 `define WRAPPER_COMPARE(name) \
-    wrapper_compare #(.UNIT(`"name`")) u_``name ( \
+    wrapper_compare #(.UNIT(`"name`")) name``_registers ( \
         .clk(clk), \
         .checking(checking), \
         .cycle(cycle), \
@@ -189,17 +189,17 @@ module tanzanite #(
         bit [9:0] written;
         longint wrapper_writes = 0;
 
-        wrapper_compared = u_u_tile_store0.total + u_u_tile_store1.total + u_u_act_bank0.total + u_u_act_bank1.total
-                         + u_u_act_bank2.total + u_u_act_bank3.total + u_u_weight_bank0.total + u_u_weight_bank1.total
-                         + u_u_weight_bank2.total + u_u_weight_bank3.total;
-        wrapper_writes = u_u_tile_store0.loads[4] + u_u_tile_store1.loads[4] + u_u_act_bank0.loads[4] + u_u_act_bank1.loads[4]
-                       + u_u_act_bank2.loads[4] + u_u_act_bank3.loads[4] + u_u_weight_bank0.loads[4] + u_u_weight_bank1.loads[4]
-                       + u_u_weight_bank2.loads[4] + u_u_weight_bank3.loads[4];
-        written = {u_u_weight_bank3.compared[4] > 0, u_u_weight_bank2.compared[4] > 0,
-                   u_u_weight_bank1.compared[4] > 0, u_u_weight_bank0.compared[4] > 0,
-                   u_u_act_bank3.compared[4] > 0, u_u_act_bank2.compared[4] > 0,
-                   u_u_act_bank1.compared[4] > 0, u_u_act_bank0.compared[4] > 0,
-                   u_u_tile_store1.compared[4] > 0, u_u_tile_store0.compared[4] > 0};
+        wrapper_compared = u_tile_store0_registers.total + u_tile_store1_registers.total + u_act_bank0_registers.total + u_act_bank1_registers.total
+                         + u_act_bank2_registers.total + u_act_bank3_registers.total + u_weight_bank0_registers.total + u_weight_bank1_registers.total
+                         + u_weight_bank2_registers.total + u_weight_bank3_registers.total;
+        wrapper_writes = u_tile_store0_registers.loads[4] + u_tile_store1_registers.loads[4] + u_act_bank0_registers.loads[4] + u_act_bank1_registers.loads[4]
+                       + u_act_bank2_registers.loads[4] + u_act_bank3_registers.loads[4] + u_weight_bank0_registers.loads[4] + u_weight_bank1_registers.loads[4]
+                       + u_weight_bank2_registers.loads[4] + u_weight_bank3_registers.loads[4];
+        written = {u_weight_bank3_registers.compared[4] > 0, u_weight_bank2_registers.compared[4] > 0,
+                   u_weight_bank1_registers.compared[4] > 0, u_weight_bank0_registers.compared[4] > 0,
+                   u_act_bank3_registers.compared[4] > 0, u_act_bank2_registers.compared[4] > 0,
+                   u_act_bank1_registers.compared[4] > 0, u_act_bank0_registers.compared[4] > 0,
+                   u_tile_store1_registers.compared[4] > 0, u_tile_store0_registers.compared[4] > 0};
         for (int index = 0; index < COLUMNS; index++) begin
             next_word_total += next_word_compared[index];
             next_word_load_total += next_word_loads[index];
