@@ -200,6 +200,8 @@ CHECKS = \
 	check-bench:none:$(BENCH_THREADS) \
 	check-side-by-side:none:$(SIDE_BY_SIDE_THREADS):side-by-side/compare \
 	check-side-by-side-faults:none:$(SIDE_BY_SIDE_THREADS):side-by-side/compare \
+	check-release-registers:none:$(RELEASE_REGISTERS_THREADS) \
+	check-release-registers-faults:none:$(RELEASE_REGISTERS_THREADS) \
 	check-gate-checks-faults:none:$(SIDE_BY_SIDE_THREADS) \
 	check-shift-case-fault:none:$(SIDE_BY_SIDE_THREADS) \
 	check-count-faults:none:1 \
