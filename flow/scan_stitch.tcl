@@ -62,7 +62,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
     lappend ordered [list [lindex $ends $chain]]
 
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Placement buffers the ports before the chains exist, so each scan input
+    # gets its buffer here. Hold repair does not work on a port's own net, and
+    # the first flop of a chain placed beside its port missed hold by 0.03 ns.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set start [odb::dbInst_create $block $buffer "scan_in_buffer$chain"]
+    [$start findITerm A] connect [$port getNet]
+    set source [odb::dbNet_create $block "scan_in_chain$chain"]
+    [$start findITerm X] connect $source
+    set pin [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer getHeight])}]
+    $start setLocation $x $y
+    $start setPlacementStatus PLACED
+
     foreach flop $ordered {
         set inst [lindex $flop 0]
         [$inst findITerm SCD] connect $source
