@@ -379,7 +379,7 @@ proc tie_kind {inst} {
 
 # cells that the flow adds, by name
 set flow_names {
-    {^(input|output)[0-9]+$} port
+    {^(input|output)[0-9]+$|^scan_(in|out)_buffer[0-9]+$} port
     {^hold[0-9]+$} hold
     {^(rebuffer|split|wire|fanout|load_slew|max_length|max_cap)[0-9]+$} repair
     {^(remap|clone)[0-9]+$} repair_logic
