@@ -60,22 +60,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/memory_clocks.tcl
 # the tree builder would spend up to a tenth of the period on skew for timing;
-# the plan holds the registers within 150 ps, less a reserve for routing.
-# These arguments replace the flow's own, so the cluster size of 8, which the
-# library's fanout limit needs, is repeated here
+# the plan holds the registers within 150 ps, less a reserve for routing and
+# for the memory branches. With a bound of 0.12 ns the tree of release 1.4's
+# netlist kept 153 ps of skew with inverters (run r50) and 182 ps with
+# buffers alone (run r51); 0.08 ns gives 78 ps. These arguments replace the
+# flow's own, so the cluster size of 8, which the library's fanout limit
+# needs, is repeated here
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.12
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# each memory clock leads its output registers by at least 0.50 ns after the
-# constraints' derates, 0.10 ns over the 0.40 ns of the timing budget, since
-# routing took up to 0.085 ns off a lead (run r44), and by at most 0.60 ns
-# before derates, since routing added up to 0.06 ns and the advance limit is
-# 0.7 ns
-export MEMORY_CLOCK_LEAD = 0.50
+# each memory clock leads its output registers by at least 0.45 ns after the
+# constraints' derates, against the 0.40 ns of the timing budget, and by at
+# most 0.60 ns before derates, since the advance limit is 0.7 ns. With the
+# branch buffer beside the tapped net's driver, routing added 0.02 to 0.26 ns
+# to every lead (run r53), where the long wire routed on the clock layers came
+# out faster than priced; with the buffer at the memory it had taken up to
+# 0.085 ns off a lead (run r44), and the least lead was 0.50 ns
+export MEMORY_CLOCK_LEAD = 0.45
 export MEMORY_CLOCK_LEAD_MOST = 0.60
 export MEMORY_CLOCK_DERATES = 0.95 1.05
-export MEMORY_CLOCK_BUFFER = sg13g2_buf_4
+# the branch buffer drives about 1,000 um of wire from the tree to the memory
+export MEMORY_CLOCK_BUFFER = sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.1
 # sign-off's slow corner takes 12% more wire capacitance than the flow's estimate
 export SETUP_SLACK_MARGIN = 0.2

@@ -1,5 +1,5 @@
-# Each memory clock is a branch of its own: a buffer beside the memory, driven
-# from the net that clocks the memory's output-register gate, so that memory
+# Each memory clock is a branch of its own: a buffer driven from the net that
+# clocks the memory's output-register gate, so that memory
 # and output registers share the tree down to that gate and the memory leads
 # them by the gate and its subtree, less the buffer. Where that net is full, or
 # the lead falls short, the buffer moves up the tree one net at a time.
@@ -66,16 +66,17 @@ foreach entry $::memory_clock_pins {
         }
     }
 
-    # the buffer stands on the memory's clock pin, on a net of its own
+    # The buffer stands beside the driver of the net that it taps and drives
+    # the wire to the memory's clock pin on a net of its own, so that the
+    # tree's net gains one short stub. Standing at the memory, it lengthened
+    # the tapped net by about 1,000 um, and the registers on that net came
+    # late (run r51).
     set label [string map {. _} $wrapper]
     set buffer [odb::dbInst_create $block $buffer_master memory_clock_$label]
     set clock_net [odb::dbNet_create $block memory_clock_${label}_pin]
     $clock_net setSigType CLOCK
     [$buffer findITerm X] connect $clock_net
     $pin connect $clock_net
-    set box [$pin getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
 
     set chosen ""
     foreach tap [nets_above [[$gate findITerm CLK] getNet]] {
@@ -84,10 +85,12 @@ foreach entry $::memory_clock_pins {
             utl::report "Clock: $name passes over [$tap getName] with $loads loads"
             continue
         }
+        set driver [driver_of $tap]
         [$buffer findITerm A] connect $tap
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
         set memory_arrival [nominal_arrival $name/A_CLK]
-        set driver [driver_of $tap]
         set common [nominal_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
         set register_arrival 1e9
         foreach output $outputs {
@@ -122,7 +125,7 @@ foreach entry $::memory_clock_pins {
         [$delay findITerm A] connect $tap
         [$delay findITerm X] connect $delay_net
         $input connect $delay_net
-        $delay setLocation [$box xMin] [$box yMin]
+        $delay setLocation {*}[$buffer getLocation]
         $delay setPlacementStatus PLACED
         estimate_parasitics -placement
         set delayed [nominal_arrival $name/A_CLK]
