@@ -161,16 +161,21 @@ Clocking
 the registers and clock gates alone: ``flow/memory_clocks.tcl`` takes the
 memories' clock pins off the clock net before the tree is built, and
 ``flow/cts.tcl`` then gives each memory clock a branch of its own. A
-``sg13g2_buf_4`` stands at the memory's clock pin and is driven from the net
-that clocks the memory's output-register gate, so that the memory and its
-output registers share the tree down to that gate and the memory leads them
-by the gate and its subtree, less the buffer. Where that net already has the
-fanout limit of 8 loads, or the lead after the constraints' derates stays
-below ``MEMORY_CLOCK_LEAD`` (0.50 ns), the buffer moves up the tree one net at
-a time. The tap always lies above the gate, on the ungated tree. A tap whose
-lead before derates exceeds ``MEMORY_CLOCK_LEAD_MOST`` (0.60 ns) gets
-further buffers in series, as long as the lead after derates stays at
-``MEMORY_CLOCK_LEAD``. The tree's nets are routed on Metal4 to TopMetal1.
+``sg13g2_buf_16`` is driven from the net that clocks the memory's
+output-register gate, so that the memory and its output registers share the
+tree down to that gate and the memory leads them by the gate and its
+subtree, less the branch. The buffer stands beside the driver of the net that
+it taps and drives the wire to the memory's clock pin on a net of its own, so
+that the tree's net gains one short stub. Until release 1.3 it stood at the
+memory's clock pin, and the tapped net ran about 1,000 um further to reach it,
+which made the registers on that net late: on release 1.4's netlist the
+memory branches added 0.08 ns to the tree builder's spread that way (run
+r51). Where the tapped net already has the fanout limit of 8 loads, or the
+lead after the constraints' derates stays below ``MEMORY_CLOCK_LEAD``
+(0.45 ns), the buffer moves up the tree one net at a time. The tap always lies
+above the gate, on the ungated tree. A tap whose lead before derates exceeds
+``MEMORY_CLOCK_LEAD_MOST`` (0.60 ns) gets further buffers in series beside
+the first, as long as the lead after derates stays at ``MEMORY_CLOCK_LEAD``. The tree's nets are routed on Metal4 to TopMetal1.
 TopMetal1 is the one vertical layer above a memory, and without it a leaf net
 whose loads lay on both sides of ``u_tile_store0`` went round the strip on
 227 um of wire and its two output gates came 0.2 ns late (run r44). The lead that
@@ -188,7 +193,12 @@ zero, the worst -1.268 ns at ``u_act_bank0`` (run r39). With the designed
 branches none is below zero after the tree (run r40).
 
 The tree builder may spend up to a tenth of the period on skew for timing
-unless it is bounded, so the tree is built with ``-max_skew 0.12``. Its trunk
+unless it is bounded, so the tree is built with ``-max_skew 0.08``. With
+0.12 ns, release 1.4's netlist got a tree of 153 ps skew from inverters and
+buffers (run r50) and of 182 ps from buffers alone (run r51), against 122 ps
+for release 1.3's. The builder chooses the cell family by itself; it kept to
+buffers alone for release 1.3's netlist and took inverters as well for
+release 1.4's. Its trunk
 nets, which reach no register, are routed on Metal4 and Metal5 only, the
 layers on which the tree builder prices them. Routed on any layer, the trunks
 came out 40 to 155 ps faster than priced, by an amount that changed across the
@@ -308,10 +318,15 @@ Scan
 
 ``flow/scan_swap.tcl`` swaps every flip-flop but the two of the reset
 synchronizer for its scan twin after the floorplan and joins the scan enable.
-``flow/scan_stitch.tcl`` stitches 16 chains by location after a first global
+``flow/scan_stitch.tcl`` stitches 16 chains by location after global
 placement, in east-west bands that snake north and south, each ending on the
 flop with a reset nearest to its scan output, so that the scan outputs are
-known from reset on. The flow repairs the shift paths together with the
+known from reset on. Each scan input and output passes one buffer, which the
+stitch places, since placement buffers the ports before the chains exist and
+hold repair does not work on a port's own net. Until release 1.3 the chains
+were stitched on a rough placement of their own, which placement then
+changed, and links from a memory channel's mouth to registers up to 800 um
+inside it crowded the mouth (run r48). The flow repairs the shift paths together with the
 function paths because its constraints leave ``scan_en`` free.
 
 Memory read budget

@@ -868,9 +868,10 @@ common part cancels. The read path then meets its budget when
 
 The lead must therefore be at least 0.40 ns after derates at the slow corner,
 which covers a buffer on the read data even at the transition limit. The tree
-aims at 0.50 ns before routing, 0.10 ns over the minimum, because routing
-moved a lead by up to 0.085 ns (run r44), and at most 0.60 ns before
-derates, which keeps the advance under its limit after routing.
+aims at 0.45 ns after derates before routing, 0.05 ns over the minimum,
+because routing added 0.02 to 0.26 ns to every lead once each branch drove
+its own wire to the memory (run r53), and at most 0.60 ns before derates,
+which keeps the advance under its limit after routing.
 
 The advance is the mean register clock arrival less the arrival at
 ``A_CLK``, without derates, at each corner. It must lie between 0 and 0.7 ns.
