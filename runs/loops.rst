@@ -1,8 +1,8 @@
-Accumulate loops of run r48
+Accumulate loops of run r54
 ===========================
 
 Written by ``make loops`` (``scripts/loop_paths.tcl``) from the routed layout
-of run r48, commit 271e160.
+of run r54, commit 439f9b8.
 
 Timing is at the slow corner of ``sg13g2_stdcell_slow_1p08V_125C``
 (1.08 V, 125 C), with parasitics extracted from the routed wires
@@ -27,30 +27,30 @@ register or the clock::
 
 The worst 20 cells and the best, by their worst path:
 
-====  ======  ===  ==========  ==============================================================  =========================================================
-rank  column  row  slack (ns)  start point                                                     end point
-====  ======  ===  ==========  ==============================================================  =========================================================
-1     4       3    +0.495      ``u_array.columns[4].cells[3].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[4].cells[3].u_cell.acc[18]$_DFF_P_/D``
-2     9       10   +0.510      ``u_array.columns[9].cells[10].u_cell.first_reg$_DFF_PN0_/Q``   ``u_array.columns[9].cells[10].u_cell.acc[23]$_DFF_P_/D``
-3     5       0    +0.531      ``u_array.columns[5].cells[0].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[5].cells[0].u_cell.acc[23]$_DFF_P_/D``
-4     6       2    +0.535      ``u_array.columns[6].cells[2].u_cell.act_reg[0]$_DFF_P_/Q``     ``u_array.columns[6].cells[2].u_cell.acc[23]$_DFF_P_/D``
-5     9       9    +0.553      ``u_array.columns[9].cells[9].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[9].cells[9].u_cell.acc[23]$_DFF_P_/D``
-6     3       0    +0.556      ``u_array.columns[3].cells[0].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[3].cells[0].u_cell.acc[23]$_DFF_P_/D``
-7     9       4    +0.560      ``u_array.columns[9].cells[4].u_cell.act_reg[1]$_DFF_P_/Q``     ``u_array.columns[9].cells[4].u_cell.acc[23]$_DFF_P_/D``
-8     0       5    +0.562      ``u_array.columns[0].cells[5].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[0].cells[5].u_cell.acc[23]$_DFF_P_/D``
-9     8       3    +0.564      ``u_array.columns[8].cells[3].u_cell.act_reg[1]$_DFF_P_/Q``     ``u_array.columns[8].cells[3].u_cell.acc[19]$_DFF_P_/D``
-10    6       6    +0.570      ``u_array.columns[6].cells[6].u_cell.weight_reg[1]$_DFF_P_/Q``  ``u_array.columns[6].cells[6].u_cell.acc[23]$_DFF_P_/D``
-11    10      0    +0.573      ``u_array.columns[10].cells[0].u_cell.first_reg$_DFF_PN0_/Q``   ``u_array.columns[10].cells[0].u_cell.acc[23]$_DFF_P_/D``
-12    5       3    +0.574      ``u_array.columns[5].cells[3].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[5].cells[3].u_cell.acc[23]$_DFF_P_/D``
-13    0       1    +0.589      ``u_array.columns[0].cells[1].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[0].cells[1].u_cell.acc[23]$_DFF_P_/D``
-14    9       5    +0.598      ``u_array.columns[9].cells[5].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[9].cells[5].u_cell.acc[23]$_DFF_P_/D``
-15    9       0    +0.616      ``u_array.columns[9].cells[0].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[9].cells[0].u_cell.acc[17]$_DFF_P_/D``
-16    0       8    +0.624      ``u_array.columns[0].cells[8].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[0].cells[8].u_cell.acc[23]$_DFF_P_/D``
-17    8       8    +0.632      ``u_array.columns[8].cells[8].u_cell.weight_reg[2]$_DFF_P_/Q``  ``u_array.columns[8].cells[8].u_cell.acc[23]$_DFF_P_/D``
-18    7       8    +0.641      ``u_array.columns[7].cells[8].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[7].cells[8].u_cell.acc[23]$_DFF_P_/D``
-19    8       10   +0.641      ``u_array.columns[8].cells[10].u_cell.first_reg$_DFF_PN0_/Q``   ``u_array.columns[8].cells[10].u_cell.acc[23]$_DFF_P_/D``
-20    3       3    +0.642      ``u_array.columns[3].cells[3].u_cell.weight_reg[1]$_DFF_P_/Q``  ``u_array.columns[3].cells[3].u_cell.acc[23]$_DFF_P_/D``
-132   4       4    +1.157      ``u_array.columns[4].cells[4].u_cell.weight_reg[3]$_DFF_P_/Q``  ``u_array.columns[4].cells[4].u_cell.acc[20]$_DFF_P_/D``
-====  ======  ===  ==========  ==============================================================  =========================================================
+====  ======  ===  ==========  ===============================================================  =========================================================
+rank  column  row  slack (ns)  start point                                                      end point
+====  ======  ===  ==========  ===============================================================  =========================================================
+1     0       0    +0.485      ``u_array.columns[0].cells[0].u_cell.weight_reg[2]$_DFF_P_/Q``   ``u_array.columns[0].cells[0].u_cell.acc[22]$_DFF_P_/D``
+2     2       7    +0.504      ``u_array.columns[2].cells[7].u_cell.weight_reg[1]$_DFF_P_/Q``   ``u_array.columns[2].cells[7].u_cell.acc[23]$_DFF_P_/D``
+3     6       9    +0.510      ``u_array.columns[6].cells[9].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[6].cells[9].u_cell.acc[23]$_DFF_P_/D``
+4     9       1    +0.523      ``u_array.columns[9].cells[1].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[9].cells[1].u_cell.acc[23]$_DFF_P_/D``
+5     9       6    +0.525      ``u_array.columns[9].cells[6].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[9].cells[6].u_cell.acc[23]$_DFF_P_/D``
+6     7       5    +0.533      ``u_array.columns[7].cells[5].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[7].cells[5].u_cell.acc[20]$_DFF_P_/D``
+7     3       7    +0.587      ``u_array.columns[3].cells[7].u_cell.weight_reg[1]$_DFF_P_/Q``   ``u_array.columns[3].cells[7].u_cell.acc[23]$_DFF_P_/D``
+8     9       9    +0.593      ``u_array.columns[9].cells[9].u_cell.act_reg[0]$_DFF_P_/Q``      ``u_array.columns[9].cells[9].u_cell.acc[23]$_DFF_P_/D``
+9     5       0    +0.596      ``u_array.columns[5].cells[0].u_cell.act_reg[1]$_DFF_P_/Q``      ``u_array.columns[5].cells[0].u_cell.acc[23]$_DFF_P_/D``
+10    6       5    +0.603      ``u_array.columns[6].cells[5].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[6].cells[5].u_cell.acc[23]$_DFF_P_/D``
+11    9       11   +0.605      ``u_array.columns[9].cells[11].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[9].cells[11].u_cell.acc[17]$_DFF_P_/D``
+12    5       2    +0.610      ``u_array.columns[5].cells[2].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[5].cells[2].u_cell.acc[22]$_DFF_P_/D``
+13    6       2    +0.619      ``u_array.columns[6].cells[2].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[6].cells[2].u_cell.acc[21]$_DFF_P_/D``
+14    0       11   +0.624      ``u_array.columns[0].cells[11].u_cell.weight_reg[2]$_DFF_P_/Q``  ``u_array.columns[0].cells[11].u_cell.acc[22]$_DFF_P_/D``
+15    3       0    +0.625      ``u_array.columns[3].cells[0].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[3].cells[0].u_cell.acc[22]$_DFF_P_/D``
+16    10      4    +0.625      ``u_array.columns[10].cells[4].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[10].cells[4].u_cell.acc[20]$_DFF_P_/D``
+17    2       6    +0.630      ``u_array.columns[2].cells[6].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[2].cells[6].u_cell.acc[23]$_DFF_P_/D``
+18    8       7    +0.632      ``u_array.columns[8].cells[7].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[8].cells[7].u_cell.acc[23]$_DFF_P_/D``
+19    8       10   +0.641      ``u_array.columns[8].cells[10].u_cell.first_reg$_DFF_PN0_/Q``    ``u_array.columns[8].cells[10].u_cell.acc[23]$_DFF_P_/D``
+20    5       7    +0.645      ``u_array.columns[5].cells[7].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[5].cells[7].u_cell.acc[23]$_DFF_P_/D``
+132   2       1    +1.076      ``u_array.columns[2].cells[1].u_cell.first_reg$_DFF_PN0_/Q``     ``u_array.columns[2].cells[1].u_cell.acc[23]$_DFF_P_/D``
+====  ======  ===  ==========  ===============================================================  =========================================================
 
-The worst slack is +0.495 ns, in column 4, row 3.
+The worst slack is +0.485 ns, in column 0, row 0.
