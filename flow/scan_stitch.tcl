@@ -103,3 +103,44 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     utl::report "Scan: chain $chain has [llength $ordered] flops"
 }
+
+# Timing-driven placement rebuffers the paths to the ports and can take away
+# the buffers that placement put at them (every output of run r57 was driven
+# from 250 to 450 um inside the die, and the hand-off timing models then read
+# those outputs up to 8.5 ps early). Each signal port gets its buffer back at
+# its pin, and the port's net is not touched again.
+set port_buffer sg13g2_buf_1
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match "scan_*" $name]} {
+        continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(input|output)[0-9]+$} [[$iterm getInst] getName]] && [llength [$net getITerms]] == 1} {
+            set buffered 1
+        }
+    }
+    if {$buffered || $name in $clock_ports} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 5 * $dbu) / double($dbu)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 5 * $dbu) / double($dbu)}]
+    set kind [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+    if {$kind eq "input"} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] -buffer_name input
+    } else {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [list $x $y] -buffer_name output
+    }
+    $net setDoNotTouch 1
+    utl::report "Scan: port $name buffered again at its pin"
+}
