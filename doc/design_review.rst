@@ -818,9 +818,9 @@ changed for each finding below.
        1.3's later cells. Both databases are counted by cell kind before the
        sources are ranked.
      - the outline check on the floorplan database (at most 62.0%, seen to
-       fail at 62.10%): 61.44% in run r54; sign-off's ``cell_area_um2``:
-       2,319,698 um2 in run s26
-     - closed, r54 and s26
+       fail at 62.10%): 61.44% in run r58; sign-off's ``cell_area_um2``:
+       2,325,582 um2 in run s28
+     - closed, r58 and s28
    * - A2
      - The sources first named fell short and were overcounted. 384 of the
        1,360 wrapper "hold multiplexers" are constant write masks (all ones
@@ -835,8 +835,8 @@ changed for each finding below.
        22,000 um2). With the one-net multiplexers (about 28,700 um2) the
        total is about 78,600 um2 at the floorplan.
      - the area by unit and cell kind before and after
-       (``runs/r49_r54_release_1_4.rst``); the outline check
-     - closed, r54
+       (``runs/r49_r58_release_1_4.rst``); the outline check
+     - closed, r58
    * - A3
      - Removing a hold multiplexer breaks the free-clocked gate checks. A
        write loads W1 into the requantize write words and into their copy.
@@ -871,10 +871,10 @@ changed for each finding below.
      - Each setting is confirmed on a routed layout with sign-off's setup
        and hold at both corners and in both modes and with the workload
        power. The 0.2 ns setup margin and the hold margins are kept.
-     - sign-off's timing and power on each candidate layout (runs s25 and
-       s26); no synthesis or repair setting was changed, and the scan and
-       tree settings were judged on routed layouts
-     - closed, s26
+     - sign-off's timing and power on the candidate layouts (runs s25, s26
+       and s28); no synthesis or repair setting was changed, and the scan and
+       tree settings were judged on routed layouts (runs r49 to r58)
+     - closed, s28
    * - A5
      - The memory branches' series buffers were named beside the growth of
        the clock insertion, yet release 1.2's RTL at 5.88 ns (run r39)
@@ -901,11 +901,11 @@ the rows above had been taken into the plan, and the rows below were added.
      - severity
      - fix
      - the clock-tree record (``runs/r38_r48_clock_insertion.rst``) and
-       ``make clock-levels`` on run r54 after the tree (13 levels, 1.994 ns);
+       ``make clock-levels`` on run r58 after the tree (11 levels, 1.889 ns);
        the branches and their series buffers were kept, with the first
        buffer moved beside the tapped net's driver for the register spread
        (row A6)
-     - closed, r54
+     - closed, r58
    * - A6
      - The memory clock branches are kept while netlist, placement and the
        register tree are built again. In run r48 the advance is 0.537 to
@@ -918,11 +918,11 @@ the rows above had been taken into the plan, and the rows below were added.
        buffer count. The tree script designs each branch again on every
        build, to a lead of at least 0.50 ns and at most 0.60 ns before
        derates, with buffers in series where a tap leads by more.
-     - the clock arrivals of run r54 after routing: leads 0.476 to 0.605 ns
-       after derates, advances 0.515 to 0.669 ns slow and 0.226 to
-       0.296 ns fast; the branch buffer now stands beside the tapped
+     - the clock arrivals of run r58 after routing: leads 0.494 to 0.568 ns
+       after derates, advances 0.507 to 0.592 ns slow and 0.211 to
+       0.249 ns fast; the branch buffer now stands beside the tapped
        net's driver, and routing added to every lead (run r53)
-     - closed, r54
+     - closed, r58
    * - A7
      - Recomputed with the kit's areas, the duplicate masks give 248 x
        (63.504 + 18.144) = 20,250 um2 rather than 22,000, and the named
@@ -936,7 +936,7 @@ the rows above had been taken into the plan, and the rows below were added.
        lose their multiplexers as well.
      - the area by unit and cell kind before and after: 86,373 um2 less at
        the floorplan, tie cells included
-     - closed, r54
+     - closed, r58
    * - A8
      - A start exactly at 62.0% with the 24,560 um2 of later cells that the
        plan quotes ends at 2,346,360 um2, above the 2,345,000 um2 ceiling.
@@ -946,9 +946,9 @@ the rows above had been taken into the plan, and the rows below were added.
      - Measured on release 1.3's floorplan database (2,378,871 um2), the
        flow added 22,892 um2 after the floorplan, so a start at the limit
        ends at 2,344,700 um2. The cell-area row closes with the other two.
-     - sign-off's ``cell_area_um2`` (2,319,698 um2 in run s26) and the
+     - sign-off's ``cell_area_um2`` (2,325,582 um2 in run s28) and the
        outline check (61.44%)
-     - closed, s26
+     - closed, s28
    * - A9
      - The hold argument quoted the fast-corner advance (0.23 to 0.30 ns)
        as the lead. ``A_ADDR`` is launched by the address registers on the
@@ -958,8 +958,8 @@ the rows above had been taken into the plan, and the rows below were added.
      - The hold cells on the memory inputs stay. Hold at the memory inputs
        is judged by sign-off's fast corner on each pin group, not by an
        estimate from the leads.
-     - sign-off's hold at the fast corner on the memory inputs (run s26)
-     - closed, s26
+     - sign-off's hold at the fast corner on the memory inputs (run s28)
+     - closed, s28
    * - A10
      - A comparison with release 1.3 from reset fails in its first cycle,
        because none of the changed registers has a reset and both copies

@@ -196,10 +196,10 @@ The tree builder may spend up to a tenth of the period on skew for timing
 unless it is bounded, so the tree is built with ``-max_skew 0.08``. With
 0.12 ns, release 1.4's netlist got a tree of 153 ps skew from inverters and
 buffers (run r50) and of 182 ps from buffers alone (run r51), against 122 ps
-for release 1.3's. The builder chooses the cell family by itself; it kept to
-buffers alone for release 1.3's netlist and took inverters as well for
-release 1.4's. Its trunk
-nets, which reach no register, are routed on Metal4 and Metal5 only, the
+for release 1.3's. The builder chooses the cell family by itself. It kept to
+buffers alone for release 1.3's layout and for release 1.4's (run r58, 99 ps
+of skew), and took inverters as well on the placements of runs r50 and r54.
+Its trunk nets, which reach no register, are routed on Metal4 and Metal5 only, the
 layers on which the tree builder prices them. Routed on any layer, the trunks
 came out 40 to 155 ps faster than priced, by an amount that changed across the
 die, and the routed tree lost the balance that the tree builder had computed
@@ -323,7 +323,12 @@ placement, in east-west bands that snake north and south, each ending on the
 flop with a reset nearest to its scan output, so that the scan outputs are
 known from reset on. Each scan input and output passes one buffer, which the
 stitch places, since placement buffers the ports before the chains exist and
-hold repair does not work on a port's own net. Until release 1.3 the chains
+hold repair does not work on a port's own net. Timing-driven placement
+rebuilds the paths to the ports and took away the buffers that it had put at
+them, so in runs r54 to r57 every output was driven from 250 to 450 um inside
+the die and the hand-off timing models read some east outputs up to 8.5 ps
+early. The stitch therefore puts a buffer back at each signal port's pin and
+marks the port's net as not to be touched. Until release 1.3 the chains
 were stitched on a rough placement of their own, which placement then
 changed, and links from a memory channel's mouth to registers up to 800 um
 inside it crowded the mouth (run r48). The flow repairs the shift paths together with the

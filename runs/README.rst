@@ -748,3 +748,143 @@ the slow corner.
      - 0
      - same layout as r48 (DEF md5 f6c64fa4), 99.78 mW; 56.1 min beside a CI dry run
      - c78619c
+   * - r49
+     - release 1.4's RTL (masks tied and merged, one-net hold multiplexers gone), chains stitched after global placement
+     - routed (flow's ECO stage)
+     - +0.355
+     - 0
+     - -0.033 fast
+     - 1 track, 1 edge
+     - 0
+     - floorplan 2,292,498 um2 (61.44%); the first flop of every chain missed hold from its unbuffered scan input; database not kept
+     - 1decc5c
+   * - r50
+     - r49 with a buffer at each scan input
+     - routed
+     - +0.369
+     - 0
+     - +0.098 fast
+     - 1 track, 1 edge (below u_act_bank1's south-east corner)
+     - 0
+     - tree of inverters and buffers: mean insertion 1.626 ns, spread 0.238 ns, u_weight_bank2 advanced 0.701 ns; routed cells 2,297,883 um2; DEF md5 eb48f453
+     - e16bf93
+   * - r51
+     - r50 with the tree of buffers alone (-buf_list)
+     - routed
+     - +0.485
+     - 0
+     - +0.100 fast
+     - 1 track, 1 edge
+     - -
+     - insertion 2.004 ns, spread 0.191 ns, two memories advanced 0.716 and 0.717 ns; not kept
+     - 0f4abe2 and a flow variant
+   * - r52
+     - r51 with -max_skew 0.08
+     - routed
+     - +0.411
+     - 0
+     - +0.089 fast
+     - 1 track, 1 edge
+     - -
+     - insertion 2.196 ns, spread 0.178 ns, u_act_bank1 advanced 0.705 ns; not kept
+     - 0f4abe2 and a flow variant
+   * - r53
+     - memory branch buffers (sg13g2_buf_16) beside the tapped net's driver, -max_skew 0.08
+     - routed
+     - +0.222 (recovery)
+     - 0
+     - +0.097 fast
+     - 1 track, 1 edge
+     - -
+     - spread 0.143 ns; u_weight_bank2 advanced 0.797 ns, its 1,418 um branch wire faster than priced; not kept
+     - 0f4abe2 and a flow variant
+   * - r54
+     - r53 with a lead of 0.45 ns after derates
+     - routed
+     - +0.380
+     - 0
+     - +0.101 fast
+     - none
+     - 0
+     - spread 0.151 ns; tree of 13 levels with inverter pairs at the leaves; routed cells 2,319,698 um2; hand-off views 8.5 ps early on east outputs; DEF md5 5fffa0fe
+     - 439f9b8
+   * - r55
+     - r54 at -max_skew 0.12
+     - routed
+     - +0.402
+     - 0
+     - +0.097 fast
+     - none
+     - -
+     - insertion 1.573 ns, spread 0.209 ns, u_act_bank2 advanced 0.719 ns, views 4.6 ps early; not kept
+     - 439f9b8 and a flow variant
+   * - r56
+     - r55 with buffers alone
+     - routed
+     - +0.408
+     - 0
+     - +0.095 fast
+     - none
+     - -
+     - insertion 1.928 ns, spread 0.238 ns, u_tile_store0 advanced 0.707 ns; not kept
+     - 439f9b8 and a flow variant
+   * - r57
+     - r56 with a 0.60 ns advance bound in the branch design
+     - routed
+     - +0.408
+     - 0
+     - +0.095 fast
+     - none
+     - -
+     - the same arrivals as r56 after routing; views 7.7 ps early; not kept
+     - 439f9b8 and a flow variant
+   * - r58
+     - r54 with a buffer back at each port's pin (release layout)
+     - routed
+     - +0.365
+     - 0
+     - +0.099 fast
+     - none
+     - 0
+     - floorplan 2,292,498 um2 (61.44%), routed cells 2,325,582 um2; spread 0.125 ns slow, 0.080 ns fast; insertion 1.914 ns; views within 1.8 ps; DEF md5 22624a3f
+     - b9ccd49
+   * - s25
+     - layout of r50, --record (figures not kept in signoff.csv)
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.224
+     - 0
+     - +0.075
+     - 1 track, 1 edge
+     - 0
+     - 97.59 mW (clock network 20.36); 2.298 mm2 cells
+     - e16bf93
+   * - s26
+     - layout of r54, --record
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.184
+     - 0
+     - +0.067
+     - none
+     - 0
+     - 104.43 mW (clock network 26.94); 2.320 mm2 cells
+     - 439f9b8
+   * - s27
+     - clone of release 1.3 (0b26418) beside the project, --only lock
+     - SIGNOFF FAIL: the lock check fails on signoff/tanzanite.limits.toml alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the limits gained the goal on standard-cell area
+     - 0b26418
+   * - s28
+     - layout of r58, --record
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.371
+     - 0
+     - +0.082
+     - none
+     - 0
+     - 104.75 mW (clock network 27.38); 2.326 mm2 cells
+     - e3fe748
