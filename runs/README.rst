@@ -848,6 +848,16 @@ the slow corner.
      - 0
      - floorplan 2,292,498 um2 (61.44%), routed cells 2,325,582 um2; spread 0.125 ns slow, 0.080 ns fast; insertion 1.914 ns; views within 1.8 ps; DEF md5 22624a3f
      - b9ccd49
+   * - r59
+     - r58 at -max_skew 0.12
+     - routed
+     - -
+     - -
+     - -
+     - 1 track, 1 edge
+     - -
+     - tree of inverters and buffers, 44,638 um2; spread 0.206 ns; memory clocks within their limits; power not measured; not kept
+     - 891e86f and a flow variant
    * - s25
      - layout of r50, --record (figures not kept in signoff.csv)
      - sign-off, SIGNOFF PASS, 29 pass

@@ -1,4 +1,4 @@
-Release 1.4: area recovery (runs r49 to r58)
+Release 1.4: area recovery (runs r49 to r59)
 ============================================
 
 Release 1.4 takes release 1.3's block back below the 62% starting
@@ -325,6 +325,13 @@ Layout runs
      - 0.125
      - 0.592
      - release layout
+   * - r59
+     - r58 at a bound of 0.12 ns
+     - 2,292,498
+     - 1 track
+     - 0.206
+     - within 0.7
+     - tree of 44,638 um2 (72,638 in r58); power not measured
 
 Scan stitch (runs r49 and r50). The chains had been stitched on a rough
 placement of their own, which placement then changed. In run r48, 9 of the 22
@@ -594,7 +601,10 @@ were behind gates and loaded rarely. The clock network decides the total.
 The tree of buffers alone at a bound of 0.08 ns holds the spread and draws
 5.2 mW more than release 1.3's, and the tree that drew least (run r50) missed
 the spread and the advance. The workload power stays open in
-``signoff/pending``.
+``signoff/pending``. Run r59, r58's flow at a bound of 0.12 ns, built a tree
+of inverters and buffers of 44,638 um2 with every memory clock within its
+limits, but spread the registers by 0.206 ns and left one track of
+global-route overflow; its power was not measured.
 
 The register comparison, gate faults, side-by-side check, bench (12 of 12),
 coverage (100% of lines and branches) and mutants (28 of 30, 19 of 20 in
