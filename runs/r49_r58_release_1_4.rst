@@ -1,4 +1,4 @@
-Release 1.4: area recovery (runs r49 to r59)
+Release 1.4: area recovery (runs r49 to r58)
 ============================================
 
 Release 1.4 takes release 1.3's block back below the 62% starting
