@@ -383,7 +383,7 @@ set flow_names {
     {^hold[0-9]+$} hold
     {^(rebuffer|split|wire|fanout|load_slew|max_length|max_cap)[0-9]+$} repair
     {^(remap|clone)[0-9]+$} repair_logic
-    {^(clkbuf|clkload|clkinv)_|^memory_clock_|^eco_[a-z]+_clock_(buffer|delay)[0-9]+$} tree
+    {^(clkbuf|clkload|clkinv)_|^memory_clock_|^clock_delay[0-9]+$|^eco_[a-z]+_clock_(buffer|delay)[0-9]+$} tree
     {^ANTENNA_} antenna
 }
 proc kind_of {inst} {
