@@ -64,7 +64,6 @@ endef
 $(eval $(call content_stamp,rtl,$(VERILOG_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc,COLUMNS=$(COLUMNS) TRANSPORT_STAGES=$(TRANSPORT_STAGES)))
 $(eval $(call content_stamp,floorplan,flow/config.mk constraints/flow.sdc flow/tracks.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/macro_places.tcl flow/tapcell.tcl flow/pdn.tcl,))
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl,))
-$(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl,))
 $(eval $(call content_stamp,route,flow/route_layers.tcl,))
 ECO_MARGINS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20
 CLOCK_TREE_CELLS := {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
@@ -74,7 +73,26 @@ CLOCK_TREE_CELLS := {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_
 # margin
 CLOCK_LEAF_SLEW := 0.20
 CLOCK_TREE_SLEW := 0.28
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_TREE_CELLS) $(CLOCK_LEAF_SLEW) $(CLOCK_TREE_SLEW)))
+# After the tree is built its cells are sized down for power while the
+# registers stay within a window of 0.125 ns at the slow corner, with the
+# placement's wire estimate. Routed, the gated groups beside the memories came
+# up to 0.14 ns later than placed and the spread was 0.183 ns (run r60), so the
+# ECO stage sizes and delays once more on the extracted wires. Leaves keep a
+# slew of 0.19 ns at the slow corner, which gave 131 to 135 ps at the typical
+# corner (runs r60 and r61) against sign-off's 150 ps.
+CLOCK_POWER_SPREAD := 0.125
+CLOCK_POWER_LEAF_SLEW := 0.19
+CLOCK_POWER := CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) \
+               CLOCK_POWER_SPREAD=$(CLOCK_POWER_SPREAD) CLOCK_POWER_LEAF_SLEW=$(CLOCK_POWER_LEAF_SLEW)
+$(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl flow/clock_leaves.tcl,$(CLOCK_POWER)))
+# In the ECO stage the tree is sized down for power within 0.135 ns below the
+# latest register, and registers still early are delayed by a buffer ahead of
+# their driver. The stage times with the constraints' late derate of 1.05, so
+# that is 0.129 ns without it; the electrical rounds after it and the final
+# extraction brought the spread to 0.146 ns (run r61)
+CLOCK_SPREAD_AIM := 0.135
+CLOCK_DELAY_BUFFER := sg13g2_buf_1
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_TREE_CELLS) $(CLOCK_LEAF_SLEW) $(CLOCK_TREE_SLEW) $(CLOCK_SPREAD_AIM) $(CLOCK_DELAY_BUFFER) $(CLOCK_POWER_LEAF_SLEW)))
 
 # the memories' Liberty gives the output load limit as 6.4e-14, in farads where
 # its unit is the picofarad, so no load meets it; the flow reads copies with the
@@ -118,7 +136,7 @@ $(RESULTS)/3_place.odb.def: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb.def $(STAMPS)/cts
-	$(ORFS) do-cts
+	$(CLOCK_POWER) $(ORFS) do-cts
 
 # The router writes a congestion report only when some edge is over, so the
 # reports of an earlier run go first: one left behind was read as this run's
@@ -136,6 +154,7 @@ $(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
 	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
 	ECO_DRC_REPORT=$(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/5_route_drc.rpt \
 	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) \
+	CLOCK_SPREAD_AIM=$(CLOCK_SPREAD_AIM) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_POWER_LEAF_SLEW=$(CLOCK_POWER_LEAF_SLEW) \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log

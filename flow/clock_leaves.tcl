@@ -268,6 +268,217 @@ proc trim_clock_branches {sizes passes share max_slew} {
     }
 }
 
+# the register clock pins below a clock net, through the tree's buffers and
+# inverters and through clock gates
+proc registers_below {net sizes} {
+    global registers_below_net
+    set name [$net getName]
+    if {[info exists registers_below_net($name)]} {
+        return $registers_below_net($name)
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set term [[$iterm getMTerm] getName]
+        if {[size_step $sizes [[$inst getMaster] getName] 0] ne ""} {
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+            if {[$output getNet] ne "NULL"} {
+                lappend pins {*}[registers_below [$output getNet] $sizes]
+            }
+        } elseif {[$inst findITerm GCLK] ne "NULL"} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$term eq "CLK" && $gated ne "NULL"} {
+                lappend pins {*}[registers_below $gated $sizes]
+            }
+        } elseif {$term eq "CLK"} {
+            lappend pins "[$inst getName]/CLK"
+        }
+    }
+    set registers_below_net($name) $pins
+    return $pins
+}
+
+# The tree builder meets a tight skew bound with large cells: at 0.08 ns it
+# built 248 sg13g2_buf_16 above the leaves and 975 sg13g2_buf_8 leaves, most of
+# them driving eight registers (run r58), and the clock network drew 27.38 mW
+# against 22.19 mW in release 1.3. Each tree cell is sized one step down, the
+# leaves first and the largest first, where the registers below its parent net
+# stay within the window and the cell's loads within their slew limit; a smaller
+# cell delays its own registers and speeds up its siblings, and nothing outside
+# its parent net moves. Once the tree is built, the window starts at the
+# earliest register and spans the larger of the tree's own range and the given
+# spread. On a routed tree, with an aim, it ends at the latest register and
+# spans the aim, and registers already below it may move later but not
+# earlier. The memories' branch buffers are left alone, since their leads are
+# set after this.
+proc recover_clock_power {sizes leaf_slew tree_slew spread passes {aim ""}} {
+    global registers_below_net
+    array unset registers_below_net
+    set block [ord::get_db_block]
+    set leaves [clock_leaves $sizes]
+    set registers {}
+    set leaf_names {}
+    foreach leaf $leaves {
+        lappend registers {*}[lindex $leaf 1]
+        dict set leaf_names [lindex $leaf 0] 1
+    }
+    set all [leaf_arrivals $registers]
+    if {$aim eq ""} {
+        set low [lindex $all 0]
+        set high [expr {max([lindex $all end], $low + $spread)}]
+    } else {
+        set high [lindex $all end]
+        set low [expr {$high - $aim}]
+    }
+    utl::report [format "Clock power: registers %.3f to %.3f ns, kept within %.3f to %.3f ns" \
+        [lindex $all 0] [lindex $all end] $low $high]
+
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[size_step $sizes [$master getName] 0] eq "" || [string match memory_clock* [$inst getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set level [expr {[dict exists $leaf_names [$inst getName]] ? 0 : 1}]
+        lappend cells [list [$inst getName] $level [$master getWidth]]
+    }
+    set cells [lsort -integer -decreasing -index 2 $cells]
+    set cells [lsort -integer -index 1 $cells]
+
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set changed 0
+        set slew_held 0
+        set window_held 0
+        foreach entry $cells {
+            lassign $entry name level
+            set inst [$block findInst $name]
+            set original [[$inst getMaster] getName]
+            set smaller [size_step $sizes $original -1]
+            if {$smaller eq ""} {
+                continue
+            }
+            set pins [registers_below [[$inst findITerm A] getNet] $sizes]
+            if {![llength $pins]} {
+                continue
+            }
+            set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+            set before [lindex [leaf_arrivals $pins] 0]
+            replace_cell $cell $smaller
+            set limit [expr {$level == 0 ? $leaf_slew : $tree_slew}]
+            if {[load_slew $cell] > $limit} {
+                incr slew_held
+                replace_cell $cell $original
+                continue
+            }
+            set after [leaf_arrivals $pins]
+            if {[lindex $after 0] < min($low, $before) || [lindex $after end] > $high} {
+                incr window_held
+                replace_cell $cell $original
+                continue
+            }
+            incr changed
+        }
+        set all [leaf_arrivals $registers]
+        utl::report [format "Clock power: pass %d, %d tree cells sized down, %d held by slew, %d by the window, registers %.3f to %.3f ns" \
+            $pass $changed $slew_held $window_held [lindex $all 0] [lindex $all end]]
+        if {!$changed} {
+            break
+        }
+    }
+}
+
+# cells that drive register clock pins directly, tree leaves and clock gates
+# alike, each with those pins
+proc clock_drivers {} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set memory 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[string match memory_clock* [[$iterm getInst] getName]]} {
+                set memory 1
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+                lappend sinks "[[$iterm getInst] getName]/CLK"
+            }
+        }
+        if {$driver ne "" && [llength $sinks] && !$memory} {
+            lappend drivers [list [$driver getName] $sinks]
+        }
+    }
+    return $drivers
+}
+
+# Routing takes the clock nets of the gated groups beside the memories round
+# them, and those groups came 0.08 to 0.14 ns later than placed, while the
+# array's columns came up to 0.056 ns earlier (run r60); resizing pulls in
+# only part of that. A driver whose registers lie below the window gets a
+# buffer ahead of its clock input, which stands if it moves the earliest of
+# them later and the latest stays within the window. A driver that also clocks
+# a memory's branch is left alone, since the memory's lead would shrink.
+proc delay_early_registers {buffer low high passes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set added 0
+        set held 0
+        foreach entry [clock_drivers] {
+            lassign $entry name pins
+            set before [leaf_arrivals $pins]
+            if {[lindex $before 0] >= $low} {
+                continue
+            }
+            set inst [$block findInst $name]
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm CLK]
+            }
+            set parent [$input getNet]
+            set pin [get_pins [string map {[ \\[ ] \\]} "$name/[[$input getMTerm] getName]"]]
+            lassign [$inst getLocation] x y
+            set new [insert_buffer -buffer_cell $buffer -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clock_delay -net_name clock_delay]
+            set after [leaf_arrivals $pins]
+            if {[lindex $after end] <= $high && [lindex $after 0] > [lindex $before 0]} {
+                incr added
+                continue
+            }
+            set delay [$block findInst [get_full_name $new]]
+            set delay_net [[$delay findITerm X] getNet]
+            $input disconnect
+            [$delay findITerm A] disconnect
+            [$delay findITerm X] disconnect
+            $input connect $parent
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            incr held
+        }
+        incr count $added
+        utl::report "Clock delay: pass $pass, $added buffers added, $held taken back"
+        if {!$added} {
+            break
+        }
+    }
+    return $count
+}
+
 # Clock nets are left alone by the design repair, so a tree cell whose net
 # reaches a load above its limit is sized up, one step at a time: a leaf by the
 # registers' limit and a branch by the tree's. A memory's clock pin hangs on a

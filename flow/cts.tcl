@@ -15,6 +15,13 @@ set lead_least $::env(MEMORY_CLOCK_LEAD)
 set lead_most $::env(MEMORY_CLOCK_LEAD_MOST)
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
 
+# the tree's cells are sized down for power within the registers' window first,
+# so that the memories' branches are measured on the tree that stays
+source [file join [file dirname [info script]] clock_leaves.tcl]
+recover_clock_power $::env(CLOCK_TREE_CELLS) $::env(CLOCK_POWER_LEAF_SLEW) $::env(CLOCK_TREE_SLEW) \
+    $::env(CLOCK_POWER_SPREAD) 3
+estimate_parasitics -placement
+
 # nominal arrival at the slow corner, from the late arrival that the derate scales
 proc nominal_arrival {pin} {
     set pin [get_pins [string map {[ \[ ] \]} $pin]]

@@ -59,6 +59,16 @@ proc eco_round {{timing 1}} {
             trim_clock_branches $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_TREE_SLEW)
             trim_clock_leaves $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_LEAF_SLEW)
         }
+        # tree cells are sized down for power where the registers stay within
+        # the aim below the latest, and those still early are then delayed
+        recover_clock_power $::env(CLOCK_TREE_CELLS) $::env(CLOCK_POWER_LEAF_SLEW) $::env(CLOCK_TREE_SLEW) \
+            0 2 $::env(CLOCK_SPREAD_AIM)
+        set registers {}
+        foreach driver [clock_drivers] {
+            lappend registers {*}[lindex $driver 1]
+        }
+        set latest [lindex [leaf_arrivals $registers] end]
+        delay_early_registers $::env(CLOCK_DELAY_BUFFER) [expr {$latest - $::env(CLOCK_SPREAD_AIM)}] $latest 2
     }
 
     # sign-off's slow corner takes 12% more wire capacitance than the extraction
