@@ -971,3 +971,54 @@ the rows above had been taken into the plan, and the rows below were added.
      - ``make check-release-registers``, from each register's first load,
        and its fault copies, which stop all 17 runs
      - closed
+
+The release candidate (run r58) was reviewed once more against the power
+target, after sign-off run s28, and the rows below were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - A11
+     - The workload power is 104.75 mW against release 1.3's 99.78 mW, so
+       release 1.4 could not drop in for release 1.3. The clock network
+       draws 27.38 mW against 22.19 mW: the tree builder meets the skew
+       bound of 0.08 ns with large cells (248 ``sg13g2_buf_16`` and 518
+       ``sg13g2_buf_8`` above the leaves, 975 ``sg13g2_buf_8`` leaves), and
+       a bound of 0.12 ns misses the 150 ps spread.
+     - high
+     - Once the tree is built, each tree cell is sized one step down where
+       the registers below its parent net stay within a window of 0.125 ns
+       and its loads within their slew limit, and again on the extracted
+       wires in the ECO stage within 0.135 ns below the latest register.
+     - sign-off run s29 on run r61: 98.71 mW, clock network 21.79 mW,
+       tree 45,846 um2
+     - closed, s29
+   * - A12
+     - Smaller leaves follow the wires more closely, and the estimate does not
+       see the detours round the memories: the gated groups beside them came
+       0.08 to 0.14 ns later than placed and the spread was 0.183 ns (run
+       r60). A delay buffer ahead of a driver that also clocks a memory's
+       branch would shrink that memory's lead.
+     - medium
+     - In the ECO stage, drivers whose registers are still below the window
+       get a buffer ahead of their clock input, kept only where the latest
+       stays within it; drivers that clock a memory's branch are left alone.
+     - ``make clock-arrivals`` on run r61: spread 0.146 ns slow and
+       0.081 ns fast, leads 0.482 to 0.576 ns after derates, advance at
+       most 0.631 ns; 4 ps of margin to the spread remain
+     - closed, r61
+   * - A13
+     - Smaller leaves slow the clock edges at the registers, against
+       sign-off's 150 ps at the typical corner.
+     - low
+     - The sizing holds leaves to 0.19 ns at the slow corner, under the ECO
+       stage's own 0.20 ns.
+     - sign-off's clock pin slew, 128 ps in run s29 (129 ps in s28)
+     - closed, s29

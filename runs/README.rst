@@ -858,6 +858,26 @@ the slow corner.
      - -
      - tree of inverters and buffers, 44,638 um2; spread 0.206 ns; memory clocks within their limits; power not measured; not kept
      - 891e86f and a flow variant
+   * - r60
+     - r58 with the tree sized down for power after it is built
+     - routed
+     - -
+     - -
+     - -
+     - none
+     - 0
+     - clock estimate 23.62 mW (27.91 in r58); spread 0.183 ns slow, 0.089 ns fast; not kept
+     - 891e86f and a flow variant
+   * - r61
+     - r60 with sizing and delay buffers on the extracted wires in the ECO stage (release layout)
+     - routed
+     - +0.396
+     - 0
+     - +0.105 fast
+     - none
+     - 0
+     - tree 45,846 um2 (72,638 in r58), 9 delay buffers; routed cells 2,298,420 um2; spread 0.146 ns slow, 0.081 ns fast; insertion 1.967 ns; DEF md5 36db5592
+     - 5b9dd89
    * - s25
      - layout of r50, --record (figures not kept in signoff.csv)
      - sign-off, SIGNOFF PASS, 29 pass
@@ -898,3 +918,13 @@ the slow corner.
      - 0
      - 104.75 mW (clock network 27.38); 2.326 mm2 cells
      - e3fe748
+   * - s29
+     - layout of r61, --record
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.345
+     - 0
+     - +0.075
+     - none
+     - 0
+     - 98.71 mW (clock network 21.79); 2.298 mm2 cells
+     - 5b9dd89

@@ -7,7 +7,9 @@ ports, clock, latency, interval, pins, outline, memory places, power grid,
 scan and memory clock branches. The area came out of registers and hold
 multiplexers that served no function or repeated another register. They were
 found by counting every database by cell kind and unit before any change.
-Run r58 is the release layout, and sign-off runs s28 and s29 judged it.
+Run r58 was the release candidate, and sign-off run s28 judged it. Its
+workload power was taken down in runs r60 and r61 by sizing the clock tree
+(``runs/r60_r61_clock_power.rst``), and run r61 is the release layout.
 
 Measurement (run r48)
 ---------------------
@@ -600,8 +602,9 @@ The registers and multiplexers that went saved little power, because they
 were behind gates and loaded rarely. The clock network decides the total.
 The tree of buffers alone at a bound of 0.08 ns holds the spread and draws
 5.2 mW more than release 1.3's, and the tree that drew least (run r50) missed
-the spread and the advance. The workload power stays open in
-``signoff/pending``. Run r59, r58's flow at a bound of 0.12 ns, built a tree
+the spread and the advance. The workload power stayed open in
+``signoff/pending`` until runs r60 and r61 (``runs/r60_r61_clock_power.rst``)
+sized the tree down. Run r59, r58's flow at a bound of 0.12 ns, built a tree
 of inverters and buffers of 44,638 um2 with every memory clock within its
 limits, but spread the registers by 0.206 ns and left one track of
 global-route overflow; its power was not measured.
@@ -616,10 +619,9 @@ beside run s28).
 Not run or not met
 ------------------
 
-- The workload power is 104.75 mW against release 1.3's 99.78 mW
-  (``signoff/pending``), so release 1.4 was not made, and the clean-clone
-  run with the release bars was not run. A clean clone of e3fe748 rebuilt
-  the same layout (DEF md5 22624a3f) in 729 s.
+- Run r58's workload power is 104.75 mW against release 1.3's 99.78 mW, so
+  it was not released; run r61 took its place. A clean clone of e3fe748
+  rebuilt r58's layout (DEF md5 22624a3f) in 729 s.
 - The fourth RTL change (eight repeated registers) was not taken, and the
   five groups named above keep their multiplexers.
 - Runs r51 to r53 and r55 to r57 were flow variants in a separate checkout;
