@@ -80,14 +80,14 @@ latest, as described under Timing models below.
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - mean register clock arrival, the reference of the port budgets
-     - 1.935 ns (release 1.3, run r48); 1.591 ns (release 1.2, run r38)
-     - 0.864 ns (r48); 0.718 ns (r38)
+     - 1.967 ns (release 1.4, run r61); 1.935 ns (release 1.3, run r48)
+     - 0.882 ns (r61); 0.864 ns (r48)
    * - register clock arrivals
-     - 1.861 to 1.998 ns (r48); 1.488 to 1.703 ns (r38)
-     - 0.817 to 0.912 ns (r48); 0.668 to 0.803 ns (r38)
+     - 1.872 to 2.017 ns (r61); 1.861 to 1.998 ns (r48)
+     - 0.836 to 0.916 ns (r61); 0.817 to 0.912 ns (r48)
    * - memory clock pins
-     - 1.265 to 1.398 ns (r48); 1.359 to 1.455 ns (r38)
-     - 0.569 to 0.633 ns (r48); 0.619 to 0.668 ns (r38)
+     - 1.336 to 1.453 ns (r61); 1.265 to 1.398 ns (r48)
+     - 0.617 to 0.680 ns (r61); 0.569 to 0.633 ns (r48)
 
 ``rst_n`` may be asserted at any time, with or without the clock running.
 Its release is synchronized inside the block. The chip's reset sequence is:

@@ -928,3 +928,13 @@ the slow corner.
      - 0
      - 98.71 mW (clock network 21.79); 2.298 mm2 cells
      - 5b9dd89
+   * - s30
+     - clean clone of 954089b beside the project, make signoff SIGNOFF_FLAGS=--release
+     - sign-off, SIGNOFF PASS, 30 pass; project scripts pass
+     - +0.345
+     - 0
+     - +0.075
+     - none
+     - 0
+     - same DEF as r61 (36db5592) and the same figures as s29; 63.8 minutes
+     - 954089b

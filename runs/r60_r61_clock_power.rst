@@ -144,7 +144,14 @@ Sign-off
 --------
 
 Run s29 is a whole sign-off run with ``--record`` on run r61, on eight
-threads in 39.0 minutes: ``SIGNOFF PASS``, 29 passed.
+threads in 39.0 minutes: ``SIGNOFF PASS``, 29 passed. Run s30 is a fresh
+clone of commit 954089b placed where the lock check runs, with ``make signoff
+SIGNOFF_FLAGS=--release`` on eight threads. It rebuilt the same layout (DEF
+md5 36db5592), passed the sign-off with the release bars (``SIGNOFF PASS
+tanzanite: 30 passed``, lock and record included, the same figures as s29),
+and every project script of ``make signoff`` passed; make exited 0 after
+63.8 minutes, beside a continuous-integration run of the same commit for its
+first 25 minutes.
 
 .. code-block:: text
 
@@ -236,6 +243,24 @@ Worst setup by class at the slow corner and worst hold at the fast corner
    * - hold, memory transport
      - +0.100
      - +0.086
+
+Power by unit from sign-off's instance table (``make power-groups``, run
+s30, whose figures equal s29's), in mW, the largest units first and the
+memory wrappers summed by kind; the framer, gather, input, compressor, tile
+stores and configuration, 5.80 mW together, are left out:
+
+.. code-block:: text
+
+    unit                       cells  sequential   clock  combinational  macro   total
+    u_array                    12431      40.613   0.302          0.000  0.000  40.915
+    clock network               3904       0.000  21.114          0.000  0.000  21.114
+    synthesized logic          81956       0.000   0.000         10.839  0.000  10.839
+    u_requant                   1449       5.657   0.046          0.000  0.000   5.703
+    u_sequencer                  493       2.711   0.006          0.000  0.000   2.717
+    repair and port buffers    17355       0.000   0.000          2.664  0.000   2.664
+    four weight banks           1776       2.427   0.093          0.000  3.882   6.402
+    four activation banks       1535       0.780   0.060          0.000  1.722   2.562
+    total                     308386      57.666  21.791         13.508  5.748  98.713
 
 Other sign-off figures of s29: IR drop 0.048% (0.58 mV), clock pin slew
 128 ps, port skew 0.101 ns, sign-off's own ``clock_skew_ns`` 0.193 ns
