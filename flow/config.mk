@@ -46,6 +46,11 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# spare cells for metal-only changes, fixed before placement so that the
+# floorplan database and its utilization count them
+export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_COLUMNS = 10
+export SPARE_ROWS = 7
 
 # placement
 # The chains are stitched by the cells' places after global placement. Stitched
