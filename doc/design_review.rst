@@ -885,9 +885,12 @@ changed for each finding below.
      - The growth is traced between runs r38 and r39. The memory branches
        and their buffers stay out of the recovery, and the hold cells on the
        memory inputs stay while the memory clocks lead.
-     - the clock-tree run record with the insertion by level before and
-       after
-     - open
+     - the clock-tree record (``runs/r38_r48_clock_insertion.rst``) and
+       ``make clock-levels`` on run r58 after the tree (11 levels, 1.889 ns);
+       the branches and their series buffers were kept, with the first
+       buffer moved beside the tapped net's driver for the register spread
+       (row A6)
+     - closed, r58
 
 The revision was reviewed a second time against release 1.3's RTL, after
 the rows above had been taken into the plan, and the rows below were added.
@@ -900,12 +903,8 @@ the rows above had been taken into the plan, and the rows below were added.
      - failing case
      - severity
      - fix
-     - the clock-tree record (``runs/r38_r48_clock_insertion.rst``) and
-       ``make clock-levels`` on run r58 after the tree (11 levels, 1.889 ns);
-       the branches and their series buffers were kept, with the first
-       buffer moved beside the tapped net's driver for the register spread
-       (row A6)
-     - closed, r58
+     - covered by
+     - state
    * - A6
      - The memory clock branches are kept while netlist, placement and the
        register tree are built again. In run r48 the advance is 0.537 to
