@@ -1021,3 +1021,133 @@ target, after sign-off run s28, and the rows below were added.
        stage's own 0.20 ns.
      - sign-off's clock pin slew, 128 ps in run s29 (129 ps in s28)
      - closed, s29
+
+Spare cells, release 1.5
+------------------------
+
+The revision that adds a field of spare cells, so that later changes can be
+made in metal and vias alone, was reviewed before its design work. The
+reviewers had the requirements, the plan, release 1.4's README,
+specification, physical design, flow scripts and run records, and sign-off's
+rules for frozen checks and engineering changes. The review recomputed a
+set's area from the kit's LEF (about 330 um2 with the fixes below) and found
+that 70 sets fit within the 62.0% start and below the sign-off ceiling of
+2,345,000 um2, with about 2,322,000 um2 of standard cells after routing. It
+did not check whether the registers' clock spread stays within 150 ps once
+placement and the tree are built again with the new leaves, whether the
+equivalence checker accepts the spare registers, which have no match in the
+RTL, or the tie cells' fanout as sign-off reads it on constant nets. M1 to M5
+came from the review, and M6 and M7 were found while the plan was fixed. The
+plan was changed for each row below.
+
+As built, a set is 344.7 um2, 14.5 um2 more than the review's figure, which
+is the area of two tie cells, and the field starts placement at 61.90%
+(Tanzanite-RTP specification, section Area budget). Run r62 is the first
+layout with the field, through placement, the tree and routing. Sign-off run
+s31 is the whole run on the release layout, and run m1 is the metal-only
+stage's scratch change, which is not released. A row stays open until its
+covering run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 24 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - M1
+     - The plan tied every logic input of a spare, the flip-flops' scan
+       enable included, while the scan swap joins ``scan_en`` only on the
+       flip-flops that it converts, before the field exists. With the enable
+       tied low, the first spare of each chain (about nine spares fall in a
+       chain) takes its tied-low data at every shift edge, so no pattern
+       from ``scan_in`` reaches ``scan_out`` and the flush fails on all 16
+       chains. The enable-tree count (20,765 pins for 20,905 scan
+       flip-flops) and the chain check fail as well. With the enable tied
+       high, a spare that a later change puts to use keeps loading its scan
+       input in function mode.
+     - serious
+     - A spare flip-flop's scan enable is ``scan_en`` when the field is
+       created, and the plan names it with the data input, the clock and
+       the reset.
+     - the shift cases through every chain with the new chain lengths
+       (``make check-scan``); the chain and enable-tree checks (``make
+       check-floorplan``); sign-off's scan-shift timing in run s31
+     - open
+   * - M2
+     - The field's power was understated. 140 spare flip-flops on ungated
+       leaves are clocked on every edge, which at revision 1.2's 0.021 pJ
+       for one clock transition gives 0.50 mW at 170 MHz, and twice that
+       at the two transitions a cycle that row P8 measured. Their share of
+       the tree adds 0.15 to 0.39 mW. Release 1.4 leaves 1.09 mW of
+       headroom (98.71 mW against 99.8 mW), and the placement and the tree
+       are both built again.
+     - medium
+     - The two flip-flops of a set hang behind a clock gate of their own,
+       whose enable is tied low and whose test enable is ``scan_en``. The
+       tree gets 70 leaves instead of 140, the flip-flops draw no clock
+       power in function mode, and the gates add 2,159 um2. A metal change
+       joins the enable.
+     - sign-off's workload power by group in run s31, against release
+       1.4's 98.71 mW
+     - open
+   * - M3
+     - The tree builder cannot leave the spare flip-flops alone, since they
+       are leaves of the tree. A dont_touch flip-flop stops the tree
+       builder, and a free one can be resized or moved by repair.
+     - medium
+     - Only the spare gates, tie cells and diodes are dont_touch. The
+       flip-flops and the clock gate stay free at fixed places, and after
+       routing each spare is checked by name for its master and place.
+     - the spare report on the release layout (``make spares``), which
+       lists every spare by name, master and place
+     - open
+   * - M4
+     - A fix made long after the release starts from release 1.5 rebuilt
+       from its commit. With another thread count or tool version the
+       rebuild moves cells, sign-off's frozen check compares the metal
+       change with the rebuild and passes, and the new metal no longer fits
+       the base layers that went to the chip.
+     - medium
+     - Release 1.5 records a fingerprint of its base: the placed instances
+       with their masters and places, and a digest of the GDS layers below
+       Metal1. The metal-only stage refuses to start on a base whose
+       fingerprint differs.
+     - the metal-only stage's start check, seen to refuse a base with one
+       cell moved, and its start on the release base in run m1
+     - open
+   * - M5
+     - The plan added the sets after the floorplan but counted them in the
+       starting utilization. The outline check reads the floorplan
+       database, which would then hold no spare, so the start would read
+       61.44% where about 61.88% was meant.
+     - low
+     - The starting utilization counts the field with the floorplan
+       database's cells, whichever stage creates it. The field is placed in
+       the floorplan stage, after the power grid.
+     - the outline check on the floorplan database of run r62 (61.90% with
+       the field); ``make check-outline-faults`` with the field's area
+       raised past 62.0%
+     - open
+   * - M6
+     - A metal change joins a spare input up to about 300 um away. Release
+       1.4's flow repairs antennas with diodes, which are base-layer cells,
+       so a long new net on a small gate input that breaks the antenna rule
+       can be mended in metal only by a jump to a higher layer.
+     - medium
+     - Every set holds two antenna diodes, connected to nothing, for the
+       long nets of a metal change.
+     - sign-off's antenna check on the scratch change of run m1
+     - open
+   * - M7
+     - With one tie cell of each kind in a set, a tie cell drives about 30
+       spare inputs, against the library's fanout limit of 8, which
+       sign-off's electrical check applies.
+     - low
+     - A tie cell drives at most eight inputs, so a set has four.
+     - sign-off's fanout check in run s31; the tie fanout in the spare
+       report (``make spares``)
+     - open
