@@ -1033,19 +1033,19 @@ Area budget
 ~~~~~~~~~~~
 
 The starting utilization is measured on the floorplan database, which holds
-the synthesized cells with their scan flip-flops, the tie cells and the tap
-cells, by the project's outline check. The core of 2,711.52 x 1,935.36 um
-(5,247,770 um2) holds 3,253,600 um2 at 62.0%. The ten memories take
-931,800 um2 of it, so the standard cells may take at most 2,321,800 um2 on the
-floorplan database. The design aims at 2,305,000 um2 (61.7%), which keeps 0.3
-points of the core for a later spare-cell field or change. The check also
-fails below 61.0% (2,269,300 um2 of cells), where the frozen outline would be
-larger than the logic needs.
+the synthesized cells with their scan flip-flops, the tie cells, the tap
+cells and the spare field, by the project's outline check. The core of
+2,711.52 x 1,935.36 um (5,247,770 um2) holds 3,253,600 um2 at 62.0%. The ten
+memories take 931,800 um2 of it, so the standard cells may take at most
+2,321,800 um2 on the floorplan database. Release 1.4 aimed at 2,305,000 um2
+(61.7%) to keep room for a spare-cell field, and started at 2,292,498 um2
+(61.44%, run r61). The check also fails below 61.0% (2,269,300 um2 of cells),
+where the frozen outline would be larger than the logic needs.
 
 Only cells that exist at the floorplan count towards this figure. Port
-buffers, repair and hold buffers, the clock tree and antenna diodes are added
-later and count towards the sign-off area and the power. In release 1.3 they
-added 22,892 um2 (run r48: 2,378,871 um2 at the floorplan, 2,401,763 um2
+buffers, repair and hold buffers, the clock tree and the diodes of antenna
+repair are added later and count towards the sign-off area and the power. In
+release 1.3 they added 22,892 um2 (run r48: 2,378,871 um2 at the floorplan, 2,401,763 um2
 routed). A start at the limit with the same later cells ends at 2,344,700 um2,
 and the sign-off ceiling on standard-cell area is 2,345,000 um2.
 
@@ -1065,6 +1065,83 @@ and the sign-off ceiling on standard-cell area is 2,345,000 um2.
      - 2,345,000 um2
      -
      -
+
+Release 1.5 adds 70 spare sets for metal-only changes (Tanzanite-RTP physical
+design, section Spare cells). The field is placed in the floorplan stage, so
+the floorplan database and the outline check count it. The cells of a set
+take 344.7 um2 by the sizes in the kit's LEF, 14.5 um2 (the area of two tie
+cells) more than the first estimate of about 330 um2. Masters are those of
+the kit's library, whose names begin with ``sg13g2_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - spare cells
+     - master
+     - cells
+     - area
+   * - scan flip-flops with reset
+     - ``sdfrbpq_1``
+     - 2
+     - 127.0 um2
+   * - clock gate
+     - ``slgcp_1``
+     - 1
+     - 30.8 um2
+   * - gates: NAND2, NOR2, inverter and XOR2 twice each, and one each of
+       MUX2, AOI21, OAI21, NAND3 and buffer
+     - ``nand2_2``, ``nor2_2``, ``inv_2``, ``xor2_1``, ``mux2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``nand3_1``, ``buf_4``
+     - 13
+     - 147.0 um2
+   * - tie cells
+     - ``tielo``
+     - 4
+     - 29.0 um2
+   * - antenna diodes
+     - ``antennanp``
+     - 2
+     - 10.9 um2
+   * - one set
+     -
+     - 22
+     - 344.7 um2
+   * - the field, 70 sets
+     -
+     - 1,540
+     - 24,131.5 um2
+
+The RTL is unchanged from release 1.4, and the floorplan database of run r62
+holds the cells of release 1.4 and the field, 2,316,630 um2 or 44.15% of the
+core. With the memories (17.76%) the start is (2,316,630 + 931,800) /
+5,247,770 = 61.90%, inside the outline check's 61.0% to 62.0% and 5,170 um2
+below the limit of 2,321,800 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - floorplan database
+     - standard cells
+     - of the core
+     - start
+   * - release 1.4 (run r61)
+     - 2,292,498 um2
+     - 43.69%
+     - 61.44%
+   * - spare field
+     - 24,131.5 um2
+     - 0.46%
+     -
+   * - release 1.5 (run r62)
+     - 2,316,630 um2
+     - 44.15%
+     - 61.90%
+
+The sign-off ceiling on standard-cell area stays 2,345,000 um2. Release 1.4's
+flow added 5,922 um2 after the floorplan (2,298,420 um2 in sign-off run s29),
+so with as many later cells release 1.5 would end at about 2,322,600 um2.
 
 Reference model
 ---------------
