@@ -3,8 +3,8 @@ Tanzanite-RTP physical design
 
 ``tanzanite`` is hardened flat in IHP SG13G2 with the OpenROAD flow scripts
 and the project's own hooks in ``flow/``. The outline, the memory places, the
-pins, the power grid, scan and the clock tree are set by the scripts named
-below. Figures name the run in ``runs/`` that measured them.
+pins, the power grid, scan, the clock tree and the spare cells are set by the
+scripts named below. Figures name the run in ``runs/`` that measured them.
 
 Outline
 -------
@@ -385,6 +385,129 @@ one transport stage stays enough. The figures come from
 ``scripts/sram_paths.tcl`` with the flow's own extraction; they are
 estimates, since the memory's timing view is the kit's and only its slow view
 was read.
+
+Spare cells
+-----------
+
+Release 1.5 holds a field of spare cells, so that a later change to the
+function can be made in metal and vias alone. ``flow/spares.tcl`` places the
+field in the floorplan stage, after the power grid and before placement, so
+the floorplan database and the outline check count it (Tanzanite-RTP
+specification, section Area budget). The field has 70 sets on a grid of 10
+columns by 7 rows over the core, at a pitch of 271.2 x 276.5 um. A set is
+31.68 x 11.34 um, three rows high, and holds 22 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - row of the set
+     - cells, west to east
+   * - bottom
+     - ``tie_1``, ``flop_1`` (``sg13g2_sdfrbpq_1``), ``clock_gate_1``
+       (``sg13g2_slgcp_1``), ``diode_1`` (``sg13g2_antennanp``)
+   * - middle
+     - ``tie_2``, ``flop_2``, ``mux2_1`` (``sg13g2_mux2_1``), ``xor2_1`` and
+       ``xor2_2`` (``sg13g2_xor2_1``)
+   * - top
+     - ``tie_3``, ``nand2_1`` and ``nand2_2`` (``sg13g2_nand2_2``),
+       ``nor2_1`` and ``nor2_2`` (``sg13g2_nor2_2``), ``inv_1`` and ``inv_2``
+       (``sg13g2_inv_2``), ``tie_4``, ``aoi21_1`` (``sg13g2_a21oi_1``),
+       ``oai21_1`` (``sg13g2_o21ai_1``), ``nand3_1`` (``sg13g2_nand3_1``),
+       ``buf_1`` (``sg13g2_buf_4``), ``diode_2``
+
+The tie cells are ``sg13g2_tielo``. A spare's name gives its set, its kind
+and its number, as in ``spare_c3_r5_nand2_1``, with columns ``c0`` to ``c9``
+from the west and rows ``r0`` to ``r6`` from the south.
+
+Each set is centered on its grid point as far as the site grid allows. Where
+the point falls on a memory or its halo, on a corridor or on the back half of
+a channel, the set moves to the nearest place, by Manhattan distance, where
+three rows are free of those areas and of the sets already placed, with 2 um
+kept clear round each set. The floorplan stage stops if a set finds no such
+place within 400 um north or south of its point. In the floorplan of run
+r62 the points of ``spare_c0_r5``, ``spare_c1_r5`` and ``spare_c2_r5`` lie on
+the halo of ``u_tile_store1``, and those sets moved about 50 um north into
+the front half of the channel below ``u_tile_store0``. Every other set lies
+less than 2.5 um from its point.
+
+Connections
+~~~~~~~~~~~
+
+The logic inputs of the spare gates, the flip-flops' data inputs and the
+clock gate's enable are tied low, and the outputs of the spare gates are left
+open. A tie cell drives at most eight inputs, the library's fanout limit, so
+a set has four, each on a net of its own (``spare_c3_r5_tie_1`` and so on):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - tie cell
+     - inputs
+   * - ``tie_1``
+     - ``flop_1/D``, ``flop_2/D``, ``clock_gate_1/GATE``, ``mux2_1/A0``,
+       ``mux2_1/A1``, ``mux2_1/S``, ``xor2_1/A``, ``xor2_1/B``
+   * - ``tie_2``
+     - ``xor2_2/A``, ``xor2_2/B``, ``nand2_1/A``, ``nand2_1/B``,
+       ``nand2_2/A``, ``nand2_2/B``, ``inv_1/A``, ``inv_2/A``
+   * - ``tie_3``
+     - ``nor2_1/A``, ``nor2_1/B``, ``nor2_2/A``, ``nor2_2/B``,
+       ``aoi21_1/A1``, ``aoi21_1/A2``, ``aoi21_1/B1``, ``buf_1/A``
+   * - ``tie_4``
+     - ``oai21_1/A1``, ``oai21_1/A2``, ``oai21_1/B1``, ``nand3_1/A``,
+       ``nand3_1/B``, ``nand3_1/C``
+
+The two flip-flops of a set are clocked by the set's clock gate, on the net
+``spare_c3_r5_clock`` and so on. Their scan enable is ``scan_en`` and their
+reset is the block's internal reset, the output of the reset synchronizer's
+bypass. The clock gate's clock is ``clk`` before the tree is built, so the
+tree builder hangs the gate on a leaf of the ungated tree and balances the
+two flip-flops with the registers. The gate's enable is tied low and its test
+enable is ``scan_en``. In function mode the gate stays shut and the spare
+flip-flops hold their value without clock power, and in scan shift it opens
+and they shift. The chain stitch takes the spare flip-flops by location like
+every other scan flip-flop, so the 16 chains hold 140 more of them.
+
+The gates, the tie cells, the diodes and the tie nets are marked dont_touch,
+so that repair, sizing and buffer removal leave them alone. The flip-flops
+and the clock gate are not, because the tree builder stops at a dont_touch
+leaf, and repair is free to resize them. Every spare has a fixed place, and
+``make spares`` reports each spare of the routed layout by name with its
+master and place, and the fanout of each tie cell.
+
+A metal change that uses a spare flip-flop moves its data input from the tie
+net to the new logic and joins its output to the new loads, keeping the link
+to the next flip-flop of its chain. It joins the clock gate's enable to a
+high level or to a function enable, and leaves the clock, the scan enable and
+the reset as they are, so that the flip-flop stays on its chain and shifts.
+An enable joined to high also clocks the set's other flip-flop, which then
+loads its tied-low data input. A high level can be taken from a spare
+inverter of the same set, whose input is tied low. The diodes are connected
+to nothing and serve the long new nets of a change that would otherwise
+break the antenna rule.
+
+Metal-only changes
+------------------
+
+A change after release 1.5 is made in metal and vias on the base that went
+to the chip, and no cell is moved, added or removed. The metal-only stage
+starts from the routed database of release 1.5. It first computes the base's
+fingerprint, which covers every placed instance with its master and place
+and a digest of the GDS layers below Metal1, and refuses to start when that
+differs from the fingerprint recorded with the release. A rebuild from the
+release commit with another thread count or tool version can move cells,
+and metal routed on it would not fit the base layers on the chip.
+
+The stage then opens an incremental global route, changes the connections
+of spare pins only, destroys the wires of every net that it touched, closes
+the incremental route and routes in detail. It writes the GDS and the
+hand-off views like the main flow. The change is signed off with a
+sign-off configuration of its own at the same limits, whose frozen check
+compares the layout with the release database and keeps the base layers,
+the pins and the outline, together with sign-off's timing, routing and
+antenna checks. Run m1 is a scratch change of this kind, which is not
+released.
 
 Release 1.1
 -----------
