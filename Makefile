@@ -705,7 +705,9 @@ targets: latency clock-arrivals route-overflow
 	exit $$status
 
 # The outline check on copies of the floorplan whose cells give 62.10% and
-# 61.99% of the core: the first must fail, the second pass.
+# 61.99% of the core: the first must fail, the second pass. It must also fail
+# on a copy whose spare field is built again on a grid of 12 by 9 sets, which
+# takes the start past 62.0%.
 OUTLINE_LIMITS = UTILIZATION_MAX_START=$(UTILIZATION_MAX_START) UTILIZATION_MIN_START=$(UTILIZATION_MIN_START) \
 	ASPECT_TARGET=$(ASPECT_TARGET) ASPECT_TOLERANCE=$(ASPECT_TOLERANCE)
 OUTLINE_FAULTS := $(CHECK_FOLDER)/outline-faults
@@ -720,11 +722,17 @@ check-outline-faults: $(RESULTS)/3_place.odb.def
 	    $(OPENROAD_RUN) scripts/outline_targets.tcl > $(OUTLINE_FAULTS)/$$figure.out 2>&1; \
 	  echo "exit $$?" >> $(OUTLINE_FAULTS)/$$figure.out; \
 	done
-	cat $(OUTLINE_FAULTS)/0.6210.out $(OUTLINE_FAULTS)/0.6199.out
+	SPOIL_FLOORPLAN=$(RESULTS)/2_floorplan.odb SPOIL_SPARES_SCRIPT=flow/spares.tcl SPOIL_SPARE_COLUMNS=12 SPOIL_SPARE_ROWS=9 \
+	  MACRO_HALO=$(MACRO_HALO) SPOIL_OUTPUT=$(OUTLINE_FAULTS)/spares.odb $(OPENROAD_RUN) scripts/spoil_spare_field.tcl
+	TARGET_FLOORPLAN=$(OUTLINE_FAULTS)/spares.odb PENDING=$(OUTLINE_FAULTS)/absent-pending $(OUTLINE_LIMITS) \
+	  $(OPENROAD_RUN) scripts/outline_targets.tcl > $(OUTLINE_FAULTS)/spares.out 2>&1; echo "exit $$?" >> $(OUTLINE_FAULTS)/spares.out
+	cat $(OUTLINE_FAULTS)/0.6210.out $(OUTLINE_FAULTS)/0.6199.out $(OUTLINE_FAULTS)/spares.out
 	grep -q '^FAIL  starting utilization: 62.10% .*, not listed$$' $(OUTLINE_FAULTS)/0.6210.out
 	grep -qx 'exit 1' $(OUTLINE_FAULTS)/0.6210.out
 	grep -q '^pass  starting utilization: 61.99% ' $(OUTLINE_FAULTS)/0.6199.out
 	grep -qx 'exit 0' $(OUTLINE_FAULTS)/0.6199.out
+	grep -q '^FAIL  starting utilization: 62\.[0-9]*% .*, not listed$$' $(OUTLINE_FAULTS)/spares.out
+	grep -qx 'exit 1' $(OUTLINE_FAULTS)/spares.out
 
 # the layout picture of the README, cells only
 PICTURE := $(CHECK_FOLDER)/layout.png

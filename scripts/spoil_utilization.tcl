@@ -5,6 +5,9 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 
 # the standard cells give way to copies of one inverter whose area sets the
 # starting utilization to the figure asked for
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 set macro_area 0.0
 set removed 0
 foreach inst [$block getInsts] {
@@ -12,6 +15,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
     } elseif {[$master getType] ne "CORE_SPACER"} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }
