@@ -51,6 +51,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_COLUMNS = 10
 export SPARE_ROWS = 7
+export SPARE_PIN_CLEARANCE = 40
 
 # placement
 # The chains are stitched by the cells' places after global placement. Stitched

@@ -20,7 +20,7 @@ set set_rows {
 # every logic input is tied low, at most eight on one tie cell, since the
 # library limits fanout to eight
 set tied_inputs {
-    tie_1 {flop_1/D flop_2/D clock_gate_1/GATE mux2_1/A0 mux2_1/A1 mux2_1/S xor2_1/A xor2_1/B}
+    tie_1 {flop_1/D flop_2/D mux2_1/A0 mux2_1/A1 mux2_1/S xor2_1/A xor2_1/B}
     tie_2 {xor2_2/A xor2_2/B nand2_1/A nand2_1/B nand2_2/A nand2_2/B inv_1/A inv_2/A}
     tie_3 {nor2_1/A nor2_1/B nor2_2/A nor2_2/B aoi21_1/A1 aoi21_1/A2 aoi21_1/B1 buf_1/A}
     tie_4 {oai21_1/A1 oai21_1/A2 oai21_1/B1 nand3_1/A nand3_1/B nand3_1/C}
@@ -65,12 +65,74 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lappend memories $inst
     }
+}
+
+# The rows along a memory's pin edge hold its wrapper registers and the pins'
+# wires. A set there pushed them aside, and global routing came out one track
+# over beside it (runs r62 and r63), so sets keep clear of that band. In a
+# channel between stacked memories the pin side is all there is, and the band
+# is left out there.
+set clearance [expr {round($::env(SPARE_PIN_CLEARANCE) * $dbu)}]
+set channel_max [expr {200 * $dbu}]
+foreach inst $memories {
+    set box [$inst getBBox]
+    set pins_y {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend pins_y [lindex [$iterm getAvgXY] 2]
+        }
+    }
+    if {![llength $pins_y]} {
+        utl::error FLW 944 "spares: no signal pin on [$inst getName]"
+    }
+    set south [expr {[lindex $pins_y 0] < ([$box yMin] + [$box yMax]) / 2}]
+    set facing 0
+    foreach other $memories {
+        set near [$other getBBox]
+        if {$other eq $inst || [$near xMin] != [$box xMin]} {
+            continue
+        }
+        set gap [expr {$south ? [$box yMin] - [$near yMax] : [$near yMin] - [$box yMax]}]
+        if {$gap > 0 && $gap <= $channel_max} {
+            set facing 1
+        }
+    }
+    if {$facing} {
+        continue
+    }
+    if {$south} {
+        set y0 [expr {[$box yMin] - $halo - $clearance}]
+        set y1 [$box yMin]
+    } else {
+        set y0 [$box yMax]
+        set y1 [expr {[$box yMax] + $halo + $clearance}]
+    }
+
+    # the band also fills a narrow gap to the next memory of the row, whose
+    # mouth carries the same wires
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    foreach other $memories {
+        set near [$other getBBox]
+        if {$other eq $inst || [$near yMin] != [$box yMin]} {
+            continue
+        }
+        if {[$near xMax] < [$box xMin] && [$box xMin] - [$near xMax] <= $channel_max} {
+            set x0 [expr {min($x0, [$near xMax] + $halo)}]
+        }
+        if {[$near xMin] > [$box xMax] && [$near xMin] - [$box xMax] <= $channel_max} {
+            set x1 [expr {max($x1, [$near xMin] - $halo)}]
+        }
+    }
+    lappend blocked [list $x0 $y0 $x1 $y1]
 }
 
 # row segments by height, each with its site grid and orientation
@@ -221,14 +283,21 @@ for {set r 0} {$r < $rows} {incr r} {
             $net setDoNotTouch 1
         }
 
-        # the clock gate hangs on the ungated clock with its enable tied low,
-        # so the flops hold their reset value in function mode; in scan shift
-        # its test enable opens it and the flops shift with their chains
+        # The clock gate hangs on the ungated clock and stays shut in function
+        # mode, so the flops hold their reset value and draw no clock power; in
+        # scan shift its test enable opens it and the flops shift with their
+        # chains. Its enable is the first flop's output, which resets to 0 and
+        # loads the tied-low data. From a tie cell the enable would be a
+        # constant to timing analysis, which then leaves both flops unclocked
+        # in function mode.
         set gate [$block findInst ${name}_clock_gate_1]
         set gated [odb::dbNet_create $block ${name}_clock]
+        set enable [odb::dbNet_create $block ${name}_enable]
         [$gate findITerm CLK] connect $clock
         [$gate findITerm SCE] connect $scan_enable
+        [$gate findITerm GATE] connect $enable
         [$gate findITerm GCLK] connect $gated
+        [[$block findInst ${name}_flop_1] findITerm Q] connect $enable
         foreach number {1 2} {
             set flop [$block findInst ${name}_flop_$number]
             [$flop findITerm CLK] connect $gated
