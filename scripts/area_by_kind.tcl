@@ -390,6 +390,9 @@ proc kind_of {inst} {
     global flow_names hold_owner
     set name [$inst getName]
     set family [family_of $inst]
+    if {[regexp {^spare_c[0-9]+_r[0-9]+_[a-z0-9_]+_[0-9]+$} $name] && $family ni {unknown spacer macro}} {
+        return [list spare ""]
+    }
     switch -- $family {
         scan_flop { return [list scan_flop [group_of $name]] }
         flop { return [list flop [group_of $name]] }
@@ -444,6 +447,7 @@ set kinds {
     hold "hold cells"
     tree "clock tree"
     antenna "antenna diodes"
+    spare "spare cells"
     unclassified "unclassified"
 }
 
@@ -474,7 +478,9 @@ foreach inst [$block getInsts] {
     set check_area [expr {$check_area + $area}]
     incr check_count
     lassign [kind_of $inst] kind group owner
-    if {$owner ne ""} {
+    if {$kind eq "spare"} {
+        set unit spares
+    } elseif {$owner ne ""} {
         set unit [unit_of [$block findInst $owner]]
     } else {
         set unit [unit_of $inst]
@@ -526,6 +532,7 @@ set columns {
     logic {logic synth_buffer repair_logic}
     ties {tie_reset tie_memory tie_other}
     flow {port repair hold tree antenna}
+    spares {spare}
     other {tap unclassified}
 }
 puts -nonewline [format "%-16s" unit]
