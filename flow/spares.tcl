@@ -274,7 +274,7 @@ for {set r 0} {$r < $rows} {incr r} {
             [expr {$xl + $set_width + $spacing}] [expr {$yl + $set_height + $spacing}]]
 
         foreach {tie inputs} $tied_inputs {
-            set net [odb::dbNet_create $block ${name}_$tie]
+            set net [odb::dbNet_create $block ${name}_low_[lindex [split $tie _] end]]
             [[$block findInst ${name}_$tie] findITerm L_LO] connect $net
             foreach input $inputs {
                 lassign [split $input /] cell pin
