@@ -80,19 +80,24 @@ CLOCK_TREE_SLEW := 0.28
 # ECO stage sizes and delays once more on the extracted wires. Leaves keep a
 # slew of 0.19 ns at the slow corner, which gave 131 to 135 ps at the typical
 # corner (runs r60 and r61) against sign-off's 150 ps.
-CLOCK_POWER_SPREAD := 0.125
+CLOCK_POWER_SPREAD := 0.120
 CLOCK_POWER_LEAF_SLEW := 0.19
 CLOCK_POWER := CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) \
                CLOCK_POWER_SPREAD=$(CLOCK_POWER_SPREAD) CLOCK_POWER_LEAF_SLEW=$(CLOCK_POWER_LEAF_SLEW)
 $(eval $(call content_stamp,cts,flow/memory_clocks.tcl flow/cts.tcl flow/clock_leaves.tcl,$(CLOCK_POWER)))
-# In the ECO stage the tree is sized down for power within 0.135 ns below the
+# In the ECO stage the tree is sized down for power within 0.130 ns below the
 # latest register, and registers still early are delayed by a buffer ahead of
-# their driver. The stage times with the constraints' late derate of 1.05, so
-# that is 0.129 ns without it; the electrical rounds after it and the final
-# extraction brought the spread to 0.146 ns (run r61)
-CLOCK_SPREAD_AIM := 0.135
+# their driver, to at most 0.02 ns below the latest. The stage times with the
+# constraints' late derate of 1.05, so the aim is 0.124 ns without it. The
+# spread must keep 10 ps below the plan's 150 ps. The rounds after the aim and
+# the final extraction added 0.017 ns in run r61 (aim 0.135 ns, spread
+# 0.146 ns); an aim of 0.120 ns took 2,000 delay buffers, brought delayed
+# spare flops in last, and pushed five memory clocks' advance past 0.7 ns
+# (run r63).
+CLOCK_SPREAD_AIM := 0.130
+CLOCK_DELAY_GUARD := 0.02
 CLOCK_DELAY_BUFFER := sg13g2_buf_1
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_TREE_CELLS) $(CLOCK_LEAF_SLEW) $(CLOCK_TREE_SLEW) $(CLOCK_SPREAD_AIM) $(CLOCK_DELAY_BUFFER) $(CLOCK_POWER_LEAF_SLEW)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_leaves.tcl,$(ECO_MARGINS) $(CLOCK_TREE_CELLS) $(CLOCK_LEAF_SLEW) $(CLOCK_TREE_SLEW) $(CLOCK_SPREAD_AIM) $(CLOCK_DELAY_GUARD) $(CLOCK_DELAY_BUFFER) $(CLOCK_POWER_LEAF_SLEW)))
 
 # the memories' Liberty gives the output load limit as 6.4e-14, in farads where
 # its unit is the picofarad, so no load meets it; the flow reads copies with the
@@ -154,7 +159,8 @@ $(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
 	ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_OUTPUT=$(RESULTS)/5_route.odb \
 	ECO_DRC_REPORT=$(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/5_route_drc.rpt \
 	$(ECO_MARGINS) FLOW_DIR=$(FLOW_DIR) CLOCK_TREE_CELLS="$(CLOCK_TREE_CELLS)" CLOCK_LEAF_SLEW=$(CLOCK_LEAF_SLEW) CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) \
-	CLOCK_SPREAD_AIM=$(CLOCK_SPREAD_AIM) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) CLOCK_POWER_LEAF_SLEW=$(CLOCK_POWER_LEAF_SLEW) \
+	CLOCK_SPREAD_AIM=$(CLOCK_SPREAD_AIM) CLOCK_DELAY_GUARD=$(CLOCK_DELAY_GUARD) CLOCK_DELAY_BUFFER=$(CLOCK_DELAY_BUFFER) \
+	CLOCK_POWER_LEAF_SLEW=$(CLOCK_POWER_LEAF_SLEW) \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(RESULTS)/5_4_eco.log

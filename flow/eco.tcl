@@ -67,8 +67,13 @@ proc eco_round {{timing 1}} {
         foreach driver [clock_drivers] {
             lappend registers {*}[lindex $driver 1]
         }
+        # A delayed register may come no later than a guard below the latest:
+        # the nets that a round changes are timed without their new wires, and
+        # once routed they brought delayed spare flops in above the rest (run
+        # r63)
         set latest [lindex [leaf_arrivals $registers] end]
-        delay_early_registers $::env(CLOCK_DELAY_BUFFER) [expr {$latest - $::env(CLOCK_SPREAD_AIM)}] $latest 2
+        delay_early_registers $::env(CLOCK_DELAY_BUFFER) [expr {$latest - $::env(CLOCK_SPREAD_AIM)}] \
+            [expr {$latest - $::env(CLOCK_DELAY_GUARD)}] 2
     }
 
     # sign-off's slow corner takes 12% more wire capacitance than the extraction
