@@ -210,7 +210,7 @@ check-flow: check-floorplan check-moved-macro check-early
 
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
-check-layout: flow check-routed check-routed-faults check-tests equivalence equivalence-faults check-views \
+check-layout: flow check-routed check-routed-faults spares check-tests equivalence equivalence-faults check-views \
               check-views-faults check-pins check-pins-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
 # The test command of the README, also run by continuous integration. Each
@@ -239,6 +239,7 @@ CHECKS = \
 	check-area-faults:place:$(CHECK_THREADS) \
 	check-routed:flow:$(CHECK_THREADS):routed-check \
 	check-routed-faults:flow:$(CHECK_THREADS):routed-check \
+	spares:flow:1:spares \
 	check-scan:flow:$(SIM_THREADS):scan \
 	check-scan-broken:flow:$(SIM_THREADS):scan \
 	check-xcheck-netlist:flow:$(SIM_THREADS) \
@@ -324,7 +325,7 @@ check-count-faults:
 SIGNOFF_FLAGS ?=
 signoff: flow views
 	signoff run signoff/tanzanite.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views check-pins targets
+	$(MAKE) --no-print-directory check-floorplan check-routed check-tests check-views check-pins targets spares
 	$(MAKE) --no-print-directory power-estimate power-groups check-power-groups-faults
 
 # routed result of the flow, and the reports and logs of the layout under check
@@ -566,6 +567,28 @@ check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
 	! ROUTED_MODE=func ROUTED_SDC=$(ROUTED_CHECK)/faster.sdc $(ROUTED_TIMING_CHECK) 2>&1 | tee $(ROUTED_CHECK)/faster.log
 	grep -q '^FAIL  slack setup/func/$(SLOW_CORNER): -[0-9.]* ns, not listed' $(ROUTED_CHECK)/faster.log
 	rm $(ROUTED_CHECK)/spoiled.def
+
+# The spare field: each set's cells and place on the floorplan database, then
+# on a routed database every spare's connections, master and place. The plan
+# keeps every register within about 300 um of a set, measured here from centre
+# to centre, and the limit reads "about" as 320 um.
+SPARES := $(CHECK_FOLDER)/spares
+SPARE_LAYOUT ?= $(LAYOUT_DATABASE)
+SPARE_FLOORPLAN ?= $(dir $(SPARE_LAYOUT))2_floorplan.odb
+SPARE_REACH_LIMIT := 320
+SPARE_REPORT = SPARE_TABLE=flow/spares.tcl SPARE_LIBERTY=$(firstword $(SLOW_LIB_FILES)) \
+	SPARE_RESET_CELL='u_reset_sync?u_bypass' SPARE_RESET_PIN=X SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) \
+	$(OPENROAD_RUN) scripts/spare_report.tcl
+spare_report = status=0; rm -f $(1)/places.tsv $(1)/floorplan_cells.tsv; \
+	SPARE_PART=floorplan SPARE_LAYOUT=$(SPARE_FLOORPLAN) SPARE_REPORTS=$(1) $(SPARE_REPORT) 2>&1 \
+	  | tee $(1)/report.txt || status=1; \
+	SPARE_PART=routed SPARE_LAYOUT=$(2) SPARE_REPORTS=$(1) $(SPARE_REPORT) 2>&1 \
+	  | tee -a $(1)/report.txt || status=1; \
+	exit $$status
+.PHONY: spares
+spares:
+	mkdir -p $(SPARES)
+	$(call spare_report,$(SPARES),$(SPARE_LAYOUT))
 
 # the registers' clock arrivals by branch and the memories' advance, at both
 # corners; the plan holds the registers within 150 ps
