@@ -210,7 +210,7 @@ check-flow: check-floorplan check-moved-macro check-early
 
 # the routed layout: its own checks, the scan and four-state simulations and
 # the proof against the RTL
-check-layout: flow check-routed check-routed-faults spares check-tests equivalence equivalence-faults check-views \
+check-layout: flow check-routed check-routed-faults spares check-spares-faults check-tests equivalence equivalence-faults check-views \
               check-views-faults check-pins check-pins-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
 # The test command of the README, also run by continuous integration. Each
@@ -240,6 +240,7 @@ CHECKS = \
 	check-routed:flow:$(CHECK_THREADS):routed-check \
 	check-routed-faults:flow:$(CHECK_THREADS):routed-check \
 	spares:flow:1:spares \
+	check-spares-faults:flow:1:spares \
 	check-scan:flow:$(SIM_THREADS):scan \
 	check-scan-broken:flow:$(SIM_THREADS):scan \
 	check-xcheck-netlist:flow:$(SIM_THREADS) \
@@ -585,10 +586,31 @@ spare_report = status=0; rm -f $(1)/places.tsv $(1)/floorplan_cells.tsv; \
 	SPARE_PART=routed SPARE_LAYOUT=$(2) SPARE_REPORTS=$(1) $(SPARE_REPORT) 2>&1 \
 	  | tee -a $(1)/report.txt || status=1; \
 	exit $$status
-.PHONY: spares
+.PHONY: spares check-spares-faults
 spares:
 	mkdir -p $(SPARES)
 	$(call spare_report,$(SPARES),$(SPARE_LAYOUT))
+
+# the same report must fail on a copy of the routed database without one spare
+# gate and with one spare flop's clock pin open, and on those lines alone
+SPARE_FAULTS := $(SPARES)/faults
+SPARE_FAULT_SET := spare_c4_r3
+SPARE_FAULT_KIND := nand2
+SPARE_FAULT_GATE := $(SPARE_FAULT_SET)_$(SPARE_FAULT_KIND)_1
+SPARE_FAULT_FLOP := spare_c5_r2_flop_2
+check-spares-faults:
+	rm -rf $(SPARE_FAULTS)
+	mkdir -p $(SPARE_FAULTS)
+	SPOIL_LAYOUT=$(SPARE_LAYOUT) SPOIL_REMOVE=$(SPARE_FAULT_GATE) SPOIL_OPEN=$(SPARE_FAULT_FLOP)/CLK \
+	  SPOIL_OUTPUT=$(SPARE_FAULTS)/spoiled.odb $(OPENROAD_RUN) scripts/spoil_spares.tcl
+	! ( $(call spare_report,$(SPARE_FAULTS),$(SPARE_FAULTS)/spoiled.odb) )
+	grep -q '^spares on the floorplan database: [0-9]* passed, 0 failed$$' $(SPARE_FAULTS)/report.txt
+	grep -q '^FAIL  spare kinds: .* 1 of [0-9]* kinds short ($(SPARE_FAULT_KIND) [0-9]* of [0-9]*)' $(SPARE_FAULTS)/report.txt
+	grep -q '^FAIL  spare sets: .* cells ($(SPARE_FAULT_SET) without $(SPARE_FAULT_KIND)_1)$$' $(SPARE_FAULTS)/report.txt
+	grep -q '^FAIL  flop clocks: .* of their set ($(SPARE_FAULT_FLOP) open)$$' $(SPARE_FAULTS)/report.txt
+	grep -q '^FAIL  masters and places: .* 1 missing ($(SPARE_FAULT_GATE)),' $(SPARE_FAULTS)/report.txt
+	test "$$(grep -c '^FAIL' $(SPARE_FAULTS)/report.txt)" = 4
+	rm $(SPARE_FAULTS)/spoiled.odb
 
 # the registers' clock arrivals by branch and the memories' advance, at both
 # corners; the plan holds the registers within 150 ps
