@@ -528,7 +528,8 @@ set reset_source "pin [lindex $bypass 0]/$::env(SPARE_RESET_PIN)"
 
 # Spare flops: on a chain, data tied low, scan enable and reset from the
 # block's nets, and the clock of their set's gate. Buffers and inverter pairs
-# may stand on the scan enable and reset nets.
+# may stand on the scan enable and reset nets, and a flop's output may also be
+# its set's gate enable.
 set flops 0
 set unchained {}
 set data {}
@@ -553,7 +554,7 @@ dict for {name entry} $spares {
     }
     set to_chain [expr {[llength $stops] > 0}]
     foreach stop $stops {
-        if {![regexp {^(port scan_out|pin .+/SCD$)} $stop]} {
+        if {![regexp {^(port scan_out|pin .+/SCD$)} $stop] && $stop ne "pin ${set_name}_clock_gate_1/GATE"} {
             set to_chain 0
         }
     }
@@ -599,7 +600,11 @@ verdict "flop clocks" [expr {$flops > 0 && ![llength $clocks]}] \
 
 # Spare clock gates hang on a leaf of the free tree, with no other gate above
 # them. Buffers that the ECO stage adds ahead of a driver are part of the tree.
+# The enable is held low in function mode, by a tie cell or by one of the set's
+# flops, which resets to 0 and loads its tied-low data.
 set gates 0
+set tied_enables 0
+set flop_enables 0
 set gated {}
 set depths {}
 set leaves {}
@@ -618,7 +623,20 @@ dict for {name entry} $spares {
         lappend depths $cells
         dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
     }
-    if {![tied_low [$inst findITerm GATE] $set_name]} {
+    set enable [$inst findITerm GATE]
+    set holder ""
+    if {[$enable getNet] ne "NULL"} {
+        foreach pin [[$enable getNet] getITerms] {
+            if {[$pin isOutputSignal] && [string match ${set_name}_flop_*/Q [pin_name $pin]]} {
+                set holder [$pin getInst]
+            }
+        }
+    }
+    if {[tied_low $enable $set_name]} {
+        incr tied_enables
+    } elseif {$holder ne "" && [tied_low [$holder findITerm D] $set_name]} {
+        incr flop_enables
+    } else {
         lappend enables $name
     }
     lassign [source_of [$inst findITerm SCE]] source inverted
@@ -630,7 +648,7 @@ set depths [lsort -integer $depths]
 verdict "clock gate clocks" [expr {$gates > 0 && ![llength $gated]}] \
     "[expr {$gates - [llength $gated]}] of $gates on the free tree with [lindex $depths 0] to [lindex $depths end] cells below port clk, [dict size $leaves] leaf nets[first $gated]"
 verdict "clock gate enables" [expr {$gates > 0 && ![llength $enables]}] \
-    "[expr {$gates - [llength $enables]}] of $gates tied low by a tie cell of their set[first $enables]"
+    "[expr {$gates - [llength $enables]}] of $gates held low, $tied_enables by a tie cell and $flop_enables by a flop of their set[first $enables]"
 verdict "clock gate scan enables" [expr {$gates > 0 && ![llength $scan_enables]}] \
     "[expr {$gates - [llength $scan_enables]}] of $gates from port scan_en through buffers and inverter pairs[first $scan_enables]"
 
