@@ -799,15 +799,17 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS)
 
 
-# the endpoints that miss at a stage of the flow, by path class: setup at the
-# slow corner, hold at the fast corner, with placement or clock-tree parasitics
+# the endpoints that miss at a stage of the flow, by path class: setup and hold
+# at both corners, with placement or clock-tree parasitics, or with the
+# extraction that ENDPOINT_SPEF names
 ENDPOINT_STAGE ?= 4_cts
+ENDPOINT_SPEF ?=
 ENDPOINT_SLACK_MAX ?= 0.0
 ENDPOINTS := $(BUILD)/endpoints
 BLOCK_PORTS := clk rst_n in_data in_valid in_ready out_data out_valid out_last out_ready scan_en scan_in scan_out
 endpoint-classes: | $(SRAM_LIBS)
 	mkdir -p $(ENDPOINTS)
-	RESULTS=$(RESULTS) STAGE=$(ENDPOINT_STAGE) ENDPOINT_SDC=constraints/func.sdc \
+	RESULTS=$(RESULTS) STAGE=$(ENDPOINT_STAGE) ENDPOINT_SDC=constraints/func.sdc $(if $(ENDPOINT_SPEF),SPEF=$(ENDPOINT_SPEF)) \
 	ENDPOINT_TABLE=$(ENDPOINTS)/$(ENDPOINT_STAGE).tsv ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) \
 	$(OPENROAD_RUN) scripts/endpoint_slacks.tcl 2>&1 | tee $(ENDPOINTS)/$(ENDPOINT_STAGE).log
 	python3 scripts/endpoint_classes.py --table $(ENDPOINTS)/$(ENDPOINT_STAGE).tsv --ports "$(BLOCK_PORTS)" --below $(ENDPOINT_SLACK_MAX) \

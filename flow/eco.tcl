@@ -40,12 +40,14 @@ extracted_slack before
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set block [ord::get_db_block]
 
-# One round sizes the clock tree's branches and then its leaves towards the
-# middle of the registers' arrival range, on the extracted wires, repairs
+# One full round sizes the clock tree's branches and then its leaves towards
+# the middle of the registers' arrival range, on the extracted wires, repairs
 # timing, and routes every net it changed again. A resized clock cell's net can
 # take another path when it is routed again, so a second round measures and
-# trims once more on the new wires.
-proc eco_round {{timing 1}} {
+# trims once more on the new wires. A delay round sizes no clock cell and only
+# delays early registers before the timing repair, and an electrical round
+# only repairs slews and loads.
+proc eco_round {{mode full}} {
     global block
     set before {}
     foreach inst [$block getInsts] {
@@ -53,7 +55,7 @@ proc eco_round {{timing 1}} {
     }
     global_route -start_incremental
 
-    if {$timing} {
+    if {$mode eq "full"} {
         repair_clock_slews $::env(CLOCK_TREE_CELLS) $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_TREE_SLEW)
         foreach pass {1 2} {
             trim_clock_branches $::env(CLOCK_TREE_CELLS) 3 0.01 $::env(CLOCK_TREE_SLEW)
@@ -63,6 +65,8 @@ proc eco_round {{timing 1}} {
         # the aim below the latest, and those still early are then delayed
         recover_clock_power $::env(CLOCK_TREE_CELLS) $::env(CLOCK_POWER_LEAF_SLEW) $::env(CLOCK_TREE_SLEW) \
             0 2 $::env(CLOCK_SPREAD_AIM)
+    }
+    if {$mode in {full delay}} {
         set registers {}
         foreach driver [clock_drivers] {
             lappend registers {*}[lindex $driver 1]
@@ -79,7 +83,7 @@ proc eco_round {{timing 1}} {
     # sign-off's slow corner takes 12% more wire capacitance than the extraction
     # rules, which the slew, capacitance and setup margins cover
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-    if {$timing} {
+    if {$mode in {full delay}} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -162,13 +166,21 @@ extracted_slack first
 eco_round
 extracted_slack second
 
+# The cells that a round resizes are timed on their old wires, and once
+# routed again they took the spread from the aim's 0.124 ns to 0.142 ns (run
+# r64), and to 0.141 ns after a third full round (run r65). A last round on
+# the routed tree only delays the registers that it left early, and touches
+# no cell near the latest.
+eco_round delay
+extracted_slack delayed
+
 # The nets that a round makes are priced only by estimate in its repair, and
 # the router can take some of them, or their neighbours, around a memory (run
 # r35: 1.65 ns behind a rebuffer, run r37: 1.38 ns at a register beside a tile
 # store). Slews are repaired on the extracted wires of the last route until
 # the worst keeps half the margin, in at most three rounds.
 foreach round {1 2 3} {
-    eco_round 0
+    eco_round electrical
     extracted_slack electrical$round
     set worst [sta::max_slew_check_slack_limit]
     utl::report [format "ECO electrical round %d: worst slew slack %.0f%% of its limit" $round [expr {100 * $worst}]]

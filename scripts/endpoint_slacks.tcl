@@ -1,5 +1,5 @@
 # every endpoint below a slack, with its worst path's start, at one stage of
-# the flow: setup at the slow corner, hold at the fast corner
+# the flow: setup and hold at both corners
 set results $::env(RESULTS)
 set stage $::env(STAGE)
 
@@ -26,7 +26,7 @@ if {[info exists ::env(SPEF)]} {
 set slack_max $::env(ENDPOINT_SLACK_MAX)
 set out [open $::env(ENDPOINT_TABLE) w]
 puts $out "check\tcorner\tslack_ns\tstart\tend"
-foreach {check kind corner} {setup max slow hold min fast} {
+foreach {check kind corner} {setup max slow setup max fast hold min fast hold min slow} {
     set count 0
     foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000000 \
                       -endpoint_path_count 1 -slack_max $slack_max] {

@@ -130,6 +130,12 @@ foreach register [all_registers -cells] {
         }
         continue
     }
+    # spare flops hold their reset value behind a shut gate in function mode
+    if {[regexp {^spare_c[0-9]+_r[0-9]+_flop_[0-9]+$} $name]} {
+        set_power_activity -pins [get_pins -of_objects $register -filter "direction == output"] -density 0 -duty 0
+        incr annotated
+        continue
+    }
     set key [register_key $name]
     if {$key eq ""} { lappend missing $name; continue }
     lassign [bit_activity $key] density duty
@@ -175,6 +181,13 @@ foreach cell [get_lib_cells */*] {
 # They come from the latch of the activity run's model of the gate.
 foreach entry $gated_nets {
     lassign $entry net gate inverted
+    if {[regexp {^spare_c[0-9]+_r[0-9]+_clock_gate_[0-9]+$} $gate]} {
+        foreach iterm [$net getITerms] {
+            set pin [get_pins [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+            set_power_activity -pins $pin -density 0 -duty 0
+        }
+        continue
+    }
     set key $gate.open/0
     if {![info exists bits($key)]} { lappend missing $key; continue }
     lassign $bits($key) toggles ones
