@@ -814,3 +814,5 @@ endpoint-classes: | $(SRAM_LIBS)
 	$(OPENROAD_RUN) scripts/endpoint_slacks.tcl 2>&1 | tee $(ENDPOINTS)/$(ENDPOINT_STAGE).log
 	python3 scripts/endpoint_classes.py --table $(ENDPOINTS)/$(ENDPOINT_STAGE).tsv --ports "$(BLOCK_PORTS)" --below $(ENDPOINT_SLACK_MAX) \
 	  | tee $(ENDPOINTS)/$(ENDPOINT_STAGE).txt
+
+include eco/metal.mk
