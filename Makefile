@@ -253,7 +253,8 @@ CHECKS = \
 	check-arrivals-faults:flow:$(CHECK_THREADS):arrivals \
 	check-loops-faults:flow:$(CHECK_THREADS) \
 	check-levels-faults:flow:$(CHECK_THREADS) \
-	check-overflow-faults:flow:1:arrivals
+	check-overflow-faults:flow:1:arrivals \
+	check-metal-start-faults:flow:1
 
 # The flow keeps NUM_CORES, since its runs repeat exactly only at a fixed
 # thread count.
