@@ -67,6 +67,7 @@ metal-change: | $(SRAM_LIBS)
 	METAL_OUTPUT=$(METAL_RESULTS)/6_1_fill.odb $(METAL_STAGE) 2>&1 | tee $(METAL_LOGS)/6_0_metal_change.log
 	grep -q '^Metal change: .* written to $(METAL_RESULTS)/6_1_fill.odb' $(METAL_LOGS)/6_0_metal_change.log
 	cp $(METAL_START_SDC) $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(METAL_START_SDC) $(METAL_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
 	test $(METAL_RESULTS)/6_final.gds -nt $(METAL_RESULTS)/6_1_fill.odb
 
