@@ -59,7 +59,7 @@ extra_rules = false
 [frozen]
 start = "build/flow/results/ihp-sg13g2/tanzanite/base/6_final.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "release 1.5 went to the chip with its spare field; a later fix reconnects spare cells in metal and vias alone, on the base layers of that release"
+reason = "release 1.5 goes to the chip with its spare field, and a later fix reconnects spare cells in metal and vias alone on the base layers of that release"
 
 # a metal-only change adds, removes, moves and resizes no cell
 [[goal]]
