@@ -562,15 +562,40 @@ if {$part eq "flat"} {
     }
     read_db $::env(VIEW_LAYOUT)
 
-    # the view's parasitics of this corner must cover every net
+    # The view's parasitics of this corner must cover every net. A spare
+    # gate's output drives no net, so it has nothing to annotate.
     read_spef $::env(VIEW_SPEF)
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> open]} {
+    set open_outputs 0
+    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
         set open "unread report: [string trim $text]"
+    } else {
+        set open {}
+        foreach line [lrange [split [string trim $text] \n] 1 end] {
+            set name [string trim $line]
+            if {[string match Found* $name]} {
+                break
+            }
+            if {$name eq ""} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+                incr open_outputs
+            } else {
+                lappend open $name
+            }
+        }
+        if {[llength $open] + $open_outputs != $count} {
+            set open "unread report: $count drivers reported, [expr {[llength $open] + $open_outputs}] listed"
+        } else {
+            set open [llength $open]
+        }
     }
-    verdict "parasitics at $corner" [expr {$open eq "0"}] "[file tail $::env(VIEW_SPEF)], unannotated drivers: $open"
+    verdict "parasitics at $corner" [expr {$open eq "0"}] \
+        "[file tail $::env(VIEW_SPEF)], unannotated drivers: $open, outputs without a net: $open_outputs"
 
     # the constraints that the timing views were written from
     set ::clock_tree_built 1

@@ -115,10 +115,17 @@ def main():
 
     lines = []
     missing = []
+    spare_count = 0
+    spare_mw = 0.0
     for row in flops:
         name = row["group"]
         count = int(row["count"])
         power = float(row["mw"])
+        # spare flops have no RTL signal and hold behind their shut gates
+        if re.fullmatch(r"spare_c\d+_r\d+_flop_\d+", name):
+            spare_count += count
+            spare_mw += power
+            continue
         entry = groups.get(name)
         if entry is None:
             missing.append(name)
@@ -150,6 +157,9 @@ def main():
     print(f"{cycles} cycles, {free} flip-flops on the free clock, {leaf_mw:.2f} mW in their leaf buffers "
           f"({leaf_uw:.2f} uW each), a held flip-flop {arguments.hold_uw:.2f} uW; gates on every group "
           f"would save {total_saving:.2f} mW in the flip-flops and {total_leaf:.2f} mW in the leaves.")
+    if spare_count:
+        print()
+        print(f"{spare_count} spare flip-flops, outside the table, draw {spare_mw:.3f} mW behind their shut gates.")
     if arguments.domain:
         print()
         try:
