@@ -1042,11 +1042,14 @@ plan was changed for each row below.
 
 As built, a set is 344.7 um2, 14.5 um2 more than the review's figure, which
 is the area of two tie cells, and the field starts placement at 61.90%
-(Tanzanite-RTP specification, section Area budget). Run r62 is the first
-layout with the field, through placement, the tree and routing. Sign-off run
-s31 is the whole run on the release layout, and run m1 is the metal-only
-stage's scratch change, which is not released. A row stays open until its
-covering run has been made.
+(Tanzanite-RTP specification, section Area budget). Runs r62 to r66 built
+the layout with the field, and r66 is the release layout. Sign-off run s31
+is the whole run on it, and run m1 is the metal-only stage's scratch change,
+which is not released. M8 to M11 were found while the layout was built.
+The three items that the review left unchecked were settled on the release
+layout: the spread with the new leaves is row M11, sign-off's equivalence
+and RTL comparison accepted the spare registers, and its electrical check
+read the tie cells within the fanout limit (run s31).
 
 .. list-table::
    :header-rows: 1
@@ -1073,10 +1076,11 @@ covering run has been made.
      - A spare flip-flop's scan enable is ``scan_en`` when the field is
        created, and the plan names it with the data input, the clock and
        the reset.
-     - the shift cases through every chain with the new chain lengths
-       (``make check-scan``); the chain and enable-tree checks (``make
-       check-floorplan``); sign-off's scan-shift timing in run s31
-     - open
+     - the shift cases through every chain with the new chain lengths, 1,306
+       and 1,307 flops (``make check-scan``, SCAN PASS); the enable-tree
+       count, 21,137 pins (``make check-floorplan``); sign-off's scan-shift
+       setup +5.519 ns in run s31
+     - closed, s31
    * - M2
      - The field's power was understated. 140 spare flip-flops on ungated
        leaves are clocked on every edge, which at revision 1.2's 0.021 pJ
@@ -1087,13 +1091,13 @@ covering run has been made.
        are both built again.
      - medium
      - The two flip-flops of a set hang behind a clock gate of their own,
-       whose enable is tied low and whose test enable is ``scan_en``. The
-       tree gets 70 leaves instead of 140, the flip-flops draw no clock
-       power in function mode, and the gates add 2,159 um2. A metal change
-       joins the enable.
-     - sign-off's workload power by group in run s31, against release
-       1.4's 98.71 mW
-     - open
+       which is shut in function mode (its enable held low, see M8) and
+       whose test enable is ``scan_en``. The tree gets 70 leaves instead of
+       140, the flip-flops draw no clock power in function mode, and the
+       gates add 2,159 um2. A metal change joins the enable.
+     - sign-off's workload power in run s31: 97.79 mW in all, 0.19 mW in the
+       spare field (clock gates 0.18 mW), against release 1.4's 98.71 mW
+     - closed, s31
    * - M3
      - The tree builder cannot leave the spare flip-flops alone, since they
        are leaves of the tree. A dont_touch flip-flop stops the tree
@@ -1102,9 +1106,9 @@ covering run has been made.
      - Only the spare gates, tie cells and diodes are dont_touch. The
        flip-flops and the clock gate stay free at fixed places, and after
        routing each spare is checked by name for its master and place.
-     - the spare report on the release layout (``make spares``), which
-       lists every spare by name, master and place
-     - open
+     - the spare report on run r66 (``make spares``): 1,540 spares, 0
+       missing, resized or moved
+     - closed, r66
    * - M4
      - A fix made long after the release starts from release 1.5 rebuilt
        from its commit. With another thread count or tool version the
@@ -1116,9 +1120,10 @@ covering run has been made.
        with their masters and places, and a digest of the GDS layers below
        Metal1. The metal-only stage refuses to start on a base whose
        fingerprint differs.
-     - the metal-only stage's start check, seen to refuse a base with one
-       cell moved, and its start on the release base in run m1
-     - open
+     - the metal-only stage's start check on run r66 in run m1, and ``make
+       check-metal-start-faults``, which refuses a copy with one cell moved
+       by a site
+     - closed, m1
    * - M5
      - The plan added the sets after the floorplan but counted them in the
        starting utilization. The outline check reads the floorplan
@@ -1128,10 +1133,10 @@ covering run has been made.
      - The starting utilization counts the field with the floorplan
        database's cells, whichever stage creates it. The field is placed in
        the floorplan stage, after the power grid.
-     - the outline check on the floorplan database of run r62 (61.90% with
-       the field); ``make check-outline-faults`` with the field's area
-       raised past 62.0%
-     - open
+     - the outline check on the floorplan database of run r66 (61.90% with
+       the field); ``make check-outline-faults`` with the field built again
+       on a 12 by 9 grid (62.15%, fails)
+     - closed, r66
    * - M6
      - A metal change joins a spare input up to about 300 um away. Release
        1.4's flow repairs antennas with diodes, which are base-layer cells,
@@ -1140,14 +1145,60 @@ covering run has been made.
      - medium
      - Every set holds two antenna diodes, connected to nothing, for the
        long nets of a metal change.
-     - sign-off's antenna check on the scratch change of run m1
-     - open
+     - sign-off's antenna check on the scratch change of run m1, which
+       passed
+     - closed, m1
    * - M7
      - With one tie cell of each kind in a set, a tie cell drives about 30
        spare inputs, against the library's fanout limit of 8, which
        sign-off's electrical check applies.
      - low
      - A tie cell drives at most eight inputs, so a set has four.
-     - sign-off's fanout check in run s31; the tie fanout in the spare
-       report (``make spares``)
-     - open
+     - sign-off's electrical check in run s31 (19 of 19); the tie fanout in
+       the spare report, at most 8 (``make spares``)
+     - closed, s31
+   * - M8
+     - With the clock gate's enable on a tie cell, timing analysis reads the
+       gated clock as a constant in function mode, and the tree of run r62
+       left 140 spare flip-flops unclocked (``check_setup``: 140 unclocked
+       register pins), which sign-off's constraint check fails.
+     - serious
+     - The enable is the output of the set's first flip-flop, which resets
+       to 0 and loads its tied-low data, so the gate stays shut and the
+       flip-flops are timed.
+     - the spare report's clock gate enables (``make spares``: 70 of 70 held
+       low by a flop of their set); sign-off's constraint check in run s31
+       (19 of 19)
+     - closed, s31
+   * - M9
+     - A set on the pin edge of an open memory row pushes aside the wrapper
+       registers and the pins' wires there. Runs r62 and r63 each left one
+       track of global-route overflow beside such a set, at H (886, 187)
+       and H (1555, 1757).
+     - medium
+     - Sets keep clear of a band 40 um beyond the halo along the pin edge of
+       a memory that faces open rows, and of the narrow gap to the next
+       memory of the row.
+     - the overflow check of runs r64 and r66 (none)
+     - closed, r66
+   * - M10
+     - Each tie net was named like its tie cell, and the written netlist then
+       held a wire and an instance of one name, which Icarus, Verilator and
+       Yosys refuse and sign-off's frozen check stopped on.
+     - serious
+     - The tie nets are named ``spare_cC_rR_low_N``.
+     - sign-off's equivalence, RTL comparison and gate simulation in run s31,
+       and the frozen check of run m1, all passed
+     - closed, s31
+   * - M11
+     - The register spread of 150 ps kept 4 ps in release 1.4 (run r61), and
+       the ECO stage's last round moves it by about 0.017 ns once the cells
+       that it resized are routed again (runs r61, r64 and r65). An aim of
+       0.120 ns added 2,011 delay buffers and pushed five memory clocks'
+       advance past 0.7 ns (run r63).
+     - medium
+     - The ECO stage aims at 0.130 ns, keeps a delayed register 0.02 ns
+       below the latest, and ends with a round that only delays early
+       registers and resizes no clock cell.
+     - ``make clock-arrivals`` on run r66: 0.136 ns slow, 0.103 ns fast
+     - closed, r66

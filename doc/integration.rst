@@ -80,14 +80,14 @@ latest, as described under Timing models below.
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - mean register clock arrival, the reference of the port budgets
-     - 1.967 ns (release 1.4, run r61); 1.935 ns (release 1.3, run r48)
-     - 0.882 ns (r61); 0.864 ns (r48)
+     - 2.211 ns (release 1.5, run r66); 1.967 ns (release 1.4, run r61)
+     - 0.940 ns (r66); 0.882 ns (r61)
    * - register clock arrivals
-     - 1.872 to 2.017 ns (r61); 1.861 to 1.998 ns (r48)
-     - 0.836 to 0.916 ns (r61); 0.817 to 0.912 ns (r48)
+     - 2.133 to 2.269 ns (r66); 1.872 to 2.017 ns (r61)
+     - 0.893 to 0.996 ns (r66); 0.836 to 0.916 ns (r61)
    * - memory clock pins
-     - 1.336 to 1.453 ns (r61); 1.265 to 1.398 ns (r48)
-     - 0.617 to 0.680 ns (r61); 0.569 to 0.633 ns (r48)
+     - 1.526 to 1.628 ns (r66); 1.336 to 1.453 ns (r61)
+     - 0.648 to 0.697 ns (r66); 0.617 to 0.680 ns (r61)
 
 ``rst_n`` may be asserted at any time, with or without the clock running.
 Its release is synchronized inside the block. The chip's reset sequence is:
@@ -295,9 +295,10 @@ modelled passes, points to the logic at the ports and not to the model. The
 insertion delay has no safe side, since the chip's tree is balanced to it,
 and it is held to 2 ps.
 
-The figures below come from ``make check-views`` on the views of the run r21
-layout, commit a459946. Setup and hold count from the clock edge at ``clk``,
-as the models give them, and the delays are without derates.
+The figures below come from ``make check-views`` on the views of the run r66
+layout (release 1.5, commit 3b60747). Setup and hold count from the clock
+edge at ``clk``, as the models give them, and the delays are without
+derates.
 
 .. list-table::
    :header-rows: 1
@@ -307,38 +308,38 @@ as the models give them, and the delays are without derates.
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - insertion delay of ``clk``, rising edge
-     - 1.208 to 1.563 ns
-     - 0.530 to 0.724 ns
+     - 1.447 to 2.191 ns
+     - 0.616 to 0.964 ns
    * - longest input setup
-     - 1.096 ns (``in_data[49]``, rising)
-     - 0.411 ns (``in_data[49]``, rising)
+     - 0.347 ns (``out_ready``, falling)
+     - 0.125 ns (``out_ready``, falling)
    * - longest input hold
-     - 1.217 ns (``scan_in[0]``, falling)
-     - 0.525 ns (``scan_in[0]``, falling)
+     - 1.644 ns (``in_data[57]``, falling)
+     - 0.686 ns (``in_data[57]``, falling)
    * - latest clock-to-output
-     - 3.425 ns (``out_data[39]``, rising)
-     - 1.439 ns (``out_data[39]``, rising)
+     - 3.964 ns (``out_last``, rising)
+     - 1.622 ns (``out_last``, rising)
    * - earliest clock-to-output
-     - 2.316 ns (``out_data[35]``, falling)
-     - 1.001 ns (``out_data[35]``, falling)
+     - 2.718 ns (``scan_out[5]``, falling)
+     - 1.153 ns (``scan_out[5]``, falling)
    * - ``rst_n`` setup (recovery)
-     - -0.614 ns
-     - -0.285 ns
+     - -1.371 ns
+     - -0.592 ns
    * - largest gap of the model from flat timing
-     - setup 3.0 ps longer, every other figure within 2.9 ps
-     - setup 2.2 ps longer, every other figure within 1.3 ps
+     - setup 3.8 ps longer, every other figure within 2.5 ps
+     - setup 2.7 ps longer, every other figure within 1.2 ps
    * - largest gap of the setup values as modelled
      - below 0.05 ps
      - below 0.05 ps
 
-Every gap lies on the safe side, apart from rounding of 0.2 ps or less. The
-check took 7 s and the fault check 9 s on four threads, and writing the two
-timing models took 13 s.
+Every gap lies on the safe side, apart from rounding of 0.2 ps or less. On
+run r21's views the check took 7 s and the fault check 9 s on four threads,
+and writing the two timing models took 13 s; those times were not measured
+again.
 
-On the layout of run r21 the abstract holds 171 obstruction rectangles on
-Metal3, 476 on TopMetal1 and one on each other layer. Clearing the pins takes
-0.3 s, and the two checks of the obstructions add about 0.1 s to the layout
-check.
+On the layout of run r66, as on run r21's, the abstract holds 171
+obstruction rectangles on Metal3, 476 on TopMetal1 and one on each other
+layer.
 
 Release 1.1
 -----------
@@ -414,3 +415,19 @@ layout of run r48 against 0.136 to 0.232 ns in release 1.2, so the range of the 
 insertion delay in the Liberty views, which runs from the earliest clock pin
 to the latest, is wider. A chip takes the insertion delay and the port arcs
 from the views of the release that it uses.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the function, ports, pin order, pin places, outline, memory
+places and supply straps of release 1.4, and holds 70 sets of spare cells in
+its base layers for later changes in metal and vias alone (Tanzanite-RTP
+physical design, sections Spare cells and Metal-only changes). Its tree was
+built again with the spares' clock gates among the leaves, and the mean
+register clock arrival at the slow corner is 2.211 ns against 1.967 ns in
+release 1.4, so a chip that uses release 1.5 takes the insertion delay and
+the port arcs from its own views (table under Timing models). A metal-only
+change on release 1.5 keeps the block's pins, outline and straps, and its
+views are written again from the changed layout. The block draws 97.79 mW on
+the workload at the typical corner (sign-off run s31).
+

@@ -424,20 +424,30 @@ Each set is centered on its grid point as far as the site grid allows. Where
 the point falls on a memory or its halo, on a corridor or on the back half of
 a channel, the set moves to the nearest place, by Manhattan distance, where
 three rows are free of those areas and of the sets already placed, with 2 um
-kept clear round each set. The floorplan stage stops if a set finds no such
+kept clear round each set. Sets also keep clear of a band 40 um deep beyond
+the halo along the pin edge of a memory that faces open rows, and of the
+narrow gap between that memory and the next one of its row. Those rows hold
+the memory's wrapper registers and the pins' wires, and a set placed in
+them left one track of global-route overflow beside it in runs r62 and r63.
+In a channel between stacked memories the pin side is the only room, and
+the band is left out there. The floorplan stage stops if a set finds no such
 place within 400 um north or south of its point. In the floorplan of run
-r62 the points of ``spare_c0_r5``, ``spare_c1_r5`` and ``spare_c2_r5`` lie on
+r66 the points of ``spare_c0_r5``, ``spare_c1_r5`` and ``spare_c2_r5`` lie on
 the halo of ``u_tile_store1``, and those sets moved about 50 um north into
-the front half of the channel below ``u_tile_store0``. Every other set lies
-less than 2.5 um from its point.
+the front half of the channel below ``u_tile_store0``. Eleven sets of rows 0
+and 6 moved about 38 um off the pin edges of ``u_weight_bank1``,
+``u_weight_bank2`` and ``u_act_bank1``, and the other 56 lie less than 2.5 um
+from their points. The farthest register from its nearest set is 275.0 um
+away (``make spares`` on run r66).
 
 Connections
 ~~~~~~~~~~~
 
-The logic inputs of the spare gates, the flip-flops' data inputs and the
-clock gate's enable are tied low, and the outputs of the spare gates are left
-open. A tie cell drives at most eight inputs, the library's fanout limit, so
-a set has four, each on a net of its own (``spare_c3_r5_tie_1`` and so on):
+The logic inputs of the spare gates and the flip-flops' data inputs are tied
+low, and the outputs of the spare gates are left open. A tie cell drives at
+most eight inputs, the library's fanout limit, so a set has four, each on a
+net of its own (``spare_c3_r5_low_1`` to ``spare_c3_r5_low_4``, since a net
+named like its tie cell breaks the written netlist for simulators):
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +456,8 @@ a set has four, each on a net of its own (``spare_c3_r5_tie_1`` and so on):
    * - tie cell
      - inputs
    * - ``tie_1``
-     - ``flop_1/D``, ``flop_2/D``, ``clock_gate_1/GATE``, ``mux2_1/A0``,
-       ``mux2_1/A1``, ``mux2_1/S``, ``xor2_1/A``, ``xor2_1/B``
+     - ``flop_1/D``, ``flop_2/D``, ``mux2_1/A0``, ``mux2_1/A1``,
+       ``mux2_1/S``, ``xor2_1/A``, ``xor2_1/B``
    * - ``tie_2``
      - ``xor2_2/A``, ``xor2_2/B``, ``nand2_1/A``, ``nand2_1/B``,
        ``nand2_2/A``, ``nand2_2/B``, ``inv_1/A``, ``inv_2/A``
@@ -463,10 +473,15 @@ The two flip-flops of a set are clocked by the set's clock gate, on the net
 reset is the block's internal reset, the output of the reset synchronizer's
 bypass. The clock gate's clock is ``clk`` before the tree is built, so the
 tree builder hangs the gate on a leaf of the ungated tree and balances the
-two flip-flops with the registers. The gate's enable is tied low and its test
-enable is ``scan_en``. In function mode the gate stays shut and the spare
-flip-flops hold their value without clock power, and in scan shift it opens
-and they shift. The chain stitch takes the spare flip-flops by location like
+two flip-flops with the registers. The gate's enable is the output of
+``flop_1`` (net ``spare_c3_r5_enable``), which resets to 0 and loads its
+tied-low data, and its test enable is ``scan_en``. In function mode the gate
+stays shut and the spare flip-flops hold their value without clock power,
+and in scan shift it opens and they shift. The enable is not taken from a
+tie cell, because timing analysis then reads the gated clock as a constant
+and finds both flip-flops unclocked in function mode, which sign-off's
+constraint check fails (140 unclocked register pins on the tree of run
+r62). The chain stitch takes the spare flip-flops by location like
 every other scan flip-flop, so the 16 chains hold 140 more of them.
 
 The gates, the tie cells, the diodes and the tie nets are marked dont_touch,
@@ -478,8 +493,8 @@ master and place, and the fanout of each tie cell.
 
 A metal change that uses a spare flip-flop moves its data input from the tie
 net to the new logic and joins its output to the new loads, keeping the link
-to the next flip-flop of its chain. It joins the clock gate's enable to a
-high level or to a function enable, and leaves the clock, the scan enable and
+to the next flip-flop of its chain. It moves the clock gate's enable from
+``flop_1`` to a high level or to a function enable, and leaves the clock, the scan enable and
 the reset as they are, so that the flip-flop stays on its chain and shifts.
 An enable joined to high also clocks the set's other flip-flop, which then
 loads its tied-low data input. A high level can be taken from a spare
@@ -506,8 +521,20 @@ hand-off views like the main flow. The change is signed off with a
 sign-off configuration of its own at the same limits, whose frozen check
 compares the layout with the release database and keeps the base layers,
 the pins and the outline, together with sign-off's timing, routing and
-antenna checks. Run m1 is a scratch change of this kind, which is not
-released.
+antenna checks. The router is held to metal bridges for antennas, since its
+own cure would add repeater cells, and each set's two diodes serve a long new
+net that a jump to a higher layer cannot mend.
+
+``make metal-change`` runs the stage with the change that ``METAL_CHANGE``
+names, on the release database and GDS after ``make check-base``, as the flow
+variant ``metal``. The stage fails when a cell is added, removed, moved or
+resized, or when a pin that belongs to no spare changes its net, both after
+the change and after routing. Run m1 is a scratch change of this kind, which
+is not released: on run r66 it reconnected 10 spare pins of set
+``spare_c4_r3``, routed 9 nets again and passed sign-off's frozen, slack,
+routing and antenna checks (setup +0.356 ns, hold +0.071 ns). ``make
+check-metal-start-faults`` shows the start check refusing a copy of the
+routed database with one cell moved by a site.
 
 Release 1.1
 -----------

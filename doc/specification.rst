@@ -1112,7 +1112,7 @@ the kit's library, whose names begin with ``sg13g2_``.
      - 1,540
      - 24,131.5 um2
 
-The RTL is unchanged from release 1.4, and the floorplan database of run r62
+The RTL is unchanged from release 1.4, and the floorplan database of run r66
 holds the cells of release 1.4 and the field, 2,316,630 um2 or 44.15% of the
 core. With the memories (17.76%) the start is (2,316,630 + 931,800) /
 5,247,770 = 61.90%, inside the outline check's 61.0% to 62.0% and 5,170 um2
@@ -1134,14 +1134,15 @@ below the limit of 2,321,800 um2.
      - 24,131.5 um2
      - 0.46%
      -
-   * - release 1.5 (run r62)
+   * - release 1.5 (run r66)
      - 2,316,630 um2
      - 44.15%
      - 61.90%
 
 The sign-off ceiling on standard-cell area stays 2,345,000 um2. Release 1.4's
 flow added 5,922 um2 after the floorplan (2,298,420 um2 in sign-off run s29),
-so with as many later cells release 1.5 would end at about 2,322,600 um2.
+and release 1.5's added 1,054 um2: sign-off run s31 measured 2,317,684 um2,
+27,316 um2 below the ceiling.
 
 Reference model
 ---------------

@@ -938,3 +938,73 @@ the slow corner.
      - 0
      - same DEF as r61 (36db5592) and the same figures as s29; 63.8 minutes
      - 954089b
+   * - r62
+     - release 1.4's RTL with the spare field, clock gate enable tied low
+     - ECO stage, stopped
+     - +0.398 (before the ECO)
+     - 0
+     - +0.036 fast (before the ECO)
+     - 1 track on 1 edge
+     - not run
+     - start 61.90%; 140 spare flops unclocked in function mode
+     - fc270a1
+   * - r63
+     - enable from the set's first flop; tree window and ECO aim 0.120 ns
+     - routed
+     - +0.404
+     - 0
+     - +0.102 fast
+     - 1 track on 1 edge
+     - 0
+     - 2,011 delay buffers; spread 0.141 ns slow, 0.091 ns fast; five memory clocks advance past 0.7 ns
+     - 2eed667 with both aims at 0.120 ns
+   * - r64
+     - sets off the open pin edges; ECO aim 0.130 ns with a 0.02 ns guard
+     - routed
+     - +0.420
+     - 0
+     - +0.102 fast
+     - none
+     - 0
+     - 142 delay buffers; spread 0.142 ns slow, 0.095 ns fast
+     - bb75c15
+   * - r65
+     - r64 with a third full ECO round
+     - routed
+     - +0.420
+     - 0
+     - +0.102 fast
+     - none
+     - 0
+     - spread 0.141 ns slow, 0.088 ns fast; not kept
+     - bb75c15 with a third full round
+   * - r66
+     - r64 with a last ECO round that only delays early registers (release layout)
+     - routed
+     - +0.449
+     - 0
+     - +0.102 fast
+     - none
+     - 0
+     - routed cells 2,317,684 um2, spares 24,131 um2, tree 40,679 um2 with 381 delay buffers; spread 0.136 ns slow, 0.103 ns fast; DEF md5 4b3efc15
+     - 3b60747
+   * - m1
+     - scratch metal change on r66 (not released): one spare flop and two gates of spare_c4_r3
+     - routed, frozen check
+     - +0.356
+     - 0
+     - +0.071
+     - not run
+     - 0
+     - 10 spare pins, 9 nets routed again; 0 cells added, removed, moved or resized; frozen, slack, routing and antenna pass
+     - d7946db
+   * - s31
+     - layout of r66, --record
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.356
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 97.79 mW (clock network 20.81, spares 0.19); 2.318 mm2 cells
+     - 3b60747
