@@ -166,14 +166,16 @@ def blocked(target):
 
 
 # Steps come first, then the checks that need the last step, since the
-# longest path runs through the steps and the checks after them. Each target
-# that fits starts at once.
+# longest path runs through the steps and the checks after them. Among the
+# checks that need one step the widest go first, because a wide check starts
+# only when all its threads are free at once and would otherwise wait behind
+# narrow ones. Each target that fits starts at once.
 def depth(target):
     return 0 if target.need is None else 1 + depth(targets[target.need])
 
 
 print(f"checks on at most {arguments.cores} threads at once")
-order = steps + sorted(checks, key=lambda target: -depth(target))
+order = steps + sorted(checks, key=lambda target: (-depth(target), -target.share()))
 while not all(target.done for target in order):
     running = [target for target in order if target.process is not None and not target.done]
     for target in running:
