@@ -9,7 +9,9 @@ EQ_REFERENCE ?= $(VERILOG_FILES)
 EQ_CLOCK ?= clk
 EQ_SCAN_ENABLE ?= scan_en
 EQ_SCAN_OUTPUT ?= scan_out
-EQ_THREADS ?= 4
+# The proof and its fault case run side by side after the flow, when nearly
+# every core is free, and two proofs of seven threads fit in 15.
+EQ_THREADS ?= 7
 EQ_WALL_SECONDS ?= 3600
 
 eq_comma := ,
