@@ -34,7 +34,7 @@ LATENCY_RECORD := runs/latency.rst
 # within two cycles.
 EQ_FAULT_CELL = u_framer.out_data[40]$$_DFFE_PN0P_
 
-.PHONY: all synth floorplan place cts route eco flow check check-bench check-cases check-flow check-layout signoff \
+.PHONY: all synth floorplan place cts route eco finish flow check check-bench check-cases check-flow check-layout signoff \
         check-early check-floorplan check-moved-macro clean FORCE \
         views latency loops check-loops-faults check-routed check-routed-faults targets \
         clock-arrivals check-arrivals-faults route-overflow check-overflow-faults \
@@ -167,11 +167,17 @@ $(ECO_DONE): $(RESULTS)/5_2_route.odb $(STAMPS)/eco
 	grep -q '^ECO after: slow setup' $(RESULTS)/5_4_eco.log
 	touch $@
 
-# fill, final reports and the merged GDS
+# fill, the final database, netlist, parasitics and reports, then the merged
+# GDS, which only some checks read
+FINISH_DONE := $(RESULTS)/6_finish.done
+finish: $(FINISH_DONE)
+$(FINISH_DONE): $(ECO_DONE)
+	$(ORFS) do-finish
+	touch $@
+
 GDS := $(RESULTS)/6_final.gds
 flow: $(GDS)
-$(GDS): $(ECO_DONE)
-	$(ORFS) do-finish
+$(GDS): $(FINISH_DONE)
 	$(ORFS) do-gds
 
 # the placed layout against the floorplan and scan targets
@@ -214,12 +220,13 @@ check-layout: flow check-routed check-routed-faults spares check-spares-faults c
               check-views-faults check-pins check-pins-faults check-arrivals-faults check-loops-faults check-overflow-faults
 
 # The test command of the README, also run by continuous integration. Each
-# check names the step that it needs (none, place or flow) and its threads,
-# and checks that write the same build folder name it last and never run
-# together. The checks run side by side on at most CHECK_CORES threads, and the
-# summary counts them in this order. Placement and the flow are steps, which
-# are not counted, and when one fails every check that needs it fails without
-# running, since each would start the same stages again.
+# check names the step that it needs (none, place, finish or flow) and its
+# threads, and checks that write the same build folder name it last and never
+# run together. The checks run side by side on at most CHECK_CORES threads, and
+# the summary counts them in this order. Placement, the flow up to the final
+# database and the merged GDS are steps, which are not counted, and when one
+# fails every check that needs it fails without running, since each would start
+# the same stages again.
 CHECKS = \
 	check-cases:none:1 \
 	check-bench:none:$(BENCH_THREADS) \
@@ -239,26 +246,26 @@ CHECKS = \
 	check-area-faults:place:$(CHECK_THREADS) \
 	check-routed:flow:$(CHECK_THREADS):routed-check \
 	check-routed-faults:flow:$(CHECK_THREADS):routed-check \
-	spares:flow:1:spares \
-	check-spares-faults:flow:1:spares \
-	check-scan:flow:$(SIM_THREADS):scan \
-	check-scan-broken:flow:$(SIM_THREADS):scan \
-	check-xcheck-netlist:flow:$(SIM_THREADS) \
-	equivalence:flow:$(EQ_THREADS) \
-	equivalence-faults:flow:$(EQ_THREADS) \
+	spares:finish:1:spares \
+	check-spares-faults:finish:1:spares \
+	check-scan:finish:$(SIM_THREADS):scan \
+	check-scan-broken:finish:$(SIM_THREADS):scan \
+	check-xcheck-netlist:finish:$(SIM_THREADS) \
+	equivalence:finish:$(EQ_THREADS) \
+	equivalence-faults:finish:$(EQ_THREADS) \
 	check-views:flow:$(CHECK_THREADS):views \
 	check-views-faults:flow:$(CHECK_THREADS):views \
-	check-pins:flow:1:views \
-	check-pins-faults:flow:1:views \
-	check-arrivals-faults:flow:$(CHECK_THREADS):arrivals \
-	check-loops-faults:flow:$(CHECK_THREADS) \
-	check-levels-faults:flow:$(CHECK_THREADS) \
-	check-overflow-faults:flow:1:arrivals \
+	check-pins:finish:1:views \
+	check-pins-faults:finish:1:views \
+	check-arrivals-faults:finish:$(CHECK_THREADS):arrivals \
+	check-loops-faults:finish:$(CHECK_THREADS) \
+	check-levels-faults:finish:$(CHECK_THREADS) \
+	check-overflow-faults:finish:1:arrivals \
 	check-metal-start-faults:flow:1
 
 # The flow keeps NUM_CORES, since its runs repeat exactly only at a fixed
-# thread count.
-CHECK_STEPS = place:none:$(NUM_CORES) flow:place:$(NUM_CORES)
+# thread count, and the GDS merge takes one thread.
+CHECK_STEPS = place:none:$(NUM_CORES) finish:place:$(NUM_CORES) flow:finish:1
 CHECK_CORES ?= $(shell nproc)
 CHECK_LOGS := $(BUILD)/check-logs
 CHECK_TIMEOUT ?= 7200
