@@ -1008,3 +1008,13 @@ the slow corner.
      - 0
      - 97.79 mW (clock network 20.81, spares 0.19); 2.318 mm2 cells
      - 3b60747
+   * - s32
+     - clean clone of bf6bbf4 beside the project, make signoff SIGNOFF_FLAGS=--release
+     - sign-off, SIGNOFF PASS, 30 pass; project scripts pass
+     - +0.356
+     - 0
+     - +0.071
+     - none
+     - 0
+     - same DEF as r66 (4b3efc15), base fingerprint matched, the same figures as s31; 75.8 minutes
+     - bf6bbf4

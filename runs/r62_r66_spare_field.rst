@@ -274,6 +274,15 @@ power table set the spare flops apart.
              period_ns=5.88 setup_slack_ns=0.35566 hold_slack_ns=0.070571 ...
     SIGNOFF PASS tanzanite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Run s32 is a fresh clone of commit bf6bbf4 placed where the lock check runs,
+with ``make signoff SIGNOFF_FLAGS=--release`` on eight threads. It rebuilt the
+same layout (DEF md5 4b3efc15), whose placed instances and base layers
+``make check-base`` then matched with ``flow/base_fingerprint``, passed the
+sign-off with the release bars (``SIGNOFF PASS tanzanite: 30 passed``, lock
+and record included, the same figures as s31), and every project script of
+``make signoff`` passed; make exited 0 after 75.8 minutes, beside two
+continuous-integration runs.
+
 Power on the workload at the typical corner, in mW (sign-off's instance
 table, ``make power-groups``):
 
