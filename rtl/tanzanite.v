@@ -387,6 +387,7 @@ module tanzanite #(
         .MASKED(0)
     ) u_tile_store0 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(tile_enable[0]),
         .write(tile_write_port[0]),
@@ -401,6 +402,7 @@ module tanzanite #(
         .MASKED(0)
     ) u_tile_store1 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(tile_enable[1]),
         .write(tile_write_port[1]),
@@ -414,6 +416,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank0 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(act_enable[0]),
         .write(act_write[0]),
@@ -427,6 +430,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank1 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(act_enable[1]),
         .write(act_write[1]),
@@ -440,6 +444,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank2 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(act_enable[2]),
         .write(act_write[2]),
@@ -453,6 +458,7 @@ module tanzanite #(
         .TRANSPORT_STAGES(TRANSPORT_STAGES)
     ) u_act_bank3 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(act_enable[3]),
         .write(act_write[3]),
@@ -467,6 +473,7 @@ module tanzanite #(
         .MASKED(0)
     ) u_weight_bank0 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(weight_enable[0]),
         .write(weight_write[0]),
@@ -481,6 +488,7 @@ module tanzanite #(
         .MASKED(0)
     ) u_weight_bank1 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(weight_enable[1]),
         .write(weight_write[1]),
@@ -495,6 +503,7 @@ module tanzanite #(
         .MASKED(0)
     ) u_weight_bank2 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(weight_enable[2]),
         .write(weight_write[2]),
@@ -509,6 +518,7 @@ module tanzanite #(
         .MASKED(0)
     ) u_weight_bank3 (
         .clk(clk),
+        .rst_n(rst_sync_n),
         .scan_en(scan_en),
         .enable(weight_enable[3]),
         .write(weight_write[3]),

@@ -157,7 +157,8 @@ module tz_array #(
     // Column c moves only in cycles c to 2 COLUMNS - 1 - c of that window, so
     // each row has one drain gate for every four columns, open for the window of
     // its westmost column. Row r's windows are row 0's, r cycles later. A reset
-    // opens every window, so that the chain is flushed to zeros.
+    // opens every window until the count has run out, so that the sums that
+    // it interrupted shift out and zeros follow them.
     localparam DRAIN_CYCLES = 2 * COLUMNS;
     localparam SEGMENT_COLUMNS = 4;
     localparam SEGMENTS = (COLUMNS + SEGMENT_COLUMNS - 1) / SEGMENT_COLUMNS;
@@ -165,17 +166,21 @@ module tz_array #(
     reg  [4:0]          drain_count;
     wire [4:0]          drain_count_next = row_first ? DRAIN_CYCLES - 1 : (drain_count != 5'd0) ? drain_count - 5'd1 : 5'd0;
     wire                drain_active_next = row_first | (drain_count != 5'd0);
+    reg                 drain_flush;
+    wire                drain_flush_next = drain_flush & (drain_count_next != 5'd0);
     reg  [SEGMENTS-1:0] drain_window;
     integer segment;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_count <= DRAIN_CYCLES - 1;
+            drain_flush <= 1'b1;
             drain_window <= {SEGMENTS{1'b1}};
         end else begin
             drain_count <= drain_count_next;
+            drain_flush <= drain_flush_next;
             for (segment = 0; segment < SEGMENTS; segment = segment + 1)
-                drain_window[segment] <= drain_active_next && (drain_count_next >= SEGMENT_COLUMNS * segment) && (drain_count_next <= DRAIN_CYCLES - 1 - SEGMENT_COLUMNS * segment);
+                drain_window[segment] <= drain_flush_next || drain_active_next && (drain_count_next >= SEGMENT_COLUMNS * segment) && (drain_count_next <= DRAIN_CYCLES - 1 - SEGMENT_COLUMNS * segment);
         end
     end
 

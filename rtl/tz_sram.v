@@ -3,6 +3,7 @@ module tz_sram #(
     parameter MASKED = 1
 ) (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
@@ -12,16 +13,25 @@ module tz_sram #(
     output wire [63:0] read_data
 );
 
-    // access flags at the macro, on the free clock so that they load the 0 that ends an access
+    // Access flags at the macro, on the free clock so that they load the 0 that
+    // ends an access. The reset clears them at once: a reset that cuts a request
+    // can leave the address and data registers holding any value, and the
+    // macro must not take them at its next edge.
     wire write_access = enable & write;
     reg  memory_enable;
     reg  write_enable;
     reg  read_enable;
 
-    always @(posedge clk) begin
-        memory_enable <= enable;
-        write_enable <= write_access;
-        read_enable <= enable & ~write;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memory_enable <= 1'b0;
+            write_enable <= 1'b0;
+            read_enable <= 1'b0;
+        end else begin
+            memory_enable <= enable;
+            write_enable <= write_access;
+            read_enable <= enable & ~write;
+        end
     end
 
     // address and data, held between accesses by their gates alone
