@@ -90,19 +90,24 @@ latest, as described under Timing models below.
      - 0.648 to 0.697 ns (r66); 0.617 to 0.680 ns (r61)
 
 ``rst_n`` may be asserted at any time, with or without the clock running.
-Its release is synchronized inside the block. The chip's reset sequence is:
+Its release is synchronized inside the block. A reset clears ``in_ready``,
+``out_valid``, ``out_last`` and ``out_data`` at once, asynchronously, and cuts
+a frame in flight without ``out_last``. The port logic of the hit
+concentrator and of the trigger decision block must therefore be reset by the
+same ``rst_n``. The chip's reset sequence is:
 
 1. Assert ``rst_n`` low with ``scan_en`` low, and keep it low for at least
    two rising edges of ``clk``.
 2. Release ``rst_n``. Its setup (recovery) arc in the Liberty views bounds the
    release against ``clk``, although the synchronizer tolerates a release at
    any time.
-3. Wait for ``in_ready``, which rises no earlier than the third clock edge
-   after the release. ``out_valid`` stays low throughout.
+3. Wait for ``in_ready``, which is first high at the fifth rising edge after
+   the release, where the first beat is taken at the earliest. ``out_valid``
+   stays low throughout.
 4. Write the configuration headers before the first event. After a reset the
-   weights are still in the memories, but the descriptor table and the
-   control registers hold their reset values, so the layer shifts and
-   thresholds must be written again.
+   weights are still in the memories, unless a scan test has run since they
+   were loaded, but the descriptor table and the control registers hold their
+   reset values, so the layer shifts and thresholds must be written again.
 
 Test
 ----
@@ -120,8 +125,10 @@ flip-flops of the reset synchronizer are not scanned. The test sequence is:
 4. Set ``scan_en`` low for the capture edge at up to 170 MHz, then high again
    to shift the result out while the next pattern shifts in.
 
-In functional operation ``scan_en`` must be held low. The scan ports are
-timed in the scan shift constraints only, which come with the views.
+Scan shift writes shift data into every SRAM, the weight banks included, so
+the weights must be loaded again after a scan test. In functional operation
+``scan_en`` must be held low. The scan ports are timed in the scan shift
+constraints only, which come with the views.
 
 Pins
 ----

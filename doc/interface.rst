@@ -16,7 +16,7 @@ Parameter
      - value
      - meaning
    * - ``COLUMNS``
-     - 10 (5 to 11)
+     - 11 (5 to 11)
      - array columns; sets the schedule length S and the event interval
 
 Ports
@@ -248,8 +248,9 @@ Result frames
      - ring count, 0 to 7
    * -
      - 39:32
-     - protocol errors counted since the previous accepted end word (or
-       reset), up to and including this event's end word, saturating at 255
+     - protocol errors counted since the previous end word that closed an
+       event (or reset), up to and including this event's end word,
+       saturating at 255
    * -
      - 55:40
      - hit words of the event that passed its protocol checks, saturating at
@@ -285,13 +286,14 @@ Timing seen at the ports
    * - latency, end-word transfer to header transfer
      - exactly 4,608 edges while ``out_ready`` is high
    * - shortest spacing of accepted end words
-     - 8 edges
+     - 8 edges from six columns up; 578 edges at five columns
    * - sustained event interval
-     - S (1,808 cycles at ten columns)
+     - S (1,768 cycles at eleven columns) for events of up to S - 8 beats;
+       at five columns for events of up to 1,927 beats
    * - frame slots
      - 4
    * - ``in_ready`` after reset
-     - low until at least the third rising edge after ``rst_n`` rises
+     - first high at the fifth rising edge after ``rst_n`` rises
 
 Conflicts seen at the ports
 ---------------------------
@@ -314,5 +316,6 @@ Conflicts seen at the ports
    * - all four frame slots reserved
      - ``in_ready`` low until a frame has left
    * - reset in mid-traffic
-     - events and frames in flight are discarded; the first frame after reset
-       belongs to the first event that starts after it
+     - events and frames in flight are discarded, and a frame being sent
+       stops without ``out_last``; the first frame after reset belongs to
+       the first event that starts after it

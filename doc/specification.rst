@@ -27,8 +27,11 @@ low) whenever accepting more input could break that latency for some event.
 
 In a sustained stream the array is the only limit, so the block accepts one
 event every S cycles, where S is the fixed length of one event's schedule
-(see `Schedule`_). At the planned ten columns S is 1,808 cycles, against the
-required 2,048.
+(see `Schedule`_). At the built eleven columns S is 1,768 cycles, against the
+required 1,861, and this holds for every event of up to S - 8 beats. At five
+columns it holds for events of up to 1,927 beats (4,608 - S - Tout - D, less
+one cycle of admission), and longer events are spaced further apart by the
+backlog rule of `Admission`_.
 
 Unit overview
 -------------
@@ -87,7 +90,7 @@ word inside an event, an end word outside an event, a configuration header
 inside an event, a hit whose row is lower than the row of the previous hit of
 the same event, a configuration header with target 3, and a reserved type are
 protocol errors. The offending word is dropped and counted, and has no other
-effect. A start word resets the row order check.
+effect. A start word that opens an event resets the row order check.
 
 A hit sets its pixel's mask bit only if its ToT is greater than the control
 register ``tot_cut``. A hit that fails the cut is not an error and still takes
@@ -102,7 +105,8 @@ makes word 1 of the same beat ignored. The payload always starts with the next
 beat.
 
 The declared number of payload beats is consumed as payload even when the
-header itself is dropped as an error (inside an event, or target 3). Payload
+header itself is dropped as an error (inside an event, or target 3), and word 1
+of its beat is then ignored as well. Payload
 beat ``i`` writes the 64-bit entry ``address + i`` of the target. Entries past
 the end of the target are not written.
 
@@ -316,9 +320,13 @@ Admission
   header waiting for the pipeline to drain, a start word waiting for its tile
   store, and a word waiting for a tile-row accumulator);
 - fewer than eight cycles have passed since the edge that accepted an end word
-  (so frames of up to eight words never overlap);
+  that closed an event (so frames of up to eight words never overlap);
 - all four frame slots are reserved;
 - the backlog exceeds ``4,608 - S - Tout``.
+
+At every other edge ``in_ready`` is high. The slot and backlog rules act
+through registers, so ``in_ready`` rises up to two edges after a slot is
+released or the backlog falls to the bound.
 
 The last rule keeps every start early enough to meet the latency for any mix
 of event lengths. A frame slot is reserved when an end word is accepted and
@@ -326,14 +334,19 @@ released after the frame's last word has been transferred, so it is held for
 at least 4,609 cycles. In a sustained stream end words are at least S cycles
 apart, so at most three earlier frames are held when an end word arrives and a
 slot is always free, also for long events of 1,800 beats that stream in while
-three frames wait. A burst of short events after an idle period can fill all
-four slots for a few cycles, which only delays the next end word.
+three frames wait. From six columns up, a burst of short events after an idle
+period can fill all four slots for a few cycles, which only delays the next
+end word. At five columns D + S (2,632) exceeds 4,608 - S - Tout (2,056)
+after any event, so the backlog rule spaces accepted end words by at least
+576 cycles (578 as built), and a burst never fills all four slots while
+``out_ready`` is high.
 
 East back-pressure
 ~~~~~~~~~~~~~~~~~~
 
-``out_ready`` enables the framer's output registers directly. While it is low
-the word on ``out_data`` is held. A frame that is held past its release cycle
+``out_ready`` enables the framer's output registers directly, and an empty
+output register loads regardless. While it is low the word on ``out_data`` is
+held. A frame that is held past its release cycle
 is sent as soon as the port allows, and later frames queue behind it in order,
 so their latency exceeds 4,608 cycles. Admission stops when all four slots are
 reserved, so no frame is ever lost or repeated. The fixed latency holds only
@@ -968,9 +981,16 @@ weights, are kept.
 
 While the block is in reset, and until the synchronizer releases it,
 ``in_ready``, ``out_valid`` and ``out_last`` are low, so no port accepts or
-offers a transfer. ``in_ready`` rises no earlier than the third rising edge
-after ``rst_n`` rises. The block has one clock domain, so a reset always
-resets the whole block.
+offers a transfer. With the release meeting its recovery arc, ``in_ready`` is
+first sampled high at the fifth rising edge after ``rst_n`` rises, so the
+first beat is taken there at the earliest. The block has one clock domain, so
+a reset always resets the whole block.
+
+A reset during a configuration packet loses the payload beats still in the
+input buffer, where a waiting header keeps its whole packet, and those
+accepted at the last four rising edges before it, whose memory writes have not
+yet been made. Weight words outside the packet are kept. A packet cut by a
+reset must be sent again.
 
 Test
 ----
@@ -983,7 +1003,10 @@ a flip-flop. The synchronizer flops have their input tied high and are cleared
 only by ``rst_n``. In functional operation ``scan_en`` must be low.
 
 In scan shift every clock gate is open (Clocks and clock gating), so every
-chain shifts on every edge.
+chain shifts on every edge. The memory wrappers' enable and write flags are
+scan flip-flops and the memory clock runs, so scan shift writes shift data
+into every SRAM, the weight banks included. The weights must be loaded again
+after a scan test.
 
 Implementation
 --------------
