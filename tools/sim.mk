@@ -11,3 +11,17 @@ simulate = timeout $(SIM_TIMEOUT) $(POPPY) sim -DFUNCTIONAL $(addprefix -v ,$(SI
 # the cells' timing checks mean nothing in a netlist without delays, and
 # leaving out their specify blocks takes about a third off the scan run
 simulate_netlist = $(call simulate,-nospecify $(1),$(2),$(3),$(4))
+
+# $(call simulate_strict,SOURCES,TOP,PLUSARGS,LOG): the first $error ends the
+# run and the final blocks still run, so a testbench that prints its pass line
+# only at its own end cannot pass a run in which a check of the RTL fired
+simulate_strict = $(call simulate,--stop-after-errors 1 $(1),$(2),$(3),$(4))
+
+# $(call simulate_random_start,SOURCES,TOP,PLUSARGS,LOG,MODULE,SEED): every
+# register and memory word of MODULE starts at a known value drawn from SEED
+# instead of unknown, and errors do not end the run
+simulate_random_start = $(call simulate,--two-state=random:$(6) --two-state-module $(5) $(1),$(2),$(3),$(4))
+
+# $(call simulation_errors,LOG,MARK): the errors reported in LOG after its
+# first line that begins with MARK, one line each with the scope
+simulation_errors = awk -v mark='$(2)' 'index($$0, mark) == 1 { on = 1 } on && /^ERROR: / { message = $$0; getline; print message " in " $$NF }' $(1)
