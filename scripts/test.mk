@@ -9,6 +9,9 @@ TEST_RTL = $(sort $(wildcard $(TEST_RTL_FOLDER)/*.v))
 XCHECK_CASE ?= $(TEST_FOLDER)/cases/sparse.in
 XCHECK_CYCLES ?= 7000
 XCHECK_FRAMES ?= 3
+RESET_FOLDER := $(CHECK_FOLDER)/reset
+RESET_BENCH = $(TEST_FOLDER)/reset_scan/reset_scan_tb.sv
+RESET_CASE ?= $(TEST_FOLDER)/cases/sparse.in
 
 PDK_ROOT ?= /opt/pdk
 test_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -22,7 +25,7 @@ SCAN_TRACE = python3 scripts/scan_chains.py --models $(filter-out %_udp.v %_beha
 verdict = test "$$(grep -v '^\s*$$' $(1) | tail -n 1)" = "$(2)"
 
 .PHONY: check-scan check-scan-broken check-xcheck check-xcheck-rtl check-xcheck-netlist \
-        check-xcheck-broken check-tests
+        check-xcheck-broken check-drain-reset check-drain-reset-broken check-power-up check-shift-reset check-tests
 
 $(SCAN_NETLIST):
 	@echo "$@ is missing; make $(LAYOUT_FLOW) builds it"
@@ -86,4 +89,70 @@ check-xcheck-broken:
 	! $(call simulate,$(XCHECK_FOLDER)/broken/rtl/*.v $(TEST_FOLDER)/xcheck/xcheck_tb.sv,xcheck_tb,+case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) +frames=$(XCHECK_FRAMES),$(XCHECK_FOLDER)/broken/rtl.log)
 	grep '^UNKNOWN in_ready' $(XCHECK_FOLDER)/broken/rtl.log
 
-check-tests: check-scan check-scan-broken check-xcheck check-xcheck-broken
+# Resets at edges FIRST, FIRST + STEP and so on after an event's end word.
+# The first two groups come 14 and 15 edges into each 22-edge pass of layer 1,
+# while the eastern drain registers of row 0 still hold the pass's last sums.
+DRAIN_RESET_POINTS ?= 146:22:26,147:22:26,700:59:23
+
+check-drain-reset:
+	mkdir -p $(RESET_FOLDER)
+	$(call simulate_strict,$(TEST_RTL) $(RESET_BENCH),reset_scan_tb,+test=drain_reset +case=$(RESET_CASE) +resets=$(DRAIN_RESET_POINTS),$(RESET_FOLDER)/drain_reset.log) \
+	  || { tail -n 5 $(RESET_FOLDER)/drain_reset.log; exit 1; }
+	grep -E '^[0-9]+ resets' $(RESET_FOLDER)/drain_reset.log
+	$(call verdict,$(RESET_FOLDER)/drain_reset.log,DRAIN_RESET PASS)
+
+# a copy whose drain windows no longer stay open after a reset until the count runs out must fail
+check-drain-reset-broken:
+	rm -rf $(RESET_FOLDER)/drain-broken
+	mkdir -p $(RESET_FOLDER)/drain-broken/rtl
+	cp $(TEST_RTL) $(RESET_FOLDER)/drain-broken/rtl
+	sed -i 's/<= drain_flush_next || drain_active_next/<= drain_active_next/' $(RESET_FOLDER)/drain-broken/rtl/tz_array.v
+	test "$$(diff $(TEST_RTL_FOLDER)/tz_array.v $(RESET_FOLDER)/drain-broken/rtl/tz_array.v | grep -c '^<')" = 1
+	! $(call simulate_strict,$(RESET_FOLDER)/drain-broken/rtl/*.v $(RESET_BENCH),reset_scan_tb,+test=drain_reset +case=$(RESET_CASE) +resets=$(DRAIN_RESET_POINTS),$(RESET_FOLDER)/drain-broken/drain_reset.log)
+	grep -A 1 'drain changes while the drain clock is stopped' $(RESET_FOLDER)/drain-broken/drain_reset.log
+	grep '^DRAIN_RESET FAIL' $(RESET_FOLDER)/drain-broken/drain_reset.log
+
+# Seeds of the random start, each with its count of edges before the first
+# reset. Before that reset the state is not defined, so only the reports of
+# the RTL's checks from the reset on fail a run, and a failing run's log gets
+# a last line that says so.
+POWER_UP_RUNS ?= 1:2 2:60 3:3 4:31 5:5 6:47 7:8 8:17 9:13 10:55 11:21 12:4 13:34 14:9 15:40 16:26 17:6 18:58 19:11 \
+	20:37 21:15 22:50 23:24 24:44
+power_up = failed=0; \
+	for run in $(POWER_UP_RUNS); do \
+	  seed=$${run%:*}; \
+	  edges=$${run\#*:}; \
+	  log=$(2)/seed$$seed.log; \
+	  $(call simulate_random_start,$(1) $(RESET_BENCH),reset_scan_tb,+test=power_up +case=$(RESET_CASE) +edges=$$edges,$$log,tanzanite,$$seed); \
+	  reports=$$($(call simulation_errors,$$log,reset after) | wc -l); \
+	  early=$$(($$($(call simulation_errors,$$log,reset_scan_tb:) | wc -l) - reports)); \
+	  if [ "$$reports" != 0 ]; then \
+	    echo "POWER_UP FAIL: $$reports reports of the checks after the reset, the first: $$($(call simulation_errors,$$log,reset after) | head -n 1)" >> $$log; \
+	  fi; \
+	  if $(call verdict,$$log,POWER_UP PASS); then \
+	    echo "seed $$seed, $$edges edges before the reset: pass ($$early reports before the reset)"; \
+	  else \
+	    echo "seed $$seed, $$edges edges before the reset: $$(grep -v '^\s*$$' $$log | tail -n 1)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(POWER_UP_RUNS)) power-up runs failed"; \
+	test $$failed = 0
+
+check-power-up:
+	rm -rf $(RESET_FOLDER)/power-up
+	mkdir -p $(RESET_FOLDER)/power-up
+	@$(call power_up,$(TEST_RTL),$(RESET_FOLDER)/power-up)
+
+SHIFT_ROUNDS ?= 3
+SHIFT_SEED ?= 1
+
+check-shift-reset:
+	mkdir -p $(RESET_FOLDER)
+	$(call simulate_strict,$(TEST_RTL) $(RESET_BENCH),reset_scan_tb,+test=shift_reset +case=$(RESET_CASE) +rounds=$(SHIFT_ROUNDS) +seed=$(SHIFT_SEED),$(RESET_FOLDER)/shift_reset.log) \
+	  || { tail -n 5 $(RESET_FOLDER)/shift_reset.log; exit 1; }
+	grep -E '^shift [0-9]+ and' $(RESET_FOLDER)/shift_reset.log
+	$(call verdict,$(RESET_FOLDER)/shift_reset.log,SHIFT_RESET PASS)
+
+check-tests: check-scan check-scan-broken check-xcheck check-xcheck-broken check-drain-reset check-drain-reset-broken \
+             check-power-up check-shift-reset
