@@ -25,7 +25,8 @@ SCAN_TRACE = python3 scripts/scan_chains.py --models $(filter-out %_udp.v %_beha
 verdict = test "$$(grep -v '^\s*$$' $(1) | tail -n 1)" = "$(2)"
 
 .PHONY: check-scan check-scan-broken check-xcheck check-xcheck-rtl check-xcheck-netlist \
-        check-xcheck-broken check-drain-reset check-drain-reset-broken check-power-up check-shift-reset check-tests
+        check-xcheck-broken check-drain-reset check-drain-reset-broken check-power-up check-power-up-broken \
+        check-shift-reset check-shift-reset-broken check-tests
 
 $(SCAN_NETLIST):
 	@echo "$@ is missing; make $(LAYOUT_FLOW) builds it"
@@ -144,15 +145,50 @@ check-power-up:
 	mkdir -p $(RESET_FOLDER)/power-up
 	@$(call power_up,$(TEST_RTL),$(RESET_FOLDER)/power-up)
 
+# a copy whose next_word check keeps its record of the last load through a reset must fail
+check-power-up-broken:
+	rm -rf $(RESET_FOLDER)/power-up-broken
+	mkdir -p $(RESET_FOLDER)/power-up-broken/rtl
+	cp $(TEST_RTL) $(RESET_FOLDER)/power-up-broken/rtl
+	sed -i -e 's/if (rst_n && !scan_en && word_loaded && /if (word_loaded \&\& /' -e "s/if (!rst_n || scan_en) begin/if (1'b0) begin/" \
+	  $(RESET_FOLDER)/power-up-broken/rtl/tz_array.v
+	test "$$(diff $(TEST_RTL_FOLDER)/tz_array.v $(RESET_FOLDER)/power-up-broken/rtl/tz_array.v | grep -c '^<')" = 2
+	! ( $(call power_up,$(RESET_FOLDER)/power-up-broken/rtl/*.v,$(RESET_FOLDER)/power-up-broken) )
+	grep -h '^POWER_UP FAIL' $(RESET_FOLDER)/power-up-broken/*.log | grep -c "next_word differs from the word of its pair's last load"
+	test "$$(grep -h '^POWER_UP FAIL' $(RESET_FOLDER)/power-up-broken/*.log | grep -vc 'next_word differs')" = 0
+
 SHIFT_ROUNDS ?= 3
 SHIFT_SEED ?= 1
+shift_reset_plusargs = +test=shift_reset +case=$(RESET_CASE) +rounds=$(SHIFT_ROUNDS) +seed=$(SHIFT_SEED)
 
 check-shift-reset:
 	mkdir -p $(RESET_FOLDER)
-	$(call simulate_strict,$(TEST_RTL) $(RESET_BENCH),reset_scan_tb,+test=shift_reset +case=$(RESET_CASE) +rounds=$(SHIFT_ROUNDS) +seed=$(SHIFT_SEED),$(RESET_FOLDER)/shift_reset.log) \
+	$(call simulate_strict,$(TEST_RTL) $(RESET_BENCH),reset_scan_tb,$(shift_reset_plusargs),$(RESET_FOLDER)/shift_reset.log) \
 	  || { tail -n 5 $(RESET_FOLDER)/shift_reset.log; exit 1; }
 	grep -E '^shift [0-9]+ and' $(RESET_FOLDER)/shift_reset.log
 	$(call verdict,$(RESET_FOLDER)/shift_reset.log,SHIFT_RESET PASS)
 
+# Copies whose memory wrapper checks or requantize write-word check keep their
+# record through a scan shift and a reset must fail.
+SHIFT_BROKEN := $(RESET_FOLDER)/shift-broken
+
+check-shift-reset-broken:
+	rm -rf $(SHIFT_BROKEN)
+	mkdir -p $(SHIFT_BROKEN)/memory/rtl $(SHIFT_BROKEN)/requantize/rtl
+	cp $(TEST_RTL) $(SHIFT_BROKEN)/memory/rtl
+	cp $(TEST_RTL) $(SHIFT_BROKEN)/requantize/rtl
+	sed -i -e 's/if (rst_n && !scan_en && requested && /if (requested \&\& /' -e 's/if (rst_n && !scan_en && written && /if (written \&\& /' \
+	  -e "s/if (!rst_n || scan_en) begin/if (1'b0) begin/" $(SHIFT_BROKEN)/memory/rtl/tz_sram.v
+	test "$$(diff $(TEST_RTL_FOLDER)/tz_sram.v $(SHIFT_BROKEN)/memory/rtl/tz_sram.v | grep -c '^<')" = 3
+	sed -i -e 's/if (rst_n && !scan_en && written && /if (written \&\& /' -e "s/if (!rst_n || scan_en) begin/if (1'b0) begin/" \
+	  $(SHIFT_BROKEN)/requantize/rtl/tz_requant.v
+	test "$$(diff $(TEST_RTL_FOLDER)/tz_requant.v $(SHIFT_BROKEN)/requantize/rtl/tz_requant.v | grep -c '^<')" = 2
+	! $(call simulate_strict,$(SHIFT_BROKEN)/memory/rtl/*.v $(RESET_BENCH),reset_scan_tb,$(shift_reset_plusargs),$(SHIFT_BROKEN)/memory.log)
+	grep -A 1 'tz_sram: address_reg differs from the address of the last request' $(SHIFT_BROKEN)/memory.log
+	grep '^SHIFT_RESET FAIL' $(SHIFT_BROKEN)/memory.log
+	! $(call simulate_strict,$(SHIFT_BROKEN)/requantize/rtl/*.v $(RESET_BENCH),reset_scan_tb,$(shift_reset_plusargs),$(SHIFT_BROKEN)/requantize.log)
+	grep -A 1 'write words differ from the words of the last position write' $(SHIFT_BROKEN)/requantize.log
+	grep '^SHIFT_RESET FAIL' $(SHIFT_BROKEN)/requantize.log
+
 check-tests: check-scan check-scan-broken check-xcheck check-xcheck-broken check-drain-reset check-drain-reset-broken \
-             check-power-up check-shift-reset
+             check-power-up check-power-up-broken check-shift-reset check-shift-reset-broken
