@@ -239,6 +239,12 @@ CHECKS = \
 	check-count-faults:none:1 \
 	check-xcheck-rtl:none:$(SIM_THREADS) \
 	check-xcheck-broken:none:$(SIM_THREADS) \
+	check-drain-reset:none:$(SIM_THREADS) \
+	check-drain-reset-broken:none:$(SIM_THREADS) \
+	check-power-up:none:$(SIM_THREADS) \
+	check-power-up-broken:none:$(SIM_THREADS) \
+	check-shift-reset:none:$(SIM_THREADS) \
+	check-shift-reset-broken:none:$(SIM_THREADS) \
 	check-floorplan:place:1 \
 	check-moved-macro:place:1 \
 	check-early:place:$(CHECK_THREADS) \
