@@ -575,7 +575,8 @@ flip-flops stay on the free clock.
      - 3,168
      - the row's drain window: from the cycle after the first-tap marker
        reaches the row's column 0, for 2 x ``COLUMNS`` cycles, narrowed by
-       four cycles at each end for each group further east
+       four cycles at each end for each group further east, and every
+       window from reset until the drain count runs out
      - 13 to 49%
    * - column feeders ``next_word``, one gate for each column pair
      - 704
@@ -654,16 +655,21 @@ flip-flops stay on the free clock.
 The open fractions were counted in the workload run on the RTL, for the gates
 that revision 1.2 added. These stay on the
 free clock: the memory wrappers' ``memory_enable``, ``write_enable`` and
-``read_enable``, which must load the 0 that ends an access; the first-tap
+``read_enable``, which must load the 0 that ends an access and which the reset
+clears at once, so that the macro never takes an address or data that the edge
+of a reset's assertion left behind; the first-tap
 markers of the array and the row skew, which must clear to zero during a
 reset; the gate enables and their counters; the output registers of the east
 port, whose load ``out_ready`` enables; and the delay lines and read
 addresses of the sequencer, which change in nearly every running cycle.
 
-A gated group with an asynchronous reset resets while its gate is shut. The
-windows of the drain chain, the feeders, the weight staging and the
-requantize lanes are open from reset until their first use, so that values
-left by a reset without one shift out as zeros. A gate's test enable is
+A gated group with an asynchronous reset resets while its gate is shut.
+Groups without a reset are flushed instead. The windows of the feeders and the
+weight staging are open from reset until the values that the reset left have
+shifted out and zeros follow them, those of the requantize lanes until the
+first marker, and every drain window until the drain count has run out, for
+the first 2 x ``COLUMNS`` - 1 edges after the internal reset is released in
+row 0 and one edge more in each further row. A gate's test enable is
 ``scan_en``, so every gate is open in scan shift.
 
 Gated groups have simulation checks in their modules. Where a group's next
