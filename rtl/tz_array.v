@@ -302,7 +302,9 @@ module tz_array #(
 `ifndef SYNTHESIS
             // next_word must hold the word of its pair's last load. Pair p loads p
             // cycles after feed_load, which a history of the column's own tracks
-            // apart from the pair's chain and gate. A reset drops the loads in flight.
+            // apart from the pair's chain and gate. A reset or a scan shift drops the
+            // loads in flight and the record, because the history powers up apart
+            // from the chain and every gate is open in a shift.
             reg  [PAIRS-1:0] load_history;
             reg  [PAIRS-1:0] swap_history;
             wire [PAIRS-1:0] history_loads = {load_history[PAIRS-2:0], feed_load};
@@ -317,6 +319,8 @@ module tz_array #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     load_history <= {PAIRS{1'b0}};
+                else if (scan_en)
+                    load_history <= {PAIRS{1'b0}};
                 else
                     load_history <= history_loads;
             end
@@ -326,10 +330,12 @@ module tz_array #(
             end
 
             always @(posedge clk) begin
-                if (word_loaded && next_word !== loaded_word)
+                if (rst_n && !scan_en && word_loaded && next_word !== loaded_word)
                     $error("next_word differs from the word of its pair's last load");
 
-                if (history_load === 1'b1) begin
+                if (!rst_n || scan_en) begin
+                    word_loaded <= 1'b0;
+                end else if (history_load === 1'b1) begin
                     word_loaded <= 1'b1;
                     loaded_word <= history_odd ? odd_word : even_word;
                 end

@@ -268,17 +268,20 @@ module tz_requant (
 `ifndef SYNTHESIS
     // Only the gate holds the write words, so they must equal the words
     // presented with the last position write. The copy is taken on the free
-    // clock, apart from the gate.
+    // clock, apart from the gate. A reset or a scan shift drops it, because
+    // every gate is open in a shift.
     reg [147:0] written_words;
     reg         written;
 
     initial written = 1'b0;
 
     always @(posedge clk) begin
-        if (written && {even_data, odd_data, even_halves, odd_halves, even_address, odd_address} !== written_words)
+        if (rst_n && !scan_en && written && {even_data, odd_data, even_halves, odd_halves, even_address, odd_address} !== written_words)
             $error("write words differ from the words of the last position write");
 
-        if (position_write === 1'b1) begin
+        if (!rst_n || scan_en) begin
+            written <= 1'b0;
+        end else if (position_write === 1'b1) begin
             written <= 1'b1;
             written_words <= {even_data_next, odd_data_next, even_halves_next, odd_halves_next, even_address_next, odd_address_next};
         end

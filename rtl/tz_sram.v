@@ -176,7 +176,8 @@ module tz_sram #(
 `ifndef SYNTHESIS
     // Address, data and mask must hold what the ports presented with the last
     // request, and tied mask pins are not compared. The copies are taken from
-    // the ports on the free clock, so they do not share the gates. The macro
+    // the ports on the free clock, so they do not share the gates. A reset or a
+    // scan shift drops them, because every gate is open in a shift. The macro
     // keeps its read data until the next read, so the output register matches
     // it from its first load on.
     reg         output_loaded;
@@ -196,24 +197,29 @@ module tz_sram #(
         if (output_load)
             output_loaded <= 1'b1;
 
-        if (requested && address_reg !== requested_address)
+        if (rst_n && !scan_en && requested && address_reg !== requested_address)
             $error("tz_sram: address_reg differs from the address of the last request");
 
-        if (written && (write_data_reg !== requested_data || MASKED && mask_pins !== requested_mask))
+        if (rst_n && !scan_en && written && (write_data_reg !== requested_data || MASKED && mask_pins !== requested_mask))
             $error("tz_sram: write data or mask differs from the last write request");
 
         if (output_loaded && !output_load && !scan_en && macro_data !== output_reg)
             $error("tz_sram: output_reg changes with its gate shut");
 
-        if (enable === 1'b1) begin
-            requested <= 1'b1;
-            requested_address <= address;
-        end
+        if (!rst_n || scan_en) begin
+            requested <= 1'b0;
+            written <= 1'b0;
+        end else begin
+            if (enable === 1'b1) begin
+                requested <= 1'b1;
+                requested_address <= address;
+            end
 
-        if (enable === 1'b1 && write === 1'b1) begin
-            written <= 1'b1;
-            requested_data <= write_data;
-            requested_mask <= {{32{write_halves[1]}}, {32{write_halves[0]}}};
+            if (enable === 1'b1 && write === 1'b1) begin
+                written <= 1'b1;
+                requested_data <= write_data;
+                requested_mask <= {{32{write_halves[1]}}, {32{write_halves[0]}}};
+            end
         end
     end
 `endif
