@@ -429,19 +429,19 @@ module tz_compressor (
     initial copies_loaded = 1'b0;
 
     always @(posedge clk) begin
-        if (copies_loaded && rst_n && {open_row, owner, tile_row0, tile_row1, stage_tile0, stage_bit0, stage_tile1, stage_bit1} !== word_stage_copy)
+        if (copies_loaded && rst_n && !scan_en && {open_row, owner, tile_row0, tile_row1, stage_tile0, stage_bit0, stage_tile1, stage_bit1} !== word_stage_copy)
             $error("tz_compressor: open rows or word stage differ from their free-clocked copy");
 
-        if (copies_loaded && rst_n && {flush_store, flush_index, flush_select} !== flush_pick_copy)
+        if (copies_loaded && rst_n && !scan_en && {flush_store, flush_index, flush_select} !== flush_pick_copy)
             $error("tz_compressor: flush pick differs from its free-clocked copy");
 
-        if (copies_loaded && rst_n && {tile_write_store, tile_write_index, tile_write_mask} !== tile_write_copy)
+        if (copies_loaded && rst_n && !scan_en && {tile_write_store, tile_write_index, tile_write_mask} !== tile_write_copy)
             $error("tz_compressor: tile write registers differ from their free-clocked copy");
 
         word_stage_copy <= {open_row_next, owner_next, tile_row0_next, tile_row1_next, stage_tile0_next, stage_bit0_next, stage_tile1_next, stage_bit1_next};
         flush_pick_copy <= {flush_store_next, flush_index_next, flush_select_next};
         tile_write_copy <= {tile_write_store_next, tile_write_index_next, tile_write_mask_next};
-        copies_loaded <= rst_n;
+        copies_loaded <= rst_n && !scan_en;
     end
 `endif
 

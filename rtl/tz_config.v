@@ -157,15 +157,15 @@ module tz_config (
     initial copies_loaded = 1'b0;
 
     always @(posedge clk) begin
-        if (copies_loaded && rst_n && {layer_shift, tot_cut, conf_threshold} !== register_copy)
+        if (copies_loaded && rst_n && !scan_en && {layer_shift, tot_cut, conf_threshold} !== register_copy)
             $error("tz_config: descriptor or control registers differ from their free-clocked copy");
 
-        if (copies_loaded && rst_n && {weight_write_bank, weight_write_address, weight_write_data} !== weight_write_copy)
+        if (copies_loaded && rst_n && !scan_en && {weight_write_bank, weight_write_address, weight_write_data} !== weight_write_copy)
             $error("tz_config: weight write registers differ from their free-clocked copy");
 
         register_copy <= {layer_shift_next, tot_cut_next, conf_threshold_next};
         weight_write_copy <= {weight_write_bank_next, weight_write_address_next, weight_write_data_next};
-        copies_loaded <= rst_n;
+        copies_loaded <= rst_n && !scan_en;
     end
 `endif
 

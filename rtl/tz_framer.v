@@ -169,11 +169,11 @@ module tz_framer (
             initial rank_copy_loaded = 1'b0;
 
             always @(posedge clk) begin
-                if (rank_copy_loaded && rst_n && {order, count} !== rank_copy)
+                if (rank_copy_loaded && rst_n && !scan_en && {order, count} !== rank_copy)
                     $error("ring order of frame slot %0d differs from its free-clocked copy", slot);
 
                 rank_copy <= {order_next, count_next};
-                rank_copy_loaded <= rst_n;
+                rank_copy_loaded <= rst_n && !scan_en;
             end
 `endif
 

@@ -49,11 +49,11 @@ module tz_gather #(
     initial counts_copy_loaded = 1'b0;
 
     always @(posedge clk) begin
-        if (counts_copy_loaded && bin_counts !== counts_copy)
+        if (counts_copy_loaded && !scan_en && bin_counts !== counts_copy)
             $error("gather bin counts differ from their free-clocked copy");
 
         counts_copy <= bin_counts_next;
-        counts_copy_loaded <= gather_enable === 1'b0 || gather_enable === 1'b1;
+        counts_copy_loaded <= !scan_en && (gather_enable === 1'b0 || gather_enable === 1'b1);
     end
 `endif
 

@@ -519,22 +519,22 @@ module tz_input (
     initial copies_loaded = 1'b0;
 
     always @(posedge clk) begin
-        if (copies_loaded && rst_n && {in_event, payload_remaining, payload_active, payload_kept, last_row, current_id, event_id} !== beat_copy)
+        if (copies_loaded && rst_n && !scan_en && {in_event, payload_remaining, payload_active, payload_kept, last_row, current_id, event_id} !== beat_copy)
             $error("tz_input: beat state differs from its free-clocked copy");
 
-        if (copies_loaded && rst_n && {error_count, hit_count} !== count_copy)
+        if (copies_loaded && rst_n && !scan_en && {error_count, hit_count} !== count_copy)
             $error("tz_input: error or hit count differs from its free-clocked copy");
 
-        if (copies_loaded && rst_n && entry0_data !== entry0_copy)
+        if (copies_loaded && rst_n && !scan_en && entry0_data !== entry0_copy)
             $error("tz_input: entry0_data differs from its free-clocked copy");
 
-        if (copies_loaded && rst_n && entry1_data !== entry1_copy)
+        if (copies_loaded && rst_n && !scan_en && entry1_data !== entry1_copy)
             $error("tz_input: entry1_data differs from its free-clocked copy");
 
-        if (copies_loaded && rst_n && {header_target, payload_address} !== header_copy)
+        if (copies_loaded && rst_n && !scan_en && {header_target, payload_address} !== header_copy)
             $error("tz_input: header_target or payload_address differs from its free-clocked copy");
 
-        if (copies_loaded && rst_n && {config_target, config_address, config_data} !== payload_copy)
+        if (copies_loaded && rst_n && !scan_en && {config_target, config_address, config_data} !== payload_copy)
             $error("tz_input: configuration beat differs from its free-clocked copy");
 
         beat_copy <= {in_event_next, payload_remaining_next, payload_active_next, payload_kept_next, last_row_next, current_id_next, event_id_next};
@@ -543,7 +543,7 @@ module tz_input (
         entry1_copy <= entry1_data_next;
         header_copy <= {header_target_next, payload_address_next};
         payload_copy <= {config_target_next, config_address_next, config_data_next};
-        copies_loaded <= rst_n;
+        copies_loaded <= rst_n && !scan_en;
     end
 `endif
 

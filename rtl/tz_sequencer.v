@@ -178,13 +178,13 @@ module tz_sequencer #(
 
     always @(posedge clk) begin
         for (check_entry = 0; check_entry < 4; check_entry = check_entry + 1) begin
-            if (pending_copy_loaded && rst_n && pending[check_entry] !== pending_copy[check_entry])
+            if (pending_copy_loaded && rst_n && !scan_en && pending[check_entry] !== pending_copy[check_entry])
                 $error("start time %0d differs from its free-clocked copy", check_entry);
 
             pending_copy[check_entry] <= pending_next[check_entry];
         end
 
-        pending_copy_loaded <= rst_n;
+        pending_copy_loaded <= rst_n && !scan_en;
     end
 `endif
 

@@ -110,15 +110,15 @@ module tz_tile_store #(
     initial copies_loaded = 1'b0;
 
     always @(posedge clk) begin
-        if (copies_loaded && rst_n && nonempty0 !== nonempty0_copy)
+        if (copies_loaded && rst_n && !scan_en && nonempty0 !== nonempty0_copy)
             $error("tz_tile_store: nonempty0 differs from its free-clocked copy");
 
-        if (copies_loaded && rst_n && nonempty1 !== nonempty1_copy)
+        if (copies_loaded && rst_n && !scan_en && nonempty1 !== nonempty1_copy)
             $error("tz_tile_store: nonempty1 differs from its free-clocked copy");
 
         nonempty0_copy <= nonempty0_next;
         nonempty1_copy <= nonempty1_next;
-        copies_loaded <= rst_n;
+        copies_loaded <= rst_n && !scan_en;
     end
 `endif
 
