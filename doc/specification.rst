@@ -664,6 +664,14 @@ The groups that the gate alone holds are compared with the values presented at
 their last load, taken on the free clock, so that a fault in the load select
 or a gate that is stuck open is found as well.
 
+These checks are quiet while the internal reset is asserted or ``scan_en`` is
+high, and drop their copy or last load there. The gather bin counts have no
+reset, so their check follows ``scan_en`` alone. In scan shift every gate is
+open, so a gated group loads at every edge, and a reset between two shift
+edges clears the registers but not the copies. A check compares again from
+the first edge after both are released, or from the first load or request
+after them.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -678,8 +686,8 @@ or a gate that is stuck open is found as well.
        banks and tile stores are not compared
    * - column feeders ``next_word``
      - the word of the read pair taken at the pair's last load, which comes
-       ``p`` cycles after ``feed_load`` for pair ``p`` (unless a reset comes
-       between)
+       ``p`` cycles after ``feed_load`` for pair ``p`` (unless a reset or a
+       scan shift comes between)
    * - requantize write words and addresses
      - the words, half-word enables and addresses presented with the last
        position write (``position_write``)
