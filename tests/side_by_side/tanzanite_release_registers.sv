@@ -106,6 +106,7 @@ module tanzanite #(
         .release_enable(u_release.name.enable), \
         .release_write_access(u_release.name.write_access), \
         .release_output_load(u_release.name.output_load), \
+        .test_reset_n(u_test.name.rst_n), \
         .test_memory_enable(u_test.name.memory_enable), \
         .test_write_enable(u_test.name.write_enable), \
         .test_read_enable(u_test.name.read_enable), \
@@ -134,6 +135,27 @@ module tanzanite #(
     `WRAPPER_COMPARE(u_weight_bank3)
 
 `undef WRAPPER_COMPARE
+
+    // A reset cuts under test the access that the release still makes at its
+    // next edge, so while the internal reset is asserted the memories under
+    // test take the release's contents.
+`define MEMORY_FOLLOWS(name) \
+    always @(negedge clk) \
+        if (!u_test.rst_sync_n) \
+            u_test.name.u_macro.i_SRAM_1P_behavioral_bm_bist.memory = u_release.name.u_macro.i_SRAM_1P_behavioral_bm_bist.memory;
+
+    `MEMORY_FOLLOWS(u_tile_store0)
+    `MEMORY_FOLLOWS(u_tile_store1)
+    `MEMORY_FOLLOWS(u_act_bank0)
+    `MEMORY_FOLLOWS(u_act_bank1)
+    `MEMORY_FOLLOWS(u_act_bank2)
+    `MEMORY_FOLLOWS(u_act_bank3)
+    `MEMORY_FOLLOWS(u_weight_bank0)
+    `MEMORY_FOLLOWS(u_weight_bank1)
+    `MEMORY_FOLLOWS(u_weight_bank2)
+    `MEMORY_FOLLOWS(u_weight_bank3)
+
+`undef MEMORY_FOLLOWS
 
     // column feeders, from each pair's first load
     longint next_word_compared [COLUMNS];

@@ -9,6 +9,7 @@ module wrapper_compare #(
     input  wire        release_write_access,
     input  wire        release_output_load,
 
+    input  wire        test_reset_n,
     input  wire        test_memory_enable,
     input  wire        test_write_enable,
     input  wire        test_read_enable,
@@ -36,22 +37,29 @@ module wrapper_compare #(
             total += compared[group];
     end
 
-    // the access flags load on every edge, from the first one after reset
+    // The access flags load on every edge, from the first one after reset.
+    // Under test the reset clears them at once, while the release's take the
+    // cleared request at the next edge, so in reset the release's value stands
+    // in for both.
+    wire memory_enable_seen = test_reset_n ? test_memory_enable : release_memory_enable;
+    wire write_enable_seen = test_reset_n ? test_write_enable : release_write_enable;
+    wire read_enable_seen = test_reset_n ? test_read_enable : release_read_enable;
+
     register_compare #(.UNIT(UNIT), .REGISTER("memory_enable")) u_memory_enable (
         .clk(clk), .checking(checking), .cycle(cycle), .load(1'b1),
-        .test_value(test_memory_enable), .release_value(release_memory_enable),
+        .test_value(memory_enable_seen), .release_value(release_memory_enable),
         .compared(compared[0]), .loads(loads[0])
     );
 
     register_compare #(.UNIT(UNIT), .REGISTER("write_enable")) u_write_enable (
         .clk(clk), .checking(checking), .cycle(cycle), .load(1'b1),
-        .test_value(test_write_enable), .release_value(release_write_enable),
+        .test_value(write_enable_seen), .release_value(release_write_enable),
         .compared(compared[1]), .loads(loads[1])
     );
 
     register_compare #(.UNIT(UNIT), .REGISTER("read_enable")) u_read_enable (
         .clk(clk), .checking(checking), .cycle(cycle), .load(1'b1),
-        .test_value(test_read_enable), .release_value(release_read_enable),
+        .test_value(read_enable_seen), .release_value(release_read_enable),
         .compared(compared[2]), .loads(loads[2])
     );
 
@@ -73,9 +81,22 @@ module wrapper_compare #(
         .compared(compared[5]), .loads(loads[5])
     );
 
+    // A reset cuts a read under test that the release still makes at its next
+    // edge, so the output registers are compared again from the first read
+    // after each reset.
+    bit         output_stale = 1'b0;
+    wire [63:0] output_seen = output_stale ? release_output : test_output;
+
+    always @(negedge clk) begin
+        if (!test_reset_n)
+            output_stale <= 1'b1;
+        else if (release_output_load === 1'b1)
+            output_stale <= 1'b0;
+    end
+
     register_compare #(.UNIT(UNIT), .REGISTER("output_reg"), .WIDTH(64)) u_output (
         .clk(clk), .checking(checking), .cycle(cycle), .load(release_output_load),
-        .test_value(test_output), .release_value(release_output),
+        .test_value(output_seen), .release_value(release_output),
         .compared(compared[6]), .loads(loads[6])
     );
 
