@@ -479,6 +479,105 @@ proc delay_early_registers {buffer low high passes} {
     return $count
 }
 
+# Routing takes the registers later than the tree step priced them, while a
+# memory's branch, one strong buffer on a clock layer, keeps its time: in run
+# r67 two memories led the registers' mean by 0.75 ns once routed, against
+# about 0.58 ns at the tree. A memory whose clock leads the mean by more than
+# the aim gets a buffer ahead of its branch buffer, as the tree step does, as
+# long as its own output registers keep the least lead after derates. The
+# lead counts from the last cell that the memory and those registers share.
+proc delay_memory_clocks {buffer most least derates} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $derates early late
+
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" && [$inst findITerm Q] ne "NULL"} {
+            lappend registers "[$inst getName]/CLK"
+        }
+    }
+
+    set count 0
+    foreach memory [$block getInsts] {
+        if {![[$memory getMaster] isBlock]} {
+            continue
+        }
+        set name [$memory getName]
+        set wrapper [string range $name 0 end-[string length .u_macro]]
+        set outputs {}
+        foreach inst [$block getInsts] {
+            if {[string match "$wrapper.output_reg*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+                lappend outputs "[$inst getName]/CLK"
+            }
+        }
+
+        # the branch buffer and any delay ahead of it, up to the shared cell
+        set branch ""
+        set net [[$memory findITerm A_CLK] getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match memory_clock* [$driver getName]]} {
+                break
+            }
+            set branch $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$branch eq "" || $driver eq ""} {
+            utl::error FLW 923 "no branch buffer drives the clock of $name"
+        }
+        set common ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set common "[$driver getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+
+        while {1} {
+            set mean [expr {[tcl::mathop::+ {*}[leaf_arrivals $registers]] / [llength $registers] / $late}]
+            set memory_arrival [expr {[get_property [get_pins $name/A_CLK] arrival_max_rise] / $late}]
+            set advance [expr {$mean - $memory_arrival}]
+            if {$advance <= $most} {
+                break
+            }
+            set input [$branch findITerm A]
+            set parent [$input getNet]
+            lassign [$branch getLocation] x y
+            set new [insert_buffer -buffer_cell $buffer \
+                -load_pins [get_pins [string map {[ \\[ ] \\]} "[$branch getName]/A"]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name memory_clock_delay -net_name memory_clock_delay]
+            set delay [$block findInst [get_full_name $new]]
+            set shared [expr {[get_property [get_pins [string map {[ \\[ ] \\]} $common]] arrival_max_rise] / $late}]
+            set delayed [expr {[get_property [get_pins $name/A_CLK] arrival_max_rise] / $late}]
+            set register_arrival [expr {[lindex [leaf_arrivals $outputs] 0] / $late}]
+            set derated [expr {$early * ($register_arrival - $shared) - $late * ($delayed - $shared)}]
+            if {$derated < $least} {
+                set delay_net [[$delay findITerm X] getNet]
+                $input disconnect
+                [$delay findITerm A] disconnect
+                [$delay findITerm X] disconnect
+                $input connect $parent
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delay_net
+                utl::report [format "Memory clock: %s advance %.3f ns kept, a buffer would leave %.3f ns of lead after derates" \
+                    $name $advance $derated]
+                break
+            }
+            set branch $delay
+            incr count
+            utl::report [format "Memory clock: %s advance %.3f ns, buffer %s added, lead %.3f ns after derates" \
+                $name $advance [$delay getName] $derated]
+        }
+    }
+    return $count
+}
+
 # Clock nets are left alone by the design repair, so a tree cell whose net
 # reaches a load above its limit is sized up, one step at a time: a leaf by the
 # registers' limit and a branch by the tree's. A memory's clock pin hangs on a

@@ -86,6 +86,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export MEMORY_CLOCK_LEAD = 0.45
 export MEMORY_CLOCK_LEAD_MOST = 0.60
 export MEMORY_CLOCK_DERATES = 0.95 1.05
+# once routed, the ECO stage holds each memory clock's advance on the
+# registers' mean to 50 ps inside the 0.7 ns limit
+export MEMORY_CLOCK_ADVANCE_MOST = 0.65
 # the branch buffer drives about 1,000 um of wire from the tree to the memory
 export MEMORY_CLOCK_BUFFER = sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.1

@@ -78,6 +78,8 @@ proc eco_round {{mode full}} {
         set latest [lindex [leaf_arrivals $registers] end]
         delay_early_registers $::env(CLOCK_DELAY_BUFFER) [expr {$latest - $::env(CLOCK_SPREAD_AIM)}] \
             [expr {$latest - $::env(CLOCK_DELAY_GUARD)}] 2
+        delay_memory_clocks $::env(MEMORY_CLOCK_BUFFER) $::env(MEMORY_CLOCK_ADVANCE_MOST) \
+            $::env(MEMORY_CLOCK_LEAD) $::env(MEMORY_CLOCK_DERATES)
     }
 
     # sign-off's slow corner takes 12% more wire capacitance than the extraction
