@@ -109,17 +109,19 @@ $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
 	grep -q 'max_capacitance  : "0.064"' $@
 
-# synthesis at the slow corner, memories last
+# synthesis at the slow corner, memories last; fault cases synthesize their
+# copies of the RTL with the same settings
+SYNTH_SETTINGS = DESIGN_NAME=$(DESIGN_NAME) SDC_FILE=constraints/func.sdc \
+	SYNTH_PARAMETERS="COLUMNS=$(COLUMNS) TRANSPORT_STAGES=$(TRANSPORT_STAGES)" \
+	SYNTH_RESET=rst_n SYNTH_EFFORT=high \
+	SYNTH_LIBS="$(SLOW_LIB_FILES)" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/rtl | $(SRAM_LIBS)
 	mkdir -p $(SYNTH_DIR)
-	DESIGN_NAME=$(DESIGN_NAME) VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=constraints/func.sdc \
-	SYNTH_PARAMETERS="COLUMNS=$(COLUMNS) TRANSPORT_STAGES=$(TRANSPORT_STAGES)" \
-	SYNTH_RESET=rst_n SYNTH_RESULTS=$(SYNTH_DIR) SYNTH_EFFORT=high \
-	SYNTH_LIBS="$(SLOW_LIB_FILES)" \
-	SYNTH_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
-	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*" \
+	$(SYNTH_SETTINGS) VERILOG_FILES="$(VERILOG_FILES)" SYNTH_RESULTS=$(SYNTH_DIR) \
 	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
 
