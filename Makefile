@@ -246,6 +246,8 @@ CHECKS = \
 	check-early:place:$(CHECK_THREADS) \
 	check-outline-faults:place:$(CHECK_THREADS) \
 	check-area-faults:place:$(CHECK_THREADS) \
+	check-reset-cut:place:$(RESET_CUT_THREADS) \
+	check-reset-cut-faults:place:$(RESET_CUT_THREADS) \
 	check-routed:flow:$(CHECK_THREADS):routed-check \
 	check-routed-faults:flow:$(CHECK_THREADS):routed-check \
 	spares:finish:1:spares \
@@ -826,3 +828,4 @@ endpoint-classes: | $(SRAM_LIBS)
 	  | tee $(ENDPOINTS)/$(ENDPOINT_STAGE).txt
 
 include eco/metal.mk
+include scripts/reset_cut.mk
