@@ -61,7 +61,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # rst_n asserts asynchronously and is released through the two-flop synchronizer,
 # so it has no clocked budget; the bound keeps its wire to the synchronizer short,
 # and no hold check applies to an asynchronous input
-set_max_delay 1.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1.0 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins -of_objects [get_cells {u_reset_sync.*_stage*}] -filter "name == RESET_B"]
 set_false_path -hold -from [get_ports rst_n]
 
 # A reset asserted in the capture window of an edge must clear the memory
@@ -69,9 +71,10 @@ set_false_path -hold -from [get_ports rst_n]
 # clock advance and the macros' 0.97 ns setup of a falling A_MEN, 4.21 ns after
 # the edge. The timer does not follow an assertion through the synchronizer's
 # clear, so the tree from its output is bounded from its clock pin, whose
-# clock-to-output is within 0.15 ns of the clear-to-output: 1.0 ns from the
-# port, 0.15 ns, 2.4 ns here and 0.53 ns of the flags' own clear make 4.08 ns.
-# This bound is tighter than the recovery check that the path has anyway.
+# clock-to-output is within 0.15 ns of the clear-to-output. The 1.0 ns from
+# the port to the synchronizer, those 0.15 ns, the 2.4 ns here and the flags'
+# own clear of 0.53 ns make 4.08 ns. This bound is tighter than the recovery
+# check that the path has anyway.
 set access_flags [get_cells {u_*.memory_enable* u_*.write_enable* u_*.read_enable*}]
 set_max_delay 2.4 -ignore_clock_latency -from [get_cells {u_reset_sync.second_stage*}] \
     -to [get_pins -of_objects $access_flags -filter "name == RESET_B"]
