@@ -55,13 +55,56 @@ proc leaf_arrivals {pins} {
     return [lsort -real $arrivals]
 }
 
+# register clock pins behind the clock gates that a cell's output net drives
+proc gated_registers {name} {
+    set pins {}
+    foreach output [[[ord::get_db_block] findInst $name] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            set gated [[$iterm getInst] findITerm GCLK]
+            if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+                continue
+            }
+            foreach sink [[$gated getNet] getITerms] {
+                if {[[$sink getMTerm] getName] eq "CLK" && [[$sink getInst] findITerm GCLK] eq "NULL"} {
+                    lappend pins "[[$sink getInst] getName]/CLK"
+                }
+            }
+        }
+    }
+    return $pins
+}
+
 # The leaves at either end of the registers' arrival range are sized one step
 # towards the middle, together with the other leaves of their parent net that
 # lie beyond the same end, since a change moves every leaf on that net through
 # the parent's load. A change stands only if it pulls that end of the group in
-# and does not widen the registers' whole range.
+# and does not widen the registers' whole range. A leaf counts the registers
+# behind the clock gates on its net too: a leaf that reached four spare sets'
+# gates over about 550 um of wire brought their flops 15 ps after every other
+# register (run r69), and the spread counts them.
 proc trim_clock_leaves {sizes passes share max_slew} {
-    set leaves [clock_leaves $sizes]
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+                lappend pins "[[$iterm getInst] getName]/CLK"
+            }
+        }
+        if {$driver eq "" || [size_step $sizes [[$driver getMaster] getName] 0] eq ""} {
+            continue
+        }
+        set pins [concat $pins [gated_registers [$driver getName]]]
+        if {[llength $pins]} {
+            lappend leaves [list [$driver getName] $pins]
+        }
+    }
     set registers {}
     foreach leaf $leaves {
         lappend registers {*}[lindex $leaf 1]
