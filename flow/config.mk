@@ -42,8 +42,6 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_EXCLUDE = *u_reset_sync*
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_HALO = 10
-# the pin-side mouth of a channel between two memories of a row, with less room for cells
-export MOUTH_DEPTH = 120
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

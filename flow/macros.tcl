@@ -87,36 +87,3 @@ foreach lower $macros {
         utl::info FLW 903 "channel below [$upper getName]: cells kept out of y [expr {$bottom / double($dbu)}] to [expr {$top / double($dbu)}] um"
     }
 }
-
-# Between two memories of one row, the logic that gathers their read data
-# settles in the channel and at its mouth on the pin side, where the supply via
-# stacks under the TopMetal1 straps leave gcells 8 to 10 vertical tracks. At the
-# mouth between u_weight_bank0 and u_weight_bank1, where the weight row select
-# of the array's feeder sat at up to 92% local density, global routing came
-# one track over in runs r67, r69 and r70. A partial blockage there takes 30%
-# of the area from the placer, from the row's outer edge to MOUTH_DEPTH beyond
-# its pin edge.
-set mouth_depth [expr {$::env(MOUTH_DEPTH) * $dbu}]
-foreach west $macros {
-    set left [$west getBBox]
-    foreach east $macros {
-        set right [$east getBBox]
-        set gap [expr {[$right xMin] - [$left xMax]}]
-        if {[$right yMin] != [$left yMin] || $gap <= 0 || $gap > $channel_max} {
-            continue
-        }
-        if {[pin_edge $west] ne [pin_edge $east]} {
-            continue
-        }
-        if {[pin_edge $west] eq "north"} {
-            set bottom [$left yMin]
-            set top [expr {min([$left yMax] + $mouth_depth, [$core yMax])}]
-        } else {
-            set bottom [expr {max([$left yMin] - $mouth_depth, [$core yMin])}]
-            set top [$left yMax]
-        }
-        set mouth [odb::dbBlockage_create $block [$left xMax] $bottom [$right xMin] $top]
-        $mouth setMaxDensity 70
-        utl::info FLW 904 "channel between [$west getName] and [$east getName]: 30% of x [expr {[$left xMax] / double($dbu)}] to [expr {[$right xMin] / double($dbu)}], y [expr {$bottom / double($dbu)}] to [expr {$top / double($dbu)}] um kept from the placer"
-    }
-}

@@ -58,8 +58,7 @@ foreach cells $set_rows {
 set set_height [expr {[llength $set_rows] * $row_height}]
 
 # Areas that take no spare: placement blockages (corridors, channel back
-# halves, the crowded mouths of channels between memories of a row) and
-# memories with their halos. The rows already stop at each halo.
+# halves) and memories with their halos. The rows already stop at each halo.
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set blocked {}
 foreach blockage [$block getBlockages] {
