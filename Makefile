@@ -64,7 +64,7 @@ endef
 $(eval $(call content_stamp,rtl,$(VERILOG_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc,COLUMNS=$(COLUMNS) TRANSPORT_STAGES=$(TRANSPORT_STAGES)))
 $(eval $(call content_stamp,floorplan,flow/config.mk constraints/flow.sdc flow/tracks.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/macro_places.tcl flow/tapcell.tcl flow/pdn.tcl flow/spares.tcl,))
 $(eval $(call content_stamp,place,flow/scan_stitch.tcl,))
-$(eval $(call content_stamp,route,flow/route_layers.tcl flow/global_reroute.tcl,))
+$(eval $(call content_stamp,route,flow/route_layers.tcl,))
 ECO_MARGINS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20
 CLOCK_TREE_CELLS := {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # sign-off holds the registers' clock pins to 150 ps at the typical corner,
@@ -717,7 +717,7 @@ check-arrivals-faults: | $(SRAM_LIBS)
 # overflow of the last global-route pass before detailed routing, which must be
 # zero or listed. The router writes no congestion report when no edge is over,
 # so a missing report is judged by the stage's log.
-ROUTE_CONGESTION := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/congestion_rerouted.rpt
+ROUTE_CONGESTION := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/congestion_post_recover_power.rpt
 ROUTE_LOG := $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_1_grt.log
 ROUTER_MESSAGES := tools/router_messages.tsv
 # one overflow message of the router, which the fault case puts into a clean log

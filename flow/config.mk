@@ -97,5 +97,4 @@ export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_reroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -176,31 +176,6 @@ extracted_slack second
 eco_round delay
 extracted_slack delayed
 
-# The delay round's buffers are timed before their wires exist, and once
-# routed they took the spread from about 0.155 to 0.171 ns (run r72). The
-# round is repeated on the new wires while the registers spread wider than
-# the aim, at most twice more.
-proc register_spread {} {
-    set pins {}
-    foreach driver [clock_drivers] {
-        lappend pins {*}[lindex $driver 1]
-    }
-    set arrivals [leaf_arrivals $pins]
-    return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-}
-
-foreach round {2 3} {
-    set spread [register_spread]
-    utl::report [format "ECO delay round %d: registers spread %.3f ns against the aim of %.3f ns" \
-        $round $spread $::env(CLOCK_SPREAD_AIM)]
-    if {$spread <= $::env(CLOCK_SPREAD_AIM)} {
-        break
-    }
-    eco_round delay
-    extracted_slack delayed$round
-}
-utl::report [format "ECO delay rounds: registers spread %.3f ns" [register_spread]]
-
 # The nets that a round makes are priced only by estimate in its repair, and
 # the router can take some of them, or their neighbours, around a memory (run
 # r35: 1.65 ns behind a rebuffer, run r37: 1.38 ns at a register beside a tile
