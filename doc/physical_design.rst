@@ -74,6 +74,17 @@ the strip that faces it. Global routing of run r44 then leaves no edge over
 capacity. ``make targets`` reports the overflow, and an overflow would stay
 open in ``signoff/pending``.
 
+Global routing keeps half of each gcell's Metal2 tracks for the cells' pin
+access, half of Metal3's and 15% of Metal4's and Metal5's
+(``flow/route_layers.tcl``). Under each TopMetal1 strap the supply via stacks
+of every row leave a gcell 8 to 10 of its about 19 vertical tracks. At the
+mouth of the channel between ``u_weight_bank0`` and ``u_weight_bank1``, where
+the weight row select of the array's feeder gathers the four weight banks'
+read data at up to 92% local density, such an edge came one track over the
+adjusted capacity in runs r67, r69 and r70, always after the repairs of the
+global-route stage, with all of its raw tracks free. Three attempts did not
+close it (release 1.6 run record), and the release layout keeps it open.
+
 Positions are the lower-left corners, derived in ``flow/macro_places.tcl``
 from the core edges as the floorplan snaps them to the rows and sites
 (``left`` = 10.08, ``bottom`` = 11.34, ``right`` = 2,721.60, ``top`` =
@@ -175,7 +186,13 @@ lead after the constraints' derates stays below ``MEMORY_CLOCK_LEAD``
 (0.45 ns), the buffer moves up the tree one net at a time. The tap always lies
 above the gate, on the ungated tree. A tap whose lead before derates exceeds
 ``MEMORY_CLOCK_LEAD_MOST`` (0.60 ns) gets further buffers in series beside
-the first, as long as the lead after derates stays at ``MEMORY_CLOCK_LEAD``. The tree's nets are routed on Metal4 to TopMetal1.
+the first, as long as the lead after derates stays at ``MEMORY_CLOCK_LEAD``.
+Routing makes the registers later than the tree step prices them, while a
+branch keeps its time, and in run r67 two memories came to lead the
+registers' mean by 0.75 ns. The ECO stage therefore adds a buffer ahead of
+the branch buffer, on the extracted wires, while a memory leads the mean by
+more than ``MEMORY_CLOCK_ADVANCE_MOST`` (0.65 ns) and its output registers
+keep ``MEMORY_CLOCK_LEAD`` after derates. The tree's nets are routed on Metal4 to TopMetal1.
 TopMetal1 is the one vertical layer above a memory, and without it a leaf net
 whose loads lay on both sides of ``u_tile_store0`` went round the strip on
 227 um of wire and its two output gates came 0.2 ns late (run r44). The lead that
@@ -222,7 +239,10 @@ the routed layout, one size step at a time and each buffer or inverter within
 its own family. It first sizes up every tree cell whose loads see more than
 the transition limits of the next section, then sizes the branches whose whole
 subtree lies on one side of the registers' median, then the leaves beyond the
-1st and 99th percentiles. A change stands only if it pulls that end of the
+1st and 99th percentiles. A leaf counts the registers behind the clock gates
+on its net as its own, since a leaf that reached four spare sets' gates over
+about 550 um of wire brought their flops in 15 ps after every other register
+(run r69). A change stands only if it pulls that end of the
 parent net's registers in, does not widen the range of all registers and keeps
 the cell's loads within those limits. The nets of a resized cell are routed again,
 and one of them came out twice as long as before, around a memory, so the
