@@ -563,8 +563,9 @@ check-routed: $(LAYOUT_GDS) | $(SRAM_LIBS)
 	exit $$status
 
 # the same checks must fail on a copy with a memory moved past the die and a net
-# without wires, on constraints with a misspelled port, and on a clock 0.55 ns
-# faster than the period with no pending list
+# without wires, on flow logs where placement dropped an exception that no
+# stage wrote back, on constraints with a misspelled port, and on a clock
+# 0.55 ns faster than the period with no pending list
 check-routed-faults: ROUTED_CHECK = $(CHECK_FOLDER)/routed-check/faults
 check-routed-faults: ROUTED_PENDING = $(ROUTED_CHECK)/absent-pending
 check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
@@ -574,6 +575,12 @@ check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
 	! ROUTED_LAYOUT=$(ROUTED_CHECK)/spoiled.def $(ROUTED_LAYOUT_CHECK) 2>&1 | tee $(ROUTED_CHECK)/spoiled.log
 	grep -q '^FAIL  macro placement: .*u_act_bank0.u_macro outside the die' $(ROUTED_CHECK)/spoiled.log
 	grep -q '^FAIL  routed nets: .* 1 without wires' $(ROUTED_CHECK)/spoiled.log
+	rm -rf $(ROUTED_CHECK)/logs
+	cp -r $(FLOW_LOGS) $(ROUTED_CHECK)/logs
+	echo '[WARNING STA-3294] set_max_delay -to {spoiled/RESET_B} is dropped: pin spoiled/RESET_B is gone, and -to names nothing else.' \
+	  >> $(ROUTED_CHECK)/logs/3_3_place_gp.log
+	! $(subst FLOW_LOGS=$(FLOW_LOGS),FLOW_LOGS=$(ROUTED_CHECK)/logs,$(ROUTED_LAYOUT_CHECK)) 2>&1 | tee $(ROUTED_CHECK)/dropped.log
+	grep -q '^FAIL  flow constraints: .*3_3_place_gp.log: .WARNING STA-3294. set_max_delay -to .spoiled' $(ROUTED_CHECK)/dropped.log
 	sed 's/\bin_valid\b/in_vaild/' constraints/func.sdc > $(ROUTED_CHECK)/misspelled.sdc
 	! cmp -s constraints/func.sdc $(ROUTED_CHECK)/misspelled.sdc
 	! ROUTED_MODE=func ROUTED_SDC=$(ROUTED_CHECK)/misspelled.sdc $(ROUTED_TIMING_CHECK) 2>&1 \

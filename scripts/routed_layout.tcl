@@ -114,21 +114,30 @@ if {![file exists $drc]} {
 }
 
 # constraints as the flow read them
-# The flow's write_ref_sdc step defines the clock a second time, which is no fault.
+# The flow's write_ref_sdc step defines the clock a second time, which is no
+# fault. The scan swap replaces flops under their own names after the
+# floorplan has read the constraints, so an exception on such a flop is
+# dropped (STA-3294) and written back to the new flops with the stage's
+# constraints (STA-3560); a drop counts only in a log without that write-back.
 set logs [lsort [glob -nocomplain [file join $::env(FLOW_LOGS) *.log]]]
 set readings 0
 set warnings {}
 foreach log $logs {
     set file [open $log]
-    foreach line [split [read $file] \n] {
+    set lines [split [read $file] \n]
+    close $file
+    set written_back [expr {[lsearch -regexp $lines {\[WARNING STA-3560\] .*written to the objects that were made again under their names}] >= 0}]
+    foreach line $lines {
         if {[string match read_sdc* $line]} {
             incr readings
+        }
+        if {$written_back && [regexp {\[WARNING STA-(3294|3560)\]} $line]} {
+            continue
         }
         if {[regexp {\[(WARNING|ERROR) STA-\d+\]} $line] && ![regexp {clock \S+ is defined anew} $line]} {
             lappend warnings "[file tail $log]: $line"
         }
     }
-    close $file
 }
 verdict "flow constraints" [expr {$readings > 0 && ![llength $warnings]}] \
     "$readings readings in [llength $logs] logs, [llength $warnings] warnings [lrange $warnings 0 4]"
