@@ -418,11 +418,17 @@ check-pins-faults: $(VIEW).pins
 
 # Timing models come from the function mode without its input drivers, since
 # the model would count the driver into every arc, and one corner a session.
+# The bounds on the reset tree name cells inside the block, which its model
+# does not have, so commands that name cells are left out too.
 $(VIEW_WORK)/func_model.sdc: constraints/func.sdc
 	mkdir -p $(VIEW_WORK)
 	grep -q set_driving_cell $<
-	sed '/^\s*set_driving_cell/d' $< > $@
+	grep -q get_cells $<
+	python3 -c 'import sys; commands = open(sys.argv[1]).read().replace("\\\n", " ").splitlines(); \
+	  sys.stdout.write("".join(line + "\n" for line in commands \
+	  if not line.lstrip().startswith("set_driving_cell") and "get_cells" not in line))' $< > $@
 	! grep -q set_driving_cell $@
+	! grep -q get_cells $@
 
 $(VIEW)_$(SLOW_CORNER).lib: VIEW_LIBRARIES = $(SLOW_LIB_FILES)
 $(VIEW)_$(FAST_CORNER).lib: VIEW_LIBRARIES = $(FAST_LIB_FILES)
@@ -579,7 +585,7 @@ check-routed-faults: $(LAYOUT_GDS) | $(SRAM_LIBS)
 	cp -r $(FLOW_LOGS) $(ROUTED_CHECK)/logs
 	echo '[WARNING STA-3294] set_max_delay -to {spoiled/RESET_B} is dropped: pin spoiled/RESET_B is gone, and -to names nothing else.' \
 	  >> $(ROUTED_CHECK)/logs/3_3_place_gp.log
-	! $(subst FLOW_LOGS=$(FLOW_LOGS),FLOW_LOGS=$(ROUTED_CHECK)/logs,$(ROUTED_LAYOUT_CHECK)) 2>&1 | tee $(ROUTED_CHECK)/dropped.log
+	! ROUTED_LAYOUT=$(LAYOUT_DATABASE) $(subst FLOW_LOGS=$(FLOW_LOGS),FLOW_LOGS=$(ROUTED_CHECK)/logs,$(ROUTED_LAYOUT_CHECK)) 2>&1 | tee $(ROUTED_CHECK)/dropped.log
 	grep -q '^FAIL  flow constraints: .*3_3_place_gp.log: .WARNING STA-3294. set_max_delay -to .spoiled' $(ROUTED_CHECK)/dropped.log
 	sed 's/\bin_valid\b/in_vaild/' constraints/func.sdc > $(ROUTED_CHECK)/misspelled.sdc
 	! cmp -s constraints/func.sdc $(ROUTED_CHECK)/misspelled.sdc
