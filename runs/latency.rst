@@ -1,7 +1,7 @@
 Event latency
 =============
 
-Written by ``make latency`` (``scripts/latency.py``) at commit 4b94c73, from
+Written by ``make latency`` (``scripts/latency.py``) at commit 1b9a43a, from
 the 12 testbench runs of ``design.json`` in Verilator.
 
 An event's latency counts the rising edges from the one that accepts its end
