@@ -80,14 +80,14 @@ latest, as described under Timing models below.
      - slow corner, 1.08 V, 125 C
      - fast corner, 1.32 V, -40 C
    * - mean register clock arrival, the reference of the port budgets
-     - 2.211 ns (release 1.5, run r66); 1.967 ns (release 1.4, run r61)
-     - 0.940 ns (r66); 0.882 ns (r61)
+     - 2.059 ns (release 1.6, run r74); 2.211 ns (release 1.5, run r66)
+     - 0.899 ns (r74); 0.940 ns (r66)
    * - register clock arrivals
-     - 2.133 to 2.269 ns (r66); 1.872 to 2.017 ns (r61)
-     - 0.893 to 0.996 ns (r66); 0.836 to 0.916 ns (r61)
+     - 1.969 to 2.113 ns (r74); 2.133 to 2.269 ns (r66)
+     - 0.856 to 0.949 ns (r74); 0.893 to 0.996 ns (r66)
    * - memory clock pins
-     - 1.526 to 1.628 ns (r66); 1.336 to 1.453 ns (r61)
-     - 0.648 to 0.697 ns (r66); 0.617 to 0.680 ns (r61)
+     - 1.412 to 1.516 ns (r74); 1.526 to 1.628 ns (r66)
+     - 0.630 to 0.665 ns (r74); 0.648 to 0.697 ns (r66)
 
 ``rst_n`` may be asserted at any time, with or without the clock running.
 Its release is synchronized inside the block. A reset clears ``in_ready``,
