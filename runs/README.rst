@@ -1018,3 +1018,113 @@ the slow corner.
      - 0
      - same DEF as r66 (4b3efc15), base fingerprint matched, the same figures as s31; 75.8 minutes
      - bf6bbf4
+   * - r67
+     - release 1.5's flow on the RTL with the reset mends
+     - routed
+     - +0.411
+     - 0
+     - +0.103 fast
+     - 1 track
+     - not read
+     - spread 0.138 ns; two memory clocks advance 0.749 and 0.751 ns
+     - c5a7388
+   * - r68
+     - ECO stage holds the memories' advance to 0.65 ns; reset tree bounds
+     - routed
+     - +0.359
+     - 0
+     - +0.102 fast
+     - 2 tracks
+     - not read
+     - spread 0.132 ns; rst_n to the bypass multiplexer 1.02 ns against 1.0 ns
+     - 04de99c
+   * - r69
+     - 1.0 ns bound ends at the synchronizer; Metal2 reserve 0.60
+     - routed
+     - +0.207
+     - 0
+     - +0.099 fast
+     - 1 track
+     - 0
+     - spread 0.156 ns (four spare gates on one long leaf)
+     - 9fe3a43
+   * - r70
+     - leaf trim counts registers behind gates; Metal2 reserve 0.5
+     - routed
+     - +0.242
+     - 0
+     - +0.104 fast
+     - 1 track
+     - not read
+     - spread 0.144 ns; DEF md5 5f5dd9cd
+     - 6ae6fdf
+   * - r71
+     - 30% of the channel mouths kept from the placer
+     - ECO stage, stopped
+     - -
+     - -
+     - -
+     - 2 tracks
+     - -
+     - overflow moved to the corners of the mouths; reverted
+     - d90dd4f
+   * - r72
+     - full global route after the global-route repairs
+     - routed
+     - +0.201
+     - 0
+     - +0.100 fast
+     - none
+     - not read
+     - spread 0.171 ns
+     - 6e22dfa
+   * - r73
+     - r72 with up to two more delay rounds
+     - routed
+     - +0.201
+     - 0
+     - +0.100 fast
+     - none
+     - not read
+     - spread 0.171 ns; the rounds added two buffers; reverted with r72's change
+     - cb91609
+   * - r74
+     - r70's flow (release 1.6 layout)
+     - routed
+     - +0.242
+     - 0
+     - +0.104 fast
+     - 1 track, open
+     - 0
+     - same DEF as r70 (5f5dd9cd); spread 0.144 ns slow, 0.093 ns fast; advance 0.542 to 0.647 ns
+     - 70c1e57
+   * - r75
+     - the reset bound read again after the scan swap (not committed)
+     - routed
+     - +0.163
+     - 0
+     - +0.097 fast
+     - 1 track
+     - not read
+     - another layout: spread 0.162 ns; not kept
+     - 70c1e57 and a trial
+   * - m2
+     - scratch metal change on r74 (not released): the ten spare pins of m1
+     - routed
+     - -
+     - -
+     - -
+     - not run
+     - 0
+     - start check passed; 9 nets routed again, 0 antenna violations; sign-off not run
+     - d5b6451
+   * - s33
+     - layout of r74, --record
+     - sign-off, SIGNOFF PASS, 29 pass
+     - +0.201
+     - 0
+     - +0.069
+     - 1 track, open
+     - 0
+     - 97.99 mW; 2.342 mm2 cells; project scripts pass once the views and routed checks were mended
+     - 70c1e57
