@@ -1116,7 +1116,7 @@ the slow corner.
      - -
      - not run
      - 0
-     - start check passed; 9 nets routed again, 0 antenna violations; sign-off not run
+     - start check passed; 9 nets routed again; frozen, slack, routing and antenna pass, 0 cells added, removed, moved or resized
      - d5b6451
    * - s33
      - layout of r74, --record

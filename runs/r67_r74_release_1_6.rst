@@ -151,5 +151,8 @@ The scratch metal change (run m2)
 start check matched 311,557 instances and the layers below Metal1, the
 scratch change joined the same ten pins of set ``spare_c4_r3`` as in run m1,
 and 9 nets were routed again with 0 routing and 0 antenna violations, in 55
-seconds on four threads. Sign-off's frozen, slack, routing and antenna
-checks were not run on m2 (they took 29 minutes on m1).
+seconds on four threads. Sign-off on ``signoff/tanzanite-metal.toml``,
+``--only frozen,slack,routing,antenna`` on four threads, passed all four in
+10 minutes: base layers, pins and outline with 0 changes, cells_added,
+cells_removed, cells_moved and cells_resized all 0, nets_rerouted 9, setup
++0.201 ns and hold +0.069 ns. The goals check was not in the list, as on m1.
