@@ -1128,3 +1128,13 @@ the slow corner.
      - 0
      - 97.99 mW; 2.342 mm2 cells; project scripts pass once the views and routed checks were mended
      - 70c1e57
+   * - s34
+     - clean clone of bead0fd beside the project, make signoff SIGNOFF_FLAGS=--release
+     - sign-off, SIGNOFF PASS, 30 pass; project scripts pass, overflow open as listed
+     - +0.201
+     - 0
+     - +0.069
+     - 1 track, open
+     - 0
+     - same DEF as r74 (5f5dd9cd), the same figures as s33; 35 minutes
+     - bead0fd

@@ -6,7 +6,7 @@ laid out again. Its function, ports, pins, outline, memory places, power
 grid, scan structure and spare field are release 1.5's. Runs r67 to r74
 built the layout from synthesis, r74 is the release layout (the same DEF as
 r70, md5 5f5dd9cd), and run m2 is the metal-only stage's scratch change on
-it, which is not released. Sign-off run s33 judged r74.
+it, which is not released. Sign-off run s33 judged r74, and run s34 rebuilt it in a clean clone and passed with the release bars.
 
 The two RTL mends
 -----------------
