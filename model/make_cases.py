@@ -13,6 +13,7 @@ from casefile import Backpressure, Beat, Comment, Pause, Repeat, Reset
 CASE_SEED = 7
 EDGE_IDS = [0xFFFFFF, 0x000000, 0xA5A5A5, 0x5A5A5A]
 CENTERED_RING = (16.0, 16.0, 25.0)
+CONFIDENCE_WEIGHTS = [72, 127, 40, 96, 127, 56, 88]
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_DIRECTORY = os.path.join(HERE, "..", "tests", "cases")
 PARAMETERS = os.path.join(HERE, "parameters.json")
@@ -839,6 +840,63 @@ def case_reset_access(builder, rng, base):
     builder.event(base + 21, ring_hits(rng, ring_count=5))
 
 
+def head_packet(builder, head):
+    words = network.pack_weights(list(builder.weights[:4]) + [head])
+    first = 12 * network.LAYERS[4]["base"] // 8
+    builder.packet(stream.WEIGHT_TARGET, first, words[first:])
+
+
+def confidences(builder, head, hits):
+    weights = list(builder.weights[:4]) + [head]
+    inputs = events.layer1_inputs(np.asarray(hits))
+    return network.forward(weights, builder.shifts, inputs[None])[0, 0::4]
+
+
+def chosen_event(builder, rng, head, wanted):
+    while True:
+        hits = ring_hits(rng, ring_count=int(rng.integers(1, 8)))
+        if wanted(confidences(builder, head, hits)):
+            return hits
+
+
+def case_high_confidence(builder, rng, base):
+    builder.configure()
+    upper = 1 << 15
+
+    builder.comment("each candidate's confidence row holds one weight on all 24 layer-4 outputs, 72, 127, 40, 96, 127, 56")
+    builder.comment("and 88 for candidates 0 to 6, so candidates 1 and 4 tie and the largest confidences saturate")
+    level = builder.weights[4].copy()
+    level[0::4] = np.array(CONFIDENCE_WEIGHTS)[:, None]
+    head_packet(builder, level)
+    number = 0
+    for saturated in (0, 2, 4):
+        builder.comment(f"{saturated} confidences at 65,535 and at least two more at 32,768 or above")
+        hits = chosen_event(builder, rng, level, lambda values: (values == 65535).sum() == saturated
+                            and ((values >= upper) & (values < 65535)).sum() >= 2)
+        builder.event(base + number, hits)
+        number += 1
+
+    builder.comment("trained confidence rows times 12, saturated to INT8, so that the order follows the event")
+    scaled = builder.weights[4].copy()
+    scaled[0::4] = np.clip(12 * scaled[0::4], -128, 127)
+    head_packet(builder, scaled)
+    for _ in range(3):
+        builder.comment("at least two rings at 32,768 or above, and one below")
+        hits = chosen_event(builder, rng, scaled, lambda values: (values >= upper).sum() >= 2
+                            and ((values >= builder.conf_threshold) & (values < upper)).any())
+        builder.event(base + number, hits)
+        number += 1
+
+    builder.comment("equal weights again, with thresholds of 32,768 and 65,535")
+    head_packet(builder, level)
+    for threshold in (upper, 65535):
+        builder.packet(stream.CONTROL_TARGET, 1, [threshold])
+        hits = chosen_event(builder, rng, level, lambda values: (values >= threshold).sum() >= 2
+                            and ((values < threshold) & (values >= upper // 2)).any())
+        builder.event(base + number, hits)
+        number += 1
+
+
 CASES = [
     ("workload", case_workload,
      ["Sustained stream at full input rate of twelve ring events with a few hundred hits each."]),
@@ -876,6 +934,9 @@ CASES = [
     ("reset_access", case_reset_access,
      ["Four resets in mid-event while earlier events are computed, each followed at once by a memory access:",
       "a weight write and then an event, or an event whose first beat holds a hit."]),
+    ("high_confidence", case_high_confidence,
+     ["Confidences of 32,768 and above, equal and saturated confidences, and thresholds of 32,768 and 65,535,",
+      "with the head's confidence weights raised."]),
 ]
 
 
