@@ -238,6 +238,7 @@ CHECKS = \
 	check-release-registers-faults:none:$(RELEASE_REGISTERS_THREADS) \
 	check-gate-checks-faults:none:$(SIDE_BY_SIDE_THREADS) \
 	check-shift-case-fault:none:$(SIDE_BY_SIDE_THREADS) \
+	check-confidence-fault:none:$(SIDE_BY_SIDE_THREADS) \
 	check-count-faults:none:1 \
 	check-xcheck-rtl:none:$(SIM_THREADS) \
 	check-xcheck-broken:none:$(SIM_THREADS) \

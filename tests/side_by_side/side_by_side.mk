@@ -15,7 +15,7 @@ SIDE_BY_SIDE_OFFSETS := $(SIDE_BY_SIDE_SOURCES)/offsets
 
 # Project runs beside those of design.json, one word for each run, with the
 # plusargs of one run joined by commas (+test=backpressure,+seed=4).
-PROJECT_RUNS ?= +test=shift_return +test=input_stall +test=end_after_rings +test=empty_config +test=reset_access
+PROJECT_RUNS ?= +test=shift_return +test=input_stall +test=end_after_rings +test=empty_config +test=reset_access +test=high_confidence
 
 # The gate fault delays the enable of one clock gate, named by its file and
 # instance, and the mismatch below must stop the runs. The drain gate of row 3's
@@ -52,6 +52,15 @@ SHIFT_CASE_FAULT_GATE := u_settings_gate
 SHIFT_CASE_FAULT_CYCLES := 88
 SHIFT_CASE_FAULT_MESSAGE := ^BENCH FAIL at edge [0-9]+: word [0-9]+ \(frame
 
+# The confidence case must fail on a copy whose ring ranking reads only bits
+# 14:0 of the other candidates' confidences. Every confidence of the other
+# runs lies below 32,768, so none of them sees it.
+CONFIDENCE_CASE := high_confidence
+CONFIDENCE_FAULT_FILE := tz_framer.v
+CONFIDENCE_FAULT_FROM := wire [15:0] confidence = result_words[64 * other + 48 +: 16];
+CONFIDENCE_FAULT_TO := wire [15:0] confidence = result_words[64 * other + 48 +: 15];
+CONFIDENCE_FAULT_MESSAGE := ^BENCH FAIL at edge [0-9]+: word [0-9]+ \(frame
+
 side_by_side_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 side_by_side_models := $(side_by_side_kit)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(side_by_side_kit)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -70,13 +79,18 @@ side_by_side_build = $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps
 
 side_by_side_comma := ,
 side_by_side_copy = python3 $(SIDE_BY_SIDE_SOURCES)/copy_rtl.py
+
+# $(call side_by_side_replace,FILE,FROM,TO), where FROM must appear in FILE exactly once
+side_by_side_replace = python3 -c 'import sys, pathlib; path = pathlib.Path(sys.argv[1]); text = path.read_text(); \
+	  sys.exit("fault: the text is not in " + sys.argv[1] + " exactly once") if text.count(sys.argv[2]) != 1 \
+	  else path.write_text(text.replace(sys.argv[2], sys.argv[3]))' '$(1)' '$(2)' '$(3)'
 side_by_side_delay = python3 $(SIDE_BY_SIDE_SOURCES)/delay_gate.py $(1)/$(SIDE_BY_SIDE_FAULT_FILE) $(SIDE_BY_SIDE_FAULT_GATE) \
 	$(if $(SIDE_BY_SIDE_FAULT_ONLY),--only '$(SIDE_BY_SIDE_FAULT_ONLY)')
 side_by_side_cases = python3 $(SIDE_BY_SIDE_SOURCES)/run_cases.py --design design.json --cases tests/cases \
 	--timeout $(SIDE_BY_SIDE_TIMEOUT) --jobs $(SIDE_BY_SIDE_THREADS) \
 	$(foreach run,$(PROJECT_RUNS),--run '$(subst $(side_by_side_comma), ,$(run))')
 
-.PHONY: check-side-by-side check-side-by-side-faults check-gate-checks-faults check-shift-case-fault side-by-side-compare
+.PHONY: check-side-by-side check-side-by-side-faults check-gate-checks-faults check-shift-case-fault check-confidence-fault side-by-side-compare
 
 # the checkout's RTL and the release RTL in one build
 side-by-side-compare:
@@ -139,6 +153,17 @@ check-shift-case-fault:
 	  --bench $(SIDE_BY_SIDE)/shift-fault/obj/bench --logs $(SIDE_BY_SIDE)/shift-fault/logs --bench-only
 	grep -E '$(SHIFT_CASE_FAULT_MESSAGE)' $(SIDE_BY_SIDE)/shift-fault/logs/$(SHIFT_CASE).log
 
+# the testbench alone on the copy with a 15-bit ranking compare, where the confidence case must fail on a frame word
+check-confidence-fault:
+	rm -rf $(SIDE_BY_SIDE)/confidence-fault
+	mkdir -p $(SIDE_BY_SIDE)/confidence-fault
+	$(side_by_side_copy) --out $(SIDE_BY_SIDE)/confidence-fault/rtl
+	$(call side_by_side_replace,$(SIDE_BY_SIDE)/confidence-fault/rtl/$(CONFIDENCE_FAULT_FILE),$(CONFIDENCE_FAULT_FROM),$(CONFIDENCE_FAULT_TO))
+	! cmp -s rtl/$(CONFIDENCE_FAULT_FILE) $(SIDE_BY_SIDE)/confidence-fault/rtl/$(CONFIDENCE_FAULT_FILE)
+	$(call side_by_side_build,$(SIDE_BY_SIDE)/confidence-fault,-f $(SIDE_BY_SIDE)/confidence-fault/rtl/files.f)
+	$(side_by_side_cases) --bench $(SIDE_BY_SIDE)/confidence-fault/obj/bench --logs $(SIDE_BY_SIDE)/confidence-fault/logs --bench-only
+	grep -E '$(CONFIDENCE_FAULT_MESSAGE)' $(SIDE_BY_SIDE)/confidence-fault/logs/$(CONFIDENCE_CASE).log
+
 # The checkout's RTL beside release 1.3's, with the ports and the registers of
 # the groups that the area recovery changed compared in every cycle.
 RELEASE_COMMIT := 0b26418
@@ -191,10 +216,7 @@ check-release-registers-faults:
 	$(release_registers_cases) --bench $(RELEASE_REGISTERS)/fault/obj/bench --logs $(RELEASE_REGISTERS)/fault/logs \
 	  --expect-mismatch '$(RELEASE_FAULT_MESSAGE)'
 	$(side_by_side_copy) --top-name tanzanite_under_test --out $(RELEASE_REGISTERS)/mask-fault/under_test
-	python3 -c 'import sys, pathlib; path = pathlib.Path(sys.argv[1]); text = path.read_text(); \
-	  sys.exit("mask fault: the text is not in " + sys.argv[1] + " exactly once") if text.count(sys.argv[2]) != 1 \
-	  else path.write_text(text.replace(sys.argv[2], sys.argv[3]))' \
-	  $(RELEASE_REGISTERS)/mask-fault/under_test/$(RELEASE_MASK_FAULT_FILE) '$(RELEASE_MASK_FAULT_FROM)' '$(RELEASE_MASK_FAULT_TO)'
+	$(call side_by_side_replace,$(RELEASE_REGISTERS)/mask-fault/under_test/$(RELEASE_MASK_FAULT_FILE),$(RELEASE_MASK_FAULT_FROM),$(RELEASE_MASK_FAULT_TO))
 	! cmp -s rtl/$(RELEASE_MASK_FAULT_FILE) $(RELEASE_REGISTERS)/mask-fault/under_test/$(RELEASE_MASK_FAULT_FILE)
 	$(call release_registers_compare,$(RELEASE_REGISTERS)/mask-fault)
 	$(release_registers_cases) --bench $(RELEASE_REGISTERS)/mask-fault/obj/bench --logs $(RELEASE_REGISTERS)/mask-fault/logs \
