@@ -856,7 +856,7 @@ changed for each finding below.
        one cycle late and one with its gate stuck open, which its check
        must catch. A multiplexer stays where enable and select agree only
        under an invariant.
-     - ``make check-release-registers`` (17 runs) and its two fault copies;
+     - ``make check-release-registers`` (18 runs) and its two fault copies;
        ``make check-gate-checks-faults`` with 23 faults, four of them held
        open, all caught
      - closed
@@ -968,7 +968,7 @@ the rows above had been taken into the plan, and the rows below were added.
      - Each kept register, and the macro's ``A_BM``, is compared from its
        first load on.
      - ``make check-release-registers``, from each register's first load,
-       and its fault copies, which stop all 17 runs
+       and its fault copies, which stop all 18 runs
      - closed
 
 The release candidate (run r58) was reviewed once more against the power
